@@ -1,0 +1,462 @@
+Interfaces and registers
+========================
+
+This document gives everything that is seen at the ports of ``ebc_top`` and
+``ebc_partition``: port lists, beat and record formats, the register map, the
+TAP instructions, reset behaviour and the outcome wherever two requests meet.
+A testbench can be written from it alone. Edges are counted on ``core_clk``
+unless another clock is named, and an edge "accepts" a transfer when valid and
+ready are both high at that edge.
+
+The size parameter ``EDGES`` (edges per partition) is set once for both levels
+in ``rtl/ebc_defines.vh``. ``W = EDGES / 64`` is the number of 64-bit vector
+words in one partition. Edge IDs are local to their partition, so global edge
+``g`` of the roadmap is local edge ``g mod EDGES`` of partition ``g div EDGES``.
+
+Top-level ports
+---------------
+
+All signals are active high unless the name ends in ``_n``.
+
+=================  =====  ======  ==========  ====================================================
+Port               Dir    Width   Clock       Description
+=================  =====  ======  ==========  ====================================================
+``core_clk``       in     1       ..          115.2 MHz core clock
+``cfg_clk``        in     1       ..          57.6 MHz, divided from ``core_clk``, rising edges aligned
+``rst_n``          in     1       async       core reset
+``cfg_rst_n``      in     1       async       AXI-domain reset
+``vox_valid``      in     1       core_clk    voxel beat valid
+``vox_ready``      out    1       core_clk    voxel beat ready (registered)
+``vox_data``       in     32      core_clk    voxel beat, see `Voxel beat`_
+``blk_valid``      out    1       core_clk    blocked-edge beat valid (registered)
+``blk_ready``      in     1       core_clk    blocked-edge beat ready
+``blk_data``       out    64      core_clk    blocked-edge word (registered)
+``blk_last``       out    1       core_clk    last beat of a frame (registered)
+``dma_valid``      in     1       core_clk    load beat valid
+``dma_ready``      out    1       core_clk    load beat ready (registered)
+``dma_data``       in     64      core_clk    load beat, see `DMA records`_
+``dma_last``       in     1       core_clk    last beat of a record
+``axi_awvalid``    in     1       cfg_clk     AXI4-Lite write address channel
+``axi_awready``    out    1       cfg_clk
+``axi_awaddr``     in     12      cfg_clk
+``axi_wvalid``     in     1       cfg_clk     AXI4-Lite write data channel
+``axi_wready``     out    1       cfg_clk
+``axi_wdata``      in     32      cfg_clk
+``axi_wstrb``      in     4       cfg_clk
+``axi_bvalid``     out    1       cfg_clk     AXI4-Lite write response channel
+``axi_bready``     in     1       cfg_clk
+``axi_bresp``      out    2       cfg_clk     always OKAY (``2'b00``)
+``axi_arvalid``    in     1       cfg_clk     AXI4-Lite read address channel
+``axi_arready``    out    1       cfg_clk
+``axi_araddr``     in     12      cfg_clk
+``axi_rvalid``     out    1       cfg_clk     AXI4-Lite read data channel
+``axi_rready``     in     1       cfg_clk
+``axi_rdata``      out    32      cfg_clk
+``axi_rresp``      out    2       cfg_clk     always OKAY (``2'b00``)
+``tck``            in     1       ..          10 MHz test clock, asynchronous
+``tms``            in     1       tck         sampled on the rising edge
+``tdi``            in     1       tck         sampled on the rising edge
+``tdo``            out    1       tck         changes on the falling edge; 0 outside Shift-IR and Shift-DR
+``trst_n``         in     1       async       TAP reset
+``test_mode``      in     1       static      scan test mode
+``scan_en``        in     1       static      scan shift enable
+``scan_in``        in     72      shift_clk*  scan chain inputs, see `Scan`_
+``scan_out``       out    72      shift_clk*  scan chain outputs, see `Scan`_
+=================  =====  ======  ==========  ====================================================
+
+``test_mode`` and ``scan_en`` must be 0 in functional operation and BIST.
+
+Voxel beat
+----------
+
+=========  ===========================================================
+Bits       Field
+=========  ===========================================================
+17:0       voxel key
+28:18      reserved, ignored
+29         marks only: the beat carries frame marks and no key
+30         frame start
+31         frame end
+=========  ===========================================================
+
+A frame opens at a beat with bit 30 set and closes at a beat with bit 31 set.
+One beat may carry both, which makes a frame of at most one key. Every key
+beat (bit 29 clear) inside an open frame is probed in all four partitions.
+The following beats are protocol errors. Each sets ``STATUS.proto_error`` and
+is otherwise handled as stated:
+
+==========================================  =========================================================
+Beat                                        Handling
+==========================================  =========================================================
+frame start while a frame is open           the start mark is ignored; the key, if any, is probed
+key beat while no frame is open             the key is dropped
+frame end while no frame is open            dropped (unless the same beat carries frame start)
+==========================================  =========================================================
+
+``vox_ready`` is high only when all of these hold: the core is out of reset,
+the core's run enable copy is set, the index is valid, the core's load mode
+copy is clear, no BIST is running, no drain is in progress and the input
+buffer has room. From the cycle after a frame-end beat is accepted,
+``vox_ready`` stays low until the drain of that frame has read the last word
+of partition 3. Frames therefore never overlap.
+
+Flow control inside the block is by credits. Each partition buffers up to
+eight keys, and the top sends a key to the partitions only when all four have
+room, so a stall in one partition stops all four and, once the input buffer
+is full, the voxel port. Throughput is one key per cycle while no partition
+runs out of bank or set-port bandwidth.
+
+Blocked-edge readout
+--------------------
+
+When a frame closes and every partition has finished its keys, the top drains
+the four blocked-edge vectors on the ``blk`` port as ``4 * W`` beats: partition
+0 words 0 to ``W-1``, then partitions 1, 2 and 3. Bit ``i`` of the beat for
+word ``k`` of partition ``p`` is local edge ``64 * k + i`` of partition ``p``,
+and is 1 when some key of the frame has that edge in its list. ``blk_last`` is
+set on the final beat only. An empty frame still drains ``4 * W`` beats of
+zeros. Each word is cleared as it is read, so the next frame starts with
+empty vectors.
+
+``blk_valid`` is held with ``blk_data`` and ``blk_last`` stable until the
+beat is accepted. Backpressure on ``blk_ready`` may last any number of cycles
+and loses nothing. With ``blk_ready`` held high the drain sends one beat a
+cycle.
+
+Drain timing is fixed, so latency can be measured at the port. The first
+beat of a drain is presented (``blk_valid`` rises) at edge ``s + 5``, where
+``s`` is the edge that sets the last vector bit of the frame in any partition,
+provided the frame-end beat was accepted by edge ``s - 3``. The five cycles are
+the partition's ``done`` register, the top's drain start, the read request,
+the partition's read register and the top's output register.
+
+Latency
+-------
+
+The voxel-to-bit latency counts from the edge that accepts the voxel beat
+(edge 0) to the edge that sets a bit of its list in the vector. The pipeline
+sets the first bits at edge 8. Each of the four edge groups (ID bits 1:0) has
+two set ports, so edges 8 to 12 set up to ten IDs of one group. The bound of
+12 cycles therefore holds for every bit of a list that satisfies both of
+these, with no other list in flight:
+
+* the list has at most four words, so the four banks read it in one cycle
+* no edge group holds more than ten of its IDs
+
+This is the latency scope of the design. A list outside it (five or more
+words, or more than ten IDs in one group) is completed at the rate of one bank
+read per bank per cycle and two IDs per group per cycle.
+
+Partition ports
+---------------
+
+Every input is registered at the partition's boundary and every output comes
+from a flip-flop. The partition is clocked from its ``clk`` port, which carries
+``core_clk`` in functional and BIST modes and the partition's shift phase in
+shift mode.
+
+================  =====  ======  =====================================================
+Port              Dir    Width   Description
+================  =====  ======  =====================================================
+``clk``           in     1       clock
+``rst_n``         in     1       core reset, asserted asynchronously, released synchronously by the top
+``key_valid``     in     1       a key for this partition
+``key_data``      in     18      the key
+``key_end``       in     1       frame end: no later key belongs to the frame
+``key_credit``    out    1       one pulse for each key that leaves the input buffer
+``ld_valid``      in     1       one load write
+``ld_mem``        in     3       memory: 0 hash, 1 to 4 banks 0 to 3, 5 seed table
+``ld_addr``       in     9       row
+``ld_data``       in     64      word (seed table: bits 8:0)
+``rd_en``         in     1       read and clear vector word ``rd_addr``
+``rd_addr``       in     4       vector word, 0 to ``W-1``
+``rd_data``       out    64      the word, one cycle after ``rd_en``
+``rd_valid``      out    1       ``rd_data`` holds a read word
+``done``          out    1       frame end seen and every buffer, context and pipeline stage empty
+``bist_mode``     in     1       SRAMs on their BIST ports; a rising edge clears the fail flags
+``bist_valid``    in     1       one march operation
+``bist_write``    in     1       1 write, 0 read and compare
+``bist_addr``     in     9       row
+``bist_data``     in     2       background: bit 0 inverts, bit 1 selects checkerboard
+``bist_fail``     out    5       sticky fail flags: 0 hash, 1 to 4 banks 0 to 3
+``st_hit``        out    1       one pulse for each key that hits in the hash table
+``test_mode``     in     1       scan test mode
+``scan_en``       in     1       scan shift enable
+``scan_in``       in     16      scan chain inputs
+``scan_out``      out    16      scan chain outputs (tied low until scan insertion)
+================  =====  ======  =====================================================
+
+``key_end`` may come with a key or alone. ``done`` rises once a ``key_end`` has
+been seen and all work is finished, and falls at the first ``rd_en`` after it.
+The top holds at most eight keys outstanding in each partition (sent and not
+yet returned by ``key_credit``), and its credit counters start at eight after
+reset.
+
+Hash table and lists
+--------------------
+
+The hash SRAM holds 512 buckets of two ways. A way is 32 bits, way 0 in bits
+31:0 of the word and way 1 in bits 63:32.
+
+=========  =================================================
+Way bits   Field
+=========  =================================================
+0          valid
+9:1        tag, key bits 17:9
+20:10      list pointer ``P``, 0 to 2047
+24:21      word count minus one (1 to 16 words)
+31:25      spare, written 0, ignored
+=========  =================================================
+
+A key is probed at bucket ``key[8:0] XOR seed[key[17:12]]``, where ``seed`` is
+the partition's 64-entry table of 9-bit seeds. It hits when a way is valid and
+its tag equals ``key[17:9]``. If both ways match, way 0 is used. Because the
+seed depends only on the tag, (bucket, tag) gives the key back, and two keys
+never collide on their tag within one bucket.
+
+Word ``i`` of a list with pointer ``P`` is in bank ``(P + i) mod 4`` at row
+``((P + i) div 4) mod 512``. A list word holds six edge IDs:
+
+=========  =================================================
+Word bits  Field
+=========  =================================================
+9:0        ID 0
+19:10      ID 1
+29:20      ID 2
+39:30      ID 3
+49:40      ID 4
+59:50      ID 5
+62:60      count of valid IDs, IDs 0 to count-1 (7 reads as 6)
+63         spare, ignored
+=========  =================================================
+
+An ID at or above ``EDGES`` sets no bit. ID bits 1:0 select the edge group.
+
+Up to eight lists are in flight in a partition. Each cycle each bank serves
+the oldest list that wants it, so a list of up to four words is read in one
+cycle when no older list wants its banks.
+
+DMA records
+-----------
+
+The DMA port is ready only while the core's load mode copy is set and the core
+is out of reset. A record is one header beat followed by ``count`` data beats,
+and ``dma_last`` must be set on its final beat. Data beat ``j`` is written to
+row ``row + j`` of the named memory, one write a cycle.
+
+==========  =================================================
+Header bits Field
+==========  =================================================
+1:0         partition
+3:2         reserved, ignored
+6:4         memory: 0 hash, 1 to 4 banks 0 to 3, 5 seed table
+7           reserved, ignored
+16:8        start row
+17          reserved, ignored
+27:18       count of data beats, 1 to 512
+63:28       reserved, ignored
+==========  =================================================
+
+A seed-table data beat carries the seed in bits 8:0. The hash and bank
+memories have 512 rows and the seed table 64.
+
+These errors set ``STATUS.load_error``:
+
+=======================================================  ==============================================
+Error                                                    Handling
+=======================================================  ==============================================
+memory code 6 or 7, count 0, or ``row + count`` above    no beat of the record is written; beats are
+the memory's rows                                        dropped up to and including ``dma_last``
+``dma_last`` before ``count`` data beats                 the beats before it are written; the next
+                                                         beat is a header
+no ``dma_last`` on data beat ``count``                   the beats up to ``count`` are written; later
+                                                         beats are dropped up to and including
+                                                         ``dma_last``
+``dma_last`` on the header beat                          nothing is written
+=======================================================  ==============================================
+
+After any core reset, and whenever the core's load mode copy changes, the
+loader drops beats up to and including the next ``dma_last`` before it takes a
+header. One lost or extra beat therefore never turns data into a header. The
+host sends a beat with ``dma_last`` set (for example a header with
+``dma_last`` set, which writes nothing and is not an error in this state)
+after entering load mode to start cleanly.
+
+Register map
+------------
+
+The AXI4-Lite slave runs on ``cfg_clk``. Addresses are byte addresses of
+32-bit registers, and bits 1:0 of an address are ignored. An address that no
+register uses reads 0 and ignores writes. Every response is OKAY. The slave
+accepts a write when both ``axi_awvalid`` and ``axi_wvalid`` are high and no
+write response is pending, and raises ``axi_bvalid`` on the next edge. It
+accepts a read when no read data is pending, and raises ``axi_rvalid`` with
+the data on the next edge. ``axi_wstrb`` selects the bytes written.
+
+=======  ===============  ======  ================================================================
+Offset   Name             Access  Fields
+=======  ===============  ======  ================================================================
+0x000    ``ID``           RO      31:16 ``16'hEBC0``; 10:0 ``EDGES``
+0x004    ``CTRL``         RW      0 ``run_en``; 1 ``load_mode``; 2 ``count_clear`` (write 1 clears
+                                  every counter, reads 0)
+0x008    ``STATUS``       RO/W1C  0 ``idle``; 1 ``frame_open``; 2 ``index_valid``; 3 ``run_active``;
+                                  4 ``load_active``; 5 ``bist_busy``; 8 ``proto_error`` (W1C);
+                                  9 ``load_error`` (W1C); 10 ``cfg_reset_seen`` (W1C)
+0x010    ``FRAMES``       RO      frames drained
+0x014    ``VOXELS``       RO      keys probed
+0x018    ``HITS``         RO      hash hits, summed over the four partitions
+0x01C    ``STALLS``       RO      cycles with ``vox_valid`` high and ``vox_ready`` low while
+                                  ``run_active`` is set
+0x020    ``FRAME_CYCLES`` RO      cycles of the last frame, from the edge that accepts its first beat
+                                  to the edge that accepts its last readout beat
+0x024    ``BIST``         RO      19:0 fail flags (bit ``5p + m``: partition ``p``, memory ``m``);
+                                  20 done; 21 pass; 22 refused
+=======  ===============  ======  ================================================================
+
+The counters are 32 bits, live in the core domain and wrap. ``run_active``
+and ``load_active`` are the core's copies of ``run_en`` and ``load_mode``.
+The core takes new values of both only while it is idle between frames: no
+frame open, no drain in progress, no BIST running and the input buffer empty.
+``idle`` reports exactly that condition.
+
+``index_valid`` is set when ``load_active`` falls and no load error occurred
+since it rose. It is cleared when ``load_active`` rises, when a BIST
+completes and by ``rst_n``.
+
+Where requests meet
+-------------------
+
+===================================================  ====================================================
+Case                                                 Outcome
+===================================================  ====================================================
+a key probed while its table is loaded               cannot occur: keys are accepted only with load mode
+                                                     clear, and load mode changes only while idle
+two lists wanting one bank in one cycle              the older list (allocated first) is served
+two IDs of one group in one cycle                    both are set by the group's two set ports; the
+                                                     order among pending IDs of a group is free
+more than two IDs of one group pending               they wait in the group's storage; order is free
+a readout word being set                             cannot occur: the drain starts only when every
+                                                     partition is done; were both to meet, the set wins
+AXI clearing a status flag as the core sets it       the set wins and the flag stays 1
+``count_clear`` while a counter increments           the clear wins and that cycle's event is not counted
+AXI reading a counter as it changes                  the read returns the value at the ``cfg_clk`` edge
+                                                     that raises ``axi_rvalid``
+write and read on the AXI slave together             independent; each channel answers in order
+BIST start while a frame is open, a drain runs,      refused: the TAP and ``BIST`` read done and refused,
+load mode is set or a BIST runs                      and no SRAM is touched
+===================================================  ====================================================
+
+Memory BIST
+-----------
+
+One controller in the top drives a march to all 20 SRAMs at once through
+their BIST ports, one operation a cycle, and each partition compares read data
+beside each SRAM into a sticky fail flag. The march is the 14N test of
+*Manufacturing Test* (lecture notes, section "O(n) March Test for Memories")
+with a solid background, followed by a checkerboard element:
+
+=========  ====================================  ==========
+Element    Operations on each row                 Order
+=========  ====================================  ==========
+M0         write 0                                up
+M1         read 0, write 1, read 1                up
+M2         read 1, write 0, read 0                up
+M3         read 0, write 1, read 1                down
+M4         read 1, write 0, read 0                down
+M5         read 0                                 up
+M6         write C, read C, write ~C, read ~C     up
+=========  ====================================  ==========
+
+``C`` is the checkerboard word: bit ``i`` of row ``r`` is ``i[0] XOR r[0]``.
+On the partition port, the word for ``bist_data = {cb, inv}`` at row ``r`` is
+``{64{inv}} XOR (cb ? C(r) : 0)``. M0 to M5 take ``14 * 512 = 7168`` cycles
+and M6 ``4 * 512 = 2048``, 9,216 in all. The controller adds at most 16
+cycles of start and pipeline drain.
+
+The march detects stuck-at, transition, inter-word coupling and address
+decoder faults, and M6 detects coupling between neighbouring bits of one word.
+Coupling between bits of one word that are not neighbours is not covered,
+because the seven backgrounds that would cover it need over 50,000 cycles
+against the 10,000-cycle bound.
+
+A BIST starts only while the core is idle and not in load mode, otherwise it
+is refused. A completed BIST leaves march data in every SRAM, so it clears
+``index_valid``, and frames are refused (``vox_ready`` stays low) until the
+next load.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1: the 16-state controller, a 4-bit instruction
+register that captures ``4'b0001``, BYPASS and IDCODE. The block has no pads
+and so no boundary-scan register, and the EXTEST and SAMPLE/PRELOAD codes
+select BYPASS. ``trst_n`` and five cycles of ``tms`` high both reach
+Test-Logic-Reset, which selects IDCODE.
+
+==========  ===============  =====  ===========================================================
+Code        Instruction      DR     Description
+==========  ===============  =====  ===========================================================
+``0001``    IDCODE           32     ``32'h1EBC0001``
+``1000``    BIST_START       1      Update-DR with bit 0 set requests a BIST
+``1001``    BIST_STATUS      23     captures 0 done; 1 pass; 2 refused; 22:3 fail flags
+``1111``    BYPASS           1      bypass
+others      BYPASS           1      bypass
+==========  ===============  =====  ===========================================================
+
+Data registers shift least significant bit first. The start request crosses
+to ``core_clk`` through a synchronizer. BIST_STATUS captures the result as
+static data qualified by a synchronized done flag, and bits 22:1 read 0 while
+done is 0. Read BIST_STATUS at least four ``tck`` cycles after the Update-DR of
+BIST_START so that the previous result has been cleared.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer on its own clock. While a domain is in reset, none of its ports
+accepts a transfer: ``vox_ready``, ``dma_ready`` and ``blk_valid`` are 0 in
+core reset, and ``axi_awready``, ``axi_wready``, ``axi_arready``,
+``axi_bvalid`` and ``axi_rvalid`` are 0 in AXI reset.
+
+=============  ===================  ==================================================================
+Reset          Minimum length       Effect
+=============  ===================  ==================================================================
+``rst_n``      4 ``core_clk``       clears the core: input buffer, partitions' pipelines and contexts,
+               cycles               the four vectors, readout, loader, counters, BIST controller and
+                                    its result, ``index_valid``, the error flags and the core's copies
+                                    of ``run_en`` and ``load_mode``. The seed tables return to 0 and
+                                    SRAM contents are kept, so the index must be loaded again. The AXI
+                                    registers and the TAP are not affected. After release the core
+                                    copies the AXI control register, since it is idle.
+``cfg_rst_n``  4 ``core_clk``       clears ``CTRL`` and the AXI channel state. The core is not touched
+               cycles               in mid-frame: it takes the cleared ``CTRL`` at its next idle point,
+                                    and sets ``STATUS.cfg_reset_seen``.
+``trst_n``     2 ``tck`` cycles     puts the TAP in Test-Logic-Reset with IDCODE selected. A running
+                                    BIST continues, and its result stays readable.
+=============  ===================  ==================================================================
+
+The lengths cover the two synchronizer stages of the reset's own domain and
+the detection of ``cfg_rst_n`` in the core domain, which is by asynchronous
+clear and so sees a pulse of any length. The first transfer after a reset may
+come in the first cycle after the port's ready rises. In test mode the reset
+synchronizers are bypassed, so the reset ports act directly.
+
+Scan
+----
+
+Scan flip-flops are added after synthesis. ``test_mode`` high selects test
+clocking and bypasses the reset synchronizers. With ``test_mode`` and
+``scan_en`` high, the top's four phase gates pass one ``core_clk`` pulse in
+four, phase ``q`` on core cycle ``q`` of the free-running phase counter.
+Partition ``p`` is on phase ``p``. With ``scan_en`` low, every gate passes
+``core_clk`` for capture. The AXI domain is switched onto phase 3 in test
+mode.
+
+===================  ======================================================
+Scan port bits       Chain
+===================  ======================================================
+``2q``, ``2q + 1``   the top's two chains on phase ``q`` (q = 0 to 3)
+``8 + 16p + c``      chain ``c`` of partition ``p`` (c = 0 to 15)
+===================  ======================================================
+
+The TAP, its registers and the phase counter are not in any chain.

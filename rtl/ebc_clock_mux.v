@@ -1,0 +1,18 @@
+// Clock multiplexer
+
+module ebc_clock_mux (
+    input  wire clk0,
+    input  wire clk1,
+    input  wire select,
+    output wire clk_out
+);
+
+    // select is static in operation, so a plain cell mux serves
+    sg13g2_mux2_2 u_mux (
+        .A0(clk0),
+        .A1(clk1),
+        .S(select),
+        .X(clk_out)
+    );
+
+endmodule
