@@ -59,7 +59,7 @@ Port               Dir    Width   Clock       Description
 ``tdo``            out    1       tck         changes on the falling edge; 0 outside Shift-IR and Shift-DR
 ``trst_n``         in     1       async       TAP reset
 ``test_mode``      in     1       static      scan test mode
-``scan_en``        in     1       static      scan shift enable
+``scan_en``        in     1       static      scan shift enable, held for a whole load
 ``scan_in``        in     72      shift_clk*  scan chain inputs, see `Scan`_
 ``scan_out``       out    72      shift_clk*  scan chain outputs, see `Scan`_
 =================  =====  ======  ==========  ====================================================
@@ -244,18 +244,18 @@ is out of reset. A record is one header beat followed by ``count`` data beats,
 and ``dma_last`` must be set on its final beat. Data beat ``j`` is written to
 row ``row + j`` of the named memory, one write a cycle.
 
-==========  =================================================
-Header bits Field
-==========  =================================================
-1:0         partition
-3:2         reserved, ignored
-6:4         memory: 0 hash, 1 to 4 banks 0 to 3, 5 seed table
-7           reserved, ignored
-16:8        start row
-17          reserved, ignored
-27:18       count of data beats, 1 to 512
-63:28       reserved, ignored
-==========  =================================================
+============  =================================================
+Header bits   Field
+============  =================================================
+1:0           partition
+3:2           reserved, ignored
+6:4           memory: 0 hash, 1 to 4 banks 0 to 3, 5 seed table
+7             reserved, ignored
+16:8          start row
+17            reserved, ignored
+27:18         count of data beats, 1 to 512
+63:28         reserved, ignored
+============  =================================================
 
 A seed-table data beat carries the seed in bits 8:0. The hash and bank
 memories have 512 rows and the seed table 64.
@@ -293,25 +293,25 @@ write response is pending, and raises ``axi_bvalid`` on the next edge. It
 accepts a read when no read data is pending, and raises ``axi_rvalid`` with
 the data on the next edge. ``axi_wstrb`` selects the bytes written.
 
-=======  ===============  ======  ================================================================
-Offset   Name             Access  Fields
-=======  ===============  ======  ================================================================
-0x000    ``ID``           RO      31:16 ``16'hEBC0``; 10:0 ``EDGES``
-0x004    ``CTRL``         RW      0 ``run_en``; 1 ``load_mode``; 2 ``count_clear`` (write 1 clears
-                                  every counter, reads 0)
-0x008    ``STATUS``       RO/W1C  0 ``idle``; 1 ``frame_open``; 2 ``index_valid``; 3 ``run_active``;
-                                  4 ``load_active``; 5 ``bist_busy``; 8 ``proto_error`` (W1C);
-                                  9 ``load_error`` (W1C); 10 ``cfg_reset_seen`` (W1C)
-0x010    ``FRAMES``       RO      frames drained
-0x014    ``VOXELS``       RO      keys probed
-0x018    ``HITS``         RO      hash hits, summed over the four partitions
-0x01C    ``STALLS``       RO      cycles with ``vox_valid`` high and ``vox_ready`` low while
-                                  ``run_active`` is set
-0x020    ``FRAME_CYCLES`` RO      cycles of the last frame, from the edge that accepts its first beat
-                                  to the edge that accepts its last readout beat
-0x024    ``BIST``         RO      19:0 fail flags (bit ``5p + m``: partition ``p``, memory ``m``);
-                                  20 done; 21 pass; 22 refused
-=======  ===============  ======  ================================================================
+=======  ================  ======  ================================================================
+Offset   Name              Access  Fields
+=======  ================  ======  ================================================================
+0x000    ``ID``            RO      31:16 ``16'hEBC0``; 10:0 ``EDGES``
+0x004    ``CTRL``          RW      0 ``run_en``; 1 ``load_mode``; 2 ``count_clear`` (write 1 clears
+                                   every counter, reads 0)
+0x008    ``STATUS``        RO/W1C  0 ``idle``; 1 ``frame_open``; 2 ``index_valid``; 3 ``run_active``;
+                                   4 ``load_active``; 5 ``bist_busy``; 8 ``proto_error`` (W1C);
+                                   9 ``load_error`` (W1C); 10 ``cfg_reset_seen`` (W1C)
+0x010    ``FRAMES``        RO      frames drained
+0x014    ``VOXELS``        RO      keys probed
+0x018    ``HITS``          RO      hash hits, summed over the four partitions
+0x01C    ``STALLS``        RO      cycles with ``vox_valid`` high and ``vox_ready`` low while
+                                   ``run_active`` is set
+0x020    ``FRAME_CYCLES``  RO      cycles of the last frame, from the edge that accepts its first beat
+                                   to the edge that accepts its last readout beat
+0x024    ``BIST``          RO      19:0 fail flags (bit ``5p + m``: partition ``p``, memory ``m``);
+                                   20 done; 21 pass; 22 refused
+=======  ================  ======  ================================================================
 
 The counters are 32 bits, live in the core domain and wrap. ``run_active``
 and ``load_active`` are the core's copies of ``run_en`` and ``load_mode``.
@@ -416,7 +416,9 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer on its own clock. While a domain is in reset, none of its ports
 accepts a transfer: ``vox_ready``, ``dma_ready`` and ``blk_valid`` are 0 in
 core reset, and ``axi_awready``, ``axi_wready``, ``axi_arready``,
-``axi_bvalid`` and ``axi_rvalid`` are 0 in AXI reset.
+``axi_bvalid`` and ``axi_rvalid`` are 0 in AXI reset. The AXI slave keeps
+working while only the core is in reset, and a read then returns the core's
+reset values (counters, status flags and ``BIST`` read 0).
 
 =============  ===================  ==================================================================
 Reset          Minimum length       Effect
@@ -448,6 +450,9 @@ Scan flip-flops are added after synthesis. ``test_mode`` high selects test
 clocking and bypasses the reset synchronizers. With ``test_mode`` and
 ``scan_en`` high, the top's four phase gates pass one ``core_clk`` pulse in
 four, phase ``q`` on core cycle ``q`` of the free-running phase counter.
+The counter is 0 in the first core cycle after ``rst_n`` is released and
+counts up by one each cycle, so the tester aligns its scan data to the
+release of ``rst_n``.
 Partition ``p`` is on phase ``p``. With ``scan_en`` low, every gate passes
 ``core_clk`` for capture. The AXI domain is switched onto phase 3 in test
 mode.

@@ -1,0 +1,131 @@
+Design review
+=============
+
+Before design work started, the plan was checked by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans and the design's own
+hazards. Each finding below was shown with a failing case, and the plan was
+changed as its fix column says. A later change to the architecture is checked
+the same way, and its findings are added to this table.
+
+The last column names the test or run that covers each finding. Where that
+test has not been written yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With one fixed XOR fold, a two-way table cannot hold more than about
+       200 keys in a partition before some bucket needs a third key (18% of
+       random trials succeed at 200 keys, none at 300). About 80% of the hash
+       and bank memory could never be used.
+     - Seeded fold. The bucket is ``key[8:0] XOR seed[key[17:12]]``, with 64
+       loadable 9-bit seeds in each partition that the index builder picks one
+       tag group at a time. Trials placed 512 keys.
+     - ``model/capacity.py`` reports the keys that the builder places on
+       random and clustered roadmaps (not yet written). The capacity goes into
+       *Specification*, section "Key capacity", once it is measured. A bench
+       run that loads an index at that capacity and checks every key (not yet
+       written).
+   * - R2
+     - high
+     - ``cfg_rst_n`` asserted at voxel 2,000 cleared run enable and the hash
+       setting asynchronously to ``core_clk``. Keys in flight were probed
+       with the wrong setting, and ``vox_ready`` fell in an open frame.
+     - The core keeps its own copies of run enable and load mode and takes
+       new values only while idle between frames. A lone ``cfg_rst_n`` sets
+       ``STATUS.cfg_reset_seen`` and changes nothing else in the core.
+     - A bench run with ``cfg_rst_n`` alone in mid-frame, in which the frame
+       completes and matches the model, and an AXI access in the first cycle
+       after release (not yet written).
+   * - R3
+     - high
+     - A lone voxel with a 4-word list of 24 IDs. With two set ports per
+       group, a list with seven or more IDs in one group (99% of random
+       lists) set its last bit at edge 13 or later. The earlier stage table
+       followed only the first ID.
+     - The pipeline was shortened so that the first bits are set at edge 8.
+       The latency scope that the two set ports per group allow is stated in
+       *Interfaces and registers*, section "Latency".
+     - Bench run ``+test=latency``, which checks every bit of the worst list
+       inside the scope, prints ``FIGURE latency_cycles`` and reports the
+       latency of a list outside the scope (bench not yet written).
+   * - R4
+     - medium
+     - A core reset after two data beats of a DMA record turned the third
+       data beat into a header, and every later beat was written as data to
+       the wrong memory. Clearing load mode in mid-record, or an overrun, did
+       the same.
+     - ``dma_last`` marks the last beat of every record. After a reset or a
+       change of load mode the loader drops beats up to the next
+       ``dma_last``. A count or row out of range sets ``STATUS.load_error``.
+     - Bench runs with a core reset in mid-record, load mode cleared in
+       mid-record and an overrun, each followed by a clean record that must
+       load correctly (not yet written).
+   * - R5
+     - medium
+     - A BIST start from the TAP at voxel 1,000 moved every SRAM onto its
+       BIST port in mid-frame. The frame was corrupted, and the index held
+       march data while the status still showed idle and run enable on.
+     - BIST starts only while the core is idle and not in load mode, and is
+       refused otherwise. A completed BIST clears ``index_valid``, and frames
+       are refused until the next load.
+     - A bench run in which a BIST start in mid-frame is refused and the
+       frame completes, and frames after a BIST are refused until a load (not
+       yet written).
+   * - R6
+     - medium
+     - Counters on ``cfg_clk`` fed by one-cycle core pulses missed every other
+       pulse, so a 4,000-voxel frame was counted as 2,000 voxels.
+     - The counters are in the core domain, with an adder for up to four hits
+       a cycle, and AXI reads them over the timed synchronous path.
+     - A bench check that every counter equals the model's count after the
+       workload run (not yet written).
+   * - R7
+     - medium
+     - With one data bit per write, every word holds all zeros or all ones,
+       so a coupling fault between two bits of one word (a rising bit 0
+       forcing bit 1 high) is never seen. Seven backgrounds would find it but
+       need over 50,000 cycles.
+     - A background select adds a checkerboard element (2,048 cycles) to the
+       14N march (7,168 cycles). The faults left uncovered are stated in
+       *Interfaces and registers*, section "Memory BIST".
+     - ``scripts/bist_faults.sh``, a testbench that injects stuck-at,
+       transition, inter-word coupling, neighbouring-bit coupling and decoder
+       faults and expects each to be detected (not yet written). Bench run
+       ``+test=bist`` on the routed netlist, which prints
+       ``FIGURE bist_cycles`` (bench not yet written, no routed netlist yet).
+   * - R8
+     - medium
+     - An outline sized from the synthesized area (290,000 um2 and the SRAMs)
+       at 52% reaches about 57% once scan (15 um2 a flop) and clock tree and
+       repair (15 to 20%) are added.
+     - The outline is sized from the placed estimate, about 2.18 mm2 or
+       1,870 by 1,170 um, as derived in *Specification*, section "Partition
+       outline".
+     - The utilization script on the placed partition, which checks 52% and
+       1.6:1 (not yet written).
+   * - R9
+     - low
+     - Six top chains over four shift phases gave phases of 512, 512, 256 and
+       256 top flops, a 9% imbalance in shift current.
+     - Eight top chains, two a phase.
+     - The scan flush script and its chain report for each phase (not yet
+       written).
+
+These budgets were also recomputed and found sound: the eight-entry credit
+loop against a round trip of about five cycles, the drain of 48 and 64 beats
+at 768 and 1,024 edges, the list capacity of 2,048 words, the SRAM read path
+(about 0.8 ns of slack at the slow corner with 5% derate), the clock insertion
+of about 3.5 ns against 5.1 ns, the IR-drop shares, the port counts, the
+corridor and die arithmetic and the gating of the shift phases. Because the
+tree takes about 3.5 ns of the period, the output budgets must be constrained
+from the mean clock arrival at the port registers (``at_mean_arrival``), as
+the timing rules of the sign-off command require.

@@ -1,0 +1,232 @@
+Integration notes
+=================
+
+Hawarden-EBC is delivered as one hardened block, ``ebc_top``, which contains
+four placed copies of the hardened partition ``ebc_partition``. You place
+``ebc_top`` in the motion-planning processor between the voxelizer on its west
+side and the graph-search block on its east side, with the DMA and the AXI4-Lite
+interconnect to the north and the clocks, resets and test access to the south.
+The ports, formats and registers are given in *Interfaces and registers*, and
+the sizes, floorplan and budgets in *Specification*.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout, for the top and for the
+partition.
+
+==============  ==============================================================
+View            Contents
+==============  ==============================================================
+GDS             the routed layout, with the partitions in place
+LEF             the abstract, with the pins, supply taps and obstructions
+Liberty         timing models at the slow, typical and fast corners
+netlist         the routed Verilog netlist
+SPEF            extracted parasitics of the routed layout
+SDC             one constraint file for each mode (``func``, ``bist``, ``shift``)
+pin order       the pin sides and order used by the floorplan
+==============  ==============================================================
+
+The BIST and shift-mode simulation results of the routed netlist are handed
+over with the views.
+
+Clocks
+------
+
+=============  ==========  ===============================================================
+Port           Frequency   What you provide
+=============  ==========  ===============================================================
+``core_clk``   115.2 MHz   the core clock, shared with the voxelizer
+``cfg_clk``    57.6 MHz    ``core_clk`` divided by two, rising edges aligned with it
+``tck``        10 MHz      the test clock, asynchronous to the others
+=============  ==========  ===============================================================
+
+Every path between ``core_clk`` and ``cfg_clk`` is timed as a synchronous
+path, so you must deliver the two clocks to the block's ports with their rising
+edges aligned. Any skew between them at the ports comes out of those paths'
+slack. The clock ports are at the middle of the south edge.
+
+The insertion delay from the ``core_clk`` port to every flop and SRAM clock
+pin inside the block is at most 5.1 ns. You balance the voxelizer and
+graph-search clock trees to the block's insertion delay given in its Liberty
+model, because the voxel and blocked-edge ports are timed against them.
+
+In scan shift you drive ``core_clk`` as usual, and the block makes its own
+shift clocks from it. ``cfg_clk`` is not used in test mode.
+
+Resets
+------
+
+=============  ==========  ==========================================
+Port           Domain      Clock that must run during the reset
+=============  ==========  ==========================================
+``rst_n``      core        ``core_clk``
+``cfg_rst_n``  AXI         ``cfg_clk`` and ``core_clk``
+``trst_n``     TAP         ``tck``
+=============  ==========  ==========================================
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain, so its clock must run while it is asserted. No order is needed
+between the three resets, and each may be asserted alone at any time. What
+each reset does to the other domains, and its minimum length, are given in
+*Interfaces and registers*, section "Resets". At power-up you assert all three
+together, start the clocks, hold the resets for at least their minimum length
+and then release them in any order.
+
+In test mode the reset synchronizers are bypassed and the reset ports act
+directly, so hold them released during shift and capture.
+
+Bring-up
+--------
+
+After reset the block refuses voxels until an index is loaded. Use this
+sequence over AXI and the DMA port:
+
+#. Write ``CTRL.load_mode`` to 1 and wait until ``STATUS.load_active`` is set.
+#. Send one beat with ``dma_last`` set (a header alone is enough) so that the
+   loader starts on a record boundary.
+#. Send the records of every partition: the hash table, the four banks and
+   the seed table.
+#. Write ``CTRL.load_mode`` to 0, then check that ``STATUS.index_valid`` is set
+   and ``STATUS.load_error`` is clear.
+#. Write ``CTRL.run_en`` to 1 and wait until ``STATUS.run_active`` is set.
+
+The block then accepts frames on the voxel port and drains each frame on the
+blocked-edge port. A BIST or an ``rst_n`` leaves the block without a valid
+index, and you repeat the sequence.
+
+Power
+-----
+
+The block has one supply net (``VDD``) and one ground net (``VSS``). The top
+carries them on horizontal TopMetal2 straps, and the chip's TopMetal2 straps
+connect to the block at six taps per rail. The taps are the block's supply
+pins in its LEF. Connect all six of each rail, because the block's grid and
+its IR-drop budget assume current enters at every tap.
+
+The block's static IR-drop limit counts from the taps, so the drop in your
+own grid down to the taps is part of the chip's budget, not the block's.
+TopMetal2 over the block carries power only. Route over the block only where
+its LEF leaves a layer free.
+
+Pin sides
+---------
+
+==================  ================================================  ======================
+Interface           Ports                                             Side
+==================  ================================================  ======================
+voxel in            ``vox_valid``, ``vox_ready``, ``vox_data``        west, at the spine
+blocked-edge out    ``blk_valid``, ``blk_ready``, ``blk_data``,       east, at the spine
+                    ``blk_last``
+DMA load            ``dma_valid``, ``dma_ready``, ``dma_data``,       north
+                    ``dma_last``
+AXI4-Lite           ``axi_*``                                         north
+clocks and resets   ``core_clk``, ``cfg_clk``, ``rst_n``,             south, at the channel
+                    ``cfg_rst_n``
+TAP                 ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``    south
+scan                ``test_mode``, ``scan_en``, ``scan_in``,          south
+                    ``scan_out``
+==================  ================================================  ======================
+
+The voxel and blocked-edge budgets assume that the voxelizer and the
+graph-search block are placed against the west and east edges.
+
+Instantiation
+-------------
+
+The block has no parameters. Its size (``EDGES``, edges per partition) is
+fixed in ``rtl/ebc_defines.vh`` and can be read back from the ``ID``
+register. Instantiate it as follows:
+
+.. code:: verilog
+
+   ebc_top u_ebc (
+       .core_clk    (core_clk),
+       .cfg_clk     (cfg_clk),
+       .rst_n       (core_rst_n),
+       .cfg_rst_n   (cfg_rst_n),
+       .vox_valid   (vox_valid),
+       .vox_ready   (vox_ready),
+       .vox_data    (vox_data),
+       .blk_valid   (blk_valid),
+       .blk_ready   (blk_ready),
+       .blk_data    (blk_data),
+       .blk_last    (blk_last),
+       .dma_valid   (ebc_dma_valid),
+       .dma_ready   (ebc_dma_ready),
+       .dma_data    (ebc_dma_data),
+       .dma_last    (ebc_dma_last),
+       .axi_awvalid (ebc_awvalid),
+       .axi_awready (ebc_awready),
+       .axi_awaddr  (ebc_awaddr),
+       .axi_wvalid  (ebc_wvalid),
+       .axi_wready  (ebc_wready),
+       .axi_wdata   (ebc_wdata),
+       .axi_wstrb   (ebc_wstrb),
+       .axi_bvalid  (ebc_bvalid),
+       .axi_bready  (ebc_bready),
+       .axi_bresp   (ebc_bresp),
+       .axi_arvalid (ebc_arvalid),
+       .axi_arready (ebc_arready),
+       .axi_araddr  (ebc_araddr),
+       .axi_rvalid  (ebc_rvalid),
+       .axi_rready  (ebc_rready),
+       .axi_rdata   (ebc_rdata),
+       .axi_rresp   (ebc_rresp),
+       .tck         (tck),
+       .tms         (tms),
+       .tdi         (ebc_tdi),
+       .tdo         (ebc_tdo),
+       .trst_n      (trst_n),
+       .test_mode   (test_mode),
+       .scan_en     (scan_en),
+       .scan_in     (ebc_scan_in),
+       .scan_out    (ebc_scan_out)
+   );
+
+Tie ``test_mode`` and ``scan_en`` low outside scan test. ``tdo`` is driven 0
+outside the Shift-IR and Shift-DR states rather than released, so connect it
+to the next device of your TAP chain or through a multiplexer, never to a
+shared line.
+
+Test mode and scan
+------------------
+
+Set ``test_mode`` high for the whole scan test. ``scan_en`` high shifts and
+low captures. While ``scan_en`` is high, the top's four phase gates pass one
+``core_clk`` pulse in four, one phase after another, and each chain shifts on
+the pulses of its own phase. Partition ``p`` shifts on phase ``p``, and the
+top's eight chains are split two to a phase. Capture uses every gate on
+``core_clk``. The 72 chains and their scan port bits are listed in
+*Interfaces and registers*, section "Scan".
+
+No chain holds more than 256 flops, so a full load or unload takes 256 pulses
+of each phase, which is 1,024 ``core_clk`` cycles (8.9 us at 115.2 MHz). Apply
+each chain's data and sample its output around its own phase's pulse, within
+the scan port budget of 40% of the shift period outside the block. The TAP and
+the phase counter are not in any chain, so the TAP stays usable throughout the
+scan test.
+
+BIST through the TAP
+--------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, BYPASS, IDCODE
+and two private instructions for BIST. The block has no boundary-scan
+register. The instruction codes and data register layouts are in
+*Interfaces and registers*, section "TAP".
+
+To run the memory BIST:
+
+#. Check over AXI that ``STATUS.idle`` is set and ``STATUS.load_active`` is
+   clear. Otherwise the start is refused.
+#. Load the ``BIST_START`` instruction, shift a 1 into its data register and
+   pass through Update-DR.
+#. Load ``BIST_STATUS`` after the wait that *Interfaces and registers* gives
+   in section "TAP".
+#. Capture and shift ``BIST_STATUS`` until its done bit is set. The length of
+   a BIST is derived in *Specification*, section "Configuration and test".
+#. Read the pass bit. If it is clear, the fail bits name the SRAMs that
+   failed. The refused bit shows a start that was refused.
+#. Load the index again before you enable frames.
+
+The same result can be read over AXI in the ``BIST`` register.

@@ -1,0 +1,454 @@
+Specification
+=============
+
+Hawarden-EBC is the roadmap edge-blocking checker of the manipulator
+motion-planning processor. For every occupied voxel that the voxelizer reports,
+it marks the roadmap edges that the voxel blocks, and at the end of each frame
+it hands the blocked-edge vector to the graph-search block. It is built in IHP
+SG13G2 with the kit's standard cells and 20 single-port SRAMs of 512 words by
+64 bits (``RM_IHPSG13_1P_512x64_c2_bm_bist``), and it is signed off at
+115.2 MHz at the slow corner (1.08 V, 125 C).
+
+The block is a top level, ``ebc_top``, placed around four identical hardened
+partitions of module ``ebc_partition``. Each partition owns a quarter of the
+roadmap's edges. The top's own logic (input stream, readout, configuration and
+test) lies in a spine between the partitions. The ports, beat and record
+formats, registers, resets and the outcome wherever two requests meet are
+given in *Interfaces and registers*, and you should read this document
+together with it.
+
+Data flow
+---------
+
+The voxelizer sends one 18-bit voxel key per beat on a 32-bit valid/ready
+stream, with frame marks. The top registers each key at the west end of the
+spine and broadcasts it to all four partitions. A partition looks the key up
+in its own index and sets the bits of the edges that the key blocks. When the
+frame ends and every partition has finished, the top drains the four vectors
+on the 64-bit blocked-edge stream and clears them.
+
+Each partition contains three units:
+
+Hash probe
+   A two-way bucket table in one SRAM. The key's upper nine bits are the tag,
+   and the bucket is the key's lower nine bits XORed with a 9-bit seed that
+   the tag selects from a 64-entry seed table in flops. Because the seed
+   depends only on the tag, a bucket and a tag give the key back exactly. A
+   hit gives a list pointer and a word count.
+
+List fetch
+   A list is a run of consecutive words spread across four bank SRAMs, six
+   10-bit edge IDs a word. Up to eight lists are in flight, and each cycle
+   every bank serves the oldest list that wants it.
+
+Scatter-merge
+   The fetched IDs are sorted into four edge groups by ID bits 1:0. Each group
+   has a queue and two set ports, and each set port ORs one bit into the
+   vector of ``EDGES`` flops.
+
+The top contains three units:
+
+Readout
+   Drains the vectors of partitions 0, 1, 2 and 3 in turn, lowest edge first,
+   and clears each word as it is read. The voxel port stalls during the
+   drain, so frames never overlap.
+
+Configuration
+   Loads the index from the chip's DMA while the engine is idle, and holds
+   control, status and counters behind an AXI4-Lite slave on ``cfg_clk``. The
+   core keeps its own copies of run enable and load mode and takes new values
+   only while idle between frames.
+
+Test
+   Contains the memory BIST controller, an IEEE 1149.1 TAP that starts it and
+   reads its result, and the shift clock gates for scan.
+
+Sizes
+-----
+
+The size parameter ``EDGES`` (edges per partition) is a multiple of 64 from
+768 to 1,024, planned at 1,024. Every other size below follows from it or
+from the SRAM.
+
+==========================  ===============  ======================================
+Quantity                    At 1,024 edges   Arithmetic
+==========================  ===============  ======================================
+roadmap edges               4,096            4 partitions x ``EDGES`` (3,072 at 768)
+vector words a partition    16               ``EDGES`` / 64 (12 at 768)
+drain beats a frame         64               4 x 16 (48 at 768)
+key slots a partition       1,024            512 buckets x 2 ways
+list words a partition      2,048            4 banks x 512 rows, 11-bit pointer
+edge ID slots a partition   12,288           2,048 words x 6 IDs
+longest list                96 IDs           16 words x 6 IDs
+seed table flops            576              64 seeds x 9 bits
+==========================  ===============  ======================================
+
+Key capacity
+~~~~~~~~~~~~
+
+The key capacity of a partition is the number of keys that the index builder
+places without a third key in any bucket. The index builder is part of the
+host software, and the reference model contains a copy of it. It chooses the
+seeds one tag group at a time. ``model/capacity.py`` measures the capacity
+with the model's builder on random and clustered roadmaps. A single fixed XOR
+fold (no seeds) runs out of room at about 200 keys, which is why the seed
+table exists.
+
+Pipeline and latency
+--------------------
+
+Edges are counted on ``core_clk`` from the edge that accepts the voxel beat.
+Each stage is placed where its registers meet the next stage's inputs in one
+cycle.
+
+====  ===========================================================  =================================
+Edge  Stage                                                        Placed
+====  ===========================================================  =================================
+0     voxel accepted into the top's input register                 west end of the spine
+1     partition key register                                       partition key ports
+2     hash SRAM samples the bucket address (seeded XOR in front)   hash SRAM address pins
+3     probe read register                                          hash SRAM output pins
+4     tag compare, context allocation and bank arbitration into    logic band
+      the bank address registers
+5     bank SRAMs sample the address                                bank SRAM pins
+6     bank read registers                                          channel between the bank rows
+7     group sort into the set-port registers                       top of the corridor
+8     first vector flops set                                       vector, beside the spine edge
+====  ===========================================================  =================================
+
+The latency target is 12 core cycles from the accepting edge to the edge that
+sets each bit of the voxel's list. The pipeline takes eight, which leaves
+four more edges in which each group's two set ports keep setting bits. The
+range of lists for which this holds is stated in *Interfaces and registers*,
+section "Latency".
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The SRAM's clock-to-output in the kit's slow-corner Liberty is 6.4 to 6.6 ns
+of the 8.68 ns period. With the 5% late derate (0.33 ns) and the 0.26 ns setup
+uncertainty, at most 8.68 - 6.93 - 0.26 = 1.49 ns is left for the wire and the
+capturing register's setup. Every SRAM output therefore goes straight into a
+register placed at its pins, with no logic in between. The SRAM's input setup
+is about 1 ns, so the address and control inputs also come from registers
+near the pins. The SRAM clock pins may be clocked up to 0.4 ns early to widen
+the read path (see `Clock tree budget`_).
+
+Throughput and frame budget
+---------------------------
+
+The sustained rate is one voxel a cycle with lists that average eight edges
+across the four partitions, so each partition sees about two IDs a voxel.
+That is one list word against four bank reads and two IDs against eight set
+ports a cycle. Only bank hot spots and long lists in one group stall the
+stream. Each partition buffers eight keys and returns a registered credit.
+The credit round trip is about five cycles, shorter than the eight-entry
+buffer, so credits never limit a steady stream.
+
+A frame is counted from the edge that accepts its first beat to the edge that
+accepts its last readout beat. For a 4,000-voxel frame with the frame marks on
+the first and last key beats, at 1,024 edges:
+
+=====================================================  =======
+Event                                                  Edge
+=====================================================  =======
+first key accepted                                     0
+last key accepted                                      3,999
+last bit set (at most 12 edges later)                  4,011
+first drain beat presented (5 edges later)             4,016
+last of 64 drain beats accepted (63 edges later)       4,079
+=====================================================  =======
+
+Without stalls the frame takes at most 4,079 cycles against the
+specification's bound of 4,199 (under 4,200), which leaves 120 cycles for
+stalls. At 768 edges the
+drain is 48 beats and the frame 4,063 cycles. Marks sent on separate
+marks-only beats add one cycle each.
+
+Configuration and test
+----------------------
+
+The index is loaded over the DMA port in load mode, which the ``CTRL``
+register enables while the core is idle. The top drives a registered load bus
+along the spine with one valid per partition, so the four partitions stay
+identical. Frames are accepted only with the index valid and load mode clear.
+
+Memory BIST runs on ``core_clk``. One controller in the top sends march
+operations to all 20 SRAMs at once through each macro's BIST port, and each
+partition compares read data beside every SRAM into a sticky fail flag. The
+march is the 14N test of *Manufacturing Test* (lecture notes, section "O(n)
+March Test for Memories"), and the fault models it must detect (stuck-at,
+transition, coupling and address decoder faults) are those of the same notes,
+section "Functional Test Generation". A checkerboard element follows the
+march. The cycle count is:
+
+===================================  =============================
+Part                                 Cycles
+===================================  =============================
+14N march, solid data                14 x 512 = 7,168
+checkerboard element                 4 x 512 = 2,048
+start and pipeline drain, at most    16
+total, at most                       9,232 (80.1 us)
+===================================  =============================
+
+This is within the 10,000-cycle target with 768 cycles to spare. The faults
+that the march covers, and those it does not, are stated in *Interfaces and
+registers*, section "Memory BIST". BIST is started and read through the TAP.
+The start request crosses from ``tck`` through a synchronizer, and the result
+is read back as static data qualified by a synchronized done flag.
+
+Clocking
+--------
+
+=================  =========  ==========  ===============================================
+Clock              Frequency  Period      Source and relation
+=================  =========  ==========  ===============================================
+``core_clk``       115.2 MHz  8.68 ns     port, four times the depth sensor's pixel clock
+``cfg_clk``        57.6 MHz   17.36 ns    port, ``core_clk`` divided by two, rising edges aligned
+``tck``            10 MHz     100 ns      port, asynchronous to the others
+``shift_clk0..3``  28.8 MHz   34.72 ns    derived in the top from ``core_clk``, one core cycle apart
+=================  =========  ==========  ===============================================
+
+The modes are functional (``func``), memory BIST (``bist``, on ``core_clk``)
+and scan shift (``shift``). A partition is clocked from its ``clk`` port,
+which carries ``core_clk`` in ``func`` and ``bist`` and its shift phase in
+``shift``.
+
+Paths between ``core_clk`` and ``cfg_clk`` are timed as synchronous paths.
+Because every ``cfg_clk`` edge coincides with a ``core_clk`` edge, the
+tightest crossing in either direction has one core period, 8.68 ns. The two
+trees are balanced. Counters live in the core domain and are read across this
+path, because a ``cfg_clk`` register would miss every other one-cycle pulse.
+The ``tck`` domain meets the core only through the BIST start synchronizer
+and the static BIST result.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+``core_clk`` and ``cfg_clk`` enter at the middle of the south edge and run up
+the south channel to a clock unit at the centre of the spine, where the phase
+gates sit. A balanced trunk reaches each partition's ``clk`` port, which lies
+at the same place on every partition's spine edge. The top's own flops are
+balanced to the partitions' flops.
+
+========================================  ===========
+Part                                      Slow corner
+========================================  ===========
+top tree, port to partition ``clk``       1.5 ns
+partition tree, ``clk`` to flop or SRAM   2.0 ns
+planned insertion delay                   3.5 ns
+target                                    5.1 ns
+margin                                    1.6 ns
+========================================  ===========
+
+The insertion target holds from the ``core_clk`` port to every flop and SRAM
+clock pin, and the chip balances the voxelizer and graph-search trees to it.
+Skew across ``core_clk``, and within each shift phase, is held to 0.8 ns. If
+the SRAM clock pins are clocked the full 0.4 ns early, the flops share the
+remaining 0.4 ns.
+
+Shift clocks
+~~~~~~~~~~~~
+
+A free-running 2-bit phase counter on ``core_clk`` enables one integrated
+clock gate per phase, so each shift clock is a train of single ``core_clk``
+pulses, one in four. Partition ``p`` is clocked through gate ``p``. The top's
+flops are split into four groups, each behind its own gate, and in test mode
+a clock mux moves the ``cfg_clk`` domain onto one phase. Capture uses
+``core_clk`` on every gate. The phases exist because the package cannot
+supply every flop shifting on one edge. Each core edge clocks about a quarter
+of the block's flops during shift.
+
+The background on supply noise during shift is in *Coping with Physical
+Failures, Soft Errors, and Reliability Issues*, chapter 8.
+
+Scan chains
+~~~~~~~~~~~
+
+Chains stay within one phase, hold at most 256 flops each and capture on
+``core_clk``. The TAP and its registers and the phase counter are left out of
+the chains, because they set up the test.
+
+=============  =============  ========  ==============================================
+Level          Flops          Chains    Arithmetic
+=============  =============  ========  ==============================================
+partition      about 2,900    16        at least 2,900 / 256 = 12, about 182 a chain
+top            about 1,500    8         two a phase, about 188 a chain
+block          about 13,100   72        4 x 16 + 8
+=============  =============  ========  ==============================================
+
+A phase holds one partition and a quarter of the top, about 3,275 flops. The
+flop counts are estimates (1,024 vector, 576 seed table, 320 read registers,
+queues and contexts in a partition) and are replaced by the counts after
+scan insertion.
+
+Floorplan
+---------
+
+The four partitions form a 2x2 array around a horizontal spine. The south
+pair (``u_part0`` west, ``u_part1`` east) is placed as drawn (R0), and the
+north pair (``u_part2`` west, ``u_part3`` east) is mirrored about the
+horizontal axis (MX). All four spine edges face the spine, and their pins line
+up.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The outline is a 1.6:1 rectangle at 52% utilization. The 52% counts the
+standard cells and SRAMs of the placed design, so the outline is sized from
+the synthesized area with scan and tree allowances added:
+
+====================================================  ================
+Part                                                  Area
+====================================================  ================
+synthesized cells (estimate)                          290,000 um2
+scan, 15 um2 a flop for 2,900 flops                   43,500 um2
+clock tree and repair, 15%                            50,025 um2
+five SRAMs, 784.48 x 191.34 um each                   750,512 um2
+placed total                                          1,134,037 um2
+outline at 52%                                        2,180,840 um2
+====================================================  ================
+
+At 1.6:1 that is 1,868 by 1,168 um, rounded up to an outline of 1,870 by
+1,170 um (2.19 mm2, 51.8%). If tree and repair take 20% instead of 15%, the
+same rule gives 2.21 mm2 (1,882 by 1,176 um). You recompute the outline from
+the first synthesis and check it after placement.
+
+Partition arrangement
+~~~~~~~~~~~~~~~~~~~~~
+
+A partition is drawn with its spine edge at the top.
+
+* The four bank SRAMs sit in two rows along the far edge. Banks 0 and 1 are
+  at the far edge, mirrored so that their pins face up, and banks 2 and 3 are
+  above them, pins facing down. In each row one SRAM is flush with the west
+  edge and one with the east edge.
+* The channel between the two rows holds the bank read registers, the bank
+  address registers and the BIST compare logic. The read data runs along the
+  channel to the corridor between the SRAMs and up the corridor to the
+  scatter-merge. No signal crosses an SRAM, which blocks Metal1 to Metal4.
+* The hash SRAM sits at the west end of the spine edge, pins facing down
+  into the logic band, beside the key ports.
+* The logic band between the hash SRAM and the bank rows holds the list
+  fetch, the scatter-merge and the vector flops. The vector lies next to the
+  spine edge, close to the readout ports.
+* Every signal port is on the spine edge, on Metal2 and Metal4, in groups:
+  key, load and BIST ports beside the hash SRAM, readout and status ports
+  above the vector, then the scan ports. ``clk`` is at the centre of the
+  edge.
+
+=========================  ==================================================  ==========
+Size                       Arithmetic                                          Result
+=========================  ==================================================  ==========
+corridor width             1,870 - 2 x 784.48                                  301 um
+bank channel width         planned                                             100 um
+bank channel tracks        100 / 0.42 on each horizontal layer                 238
+bank block height          2 x 191.34 + 100                                    483 um
+logic band height          1,170 - 483                                         687 um
+=========================  ==================================================  ==========
+
+The SRAM data pins span the full 784 um of the macro's long edge, so each
+half of the channel carries two banks' 128 read bits toward the corridor,
+with their address and BIST lines, on 238 tracks of each horizontal layer.
+
+Partitions route signals on Metal1 to Metal5. The partition grid has
+horizontal Metal5 straps across the whole outline, over the SRAMs too, to
+meet their vertical Metal4 supply pins, and vertical TopMetal1 straps that
+are the partition's supply pins. The TopMetal1 straps leave routing gaps for
+the top, and the partition's abstract blocks TopMetal1 only over the straps.
+
+Top and die
+~~~~~~~~~~~
+
+Plain channels between the west and east partitions are 40 um, the
+specification's maximum. The south channel carries the clocks and resets. The
+spine runs the full width of the die. Its first height of 180 um is above
+what the top's cells need at 52%:
+
+==================================================  ================
+Part                                                Figure
+==================================================  ================
+top cells, 13,000 at 16.57 um2 (partition mean)     215,400 um2
+scan, 15 um2 a flop for 1,500 flops                 22,500 um2
+clock tree and repair, 15%                          35,700 um2
+top placed total                                    273,600 um2
+spine height at 52% over 3,780 um                   139 um
+==================================================  ================
+
+The extra height holds the key broadcast and load bus repeaters and the
+clock unit. The spine is resized from the top's placement.
+
+=============  ==========================  ==========
+Die            Arithmetic                  Result
+=============  ==========================  ==========
+width          2 x 1,870 + 40              3,780 um
+height         2 x 1,170 + 180             2,520 um
+area                                       9.53 mm2
+=============  ==========================  ==========
+
+The north and south ports are 1,170 um from the spine. Their wires run on
+TopMetal1 over the partitions, through the gaps between the partitions'
+TopMetal1 straps. The top routes signals up to TopMetal1, and TopMetal2
+carries power only. The pin sides of the top are listed in *Integration
+notes*, section "Pin sides".
+
+Power
+-----
+
+TopMetal2 horizontal straps at the top join the partitions' TopMetal1 pins
+and the spine's grid, and the chip's TopMetal2 straps drop onto them at six
+taps per rail.
+
+The static drop is limited to 2% per rail at 1.25 times the power of the
+sustained workload, and at 1.25 times the power of all chains shifting
+alternating data. Static drop scales with current, so at the workload's own
+power the limit is 2% / 1.25 = 1.6%. The drops of the two levels add, so the
+limit is shared out:
+
+===========  ================  ===================
+Level        At the power      At 1.25 times
+===========  ================  ===================
+partition    1.0%              1.25%
+top          0.6%              0.75%
+total        1.6%              2.0%
+===========  ================  ===================
+
+The top's share counts from the taps to the partitions' supply pins and the
+spine's cells. Flop-dense scatter-merge regions are the likely hot spots.
+
+Timing targets
+--------------
+
+Setup and hold are met at the slow corner, and hold also at the fast corner,
+in ``func``, ``bist`` and ``shift``. The setup uncertainty is 0.26 ns and the
+hold uncertainty 50 ps on every clock. Hold buffers take under 10% of the cell
+area. The other targets (insertion delay, skew, IR drop, latency, frame
+cycles, BIST cycles, utilization, channel width and chain length) are given
+with their budgets above.
+
+The cell estimates are 17,500 a partition and 13,000 in the top, which makes
+30,500 unique cells and 83,000 placed. The sign-off limits allow twice each
+estimate as a ceiling.
+
+Port budgets
+------------
+
+Input and output delays are given outside the block, and the rest of the
+period, less the setup uncertainty, is left inside. Port delays count from
+the mean clock arrival at the port registers, so insertion delay is not
+charged to them.
+
+===================  ========  ==========  ============  ======================
+Interface            Clock     Period      Outside       Inside, less 0.26 ns
+===================  ========  ==========  ============  ======================
+voxel in             core      8.68 ns     3.1 ns        5.32 ns
+blocked-edge out     core      8.68 ns     3.5 ns        4.92 ns
+DMA load             core      8.68 ns     4.7 ns        3.72 ns
+AXI4-Lite            cfg       17.36 ns    7.8 ns        9.30 ns
+TAP in               tck       100 ns      40 ns (40%)   59.74 ns
+TAP ``tdo``          tck       100 ns      40 ns (40%)   9.74 ns
+scan                 shift     34.72 ns    13.89 ns      20.57 ns
+===================  ========  ==========  ============  ======================
+
+``tdo`` changes on the falling edge of ``tck``, so it has half a period to
+reach its output delay. Hold is checked with a minimum outside delay of zero.
