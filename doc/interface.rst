@@ -96,9 +96,9 @@ frame end while no frame is open            dropped (unless the same beat carrie
 ``vox_ready`` is high only when all of these hold: the core is out of reset,
 the core's run enable copy is set, the index is valid, the core's load mode
 copy is clear, no BIST is running, no drain is in progress and the input
-buffer has room. From the cycle after a frame-end beat is accepted,
-``vox_ready`` stays low until the drain of that frame has read the last word
-of partition 3. Frames therefore never overlap.
+buffer has room. ``vox_ready`` falls at the edge that accepts a frame-end
+beat and rises again at the edge after the one that accepts the frame's last
+readout beat. Frames therefore never overlap.
 
 Flow control inside the block is by credits. Each partition buffers up to
 eight keys, and the top sends a key to the partitions only when all four have
@@ -171,7 +171,7 @@ Port              Dir    Width   Description
 ``rd_en``         in     1       read and clear vector word ``rd_addr``
 ``rd_addr``       in     4       vector word, 0 to ``W-1``
 ``rd_data``       out    64      the word, one cycle after ``rd_en``
-``rd_valid``      out    1       ``rd_data`` holds a read word
+``rd_valid``      out    1       high for one cycle with each read word
 ``done``          out    1       frame end seen and every buffer, context and pipeline stage empty
 ``bist_mode``     in     1       SRAMs on their BIST ports; a rising edge clears the fail flags
 ``bist_valid``    in     1       one march operation
@@ -267,8 +267,9 @@ Error                                                    Handling
 =======================================================  ==============================================
 memory code 6 or 7, count 0, or ``row + count`` above    no beat of the record is written; beats are
 the memory's rows                                        dropped up to and including ``dma_last``
-``dma_last`` before ``count`` data beats                 the beats before it are written; the next
-                                                         beat is a header
+``dma_last`` before ``count`` data beats                 the beats before the ``dma_last`` beat are
+                                                         written, that beat is not; the next beat is
+                                                         a header
 no ``dma_last`` on data beat ``count``                   the beats up to ``count`` are written; later
                                                          beats are dropped up to and including
                                                          ``dma_last``
@@ -338,7 +339,9 @@ more than two IDs of one group pending               they wait in the group's st
 a readout word being set                             cannot occur: the drain starts only when every
                                                      partition is done; were both to meet, the set wins
 AXI clearing a status flag as the core sets it       the set wins and the flag stays 1
-``count_clear`` while a counter increments           the clear wins and that cycle's event is not counted
+``count_clear`` while a counter increments           the clear lasts two core cycles (one ``cfg_clk``
+                                                     cycle) and wins, so events in those cycles are
+                                                     not counted
 AXI reading a counter as it changes                  the read returns the value at the ``cfg_clk`` edge
                                                      that raises ``axi_rvalid``
 write and read on the AXI slave together             independent; each channel answers in order
@@ -380,7 +383,9 @@ because the seven backgrounds that would cover it need over 50,000 cycles
 against the 10,000-cycle bound.
 
 A BIST starts only while the core is idle and not in load mode, otherwise it
-is refused. A completed BIST leaves march data in every SRAM, so it clears
+is refused. A refusal reads as done and refused, with pass and every fail flag
+clear. A request that arrives while a BIST runs is refused in the same way, and
+the running BIST overwrites that result when it completes. A completed BIST leaves march data in every SRAM, so it clears
 ``index_valid``, and frames are refused (``vox_ready`` stays low) until the
 next load.
 
@@ -432,7 +437,9 @@ Reset          Minimum length       Effect
                                     copies the AXI control register, since it is idle.
 ``cfg_rst_n``  4 ``core_clk``       clears ``CTRL`` and the AXI channel state. The core is not touched
                cycles               in mid-frame: it takes the cleared ``CTRL`` at its next idle point,
-                                    and sets ``STATUS.cfg_reset_seen``.
+                                    and sets ``STATUS.cfg_reset_seen``. At power-up the flag is set
+                                    when ``cfg_rst_n`` is released after ``rst_n``, so clear it during
+                                    bring-up.
 ``trst_n``     2 ``tck`` cycles     puts the TAP in Test-Logic-Reset with IDCODE selected. A running
                                     BIST continues, and its result stays readable.
 =============  ===================  ==================================================================
