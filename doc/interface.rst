@@ -150,8 +150,10 @@ read per bank per cycle and two IDs per group per cycle.
 Partition ports
 ---------------
 
-Every input is registered at the partition's boundary and every output comes
-from a flip-flop. The partition is clocked from its ``clk`` port, which carries
+Every output comes from a flip-flop, and every input is registered at the
+partition's boundary except ``rd_en`` and ``rd_addr``, which reach the
+``rd_data`` register through the read multiplexer so that a word returns one
+cycle after its request. The partition is clocked from its ``clk`` port, which carries
 ``core_clk`` in functional and BIST modes and the partition's shift phase in
 shift mode.
 
@@ -187,7 +189,8 @@ Port              Dir    Width   Description
 ================  =====  ======  =====================================================
 
 ``key_end`` may come with a key or alone. ``done`` rises once a ``key_end`` has
-been seen and all work is finished, and falls at the first ``rd_en`` after it.
+been seen and all work is finished, and falls at the edge that samples the
+first ``rd_en`` after it.
 The top holds at most eight keys outstanding in each partition (sent and not
 yet returned by ``key_credit``), and its credit counters start at eight after
 reset.

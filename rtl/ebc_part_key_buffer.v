@@ -1,0 +1,118 @@
+// Partition key buffer
+
+module ebc_part_key_buffer (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        key_valid,
+    input  wire [17:0] key_data,
+    input  wire        key_end,
+    input  wire        write_seed,
+    input  wire [5:0]  seed_addr,
+    input  wire [8:0]  seed_data,
+    input  wire        probe_room,
+    output wire        issue_valid,
+    output wire [8:0]  issue_tag,
+    output wire [8:0]  issue_bucket,
+    output reg         key_credit,
+    output reg         end_mark,
+    output wire        empty
+);
+
+    reg        port_valid;
+    reg [17:0] port_key;
+    reg        occupied;
+    reg [2:0]  write_pointer;
+    reg [2:0]  read_pointer;
+    reg [3:0]  count;
+
+    wire [8:0]  seed [0:63];
+    wire [17:0] entry [0:7];
+
+    // register the key ports
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_valid <= 1'b0;
+            port_key <= 18'd0;
+            end_mark <= 1'b0;
+        end else begin
+            port_valid <= key_valid;
+            port_key <= key_data;
+            end_mark <= key_end;
+        end
+    end
+
+    // hold the seed table in flops
+    genvar index;
+    generate
+        for (index = 0; index < 64; index = index + 1) begin : g_seed
+            reg [8:0] value;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    value <= 9'd0;
+                else if (write_seed && seed_addr == index)
+                    value <= seed_data;
+            end
+
+            assign seed[index] = value;
+        end
+    endgenerate
+
+    // fold the key as it arrives, so that a buffered key waits as its tag and bucket
+    wire [8:0]  port_bucket = port_key[8:0] ^ seed[port_key[17:12]];
+    wire [17:0] port_entry = {port_key[17:9], port_bucket};
+
+    // issue the oldest key, bypassing an empty buffer
+    wire push = port_valid & (occupied | ~probe_room);
+    wire pop = occupied & probe_room;
+
+    wire [17:0] issue_entry = occupied ? entry[read_pointer] : port_entry;
+
+    assign issue_valid = probe_room & (occupied | port_valid);
+    assign issue_tag = issue_entry[17:9];
+    assign issue_bucket = issue_entry[8:0];
+    assign empty = ~port_valid & ~occupied;
+
+    // hold up to eight keys
+    generate
+        for (index = 0; index < 8; index = index + 1) begin : g_entry
+            reg [17:0] value;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    value <= 18'd0;
+                else if (push && write_pointer == index)
+                    value <= port_entry;
+            end
+
+            assign entry[index] = value;
+        end
+    endgenerate
+
+    wire [3:0] count_next = count + {3'd0, push} - {3'd0, pop};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= 3'd0;
+            read_pointer <= 3'd0;
+            count <= 4'd0;
+            occupied <= 1'b0;
+        end else begin
+            if (push)
+                write_pointer <= write_pointer + 3'd1;
+            if (pop)
+                read_pointer <= read_pointer + 3'd1;
+            count <= count_next;
+            occupied <= (count_next != 4'd0);
+        end
+    end
+
+    // return one credit for each key that leaves
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            key_credit <= 1'b0;
+        else
+            key_credit <= issue_valid;
+    end
+
+endmodule
