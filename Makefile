@@ -1,0 +1,40 @@
+# Hawarden-EBC build and checks
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+.PHONY: all ci bench mutants early signoff clean
+
+all: part-place top-place
+
+include model/cases.mk
+include flow/partition/partition.mk
+include flow/top/top.mk
+
+# Bench and mutants on the RTL
+bench:
+	$(SIGNOFF) run signoff/ebc_top.toml --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run signoff/ebc_top.toml --only lock,design,bench,mutants --out build/signoff/mutants
+
+# Constraints and taps before routing, every level
+early: part-early top-early
+
+# Continuous integration: every step runs, the summary counts them
+CI_STEPS := cases-check model-test mutants bist-faults part-place part-check part-early top-early
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "ci: failed steps:$$failures"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf build/*
