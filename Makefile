@@ -5,7 +5,7 @@ export TMPDIR ?= /tmp
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci bench mutants early signoff clean
+.PHONY: all ci bench mutants bist-faults early signoff clean
 
 all: part-place top-place
 
@@ -19,6 +19,10 @@ bench:
 
 mutants:
 	$(SIGNOFF) run signoff/ebc_top.toml --only lock,design,bench,mutants --out build/signoff/mutants
+
+# Memory BIST fault injection
+bist-faults:
+	sh scripts/bist_faults.sh
 
 # Constraints and taps before routing, every level
 early: part-early top-early

@@ -281,7 +281,11 @@ no ``dma_last`` on data beat ``count``                   the beats up to ``count
 
 After any core reset, and whenever the core's load mode copy changes, the
 loader drops beats up to and including the next ``dma_last`` before it takes a
-header. One lost or extra beat therefore never turns data into a header. The
+header. A beat that the port accepts on the edge where the copy
+changes is still handled as part of its record, and the dropping starts with
+the beat after it. A load error is recorded in ``STATUS`` one cycle after its
+beat is accepted, so the host clears ``load_mode`` only once the last record
+has been accepted. One lost or extra beat therefore never turns data into a header. The
 host sends a beat with ``dma_last`` set (for example a header with
 ``dma_last`` set, which writes nothing and is not an error in this state)
 after entering load mode to start cleanly.

@@ -17,6 +17,27 @@ module ebc_top_counters (
 );
 
     reg [31:0] frame_timer;
+    reg        stall_seen;
+    reg        frame_first_seen;
+    reg        frame_drained_seen;
+    reg        count_clear_seen;
+
+    // register the port-driven events ahead of the adders
+    // Their clear is delayed with them, so a clear still removes exactly the
+    // events of its own cycles.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stall_seen <= 1'b0;
+            frame_first_seen <= 1'b0;
+            frame_drained_seen <= 1'b0;
+            count_clear_seen <= 1'b0;
+        end else begin
+            stall_seen <= stall;
+            frame_first_seen <= frame_first;
+            frame_drained_seen <= frame_drained;
+            count_clear_seen <= count_clear;
+        end
+    end
 
     // add up to four hits a cycle
     wire [2:0] hit_count = {2'd0, hit[0]} + {2'd0, hit[1]} + {2'd0, hit[2]} + {2'd0, hit[3]};
@@ -24,20 +45,27 @@ module ebc_top_counters (
     // count events, a clear winning over the same cycle's event
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            frames <= 32'd0;
             voxels <= 32'd0;
             hits <= 32'd0;
-            stalls <= 32'd0;
         end else if (count_clear) begin
-            frames <= 32'd0;
             voxels <= 32'd0;
             hits <= 32'd0;
-            stalls <= 32'd0;
         end else begin
-            frames <= frames + {31'd0, frame_drained};
             voxels <= voxels + {31'd0, key_issue};
             hits <= hits + {29'd0, hit_count};
-            stalls <= stalls + {31'd0, stall};
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frames <= 32'd0;
+            stalls <= 32'd0;
+        end else if (count_clear_seen) begin
+            frames <= 32'd0;
+            stalls <= 32'd0;
+        end else begin
+            frames <= frames + {31'd0, frame_drained_seen};
+            stalls <= stalls + {31'd0, stall_seen};
         end
     end
 
@@ -46,7 +74,7 @@ module ebc_top_counters (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_timer <= 32'd0;
-        end else if (frame_first) begin
+        end else if (frame_first_seen) begin
             frame_timer <= 32'd1;
         end else begin
             frame_timer <= frame_timer + 32'd1;
@@ -56,9 +84,9 @@ module ebc_top_counters (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_cycles <= 32'd0;
-        end else if (count_clear) begin
+        end else if (count_clear_seen) begin
             frame_cycles <= 32'd0;
-        end else if (frame_drained) begin
+        end else if (frame_drained_seen) begin
             frame_cycles <= frame_timer;
         end
     end

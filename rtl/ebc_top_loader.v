@@ -13,7 +13,7 @@ module ebc_top_loader (
     output reg  [2:0]  ld_mem,
     output reg  [8:0]  ld_addr,
     output reg  [63:0] ld_data,
-    output wire        load_error_set
+    output reg         load_error_set
 );
 
     localparam LOAD_RESYNC = 2'd0;
@@ -50,12 +50,21 @@ module ebc_top_loader (
     // check the record length against dma_last
     wire in_header = load_state == LOAD_HEADER;
     wire in_data = load_state == LOAD_DATA;
-    wire take_beat = beat_accept & ~mode_change;
+    wire take_beat = beat_accept;
     wire last_expected = record_remaining == 10'd1;
     wire header_error = in_header & (dma_last | header_bad);
     wire data_error = in_data & (dma_last ^ last_expected);
     wire data_write = take_beat & in_data & ~(dma_last & ~last_expected);
-    assign load_error_set = take_beat & (header_error | data_error);
+
+    // register the error, so that the header decode of a DMA beat does not
+    // reach vox_ready through the index-valid logic in the same cycle
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_error_set <= 1'b0;
+        end else begin
+            load_error_set <= take_beat & (header_error | data_error);
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

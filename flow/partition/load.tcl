@@ -1,0 +1,42 @@
+# Partition session setup
+
+set_thread_count 5
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set build build/part_flow
+if {[info exists ::env(PART_BUILD)]} {
+    set build $::env(PART_BUILD)
+}
+
+# Copy the SRAM's Liberty with its read data limit in picofarads
+# The kit's view gives max_capacitance as 6.4e-14 pF on A_DOUT, which stops
+# repair_design. Its own load tables end at 0.064 pF, so that is the limit
+# that the copy carries and the SDC sets.
+file mkdir $build/lib
+foreach corner {slow_1p08V_125C fast_1p32V_m55C} {
+    set input [open $platform/lib/${sram}_$corner.lib]
+    set text [read $input]
+    close $input
+    regsub -all {max_capacitance *: *"6.4e-14"} $text {max_capacitance : 0.064} text
+    set output [open $build/lib/${sram}_$corner.lib w]
+    puts -nonewline $output $text
+    close $output
+}
+
+# Read the slow and fast corners
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $build/lib/${sram}_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $build/lib/${sram}_fast_1p32V_m55C.lib
+
+# Read an SDC and stop on any name that matches nothing
+proc read_partition_sdc {file} {
+    puts "reading $file"
+    tee -quiet -variable messages [list read_sdc $file]
+    puts -nonewline $messages
+    set misses [regexp -all -inline -line {^.*not found.*$} $messages]
+    if {[llength $misses]} {
+        error "$file names [llength $misses] objects that do not exist"
+    }
+}

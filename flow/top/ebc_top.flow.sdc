@@ -1,0 +1,34 @@
+# Hawarden-EBC top, constraints for the flow's own stages
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name core_clk -period 8.68 [get_ports core_clk]
+
+# AXI clock
+# cfg_clk is divided from core_clk outside the block with rising edges aligned, so both are timed together from the same origin.
+create_clock -name cfg_clk -period 17.36 [get_ports cfg_clk]
+
+# TAP clock
+create_clock -name tck -period 100.0 [get_ports tck]
+
+# Test inputs
+# The flow times the functional clocks. test_mode is held low as in sign-off, which keeps the AXI registers on cfg_clk.
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_en stays free, so that each scan chain's shift paths get hold repair. A chain stays within one phase, and every phase pulse is a core_clk edge, so core_clk times them.
+
+# The AXI registers run on cfg_clk.
+set axi_clock cfg_clk
+source [file join [file dirname [info script]] ebc_top.common.sdc]
+
+# Scan ports
+set scan_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay {*}$core -max 3.472 $scan_inputs
+set_input_delay {*}$core -min 0.0 $scan_inputs
+set_output_delay {*}$core -max 3.472 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
+# Scan enable setup
+# scan_en changes only in the dead cycles that the tester puts between shift and capture, so its setup to core_clk registers is not checked here. Sign-off's shift mode holds it to its budget against the phase clocks.
+set_false_path -setup -from [get_ports scan_en]

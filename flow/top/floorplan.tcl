@@ -1,0 +1,206 @@
+# Top floorplan
+
+# Read the kit, the partition abstract and the netlist
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+read_lef $::env(PARTITION_LEF)
+read_verilog $::env(TOP_NETLIST)
+link_design ebc_top
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {round($value * $::dbu) / double($::dbu)}] }
+
+# Find the four partitions by their master
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ebc_partition"} {
+        lappend partitions [$inst getName]
+    }
+}
+if {[llength $partitions] != 4} {
+    error "expected four ebc_partition instances, found [llength $partitions]: $partitions"
+}
+proc partition {index} {
+    foreach name $::partitions {
+        if {[regexp "u_part$index\$" $name]} { return $name }
+    }
+    error "no instance of ebc_partition ends in u_part$index"
+}
+
+# Size the die from the partition outline and the spine
+set master [$db findMaster ebc_partition]
+set part_w [expr {[$master getWidth] / double($dbu)}]
+set part_h [expr {[$master getHeight] / double($dbu)}]
+set site_w 0.48
+set row_h 3.78
+
+# Round the spine up to whole rows, and keep the channel at most 40 um and on
+# the site grid so that the east pair's pins stay on the vertical tracks.
+set spine [expr {ceil($::env(SPINE_HEIGHT) / $row_h) * $row_h}]
+set east_x [expr {floor(($part_w + 40.0) / $site_w) * $site_w}]
+set channel [expr {$east_x - $part_w}]
+set north_y [expr {$part_h + $spine}]
+set die_w [um [expr {$east_x + $part_w}]]
+set die_h [um [expr {$north_y + $part_h}]]
+puts [format "floorplan: partition %.2f x %.2f um, channel %.2f um, spine %.2f um" \
+    $part_w $part_h $channel $spine]
+puts [format "floorplan: die %.2f x %.2f um" $die_w $die_h]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_w $die_h] \
+    -core_area [list 0 0 $die_w $die_h]
+
+# Put the lower metals' tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Place the south pair as drawn and the north pair mirrored
+place_macro -macro_name [partition 0] -location [list 0 0] -orientation R0 -exact
+place_macro -macro_name [partition 1] -location [list $east_x 0] -orientation R0 -exact
+place_macro -macro_name [partition 2] -location [list 0 [um $north_y]] -orientation MX -exact
+place_macro -macro_name [partition 3] -location [list $east_x [um $north_y]] -orientation MX -exact
+foreach name $partitions {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Remove rows under the partitions
+cut_rows -halo_width_x 2 -halo_width_y 2
+set row_count [llength [$block getRows]]
+puts "floorplan: $row_count rows in the spine and channels"
+
+# Block the partitions for the top's cells
+foreach name $partitions {
+    set box [[$block findInst $name] getBBox]
+    odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Collect the ports of each interface
+proc ports {pattern} {
+    set names {}
+    foreach bterm [$::block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] eq "SIGNAL" && [regexp "^($pattern)" $name]} {
+            lappend names $name
+        }
+    }
+    return [lsort -dictionary $names]
+}
+set west_ports [ports {vox_}]
+set east_ports [ports {blk_}]
+set dma_ports [ports {dma_}]
+set axi_ports [ports {axi_}]
+set clock_ports [ports {core_clk$|cfg_clk$|rst_n$|cfg_rst_n$}]
+set tap_ports [ports {tck$|tms$|tdi$|tdo$|trst_n$}]
+set scan_ports [concat [ports {test_mode$|scan_en$}] [ports {scan_in}] [ports {scan_out}]]
+
+# Find the TopMetal1 tracks that are clear of the partitions' supply straps.
+# Pins go on every other track, because the layer's width and spacing make a
+# pitch of 3.28 um against tracks of 2.28.
+set tm1_pitch 4.56
+set tm1_offset 1.46
+set tm1_width 1.64
+set tm1_spacing 1.64
+set straps {}
+foreach name $partitions {
+    set inst [$block findInst $name]
+    set origin_x [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+                lappend straps [list [expr {$origin_x + [$box xMin] / double($dbu)}] \
+                                     [expr {$origin_x + [$box xMax] / double($dbu)}]]
+            }
+        }
+    }
+}
+proc clear_tracks {x_from x_to} {
+    set tracks {}
+    set clearance [expr {$::tm1_spacing + $::tm1_width / 2.0}]
+    set k [expr {int(ceil(($x_from - $::tm1_offset) / $::tm1_pitch))}]
+    for {set x [expr {$::tm1_offset + $k * $::tm1_pitch}]} {$x <= $x_to} {set x [expr {$x + $::tm1_pitch}]} {
+        set free 1
+        foreach strap $::straps {
+            if {$x > [lindex $strap 0] - $clearance && $x < [lindex $strap 1] + $clearance} {
+                set free 0
+                break
+            }
+        }
+        if {$free} { lappend tracks [um $x] }
+    }
+    return $tracks
+}
+
+# Place a group on TopMetal1 along the north or south edge, from a start
+# point towards the east (1) or the west (-1)
+proc place_top_metal {names edge start direction} {
+    set count [llength $names]
+    set reach [expr {$start + $direction * 4.0 * $count * $::tm1_pitch}]
+    set tracks [clear_tracks [expr {min($start, $reach)}] [expr {max($start, $reach)}]]
+    if {$direction < 0} { set tracks [lreverse $tracks] }
+    if {[llength $tracks] < $count} {
+        error "too few clear TopMetal1 tracks from x = $start for $count ports"
+    }
+    set tracks [lrange $tracks 0 [expr {$count - 1}]]
+    if {$direction < 0} { set tracks [lreverse $tracks] }
+    set y [expr {$edge eq "north" ? $::die_h - 1.0 : 1.0}]
+    foreach name $names x $tracks {
+        place_pin -pin_name $name -layer TopMetal1 -location [list $x $y] \
+            -pin_size [list $::tm1_width 2.0] -force_to_die_boundary
+    }
+    puts [format "floorplan: %d ports on the %s edge from %.2f to %.2f um" \
+        $count $edge [lindex $tracks 0] [lindex $tracks end]]
+}
+
+# Place a group on Metal3 along the west or east edge, centred in the spine
+proc place_side {names edge} {
+    set count [llength $names]
+    set step [expr {floor($::spine / ($count + 1) / 0.42) * 0.42}]
+    if {$step < 0.84} { error "the spine is too short for $count ports on the $edge edge" }
+    set y [expr {round(($::part_h + ($::spine - ($count - 1) * $step) / 2.0) / 0.42) * 0.42}]
+    set x [expr {$edge eq "west" ? 0.6 : $::die_w - 0.6}]
+    foreach name $names {
+        place_pin -pin_name $name -layer Metal3 -location [list $x [um $y]] \
+            -pin_size [list 1.2 0.2] -force_to_die_boundary
+        set y [expr {$y + $step}]
+    }
+}
+
+# Place voxel in and blocked-edge out at the spine
+place_side $west_ports west
+place_side $east_ports east
+
+# Place load west and AXI east of the channel on the north edge
+place_top_metal $dma_ports north [expr {$part_w - 20.0}] -1
+place_top_metal $axi_ports north [expr {$east_x + 20.0}] 1
+
+# Place clocks and resets in the south channel on Metal4
+set x [expr {$part_w + $channel / 2.0 - 1.5 * 4.8}]
+foreach name $clock_ports {
+    place_pin -pin_name $name -layer Metal4 -location [list [um [expr {round($x / 0.48) * 0.48}]] 0.6] \
+        -pin_size [list 0.2 1.2] -force_to_die_boundary
+    set x [expr {$x + 4.8}]
+}
+
+# Place the TAP west of the channel and the scan ports either side of it
+place_top_metal $tap_ports south [expr {$part_w - 20.0}] -1
+set half [expr {[llength $scan_ports] / 2}]
+place_top_metal [lrange $scan_ports 0 [expr {$half - 1}]] south [expr {$part_w - 80.0}] -1
+place_top_metal [lrange $scan_ports $half end] south [expr {$east_x + 20.0}] 1
+
+# Check that every port is placed
+foreach bterm [$block getBTerms] {
+    set pins [$bterm getBPins]
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength $pins] == 0} {
+        error "port [$bterm getName] has no pin"
+    }
+}
+puts "floorplan: [llength [$block getBTerms]] ports placed"
+
+write_db $::env(FLOORPLAN_ODB)

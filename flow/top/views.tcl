@@ -1,0 +1,61 @@
+# Partition timing view and abstract
+
+# Each corner is written in a session of its own. With several corners
+# loaded, write_timing_model gives every view the slow clock-to-output.
+set corner $::env(VIEW_CORNER)
+set platform $::env(PLATFORM_DIR)
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set views $::env(VIEWS_DIR)
+file mkdir $views
+puts "views: $corner corner from $::env(PARTITION_ODB)"
+
+# Read the placed partition
+read_db $::env(PARTITION_ODB)
+switch $corner {
+    slow {
+        read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+        read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+    }
+    typ {
+        read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+        read_liberty $platform/lib/${sram}_typ_1p20V_25C.lib
+    }
+    fast {
+        read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+        read_liberty $platform/lib/${sram}_fast_1p32V_m55C.lib
+    }
+    default {
+        error "unknown corner $corner"
+    }
+}
+
+# Copy the partition's constraints without a driving cell on clk
+# write_timing_model counts the clock port's driver into every arc, which
+# would make the top read hold from the block about 25 ps too well.
+set input [open $::env(PARTITION_SDC)]
+set text [read $input]
+close $input
+set count [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]} $text \
+    {\1[delete_from_list [all_inputs] [get_ports clk]]} text]
+if {$count != 1} {
+    error "expected one set_driving_cell on all inputs in $::env(PARTITION_SDC), found $count"
+}
+set view_sdc $views/ebc_partition_$corner.sdc
+set output [open $view_sdc w]
+puts -nonewline $output $text
+close $output
+read_sdc $view_sdc
+
+# Estimate wires from the placement
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Leave the source latency out of the model
+set_clock_latency -source 0 [all_clocks]
+
+# Write the view, and the abstract from the slow session
+write_timing_model -library_name ebc_partition_$corner $views/ebc_partition_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/ebc_partition.lef
+}
+puts "views: wrote $views/ebc_partition_$corner.lib"

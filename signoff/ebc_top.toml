@@ -1,0 +1,80 @@
+include = "signoff/ebc_top.limits.toml"
+design = "designs/ebc_top.json"
+
+# core_clk and cfg_clk come from one source outside the block with rising edges aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[vars]
+views = "build/top_flow/views"
+
+[files]
+synth = "build/top_flow/1_synth.v"
+# the placed database until the top is routed
+odb = "build/top_flow/4_place.odb"
+
+# The chip's TopMetal2 straps drop to the block at six taps a rail, on the
+# straps nearest a quarter and three quarters of the die's height
+[power]
+sources.VDD = [["TopMetal2", 654.0, 675.0], ["TopMetal2", 1962.0, 675.0], ["TopMetal2", 3269.0, 675.0],
+               ["TopMetal2", 654.0, 1935.0], ["TopMetal2", 1962.0, 1935.0], ["TopMetal2", 3269.0, 1935.0]]
+sources.VSS = [["TopMetal2", 654.0, 645.0], ["TopMetal2", 1962.0, 645.0], ["TopMetal2", 3269.0, 645.0],
+               ["TopMetal2", 654.0, 1965.0], ["TopMetal2", 1962.0, 1965.0], ["TopMetal2", 3269.0, 1965.0]]
+
+[[mode]]
+name = "func"
+sdc = ["flow/top/ebc_top.func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/top/ebc_top.bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/top/ebc_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "ebc_partition"
+lef = "$views/ebc_partition.lef"
+lib = { slow = "$views/ebc_partition_slow.lib", typical = "$views/ebc_partition_typ.lib", fast = "$views/ebc_partition_fast.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_toggle"]
+reason = "BIST start request, a level toggled on tck, into a two-stage synchronizer on the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.result_done"]
+reason = "BIST done flag into a two-stage synchronizer on tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.result_pass", "u_bist.result_refused", "u_bist.result_fail"]
+reason = "BIST result, held static while done is set and captured by the TAP only once the synchronized done flag is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n", "trst_n"]
+modes = ["func", "bist"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer on its own clock; cfg_rst_n also clears the core's detector chain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n", "trst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the reset ports act directly on the registers while the tester holds them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset.stage2"]
+to = ["u_tap.start_toggle"]
+modes = ["func", "bist"]
+reason = "the core reset clears the TAP's start toggle so that it starts equal to the core's synchronizer, which the same reset holds; the toggle is read only through that synchronizer, so its release meets no tck register"
+
+[[crossing]]
+scheme = "static"
+from = ["u_part*.scan_out"]
+reason = "the partition ties its scan outputs low until its chains are stitched, so its view gives them no clock"

@@ -1,0 +1,12 @@
+// Behavioral kit clock mux for testbench builds
+
+module sg13g2_mux2_2 (
+    input  wire A0,
+    input  wire A1,
+    input  wire S,
+    output wire X
+);
+
+    assign X = S ? A1 : A0;
+
+endmodule
