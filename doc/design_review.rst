@@ -30,10 +30,11 @@ test has not been written yet, the row says so.
        loadable 9-bit seeds in each partition that the index builder picks one
        tag group at a time. Trials placed 512 keys.
      - ``model/capacity.py`` reports the keys that the builder places on
-       random and clustered roadmaps (not yet written). The capacity goes into
-       *Specification*, section "Key capacity", once it is measured. A bench
-       run that loads an index at that capacity and checks every key (not yet
-       written).
+       random and clustered roadmaps: 400 keys a partition in 20 of 20
+       random trials, stated in *Specification*, section "Key capacity".
+       Bench run ``+test=capacity`` loads an index of 400 keys in every
+       partition and probes every key. The capacity is below the 512 keys
+       that the fix expected, for the reason given there.
    * - R2
      - high
      - ``cfg_rst_n`` asserted at voxel 2,000 cleared run enable and the hash
@@ -44,7 +45,7 @@ test has not been written yet, the row says so.
        ``STATUS.cfg_reset_seen`` and changes nothing else in the core.
      - A bench run with ``cfg_rst_n`` alone in mid-frame, in which the frame
        completes and matches the model, and an AXI access in the first cycle
-       after release (not yet written).
+       after release: bench run ``+test=reset_cfg``.
    * - R3
      - high
      - A lone voxel with a 4-word list of 24 IDs. With two set ports per
@@ -56,7 +57,8 @@ test has not been written yet, the row says so.
        *Interfaces and registers*, section "Latency".
      - Bench run ``+test=latency``, which checks every bit of the worst list
        inside the scope, prints ``FIGURE latency_cycles`` and reports the
-       latency of a list outside the scope (bench not yet written).
+       latency of a list outside the scope: bench run ``+test=latency``
+       (12 cycles inside the scope, 12 to 25 outside it).
    * - R4
      - medium
      - A core reset after two data beats of a DMA record turned the third
@@ -68,7 +70,8 @@ test has not been written yet, the row says so.
        ``dma_last``. A count or row out of range sets ``STATUS.load_error``.
      - Bench runs with a core reset in mid-record, load mode cleared in
        mid-record and an overrun, each followed by a clean record that must
-       load correctly (not yet written).
+       load correctly: bench runs ``+test=load`` and ``+test=load_change``,
+       and ``+test=reset_core`` for the core reset in mid-record.
    * - R5
      - medium
      - A BIST start from the TAP at voxel 1,000 moved every SRAM onto its
@@ -78,16 +81,17 @@ test has not been written yet, the row says so.
        refused otherwise. A completed BIST clears ``index_valid``, and frames
        are refused until the next load.
      - A bench run in which a BIST start in mid-frame is refused and the
-       frame completes, and frames after a BIST are refused until a load (not
-       yet written).
+       frame completes, and frames after a BIST are refused until a load:
+       bench run ``+test=bist``.
    * - R6
      - medium
      - Counters on ``cfg_clk`` fed by one-cycle core pulses missed every other
        pulse, so a 4,000-voxel frame was counted as 2,000 voxels.
      - The counters are in the core domain, with an adder for up to four hits
        a cycle, and AXI reads them over the timed synchronous path.
-     - A bench check that every counter equals the model's count after the
-       workload run (not yet written).
+     - Bench run ``+test=workload`` compares FRAMES, VOXELS and HITS with the
+       model's counts after the 4,000-voxel frame, and ``+test=axi`` the
+       clear and the register rules.
    * - R7
      - medium
      - With one data bit per write, every word holds all zeros or all ones,
@@ -99,9 +103,9 @@ test has not been written yet, the row says so.
        *Interfaces and registers*, section "Memory BIST".
      - ``scripts/bist_faults.sh``, a testbench that injects stuck-at,
        transition, inter-word coupling, neighbouring-bit coupling and decoder
-       faults and expects each to be detected (not yet written). Bench run
-       ``+test=bist`` on the routed netlist, which prints
-       ``FIGURE bist_cycles`` (bench not yet written, no routed netlist yet).
+       faults and detects each (11 cases pass). Bench run ``+test=bist``
+       prints ``FIGURE bist_cycles`` (9,240 on the RTL). The run on the
+       routed netlist is not done yet, because no level is routed.
    * - R8
      - medium
      - An outline sized from the synthesized area (290,000 um2 and the SRAMs)
@@ -110,15 +114,17 @@ test has not been written yet, the row says so.
      - The outline is sized from the placed estimate, about 2.18 mm2 or
        1,870 by 1,170 um, as derived in *Specification*, section "Partition
        outline".
-     - The utilization script on the placed partition, which checks 52% and
-       1.6:1 (not yet written).
+     - ``scripts/check_floorplan.tcl`` (``make part-check``) on the placed
+       partition checks utilization and the 1.6:1 aspect: 50.2% on an
+       outline of 1,941.60 by 1,213.38 um, recomputed from the synthesis.
    * - R9
      - low
      - Six top chains over four shift phases gave phases of 512, 512, 256 and
        256 top flops, a 9% imbalance in shift current.
      - Eight top chains, two a phase.
-     - The scan flush script and its chain report for each phase (not yet
-       written).
+     - The scan flush script and its chain report for each phase, not
+       written yet because the chains are not stitched. The RTL already
+       splits the top's flops into four clock groups of 150 to 198 flops.
 
 These budgets were also recomputed and found sound: the eight-entry credit
 loop against a round trip of about five cycles, the drain of 48 and 64 beats

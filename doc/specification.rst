@@ -67,8 +67,13 @@ Sizes
 -----
 
 The size parameter ``EDGES`` (edges per partition) is a multiple of 64 from
-768 to 1,024, planned at 1,024. Every other size below follows from it or
-from the SRAM.
+768 to 1,024, planned at 1,024. It is set to the value that brings a
+partition's synthesized cell count nearest the estimate of 17,500 cells.
+The flow's synthesis (``make part-synth``) gave 28,676 cells a partition at
+1,024 edges and 26,051 at 768, the five SRAMs included, so ``EDGES`` is 768
+(``rtl/ebc_defines.vh``). The roadmap then holds 3,072 edges. The top's own
+logic synthesizes to 3,952 cells (``make top-synth``) against its estimate
+of 13,000. Every other size below follows from ``EDGES`` or from the SRAM.
 
 ==========================  ===============  ======================================
 Quantity                    At 1,024 edges   Arithmetic
@@ -90,9 +95,27 @@ The key capacity of a partition is the number of keys that the index builder
 places without a third key in any bucket. The index builder is part of the
 host software, and the reference model contains a copy of it. It chooses the
 seeds one tag group at a time. ``model/capacity.py`` measures the capacity
-with the model's builder on random and clustered roadmaps. A single fixed XOR
-fold (no seeds) runs out of room at about 200 keys, which is why the seed
-table exists.
+with the model's builder on random and clustered roadmaps, 20 trials a count
+in steps of 10 keys:
+
+==========================================  ===============  =================
+Roadmap                                     Seeded fold      Fixed fold
+==========================================  ===============  =================
+random roadmap, placed in 20 of 20 trials   400 keys         below 10 keys
+random roadmap, half the trials fail at     830 keys         70 keys
+clustered roadmap, placed in 20 of 20       460 keys         below 10 keys
+uniform random keys, placed in 20 of 20     390 keys         30 keys
+==========================================  ===============  =================
+
+The stated key capacity is therefore 400 keys a partition. It is lower than
+the 512 keys that the seeded fold was first expected to reach, for a reason
+of the fold itself: the seed depends only on key bits 17:12, so keys of one
+group that differ only in bits 11:9 always share a bucket, and three such
+keys cannot be placed by any seed. Random key sets meet this at about 400
+keys. The figures assume the voxel key ``x | y << 6 | z << 12`` of a 64 by 64
+by 64 grid, which the model uses; with another key layout they change. The
+fixed fold fails at once on roadmaps under this layout because voxels stacked
+in ``z`` share bits 8:0.
 
 Pipeline and latency
 --------------------
@@ -164,6 +187,11 @@ specification's bound of 4,199 (under 4,200), which leaves 120 cycles for
 stalls. At 768 edges the
 drain is 48 beats and the frame 4,063 cycles. Marks sent on separate
 marks-only beats add one cycle each.
+
+The testbench's ``+test=workload`` run on the RTL measures 4,063 cycles
+(``FIGURE frame_cycles``), with lists of 8.35 edges a voxel on average.
+``+test=latency`` measures 12 cycles for the worst list inside the latency
+scope, and 12 to 25 cycles for the lists outside it.
 
 Configuration and test
 ----------------------
@@ -314,6 +342,14 @@ At 1.6:1 that is 1,868 by 1,168 um, rounded up to an outline of 1,870 by
 same rule gives 2.21 mm2 (1,882 by 1,176 um). You recompute the outline from
 the first synthesis and check it after placement.
 
+Recomputed from the flow's synthesis at 768 edges (run record
+``part_place_2``), the cells take 341,026 um2 once the synthesis buffers are
+removed, with 3,421 flops. With 15 um2 a flop for scan, 20% for tree and
+repair and the SRAMs, the placed estimate is 1,221,300 um2 and the outline at
+52% is 2.349 mm2. Rounded up to whole rows and sites at 1.6:1, the outline is
+1,941.60 by 1,213.38 um, with a corridor of 372.6 um and a channel of
+99.7 um. The placed partition measures 50.2% utilization.
+
 Partition arrangement
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -377,6 +413,13 @@ spine height at 52% over 3,780 um                   139 um
 
 The extra height holds the key broadcast and load bus repeaters and the
 clock unit. The spine is resized from the top's placement.
+
+With the recomputed partition outline the die is 3,923.04 by 2,608.20 um
+(run record ``top_place_1``): a channel of 39.84 um keeps the east pair on
+the 0.48 um site grid, and the spine is 48 rows (181.44 um). The top's placed
+cells fill 9.4% of the spine and channel rows. The spine keeps its height
+because 581 signal nets cross the die's centre from west to east, against
+about 860 horizontal tracks on Metal3 and Metal5 in 181 um.
 
 =============  ==========================  ==========
 Die            Arithmetic                  Result

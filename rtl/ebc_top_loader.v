@@ -36,13 +36,34 @@ module ebc_top_loader (
         end
     end
 
+    // register each accepted beat at the port
+    // The record checks need most of a cycle, and the DMA budget leaves
+    // about 4 ns after the port, so decoding starts one edge later.
+    reg        beat_valid;
+    reg [63:0] beat_data;
+    reg        beat_last;
+    reg        mode_change;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_valid <= 1'b0;
+            beat_data <= 64'd0;
+            beat_last <= 1'b0;
+            mode_change <= 1'b0;
+        end else begin
+            beat_valid <= dma_valid & dma_ready;
+            beat_data <= dma_data;
+            beat_last <= dma_last;
+            mode_change <= load_active_next ^ load_active;
+        end
+    end
+
     // decode a header beat
-    wire        beat_accept = dma_valid & dma_ready;
-    wire        mode_change = load_active_next ^ load_active;
-    wire [1:0]  header_part = dma_data[1:0];
-    wire [2:0]  header_mem = dma_data[6:4];
-    wire [8:0]  header_row = dma_data[16:8];
-    wire [9:0]  header_count = dma_data[27:18];
+    wire        beat_accept = beat_valid;
+    wire [1:0]  header_part = beat_data[1:0];
+    wire [2:0]  header_mem = beat_data[6:4];
+    wire [8:0]  header_row = beat_data[16:8];
+    wire [9:0]  header_count = beat_data[27:18];
     wire [10:0] header_end = {2'd0, header_row} + {1'd0, header_count};
     wire [10:0] memory_rows = (header_mem == 3'd5) ? 11'd64 : 11'd512;
     wire        header_bad = (header_mem[2:1] == 2'b11) | (header_count == 10'd0) | (header_end > memory_rows);
@@ -52,9 +73,9 @@ module ebc_top_loader (
     wire in_data = load_state == LOAD_DATA;
     wire take_beat = beat_accept;
     wire last_expected = record_remaining == 10'd1;
-    wire header_error = in_header & (dma_last | header_bad);
-    wire data_error = in_data & (dma_last ^ last_expected);
-    wire data_write = take_beat & in_data & ~(dma_last & ~last_expected);
+    wire header_error = in_header & (beat_last | header_bad);
+    wire data_error = in_data & (beat_last ^ last_expected);
+    wire data_write = take_beat & in_data & ~(beat_last & ~last_expected);
 
     // register the error, so that the header decode of a DMA beat does not
     // reach vox_ready through the index-valid logic in the same cycle
@@ -74,7 +95,7 @@ module ebc_top_loader (
         end else if (beat_accept) begin
             case (load_state)
                 LOAD_HEADER: begin
-                    if (dma_last) begin
+                    if (beat_last) begin
                         load_state <= LOAD_HEADER;
                     end else if (header_bad) begin
                         load_state <= LOAD_SKIP;
@@ -83,14 +104,14 @@ module ebc_top_loader (
                     end
                 end
                 LOAD_DATA: begin
-                    if (dma_last) begin
+                    if (beat_last) begin
                         load_state <= LOAD_HEADER;
                     end else if (last_expected) begin
                         load_state <= LOAD_SKIP;
                     end
                 end
                 default: begin
-                    if (dma_last) begin
+                    if (beat_last) begin
                         load_state <= LOAD_HEADER;
                     end
                 end
@@ -128,7 +149,7 @@ module ebc_top_loader (
             if (data_write) begin
                 ld_mem <= record_mem;
                 ld_addr <= record_row;
-                ld_data <= dma_data;
+                ld_data <= beat_data;
             end
         end
     end

@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is one run that decided something. The record beside it gives the
+tool's own lines, the cause and what followed. Setup is at the slow corner and
+hold at the fast one, with 5% derates, the 0.26 ns setup uncertainty and ideal
+clocks. Overflow is from a trial global route, where one was run. No run has
+reached detailed routing, so there is no DRC count yet.
+
+=========================  ==============  ========  =========  =========  ===========  =====  ======================
+Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overflow     DRC    Area
+=========================  ==============  ========  =========  =========  ===========  =====  ======================
+``part_place_1``           placement       -3.770    -3,515.6   -0.317     not run      --     1,215,271 um2, 50%
+``part_place_2``           placement       -0.157    -1.078     -0.047     1,959        --     1,182,497 um2, 50.2%
+``top_place_1``            placement       -2.35     -25.48     +0.25      stopped      --     71,767 um2 of cells
+``top_place_2`` (second)   placement       -0.59     -1.15      +0.24      not run      --     top cells only
+``top_place_2`` (third)    placement       -0.68     -0.68      +0.24      not run      --     top cells only
+``top_place_2`` (region)   failed          --        --         --         --           --     GPL-0304 at the start
+=========================  ==============  ========  =========  =========  ===========  =====  ======================
+
+Areas of the partition include its five SRAMs (750,512 um2). The top's area
+counts its own cells, the four partitions being placed blocks.
+
+Pictures of the latest placed databases are in ``pictures/``
+(``make part-picture top-picture``).
