@@ -14,7 +14,7 @@ clock gates for scan. The design is not signed off.
 
 ## Targets and results
 
-Figures come from commit `c1a7e0e`'s parent work, as recorded in `runs/`
+Figures are from commit `d7c6596`, as recorded in `runs/`
 (placement) and by the testbench on the RTL. Placement figures use ideal
 clocks and estimated wires, so they are estimates.
 
