@@ -16,6 +16,7 @@ Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overf
 ``top_place_2`` (second)   placement       -0.59     -1.15      +0.24      not run      --     top cells only
 ``top_place_2`` (third)    placement       -0.68     -0.68      +0.24      not run      --     top cells only
 ``top_place_2`` (region)   failed          --        --         --         --           --     GPL-0304 at the start
+``top_place_2`` (moved)    placement       -0.93     -0.94      --         not run      --     top cells only
 =========================  ==============  ========  =========  =========  ===========  =====  ======================
 
 Areas of the partition include its five SRAMs (750,512 um2). The top's area

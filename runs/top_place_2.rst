@@ -13,6 +13,7 @@ Change                                              WNS (ns)    TNS (ns)
 first top RTL                                       -2.35       -25.48
 loader error, stall and frame events registered     -0.59       -1.15
 DMA beat registered at the port before decoding     -0.68       -0.68
+input cells moved to the west ports (not kept)      -0.93       -0.94
 ==================================================  ==========  ==========
 
 Setup is at the slow corner in func mode, with 5% derates, the 0.26 ns
@@ -48,9 +49,22 @@ spine was tried next. Global placement stopped at its first iteration::
     [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
 
 and again with ``-init_density_penalty 0.00001``, so the region was taken
-out and the placement script is as in the third run. The next attempt is to
-place the input unit's registers by script next to the west ports after
-global placement and lock them before ``repair_design``.
+out and the placement script is as in the third run.
+
+A scratch copy of the placement script then moved the 109 cells of the input
+unit and the loads of the ``vox_*`` ports to the west end of the spine after
+global placement and legalized them before ``repair_design``. The same
+endpoint got worse::
+
+    final | 0 | 91 | 82 | 0 | 28 | +0.0% | -0.933 | -318.8 | -0.9 | 1 | u_input.vox_ready$_DFF_PN0_/D
+
+The ready logic also reads the core control's ``accept_enable`` and the
+readout's ``drain_busy``, whose registers stay in the spine's centre, so
+moving one end only lengthens the other. The change was not kept. The fix
+that follows from this is in the RTL: compute ``vox_ready`` from registered
+state alone, letting the second entry of the input buffer absorb the beat
+after a frame end, with the interface's statement of when ``vox_ready`` falls
+changed to match.
 
 Not checked here: the clock tree, global routing of the spine, and the fast
 corner with a built tree.
