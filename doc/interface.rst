@@ -98,7 +98,8 @@ the core's run enable copy is set, the index is valid, the core's load mode
 copy is clear, no BIST is running, no drain is in progress and the input
 buffer has room. ``vox_ready`` falls at the edge that accepts a frame-end
 beat and rises again at the edge after the one that accepts the frame's last
-readout beat. Frames therefore never overlap.
+readout beat. Frames therefore never overlap. A beat that is dropped as a protocol error, or a
+marks-only beat, may hold ``vox_ready`` low for one extra cycle.
 
 Flow control inside the block is by credits. Each partition buffers up to
 eight keys, and the top sends a key to the partitions only when all four have

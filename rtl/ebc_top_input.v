@@ -111,11 +111,17 @@ module ebc_top_input (
     end
 
     // keep ready registered: it needs a free entry after this edge
+    // Ready counts every accepted beat as pushed and every end mark as a
+    // close, whatever the frame state, so that only vox_valid and bit 31 reach
+    // it from the port. A beat that is dropped costs at most one cycle of ready.
+    wire ready_full = head_issue ? (tail_valid & vox_accept) : (tail_valid | (head_valid & vox_accept));
+    wire ready_close = vox_accept & beat_end;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             vox_ready <= 1'b0;
         end else begin
-            vox_ready <= accept_enable & ~drain_busy & ~frame_close & ~tail_valid_next;
+            vox_ready <= accept_enable & ~drain_busy & ~ready_close & ~ready_full;
         end
     end
 

@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one run that decided something. The record beside it gives the
-tool's own lines, the cause and what followed. Setup is at the slow corner and
-hold at the fast one, with 5% derates, the 0.26 ns setup uncertainty and ideal
+tool's own lines, the cause and what followed. Setup is at the slow corner. Hold
+is at the fast corner for the partition and at the slow corner for the top,
+whose report loads that corner only. Both use 5% derates, the 0.26 ns setup uncertainty and ideal
 clocks. Overflow is from a trial global route, where one was run. No run has
 reached detailed routing, so there is no DRC count yet.
 
@@ -17,6 +18,7 @@ Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overf
 ``top_place_2`` (third)    placement       -0.68     -0.68      +0.24      not run      --     top cells only
 ``top_place_2`` (region)   failed          --        --         --         --           --     GPL-0304 at the start
 ``top_place_2`` (moved)    placement       -0.93     -0.94      --         not run      --     top cells only
+``top_place_2`` (ready)    placement       +0.02     0.00       +0.24      not run      --     top cells only
 =========================  ==============  ========  =========  =========  ===========  =====  ======================
 
 Areas of the partition include its five SRAMs (750,512 um2). The top's area

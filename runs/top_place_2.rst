@@ -14,6 +14,7 @@ first top RTL                                       -2.35       -25.48
 loader error, stall and frame events registered     -0.59       -1.15
 DMA beat registered at the port before decoding     -0.68       -0.68
 input cells moved to the west ports (not kept)      -0.93       -0.94
+vox_ready from registered state and two port bits   +0.02       0.00
 ==================================================  ==========  ==========
 
 Setup is at the slow corner in func mode, with 5% derates, the 0.26 ns
@@ -65,6 +66,18 @@ that follows from this is in the RTL: compute ``vox_ready`` from registered
 state alone, letting the second entry of the input buffer absorb the beat
 after a frame end, with the interface's statement of when ``vox_ready`` falls
 changed to match.
+
+That change was made next. ``vox_ready`` now counts every accepted beat as
+pushed into the input buffer and every end mark as a close, whatever the
+frame state, so only ``vox_valid`` and ``vox_data[31]`` reach it from the
+port. A beat that is dropped as a protocol error can cost one cycle of ready,
+which the interface now states. All twelve bench runs pass unchanged
+(``FIGURE frame_cycles 4063``, ``latency_cycles 12``). The top then placed
+with positive slack in every mode::
+
+    func: worst slack max 0.02 tns max 0.00
+    bist: worst slack max 0.02 tns max 0.00
+    shift: worst slack max 0.02 tns max 0.00
 
 Not checked here: the clock tree, global routing of the spine, and the fast
 corner with a built tree.

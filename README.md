@@ -14,15 +14,15 @@ clock gates for scan. The design is not signed off.
 
 ## Targets and results
 
-Figures are from commit `d7c6596`, as recorded in `runs/`
+Figures are from the commit that adds this line, as recorded in `runs/`
 (placement) and by the testbench on the RTL. Placement figures use ideal
 clocks and estimated wires, so they are estimates.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
 | Setup, partition, slow corner | 0 ns | WNS -0.157 ns placed | `runs/part_place_2.rst` | open, not routed |
-| Setup, top, slow corner | 0 ns | WNS -0.68 ns placed, one endpoint | `runs/top_place_2.rst` | open |
-| Hold, fast corner | 0 ns | -0.047 ns partition, +0.24 ns top, ideal clocks | runs above | open, no tree |
+| Setup, top, slow corner | 0 ns | WNS +0.02 ns placed | `runs/top_place_2.rst` | met at placement, not routed |
+| Hold, fast corner | 0 ns | -0.047 ns partition (fast), +0.24 ns top (slow corner only), ideal clocks | runs above | open, no tree |
 | Frame of 4,000 voxels | under 4,200 cycles | 4,063 cycles | `+test=workload` | met on RTL |
 | Voxel-to-bit latency | 12 cycles | 12 cycles | `+test=latency` | met on RTL |
 | March BIST, 20 SRAMs | 10,000 cycles on the routed netlist | 9,240 cycles on RTL | `+test=bist` | open, no routed netlist |
