@@ -14,7 +14,7 @@ clock gates for scan. The design is not signed off.
 
 ## Targets and results
 
-Figures are from the commit that adds this line, as recorded in `runs/`
+Figures are from commit `4bcb933`, as recorded in `runs/`
 (placement) and by the testbench on the RTL. Placement figures use ideal
 clocks and estimated wires, so they are estimates.
 
