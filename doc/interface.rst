@@ -59,9 +59,10 @@ Port               Dir    Width   Clock       Description
 ``tdo``            out    1       tck         changes on the falling edge; 0 outside Shift-IR and Shift-DR
 ``trst_n``         in     1       async       TAP reset
 ``test_mode``      in     1       static      scan test mode
-``scan_en``        in     1       static      scan shift enable, held for a whole load
+``scan_en``        in     1       core_clk    scan shift enable, sampled at each phase wrap, see `Scan`_
 ``scan_in``        in     72      shift_clk*  scan chain inputs, see `Scan`_
 ``scan_out``       out    72      shift_clk*  scan chain outputs, see `Scan`_
+``scan_phase``     out    2       core_clk    shift phase of the current core cycle (registered)
 =================  =====  ======  ==========  ====================================================
 
 ``test_mode`` and ``scan_en`` must be 0 in functional operation and BIST.
@@ -162,7 +163,7 @@ shift mode.
 Port              Dir    Width   Description
 ================  =====  ======  =====================================================
 ``clk``           in     1       clock
-``rst_n``         in     1       core reset, asserted asynchronously, released synchronously by the top
+``rst_n``         in     1       core reset, asserted and released synchronously to ``clk`` by the top
 ``key_valid``     in     1       a key for this partition
 ``key_data``      in     18      the key
 ``key_end``       in     1       frame end: no later key belongs to the frame
@@ -184,7 +185,7 @@ Port              Dir    Width   Description
 ``bist_fail``     out    5       sticky fail flags: 0 hash, 1 to 4 banks 0 to 3
 ``st_hit``        out    1       one pulse for each key that hits in the hash table
 ``test_mode``     in     1       scan test mode
-``scan_en``       in     1       scan shift enable
+``scan_en``       in     1       scan shift enable, sampled by the top at the phase wrap
 ``scan_in``       in     16      scan chain inputs
 ``scan_out``      out    16      scan chain outputs (tied low until scan insertion)
 ================  =====  ======  =====================================================
@@ -375,17 +376,33 @@ M2         read 1, write 0, read 0                up
 M3         read 0, write 1, read 1                down
 M4         read 1, write 0, read 0                down
 M5         read 0                                 up
-M6         write C, read C, write ~C, read ~C     up
+M6         write C, write ~C, read ~C,            up
+           write C, read C
 =========  ====================================  ==========
 
 ``C`` is the checkerboard word: bit ``i`` of row ``r`` is ``i[0] XOR r[0]``.
 On the partition port, the word for ``bist_data = {cb, inv}`` at row ``r`` is
 ``{64{inv}} XOR (cb ? C(r) : 0)``. M0 to M5 take ``14 * 512 = 7168`` cycles
-and M6 ``4 * 512 = 2048``, 9,216 in all. The controller adds at most 16
-cycles of start and pipeline drain.
+and M6 ``5 * 512 = 2560``, 9,728 in all. The controller adds at most 16
+cycles of start and pipeline drain, so a BIST takes at most 9,744 cycles.
 
 The march detects stuck-at, transition, inter-word coupling and address
-decoder faults, and M6 detects coupling between neighbouring bits of one word.
+decoder faults, the fault models of *Manufacturing Test* (lecture notes,
+section "Functional Test Generation"). A coupling fault between neighbouring
+bits of one word is detected as follows:
+
+==============================================  ==========================================
+Aggressor transition and effect on neighbour    Detected by
+==============================================  ==========================================
+forces it to the value opposite to the one      M1 to M4, which write both bits together
+written with it, or inverts it
+rise forces 1, or fall forces 0                 M6, in which every bit rises and falls
+                                                once with its neighbours written to the
+                                                opposite value (``C`` to ``~C`` and ``~C``
+                                                to ``C``), and each of those writes is
+                                                read back
+==============================================  ==========================================
+
 Coupling between bits of one word that are not neighbours is not covered,
 because the seven backgrounds that would cover it need over 50,000 cycles
 against the 10,000-cycle bound.
@@ -425,13 +442,45 @@ BIST_START so that the previous result has been cleared.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer on its own clock. While a domain is in reset, none of its ports
-accepts a transfer: ``vox_ready``, ``dma_ready`` and ``blk_valid`` are 0 in
-core reset, and ``axi_awready``, ``axi_wready``, ``axi_arready``,
-``axi_bvalid`` and ``axi_rvalid`` are 0 in AXI reset. The AXI slave keeps
-working while only the core is in reset, and a read then returns the core's
-reset values (counters, status flags and ``BIST`` read 0).
+``rst_n`` and ``cfg_rst_n`` are asserted and released synchronously. Each is
+sampled on its own clock (``core_clk`` and ``cfg_clk``) by a two-stage
+synchronizer without an asynchronous clear, whose output clears the
+domain's registers. A register therefore changes only just after an edge of
+its own clock, in reset as in operation, and a reset of one domain alone never
+changes a register while the other domain samples it. The clock must run
+while the reset is low, since a reset that no edge samples has no effect.
+``trst_n`` is asserted asynchronously, as IEEE 1149.1 requires, and released
+through a two-stage synchronizer on ``tck``. The TAP reaches the core only
+through the BIST start synchronizer, so ``trst_n`` alone changes nothing that
+the core samples.
+
+For ``rst_n`` and ``cfg_rst_n``, let ``a`` be the first edge of the domain's
+clock that samples the reset low and ``b`` the first edge that samples it
+high again. The reset ports are asynchronous, so a change close to an edge
+may be sampled at that edge or at the next one.
+
+=====================================  ============================================================
+Edge                                   Domain
+=====================================  ============================================================
+up to ``a + 1``                        works normally, and its ports can still accept a transfer
+just after ``a + 1``                   every register of the domain is cleared
+``a + 2`` to ``b + 2``                 no port of the domain accepts a transfer
+just after ``b + 1``                   the reset is released, and registers load again at ``b + 2``
+=====================================  ============================================================
+
+In core reset ``vox_ready``, ``dma_ready`` and ``blk_valid`` are 0, and in AXI
+reset ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid`` are 0. The first transfer after a reset may come in the first
+cycle after the port's ready rises.
+
+The AXI slave keeps working while only the core is in reset. A read whose data
+is sampled at a ``cfg_clk`` edge after core edge ``a + 1`` returns the core's
+reset values (counters, status flags and ``BIST`` read 0), and one sampled
+earlier returns the values before the reset. The core samples the AXI domain's
+reset at every ``core_clk`` edge. It sets ``STATUS.cfg_reset_seen`` at each
+edge outside core reset from the ``core_clk`` edge after ``cfg_clk`` edge
+``a + 1`` of ``cfg_rst_n`` to the one that coincides with ``cfg_clk`` edge
+``b + 1``.
 
 =============  ===================  ==================================================================
 Reset          Minimum length       Effect
@@ -443,34 +492,78 @@ Reset          Minimum length       Effect
                                     SRAM contents are kept, so the index must be loaded again. The AXI
                                     registers and the TAP are not affected. After release the core
                                     copies the AXI control register, since it is idle.
-``cfg_rst_n``  4 ``core_clk``       clears ``CTRL`` and the AXI channel state. The core is not touched
-               cycles               in mid-frame: it takes the cleared ``CTRL`` at its next idle point,
-                                    and sets ``STATUS.cfg_reset_seen``. At power-up the flag is set
-                                    when ``cfg_rst_n`` is released after ``rst_n``, so clear it during
+``cfg_rst_n``  2 ``cfg_clk``        clears ``CTRL``, the ``count_clear`` and W1C pulses and the AXI
+               cycles (4            channel state. The core is not touched in mid-frame: it takes the
+               ``core_clk``         cleared ``CTRL`` at its next idle point, and sets
+               cycles)              ``STATUS.cfg_reset_seen``. At power-up the flag is set when the
+                                    core leaves reset before the AXI domain does, so clear it during
                                     bring-up.
 ``trst_n``     2 ``tck`` cycles     puts the TAP in Test-Logic-Reset with IDCODE selected. A running
                                     BIST continues, and its result stays readable.
 =============  ===================  ==================================================================
 
-The lengths cover the two synchronizer stages of the reset's own domain and
-the detection of ``cfg_rst_n`` in the core domain, which is by asynchronous
-clear and so sees a pulse of any length. The first transfer after a reset may
-come in the first cycle after the port's ready rises. In test mode the reset
-synchronizers are bypassed, so the reset ports act directly.
+A reset of the minimum length is sampled low by at least one edge of its
+clock even when its first edge falls inside the synchronizer's setup window,
+so the domain is cleared. The BIST result crosses to ``tck`` as static data,
+so a BIST_STATUS capture within two ``tck`` cycles after the core enters reset
+may give, bit by bit, the result from before the reset or 0. In test mode the
+reset synchronizers are bypassed, so the reset ports act directly and
+asynchronously.
 
 Scan
 ----
 
 Scan flip-flops are added after synthesis. ``test_mode`` high selects test
-clocking and bypasses the reset synchronizers. With ``test_mode`` and
-``scan_en`` high, the top's four phase gates pass one ``core_clk`` pulse in
-four, phase ``q`` on core cycle ``q`` of the free-running phase counter.
-The counter is 0 in the first core cycle after ``rst_n`` is released and
-counts up by one each cycle, so the tester aligns its scan data to the
-release of ``rst_n``.
-Partition ``p`` is on phase ``p``. With ``scan_en`` low, every gate passes
-``core_clk`` for capture. The AXI domain is switched onto phase 3 in test
-mode.
+clocking and bypasses the reset synchronizers. The top's two-bit phase
+counter runs on ``core_clk`` in every mode and is driven from its register to
+``scan_phase``. It is 0 in the first core cycle after the core reset is
+released and counts up by one each cycle. The edge that ends a cycle in which
+``scan_phase`` is 3 is a phase wrap. Partition ``p`` is on phase ``p``, and the
+AXI domain is switched onto phase 3 in test mode.
+
+With ``test_mode`` high, the top samples ``scan_en`` at every wrap and at no
+other edge, and the sampled value is the scan enable of every scan flop in
+the top and in the partitions until the next wrap. The four phase gates then
+work as follows:
+
+=========================================  ==================================================
+After a wrap that samples                  Phase gates
+=========================================  ==================================================
+``scan_en`` high                           gate ``q`` passes the edge that ends the cycle with
+                                           ``scan_phase`` = ``q``, so every chain shifts
+                                           once, and phase 3 shifts at the next wrap
+``scan_en`` low, after a shift period      no gate passes the next three edges, and every
+                                           gate passes the next wrap, which is the capture
+                                           edge, with the scan enable low
+``scan_en`` low, after a capture or a      no gate passes any edge
+reset
+=========================================  ==================================================
+
+With ``test_mode`` low, every gate passes every ``core_clk`` edge and the scan
+enable is 0. ``scan_en`` is an input on ``core_clk`` with the port budget of
+the specification, and only its value at a wrap counts, so a change between
+wraps waits for the next wrap.
+
+A tester applies a pattern as follows:
+
+1. Hold ``test_mode`` high for the whole test, and release ``rst_n``. In test
+   mode ``rst_n`` acts directly, and it stays high during shift and capture.
+2. Find the wraps from ``scan_phase``, and drive ``scan_en`` high so that it
+   is sampled high at a wrap ``W0``. Changing ``scan_en`` in a cycle with
+   ``scan_phase`` at 0 or 1 keeps it clear of the wraps.
+3. For a load of ``L`` shifts, keep ``scan_en`` high at the wraps ``W0`` to
+   ``W(L-1)`` and low at ``W(L)``. A chain on phase ``q`` shifts at the edges
+   that end the cycles with ``scan_phase`` = ``q`` after ``W0``, up to and
+   including ``W(L)``, ``L`` times in all. Its ``scan_in`` and ``scan_out`` bits are timed against
+   those edges with the port budget of the specification, and ``scan_out``
+   shows the next bit after each shift.
+4. Every flop captures once at ``W(L+1)``, four core cycles after ``W(L)``.
+5. Drive ``scan_en`` high at ``W(L+1)`` to unload the response while the next
+   pattern loads, or low to hold the chains until a later wrap samples it
+   high.
+
+A pattern of ``L`` shifts and its capture therefore takes ``4 * (L + 1)`` core
+cycles.
 
 ===================  ======================================================
 Scan port bits       Chain
@@ -479,4 +572,5 @@ Scan port bits       Chain
 ``8 + 16p + c``      chain ``c`` of partition ``p`` (c = 0 to 15)
 ===================  ======================================================
 
-The TAP, its registers and the phase counter are not in any chain.
+The TAP, its registers, the phase counter and the registers that sample
+``scan_en`` are not in any chain.

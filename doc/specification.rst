@@ -207,19 +207,21 @@ partition compares read data beside every SRAM into a sticky fail flag. The
 march is the 14N test of *Manufacturing Test* (lecture notes, section "O(n)
 March Test for Memories"), and the fault models it must detect (stuck-at,
 transition, coupling and address decoder faults) are those of the same notes,
-section "Functional Test Generation". A checkerboard element follows the
-march. The cycle count is:
+section "Functional Test Generation". A checkerboard element of five
+operations a row follows the march, so that every bit falls and rises once
+with its neighbours written to the opposite value, each time followed by a
+read. The cycle count is:
 
 ===================================  =============================
 Part                                 Cycles
 ===================================  =============================
 14N march, solid data                14 x 512 = 7,168
-checkerboard element                 4 x 512 = 2,048
+checkerboard element                 5 x 512 = 2,560
 start and pipeline drain, at most    16
-total, at most                       9,232 (80.1 us)
+total, at most                       9,744 (84.6 us)
 ===================================  =============================
 
-This is within the 10,000-cycle target with 768 cycles to spare. The faults
+This is within the 10,000-cycle target with 256 cycles to spare. The faults
 that the march covers, and those it does not, are stated in *Interfaces and
 registers*, section "Memory BIST". BIST is started and read through the TAP.
 The start request crosses from ``tck`` through a synchronizer, and the result
@@ -245,7 +247,12 @@ which carries ``core_clk`` in ``func`` and ``bist`` and its shift phase in
 Paths between ``core_clk`` and ``cfg_clk`` are timed as synchronous paths.
 Because every ``cfg_clk`` edge coincides with a ``core_clk`` edge, the
 tightest crossing in either direction has one core period, 8.68 ns. The two
-trees are balanced. Counters live in the core domain and are read across this
+trees are balanced. This holds in reset too: ``rst_n`` and ``cfg_rst_n`` are
+asserted as well as released through a synchronizer on their own clock, so a
+register of either domain changes only just after an edge of its own clock,
+and a reset of one domain alone never changes a register that the other
+domain is sampling. The timing of these paths includes the arcs from a
+register's clear pin to its output. Counters live in the core domain and are read across this
 path, because a ``cfg_clk`` register would miss every other one-cycle pulse.
 The ``tck`` domain meets the core only through the BIST start synchronizer
 and the static BIST result.
@@ -282,10 +289,22 @@ A free-running 2-bit phase counter on ``core_clk`` enables one integrated
 clock gate per phase, so each shift clock is a train of single ``core_clk``
 pulses, one in four. Partition ``p`` is clocked through gate ``p``. The top's
 flops are split into four groups, each behind its own gate, and in test mode
-a clock mux moves the ``cfg_clk`` domain onto one phase. Capture uses
-``core_clk`` on every gate. The phases exist because the package cannot
-supply every flop shifting on one edge. Each core edge clocks about a quarter
-of the block's flops during shift.
+a clock mux moves the ``cfg_clk`` domain onto one phase. The phases exist
+because the package cannot supply every flop shifting on one edge. Each core
+edge clocks about a quarter of the block's flops during shift.
+
+The counter is brought out on ``scan_phase``, so the tester can align to it.
+The edge that ends a cycle of phase 3 is the phase wrap. The top samples
+``scan_en`` only at a wrap, and drives the sampled value to the scan enable
+of every scan flop, in the top and in the partitions. A shift period
+therefore always has one shift of every chain, and a change of ``scan_en``
+between wraps takes effect at the next wrap. When a wrap ends shifting, every
+gate is closed for three cycles and then passes the next wrap as the single
+capture edge on ``core_clk``. The gates stay closed after it until a wrap
+samples ``scan_en`` high again. The capture edge comes four core cycles after
+the last shift of phase 3 and later after the other phases, so the functional
+mode's timing, one core period or more on every path, covers capture in
+every domain.
 
 The background on supply noise during shift is in *Coping with Physical
 Failures, Soft Errors, and Reliability Issues*, chapter 8.
@@ -294,8 +313,9 @@ Scan chains
 ~~~~~~~~~~~
 
 Chains stay within one phase, hold at most 256 flops each and capture on
-``core_clk``. The TAP and its registers and the phase counter are left out of
-the chains, because they set up the test.
+``core_clk``. The TAP and its registers, the phase counter and the shift
+enable and capture registers are left out of the chains, because they set up
+the test.
 
 =============  =============  ========  ==============================================
 Level          Flops          Chains    Arithmetic
@@ -497,7 +517,8 @@ DMA load             core      8.68 ns     4.7 ns        3.72 ns
 AXI4-Lite            cfg       17.36 ns    7.8 ns        9.30 ns
 TAP in               tck       100 ns      40 ns (40%)   59.74 ns
 TAP ``tdo``          tck       100 ns      40 ns (40%)   9.74 ns
-scan                 shift     34.72 ns    13.89 ns      20.57 ns
+scan chains          shift     34.72 ns    13.89 ns      20.57 ns
+scan enable, phase   core      8.68 ns     3.47 ns       4.95 ns
 ===================  ========  ==========  ============  ======================
 
 ``tdo`` changes on the falling edge of ``tck``, so it has half a period to
