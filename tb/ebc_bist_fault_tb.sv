@@ -18,6 +18,8 @@ module ebc_bist_fault_tb;
   wire         axi_bvalid;
   wire  [1:0]  axi_bresp;
   wire         axi_arready;
+  logic        axi_arvalid = 1'b0;
+  logic [11:0] axi_araddr = '0;
   wire         axi_rvalid;
   wire  [31:0] axi_rdata;
   wire  [1:0]  axi_rresp;
@@ -74,9 +76,9 @@ module ebc_bist_fault_tb;
     .axi_bvalid(axi_bvalid),
     .axi_bready(1'b1),
     .axi_bresp(axi_bresp),
-    .axi_arvalid(1'b0),
+    .axi_arvalid(axi_arvalid),
     .axi_arready(axi_arready),
-    .axi_araddr(12'd0),
+    .axi_araddr(axi_araddr),
     .axi_rvalid(axi_rvalid),
     .axi_rready(1'b1),
     .axi_rdata(axi_rdata),
@@ -91,6 +93,31 @@ module ebc_bist_fault_tb;
     .scan_in(72'd0),
     .scan_out(scan_out)
   );
+
+  // core cycle count and the Update-DR that starts the BIST
+  longint cycle = 0;
+  longint start_cycle = 0;
+
+  always @(posedge core_clk)
+    cycle++;
+
+  // AXI read on cfg_clk, with axi_rready held high
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data, output longint data_cycle);
+    @(posedge cfg_clk);
+    @(negedge core_clk);
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    do
+      @(posedge cfg_clk);
+    while (!axi_arready);
+    @(negedge core_clk);
+    axi_arvalid = 1'b0;
+    do
+      @(posedge cfg_clk);
+    while (!axi_rvalid);
+    data = axi_rdata;
+    data_cycle = cycle;
+  endtask
 
   // TAP master
   task automatic tap_step(bit mode, bit data_in, output bit data_out);
@@ -115,7 +142,13 @@ module ebc_bist_fault_tb;
       data_out[i] = bit_out;
     end
     tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
+
+    // leave Update-DR, noting the core cycle of its falling tck edge
+    @(negedge tck);
+    start_cycle = cycle;
+    tms = 1'b0;
+    tdi = 1'b0;
+    @(posedge tck);
   endtask
 
   // main sequence
@@ -124,6 +157,7 @@ module ebc_bist_fault_tb;
   logic [31:0] status;
   bit done;
   int polls;
+  longint done_cycle;
 
   initial begin
     bit unused;
@@ -147,8 +181,25 @@ module ebc_bist_fault_tb;
     end
     tap_scan(1'b1, 4, 32'h8, result);
     tap_scan(1'b0, 1, 32'h1, result);
-    $display("BIST started at %0t", $time);
-    repeat (5) @(posedge tck);
+    $display("BIST started at %0t, core cycle %0d", $time, start_cycle);
+
+    // time the march from Update-DR to the done bit of the BIST register
+    done = 1'b0;
+    for (polls = 0; polls < 8000 && !done; polls++) begin
+      axi_read(12'h024, status, done_cycle);
+      done = status[20];
+    end
+    if (!done) begin
+      $display("BIST register never showed done");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("FIGURE bist_cycles %0d", done_cycle - start_cycle);
+    if (done_cycle - start_cycle > 10000) begin
+      $display("BIST took %0d cycles, above the bound of 10,000", done_cycle - start_cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
     tap_scan(1'b1, 4, 32'h9, result);
 
     // poll BIST_STATUS until done

@@ -131,6 +131,14 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
                     word[fault_bit + 1] = 1'b1;
                 if (fault_name == "cf_far" && !old_word[fault_bit] && new_word[fault_bit])
                     word[fault_bit2] = 1'b1;
+                if (fault_name == "cf_up0" && !old_word[fault_bit] && new_word[fault_bit])
+                    word[fault_bit2] = 1'b0;
+                if (fault_name == "cf_up1" && !old_word[fault_bit] && new_word[fault_bit])
+                    word[fault_bit2] = 1'b1;
+                if (fault_name == "cf_down0" && old_word[fault_bit] && !new_word[fault_bit])
+                    word[fault_bit2] = 1'b0;
+                if (fault_name == "cf_down1" && old_word[fault_bit] && !new_word[fault_bit])
+                    word[fault_bit2] = 1'b1;
             end
             stored = word;
         end
