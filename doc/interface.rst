@@ -147,7 +147,12 @@ these, with no other list in flight:
 
 This is the latency scope of the design. A list outside it (five or more
 words, or more than ten IDs in one group) is completed at the rate of one bank
-read per bank per cycle and two IDs per group per cycle.
+read per bank per cycle and two IDs per group per cycle. A lone list of ``n``
+words with at most ``g`` IDs in one group therefore sets its last bit no
+earlier than edge ``7 + max(ceil(n / 4), ceil(g / 2))``. A list of all 1,024
+edges of a partition (171 words, 256 IDs a group) sets its last bit at edge
+135 at the earliest. Younger lists that want the same
+banks wait behind a long list, so their latency exceeds 12 cycles too.
 
 Partition ports
 ---------------
@@ -209,15 +214,31 @@ Way bits   Field
 0          valid
 9:1        tag, key bits 17:9
 20:10      list pointer ``P``, 0 to 2047
-24:21      word count minus one (1 to 16 words)
-31:25      spare, written 0, ignored
+28:21      word count minus one (1 to 256 words)
+31:29      spare, written 0, ignored
 =========  =================================================
 
-A key is probed at bucket ``key[8:0] XOR seed[key[17:12]]``, where ``seed`` is
-the partition's 64-entry table of 9-bit seeds. It hits when a way is valid and
-its tag equals ``key[17:9]``. If both ways match, way 0 is used. Because the
-seed depends only on the tag, (bucket, tag) gives the key back, and two keys
-never collide on their tag within one bucket.
+A key is probed at bucket
+
+   ``bucket = key[8:0] XOR (seed[key[17:12]] * {1, key[11:9]})``
+
+where ``seed`` is the partition's 64-entry table of 9-bit seeds and ``*`` is
+the product in GF(2^9) with the field polynomial x^9 + x^4 + 1. The seed and
+the 4-bit multiplier ``{1, key[11:9]}`` are taken as polynomials over GF(2),
+bit ``i`` being the coefficient of x^i, and their product is reduced modulo
+the field polynomial. With seed bits ``s8`` to ``s0`` and ``m = {1, key[11:9]}``,
+the product is the XOR of ``s * x^3`` and of ``s * x^i`` for each set bit ``i``
+of ``key[11:9]``, where one step ``s * x`` is ``{s[7:0], 1'b0}`` XORed with
+``9'h011`` when ``s8`` is set. A seed of 0 gives ``bucket = key[8:0]``.
+
+A key hits when a way is valid and its tag equals ``key[17:9]``. If both ways
+match, way 0 is used. The key is given back by its bucket and tag, since
+``key[17:9]`` is the tag and
+``key[8:0] = bucket XOR (seed[tag[8:3]] * {1, tag[2:0]})``, so two keys never
+collide on their tag within one bucket. Two different keys of one seed group
+(equal ``key[17:12]``) share a bucket under at most one seed: with equal bits
+11:9 they never do, and otherwise only under the seed
+``(a[8:0] XOR b[8:0]) / (a[11:9] XOR b[11:9])``.
 
 Word ``i`` of a list with pointer ``P`` is in bank ``(P + i) mod 4`` at row
 ``((P + i) div 4) mod 512``. A list word holds six edge IDs:
@@ -239,15 +260,18 @@ An ID at or above ``EDGES`` sets no bit. ID bits 1:0 select the edge group.
 
 Up to eight lists are in flight in a partition. Each cycle each bank serves
 the oldest list that wants it, so a list of up to four words is read in one
-cycle when no older list wants its banks.
+cycle when no older list wants its banks. A list may have up to 256 words,
+which is more than the 171 words that the 1,024 edges of a partition fill.
+Its words wrap from row 511 to row 0 of the banks, like those of any list.
 
 DMA records
 -----------
 
 The DMA port is ready only while the core's load mode copy is set and the core
-is out of reset. A record is one header beat followed by ``count`` data beats,
-and ``dma_last`` must be set on its final beat. Data beat ``j`` is written to
-row ``row + j`` of the named memory, one write a cycle.
+is out of reset. The time for which the copy is set is a load session. A
+record is one header beat followed by ``count`` data beats, and ``dma_last``
+must be set on its final beat. Data beat ``j`` is written to row ``row + j``
+of the named memory, one write a cycle.
 
 ============  =================================================
 Header bits   Field
@@ -258,39 +282,47 @@ Header bits   Field
 7             reserved, ignored
 16:8          start row
 17            reserved, ignored
-27:18         count of data beats, 1 to 512
+27:18         count of data beats, 1 to 512, or 0 for a null record
 63:28         reserved, ignored
 ============  =================================================
 
 A seed-table data beat carries the seed in bits 8:0. The hash and bank
 memories have 512 rows and the seed table 64.
 
+A null record is a single header beat with count 0 and ``dma_last`` set. Its
+other fields are ignored. It writes nothing and is never an error. Every load
+session must begin with a null record, because after a reset or a change of
+load mode the loader cannot tell whether the DMA is in the middle of a record.
+The loader also ignores a null record wherever it expects a header, so the host
+may send one between any two records. A beat with ``dma_last`` that arrives
+where a data beat is expected ends its record as a data beat, whatever it
+holds.
+
 These errors set ``STATUS.load_error``:
 
 =======================================================  ==============================================
 Error                                                    Handling
 =======================================================  ==============================================
-memory code 6 or 7, count 0, or ``row + count`` above    no beat of the record is written; beats are
-the memory's rows                                        dropped up to and including ``dma_last``
+first beat of a load session other than a null record    nothing is written; beats are dropped up to
+                                                         and including ``dma_last``, and the next beat
+                                                         is a header
+memory code 6 or 7, count 0 without ``dma_last``, or     no beat of the record is written; beats are
+``row + count`` above the memory's rows                  dropped up to and including ``dma_last``
 ``dma_last`` before ``count`` data beats                 the beats before the ``dma_last`` beat are
                                                          written, that beat is not; the next beat is
                                                          a header
 no ``dma_last`` on data beat ``count``                   the beats up to ``count`` are written; later
                                                          beats are dropped up to and including
                                                          ``dma_last``
-``dma_last`` on the header beat                          nothing is written
+``dma_last`` on a header beat with count 1 to 1023       nothing is written; the next beat is a header
 =======================================================  ==============================================
 
-After any core reset, and whenever the core's load mode copy changes, the
-loader drops beats up to and including the next ``dma_last`` before it takes a
-header. A beat that the port accepts on the edge where the copy
-changes is still handled as part of its record, and the dropping starts with
-the beat after it. A load error is recorded in ``STATUS`` one cycle after its
-beat is accepted, so the host clears ``load_mode`` only once the last record
-has been accepted. One lost or extra beat therefore never turns data into a header. The
-host sends a beat with ``dma_last`` set (for example a header with
-``dma_last`` set, which writes nothing and is not an error in this state)
-after entering load mode to start cleanly.
+A session that loses its first record in this way therefore never sets
+``index_valid``. A beat that the port accepts on the edge where the load mode
+copy changes is still handled as part of its record, and the new session starts
+with the beat after it. A load error is recorded in ``STATUS`` one cycle after
+its beat is accepted, so the host clears ``load_mode`` only once the last record
+has been accepted.
 
 Register map
 ------------

@@ -30,11 +30,12 @@ on the 64-bit blocked-edge stream and clears them.
 Each partition contains three units:
 
 Hash probe
-   A two-way bucket table in one SRAM. The key's upper nine bits are the tag,
-   and the bucket is the key's lower nine bits XORed with a 9-bit seed that
-   the tag selects from a 64-entry seed table in flops. Because the seed
-   depends only on the tag, a bucket and a tag give the key back exactly. A
-   hit gives a list pointer and a word count.
+   A two-way bucket table in one SRAM. The key's upper nine bits are the tag.
+   Key bits 17:12 select a 9-bit seed from a 64-entry seed table in flops,
+   and the bucket is the key's lower nine bits XORed with the product of that
+   seed and ``{1, key[11:9]}`` in GF(2^9). Because the product depends only
+   on the tag and the seed table, a bucket and a tag give the key back
+   exactly. A hit gives a list pointer and a word count of up to 256 words.
 
 List fetch
    A list is a run of consecutive words spread across four bank SRAMs, six
@@ -84,7 +85,7 @@ drain beats a frame         64               4 x 16 (48 at 768)
 key slots a partition       1,024            512 buckets x 2 ways
 list words a partition      2,048            4 banks x 512 rows, 11-bit pointer
 edge ID slots a partition   12,288           2,048 words x 6 IDs
-longest list                96 IDs           16 words x 6 IDs
+longest list                256 words        8-bit word count (all 1,024 IDs need 171)
 seed table flops            576              64 seeds x 9 bits
 ==========================  ===============  ======================================
 
@@ -96,26 +97,30 @@ places without a third key in any bucket. The index builder is part of the
 host software, and the reference model contains a copy of it. It chooses the
 seeds one tag group at a time. ``model/capacity.py`` measures the capacity
 with the model's builder on random and clustered roadmaps, 20 trials a count
-in steps of 10 keys:
+in steps of 10 keys. The figures below are from one run of it on the fold
+with the GF(2^9) product:
 
 ==========================================  ===============  =================
 Roadmap                                     Seeded fold      Fixed fold
 ==========================================  ===============  =================
-random roadmap, placed in 20 of 20 trials   400 keys         below 10 keys
-random roadmap, half the trials fail at     830 keys         70 keys
-clustered roadmap, placed in 20 of 20       460 keys         below 10 keys
-uniform random keys, placed in 20 of 20     390 keys         30 keys
+random roadmap, placed in 20 of 20 trials   810 keys         below 10 keys
+random roadmap, half the trials fail at     840 keys         70 keys
+clustered roadmap, placed in 20 of 20       480 keys         below 10 keys
+uniform random keys, placed in 20 of 20     800 keys         30 keys
 ==========================================  ===============  =================
 
-The stated key capacity is therefore 400 keys a partition. It is lower than
-the 512 keys that the seeded fold was first expected to reach, for a reason
-of the fold itself: the seed depends only on key bits 17:12, so keys of one
-group that differ only in bits 11:9 always share a bucket, and three such
-keys cannot be placed by any seed. Random key sets meet this at about 400
-keys. The figures assume the voxel key ``x | y << 6 | z << 12`` of a 64 by 64
-by 64 grid, which the model uses; with another key layout they change. The
-fixed fold fails at once on roadmaps under this layout because voxels stacked
-in ``z`` share bits 8:0.
+The stated key capacity is 480 keys a partition, the figure of the clustered
+roadmap. Its keys fall in only eight seed groups, so eight seeds must place
+all of them. A random roadmap spreads its keys over all 64 groups and reaches
+810 keys, 79% of the 1,024 slots. The seed is multiplied by
+``{1, key[11:9]}`` so that two keys of one group share a bucket under at most
+one seed. With a plain XOR of the seed, keys of one group that differ only in
+bits 11:9 (voxels 8 apart in ``y``) share a bucket under every seed, and the
+same script placed only 400 keys of a random roadmap with it. The figures assume
+the voxel key ``x | y << 6 | z << 12`` of a 64 by 64 by 64 grid, which the
+model uses, and with another key layout they change. The fixed fold (every
+seed 0) fails at once on roadmaps under this layout because voxels stacked in
+``z`` share bits 8:0.
 
 Pipeline and latency
 --------------------
@@ -129,7 +134,7 @@ Edge  Stage                                                        Placed
 ====  ===========================================================  =================================
 0     voxel accepted into the top's input register                 west end of the spine
 1     partition key register                                       partition key ports
-2     hash SRAM samples the bucket address (seeded XOR in front)   hash SRAM address pins
+2     hash SRAM samples the bucket address (seeded fold in front)  hash SRAM address pins
 3     probe read register                                          hash SRAM output pins
 4     tag compare, context allocation and bank arbitration into    logic band
       the bank address registers
