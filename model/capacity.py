@@ -2,9 +2,11 @@
 # Key capacity of the hash table
 
 import argparse
+import collections
 import random
 import sys
 
+import ebc_model as model
 import index_builder as builder
 import roadmap
 
@@ -37,7 +39,16 @@ def successes(shape, fixed, count):
     for trial in range(TRIALS):
         rng = random.Random("%s %d %d" % (shape, count, trial))
         keys = SHAPES[shape](rng, count)
-        placed += builder.place_keys(keys, random.Random(trial), fixed=fixed) is not None
+        seeds = builder.place_keys(keys, random.Random(trial), fixed=fixed)
+        if seeds is None:
+            continue
+
+        # Check the search's answer with the model's own fold
+        filled = collections.Counter(model.bucket_of(key, seeds) for key in keys)
+        if max(filled.values()) > 2:
+            raise RuntimeError("%s keys, %d keys, trial %d: seeds put %d keys in one bucket" % (
+                shape, count, trial, max(filled.values())))
+        placed += 1
     return placed
 
 

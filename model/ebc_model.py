@@ -14,7 +14,7 @@ BANKS = 4
 BANK_ROWS = 512
 LIST_WORDS = BANKS * BANK_ROWS
 IDS_PER_WORD = 6
-MAX_LIST_WORDS = 16
+MAX_LIST_WORDS = 256
 CONTEXTS = 8
 SET_PORTS = 2
 INPUT_KEYS = 8
@@ -48,8 +48,35 @@ def tag_of(key):
     return key >> 9
 
 
+FIELD_POLYNOMIAL = 0x211
+
+
+def field_product(seed, multiplier):
+    """Product of two polynomials over GF(2), reduced modulo x^9 + x^4 + 1."""
+    product = 0
+    for bit in range(multiplier.bit_length()):
+        if multiplier >> bit & 1:
+            product ^= seed << bit
+    for bit in range(product.bit_length() - 1, 8, -1):
+        if product >> bit & 1:
+            product ^= FIELD_POLYNOMIAL << (bit - 9)
+    return product
+
+
+def multiplier_of(key):
+    return 8 | ((key >> 9) & 7)
+
+
+def fold(key, seed):
+    return (key & 0x1FF) ^ field_product(seed, multiplier_of(key))
+
+
 def bucket_of(key, seeds):
-    return (key & 0x1FF) ^ seeds[group_of(key)]
+    return fold(key, seeds[group_of(key)])
+
+
+def key_from(bucket, tag, seed):
+    return (tag << 9) | (bucket ^ field_product(seed, 8 | (tag & 7)))
 
 
 def key_of(x, y, z):
@@ -67,7 +94,7 @@ def unpack_way(way):
     valid = way & 1
     tag = (way >> 1) & 0x1FF
     pointer = (way >> 10) & 0x7FF
-    words = ((way >> 21) & 0xF) + 1
+    words = ((way >> 21) & 0xFF) + 1
     return valid, tag, pointer, words
 
 
@@ -176,17 +203,30 @@ class Partition:
 
 # DMA loader
 
+def is_null_record(data, last):
+    return last and (data >> 18) & 0x3FF == 0
+
+
 class Loader:
-    DROP, HEADER, DATA = range(3)
+    RESYNC, DROP, HEADER, DATA = range(4)
 
     def __init__(self):
-        self.state = self.DROP
+        self.state = self.RESYNC
         self.error = False
 
     def resync(self):
-        self.state = self.DROP
+        self.state = self.RESYNC
 
     def beat(self, data, last, partitions):
+        # A session must open with a null record, anything else is lost
+        if self.state == self.RESYNC:
+            if not is_null_record(data, last):
+                self.error = True
+                self.state = self.HEADER if last else self.DROP
+                return
+            self.state = self.HEADER
+            return
+
         if self.state == self.DROP:
             if last:
                 self.state = self.HEADER
@@ -197,6 +237,8 @@ class Loader:
             memory = (data >> 4) & 7
             row = (data >> 8) & 0x1FF
             count = (data >> 18) & 0x3FF
+            if is_null_record(data, last):
+                return
             if last:
                 self.error = True
                 return

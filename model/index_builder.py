@@ -7,6 +7,11 @@ import random
 import ebc_model as model
 
 
+# Seed products of the eight multipliers {1, key[11:9]}
+PRODUCTS = {multiplier: [model.field_product(seed, multiplier) for seed in range(model.BUCKETS)]
+            for multiplier in range(8, 16)}
+
+
 class BuildError(Exception):
     pass
 
@@ -36,25 +41,32 @@ def place_keys(keys, rng, seed_choices=range(model.BUCKETS), budget=300, attempt
         counts = collections.Counter(key & 0x1FF for key in keys)
         return [0] * model.GROUPS if max(counts.values(), default=0) <= 2 else None
 
-    # Collect each group's low key bits with their multiplicity
+    # Collect each group's keys as low bits and multiplier, with their multiplicity
     groups = collections.defaultdict(collections.Counter)
     for key in keys:
-        groups[model.group_of(key)][key & 0x1FF] += 1
-    for low_bits in groups.values():
-        if max(low_bits.values()) > 2:
+        groups[model.group_of(key)][key & 0x1FF, model.multiplier_of(key)] += 1
+    for folds in groups.values():
+        if max(folds.values()) > 2:
             return None
     order = sorted(groups, key=lambda group: (-sum(groups[group].values()), group))
     items = [list(groups[group].items()) for group in order]
     choices = list(seed_choices)
+
+    def bucket(low, multiplier, seed):
+        return low ^ PRODUCTS[multiplier][seed]
 
     def candidates(position, occupancy):
         ranked = []
         shuffled = choices[:]
         rng.shuffle(shuffled)
         for seed in shuffled:
+            # Keys of one group can meet each other under a seed, so count them as they land
             load = 0
-            for low, count in items[position]:
-                filled = occupancy[low ^ seed] + count
+            landed = {}
+            for (low, multiplier), count in items[position]:
+                place = bucket(low, multiplier, seed)
+                landed[place] = landed.get(place, 0) + count
+                filled = occupancy[place] + landed[place]
                 if filled > 2:
                     break
                 load += filled * count
@@ -70,13 +82,13 @@ def place_keys(keys, rng, seed_choices=range(model.BUCKETS), budget=300, attempt
         if visits[0] > budget:
             return False
         for seed in candidates(position, occupancy):
-            for low, count in items[position]:
-                occupancy[low ^ seed] += count
+            for (low, multiplier), count in items[position]:
+                occupancy[bucket(low, multiplier, seed)] += count
             chosen[position] = seed
             if search(position + 1, occupancy, chosen, visits):
                 return True
-            for low, count in items[position]:
-                occupancy[low ^ seed] -= count
+            for (low, multiplier), count in items[position]:
+                occupancy[bucket(low, multiplier, seed)] -= count
             if visits[0] > budget:
                 return False
         return False
@@ -174,10 +186,16 @@ def records(index):
     return beats
 
 
+def null_record():
+    return [(model.pack_header(0, 0, 0, 0), True)]
+
+
 def dma_stream(indexes):
-    # Start with a lone header beat with dma_last, which the loader drops after entering load mode
-    beats = [(0, True)]
-    for index in indexes:
+    # Open the load session with a null record, and put one between partitions too
+    beats = null_record()
+    for position, index in enumerate(indexes):
+        if position:
+            beats += null_record()
         beats += records(index)
     return beats
 
