@@ -31,7 +31,7 @@ module ebc_top_bist (
     reg       start_seen;
     reg [1:0] bist_state;
     reg [2:0] element;
-    reg [1:0] step;
+    reg [2:0] step;
     reg [8:0] row;
     reg [3:0] drain_count;
 
@@ -61,34 +61,35 @@ module ebc_top_bist (
     // decode the operation of the current element and step
     reg       op_write;
     reg [1:0] op_data;
-    reg [1:0] last_step;
+    reg [2:0] last_step;
 
     always @(*) begin
         case (element)
             3'd0: begin
-                last_step = 2'd0;
+                last_step = 3'd0;
                 op_write = 1'b1;
                 op_data = 2'b00;
             end
             3'd1, 3'd3: begin
-                last_step = 2'd2;
-                op_write = step == 2'd1;
-                op_data = {1'b0, step != 2'd0};
+                last_step = 3'd2;
+                op_write = step == 3'd1;
+                op_data = {1'b0, step != 3'd0};
             end
             3'd2, 3'd4: begin
-                last_step = 2'd2;
-                op_write = step == 2'd1;
-                op_data = {1'b0, step == 2'd0};
+                last_step = 3'd2;
+                op_write = step == 3'd1;
+                op_data = {1'b0, step == 3'd0};
             end
             3'd5: begin
-                last_step = 2'd0;
+                last_step = 3'd0;
                 op_write = 1'b0;
                 op_data = 2'b00;
             end
+            // write C, write ~C, read ~C, write C, read C
             default: begin
-                last_step = 2'd3;
-                op_write = ~step[0];
-                op_data = {1'b1, step[1]};
+                last_step = 3'd4;
+                op_write = (step != 3'd2) & (step != 3'd4);
+                op_data = {1'b1, (step == 3'd1) | (step == 3'd2)};
             end
         endcase
     end
@@ -105,7 +106,7 @@ module ebc_top_bist (
         if (!rst_n) begin
             bist_state <= BIST_IDLE;
             element <= 3'd0;
-            step <= 2'd0;
+            step <= 3'd0;
             row <= 9'd0;
             drain_count <= 4'd0;
         end else begin
@@ -114,7 +115,7 @@ module ebc_top_bist (
                     if (start) begin
                         bist_state <= BIST_RUN;
                         element <= 3'd0;
-                        step <= 2'd0;
+                        step <= 3'd0;
                         row <= 9'd0;
                     end
                 end
@@ -124,9 +125,9 @@ module ebc_top_bist (
                         drain_count <= 4'd0;
                     end
                     if (!step_done) begin
-                        step <= step + 2'd1;
+                        step <= step + 3'd1;
                     end else begin
-                        step <= 2'd0;
+                        step <= 3'd0;
                         row <= row + 9'd1;
                         if (row_done) begin
                             element <= element + 3'd1;
