@@ -63,6 +63,14 @@ removal and clock gating checks. The parasitics are read again after the
 SDC, because the SDC's arrival queries fix each net's reduced model before
 the loads are set.
 
+The arcs from a register's clear pin to its output are timed as well. The
+core and AXI resets are asserted on an edge of their own clock, and a register
+that one of them clears can be sampled by the other domain, so those paths
+must meet setup and hold like any other. This build of ``sta`` ignores a plain
+``set sta_preset_clr_arcs_enabled 1``, so the script calls
+``sta::set_preset_clr_arcs_enabled`` and stops unless the timer reports the
+arcs enabled.
+
 A session fails when a loaded net has no parasitics (dummy clock loads and
 unused inputs drive nothing and are left out) or when setup or hold has no
 constrained path at all. The check passes when setup and hold WNS are zero or

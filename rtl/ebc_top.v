@@ -43,7 +43,8 @@ module ebc_top (
     input  wire        test_mode,
     input  wire        scan_en,
     input  wire [71:0] scan_in,
-    output wire [71:0] scan_out
+    output wire [71:0] scan_out,
+    output wire [1:0]  scan_phase
 );
 
     localparam EDGES = `EBC_EDGES;
@@ -52,6 +53,7 @@ module ebc_top (
     wire [3:0]   partition_clock;
     wire [3:0]   group_clock;
     wire         cfg_clock;
+    wire         shift_enable;
     wire         core_reset_n;
     wire         cfg_reset_n;
     wire         tap_reset_n;
@@ -118,7 +120,7 @@ module ebc_top (
     wire [31:0]  stalls;
     wire [31:0]  frame_cycles;
 
-    // release each reset on a clock that runs in every mode
+    // assert and release the core and AXI resets on their own clocks
     ebc_reset_sync u_core_reset (
         .clk(core_clk),
         .rst_in_n(rst_n),
@@ -133,7 +135,10 @@ module ebc_top (
         .rst_out_n(cfg_reset_n)
     );
 
-    ebc_reset_sync u_tap_reset (
+    // assert the TAP reset at once, as IEEE 1149.1 requires
+    ebc_reset_sync #(
+        .ASYNC_ASSERT(1'b1)
+    ) u_tap_reset (
         .clk(tck),
         .rst_in_n(trst_n),
         .test_mode(test_mode),
@@ -149,7 +154,9 @@ module ebc_top (
         .scan_en(scan_en),
         .partition_clock(partition_clock),
         .group_clock(group_clock),
-        .cfg_clock(cfg_clock)
+        .cfg_clock(cfg_clock),
+        .phase(scan_phase),
+        .shift_enable(shift_enable)
     );
 
     // group 0: output queue
@@ -227,7 +234,7 @@ module ebc_top (
     ebc_top_core_control u_core_control (
         .clk(group_clock[2]),
         .rst_n(core_reset_n),
-        .cfg_rst_n(cfg_rst_n),
+        .cfg_reset_n(cfg_reset_n),
         .ctrl_run_en(ctrl_run_en),
         .ctrl_load_mode(ctrl_load_mode),
         .status_clear(status_clear),
@@ -368,7 +375,7 @@ module ebc_top (
         .bist_fail(part_bist_fail[4:0]),
         .st_hit(part_hit[0]),
         .test_mode(test_mode),
-        .scan_en(scan_en),
+        .scan_en(shift_enable),
         .scan_in(scan_in[23:8]),
         .scan_out(scan_out[23:8])
     );
@@ -397,7 +404,7 @@ module ebc_top (
         .bist_fail(part_bist_fail[9:5]),
         .st_hit(part_hit[1]),
         .test_mode(test_mode),
-        .scan_en(scan_en),
+        .scan_en(shift_enable),
         .scan_in(scan_in[39:24]),
         .scan_out(scan_out[39:24])
     );
@@ -426,7 +433,7 @@ module ebc_top (
         .bist_fail(part_bist_fail[14:10]),
         .st_hit(part_hit[2]),
         .test_mode(test_mode),
-        .scan_en(scan_en),
+        .scan_en(shift_enable),
         .scan_in(scan_in[55:40]),
         .scan_out(scan_out[55:40])
     );
@@ -455,7 +462,7 @@ module ebc_top (
         .bist_fail(part_bist_fail[19:15]),
         .st_hit(part_hit[3]),
         .test_mode(test_mode),
-        .scan_en(scan_en),
+        .scan_en(shift_enable),
         .scan_in(scan_in[71:56]),
         .scan_out(scan_out[71:56])
     );

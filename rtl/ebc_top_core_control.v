@@ -3,7 +3,7 @@
 module ebc_top_core_control (
     input  wire       clk,
     input  wire       rst_n,
-    input  wire       cfg_rst_n,
+    input  wire       cfg_reset_n,
     input  wire       ctrl_run_en,
     input  wire       ctrl_load_mode,
     input  wire [2:0] status_clear,
@@ -67,17 +67,8 @@ module ebc_top_core_control (
     // open the voxel port from next-cycle values so a mode change closes it at once
     assign accept_enable = run_active_next & index_valid_next & ~load_active_next & ~bist_busy & ~bist_start;
 
-    // detect an AXI-domain reset of any length by asynchronous clear
-    wire cfg_running;
-
-    ebc_sync u_cfg_reset_detect (
-        .clk(clk),
-        .rst_n(cfg_rst_n),
-        .data_in(1'b1),
-        .data_out(cfg_running)
-    );
-
     // hold error flags until written 1, a new event winning
+    // The AXI domain's reset is asserted on a cfg_clk edge, which is also a core edge, so it is sampled here as a synchronous signal.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             proto_error <= 1'b0;
@@ -86,7 +77,7 @@ module ebc_top_core_control (
         end else begin
             proto_error <= proto_error_set | (proto_error & ~status_clear[0]);
             load_error <= load_error_set | (load_error & ~status_clear[1]);
-            cfg_reset_seen <= ~cfg_running | (cfg_reset_seen & ~status_clear[2]);
+            cfg_reset_seen <= ~cfg_reset_n | (cfg_reset_seen & ~status_clear[2]);
         end
     end
 

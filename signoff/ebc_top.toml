@@ -67,7 +67,7 @@ reason = "BIST result, held static while done is set and captured by the TAP onl
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n", "trst_n"]
 modes = ["func", "bist"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer on its own clock; cfg_rst_n also clears the core's detector chain"
+reason = "rst_n and cfg_rst_n are sampled by two-stage synchronizers on core_clk and cfg_clk for assertion and release alike, so each domain enters reset on its own clock edge; trst_n is asserted asynchronously, as IEEE 1149.1 requires, and released through a two-stage synchronizer on tck"
 
 [[crossing]]
 scheme = "other"

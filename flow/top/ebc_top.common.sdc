@@ -52,7 +52,7 @@ set_output_delay {*}$test -max 40.0 [get_ports tdo]
 set_output_delay {*}$test -min 0.0 [get_ports tdo]
 
 # Core and AXI resets
-# Both are asserted asynchronously and released through two-stage synchronizers, so only a bound on the wire to the first stages is kept.
+# Both are sampled by two-stage synchronizers, for assertion and release alike, so only a bound on the wire to the first stages is kept.
 set_max_delay 8.68 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # The synchronizers that the reset ports feed have no hold relation to the outside.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -16,7 +16,7 @@ create_clock -name tck -period 100.0 [get_ports tck]
 # The flow times the functional clocks. test_mode is held low as in sign-off, which keeps the AXI registers on cfg_clk.
 set_case_analysis 0 [get_ports test_mode]
 
-# scan_en stays free, so that each scan chain's shift paths get hold repair. A chain stays within one phase, and every phase pulse is a core_clk edge, so core_clk times them.
+# The scan enable comes from a register that samples scan_en at the phase wrap, so the shift paths stay timed and get hold repair. A chain stays within one phase, and every phase pulse is a core_clk edge, so core_clk times them.
 
 # The AXI registers run on cfg_clk.
 set axi_clock cfg_clk
@@ -26,9 +26,5 @@ source [file join [file dirname [info script]] ebc_top.common.sdc]
 set scan_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay {*}$core -max 3.472 $scan_inputs
 set_input_delay {*}$core -min 0.0 $scan_inputs
-set_output_delay {*}$core -max 3.472 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
-
-# Scan enable setup
-# scan_en changes only in the dead cycles that the tester puts between shift and capture, so its setup to core_clk registers is not checked here. Sign-off's shift mode holds it to its budget against the phase clocks.
-set_false_path -setup -from [get_ports scan_en]
+set_output_delay {*}$core -max 3.472 [get_ports {scan_out[*] scan_phase[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*] scan_phase[*]}]

@@ -15,10 +15,8 @@ create_clock -name tck -period 100.0 [get_ports tck]
 # Crossings between tck and the core are bounded by set_max_delay in the shared constraints, not by clock groups.
 
 # Test inputs
-# Functional operation and BIST hold test_mode low, which selects cfg_clk at the AXI clock mux and the synchronizers on every reset.
+# Functional operation and BIST hold test_mode low, which opens every phase gate and selects cfg_clk at the AXI clock mux and the synchronizers on every reset.
 set_case_analysis 0 [get_ports test_mode]
-# scan_en is low outside scan shift, so every phase gate passes core_clk.
-set_case_analysis 0 [get_ports scan_en]
 
 # The AXI registers run on cfg_clk.
 set axi_clock cfg_clk
@@ -29,5 +27,5 @@ source [file join [file dirname [info script]] ebc_top.common.sdc]
 set scan_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay {*}$core -max 3.472 $scan_inputs
 set_input_delay {*}$core -min 0.0 $scan_inputs
-set_output_delay {*}$core -max 3.472 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 3.472 [get_ports {scan_out[*] scan_phase[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*] scan_phase[*]}]

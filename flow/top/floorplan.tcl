@@ -96,7 +96,7 @@ set dma_ports [ports {dma_}]
 set axi_ports [ports {axi_}]
 set clock_ports [ports {core_clk$|cfg_clk$|rst_n$|cfg_rst_n$}]
 set tap_ports [ports {tck$|tms$|tdi$|tdo$|trst_n$}]
-set scan_ports [concat [ports {test_mode$|scan_en$}] [ports {scan_in}] [ports {scan_out}]]
+set scan_ports [concat [ports {test_mode$|scan_en$}] [ports {scan_phase}] [ports {scan_in}] [ports {scan_out}]]
 
 # Find the TopMetal1 tracks that are clear of the partitions' supply straps.
 # Pins go on every fourth track. The global router halves TopMetal1 over the
@@ -210,10 +210,15 @@ puts "floorplan: [llength [$block getBTerms]] ports placed"
 # so that the TAP, the phase counter and the core reset synchronizer stay
 # plain. scan_replace takes every flop, and swapMaster refuses a master with
 # more pins, so each flop is made again under its own name. Until the chains
-# are stitched, a scan flop takes its own Q as scan data.
+# are stitched, a scan flop takes its own Q as scan data. The scan enable is
+# the clock unit's register that samples scan_en at the phase wrap.
 source [file join [file dirname [info script]] phases.tcl]
 set scan_master [$db findMaster sg13g2_sdfrbpq_1]
-set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_flops [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] {u_clock_unit.shift_enable*}]
+if {[llength $enable_flops] != 1} {
+    error "floorplan: expected one shift enable register, found [llength $enable_flops]: $enable_flops"
+}
+set scan_enable [[[$block findInst [lindex $enable_flops 0]] findITerm Q] getNet]
 set replaced 0
 set kept 0
 foreach inst [$block getInsts] {

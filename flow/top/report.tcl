@@ -31,6 +31,14 @@ set ::clock_tree_built [expr {$tree_buffers > 0}]
 read_sdc flow/top/ebc_top.$mode.sdc
 source $platform/setRC.tcl
 
+# Time the arcs from clear pins to register outputs
+# The core and AXI resets are asserted on their own clock edges, and the
+# registers they clear feed the other domain, so those arcs are data paths.
+# OpenROAD's timer ignores a plain set of sta_preset_clr_arcs_enabled, so the
+# command behind the variable is called and its state read back.
+sta::set_preset_clr_arcs_enabled 1
+if {![sta::preset_clr_arcs_enabled]} { error "the clear-to-output arcs could not be enabled" }
+
 # Read the extracted wires of the final database, else estimate them
 set spef [file rootname $database].spef
 if {[file exists $spef] && [file mtime $spef] >= [file mtime $database]} {
