@@ -8,14 +8,14 @@ module ebc_part_hash_probe (
     input  wire [8:0]  issue_bucket,
     input  wire        write_hash,
     input  wire [8:0]  write_addr,
-    input  wire [24:0] way0,
-    input  wire [24:0] way1,
+    input  wire [28:0] way0,
+    input  wire [28:0] way1,
     output wire        sram_enable,
     output wire        sram_write,
     output wire [8:0]  sram_addr,
     output wire        list_valid,
     output wire [10:0] list_pointer,
-    output wire [3:0]  list_last,
+    output wire [7:0]  list_last,
     output reg         hit,
     output wire [1:0]  probes_in_flight,
     output wire        empty
@@ -55,7 +55,7 @@ module ebc_part_hash_probe (
 
     assign list_valid = read_valid & (hit0 | hit1);
     assign list_pointer = hit0 ? way0[20:10] : way1[20:10];
-    assign list_last = hit0 ? way0[24:21] : way1[24:21];
+    assign list_last = hit0 ? way0[28:21] : way1[28:21];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)

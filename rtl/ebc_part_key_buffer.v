@@ -59,7 +59,15 @@ module ebc_part_key_buffer (
     endgenerate
 
     // fold the key as it arrives, so that a buffered key waits as its tag and bucket
-    wire [8:0]  port_bucket = port_key[8:0] ^ seed[port_key[17:12]];
+    wire [8:0] port_seed = seed[port_key[17:12]];
+
+    // multiply the seed by {1, key[11:9]} in GF(2^9), x^9 = x^4 + 1
+    wire [8:0] seed_x1 = {port_seed[7:0], 1'b0} ^ {4'd0, port_seed[8], 3'd0, port_seed[8]};
+    wire [8:0] seed_x2 = {seed_x1[7:0], 1'b0} ^ {4'd0, seed_x1[8], 3'd0, seed_x1[8]};
+    wire [8:0] seed_x3 = {seed_x2[7:0], 1'b0} ^ {4'd0, seed_x2[8], 3'd0, seed_x2[8]};
+    wire [8:0] seed_product = seed_x3 ^ ({9{port_key[9]}} & port_seed) ^ ({9{port_key[10]}} & seed_x1) ^ ({9{port_key[11]}} & seed_x2);
+
+    wire [8:0]  port_bucket = port_key[8:0] ^ seed_product;
     wire [17:0] port_entry = {port_key[17:9], port_bucket};
 
     // issue the oldest key, bypassing an empty buffer

@@ -5,7 +5,7 @@ module ebc_part_list_fetch (
     input  wire        rst_n,
     input  wire        list_valid,
     input  wire [10:0] list_pointer,
-    input  wire [3:0]  list_last,
+    input  wire [7:0]  list_last,
     input  wire [1:0]  probes_in_flight,
     input  wire [11:0] words_held,
     input  wire [3:0]  write_bank,
@@ -18,9 +18,9 @@ module ebc_part_list_fetch (
     output wire        empty
 );
 
-    // words left and next row of context c on bank b, at [(c * 4 + b) * 3] and [(c * 4 + b) * 9]
+    // words left and next row of context c on bank b, at [(c * 4 + b) * 7] and [(c * 4 + b) * 9]
     reg [7:0]   context_valid;
-    reg [95:0]  context_count;
+    reg [223:0] context_count;
     reg [287:0] context_row;
 
     // age bit c * (c - 1) / 2 + j is set when context j (j < c) is older than context c
@@ -30,7 +30,7 @@ module ebc_part_list_fetch (
     reg [35:0]  address_row;
 
     wire [3:0]  new_wanted;
-    wire [11:0] new_words;
+    wire [27:0] new_words;
     wire [35:0] new_row;
 
     // place the new list's words on the banks
@@ -41,10 +41,10 @@ module ebc_part_list_fetch (
 
             // the borrow is set when the bank's first word lies in the next row
             wire [2:0] offset = {1'b0, BANK_INDEX} - {1'b0, list_pointer[1:0]};
-            wire [1:0] later_words = list_last[3:2] - {1'b0, list_last[1:0] < offset[1:0]};
+            wire [5:0] later_words = list_last[7:2] - {5'd0, list_last[1:0] < offset[1:0]};
 
-            assign new_wanted[bank] = list_valid & ({2'b00, offset[1:0]} <= list_last);
-            assign new_words[bank * 3 +: 3] = {1'b0, later_words} + 3'd1;
+            assign new_wanted[bank] = list_valid & ({6'd0, offset[1:0]} <= list_last);
+            assign new_words[bank * 7 +: 7] = {1'b0, later_words} + 7'd1;
             assign new_row[bank * 9 +: 9] = list_pointer[10:2] + {8'd0, offset[2]};
         end
     endgenerate
@@ -94,7 +94,7 @@ module ebc_part_list_fetch (
         for (arbiter_bank = 0; arbiter_bank < 4; arbiter_bank = arbiter_bank + 1) begin
             bank_open[arbiter_bank] = ~reserved[arbiter_bank * 3 + 2];
             for (arbiter_context = 0; arbiter_context < 8; arbiter_context = arbiter_context + 1)
-                request[arbiter_bank * 8 + arbiter_context] = context_valid[arbiter_context] & (context_count[(arbiter_context * 4 + arbiter_bank) * 3 +: 3] != 3'd0);
+                request[arbiter_bank * 8 + arbiter_context] = context_valid[arbiter_context] & (context_count[(arbiter_context * 4 + arbiter_bank) * 7 +: 7] != 7'd0);
             any_request[arbiter_bank] = |request[arbiter_bank * 8 +: 8];
             new_grant[arbiter_bank] = bank_open[arbiter_bank] & new_wanted[arbiter_bank] & ~any_request[arbiter_bank];
             row_select = new_grant[arbiter_bank] ? new_row[arbiter_bank * 9 +: 9] : 9'd0;
@@ -111,7 +111,7 @@ module ebc_part_list_fetch (
     end
 
     // step every granted context to its next word
-    reg [95:0]  count_next;
+    reg [223:0] count_next;
     reg [287:0] row_next;
     reg [7:0]   context_busy;
     integer step_context;
@@ -121,16 +121,16 @@ module ebc_part_list_fetch (
         for (step_context = 0; step_context < 8; step_context = step_context + 1) begin
             context_busy[step_context] = 1'b0;
             for (step_bank = 0; step_bank < 4; step_bank = step_bank + 1) begin
-                count_next[(step_context * 4 + step_bank) * 3 +: 3] = context_count[(step_context * 4 + step_bank) * 3 +: 3] - {2'd0, grant[step_bank * 8 + step_context]};
+                count_next[(step_context * 4 + step_bank) * 7 +: 7] = context_count[(step_context * 4 + step_bank) * 7 +: 7] - {6'd0, grant[step_bank * 8 + step_context]};
                 row_next[(step_context * 4 + step_bank) * 9 +: 9] = context_row[(step_context * 4 + step_bank) * 9 +: 9] + {8'd0, grant[step_bank * 8 + step_context]};
-                context_busy[step_context] = context_busy[step_context] | (count_next[(step_context * 4 + step_bank) * 3 +: 3] != 3'd0);
+                context_busy[step_context] = context_busy[step_context] | (count_next[(step_context * 4 + step_bank) * 7 +: 7] != 7'd0);
             end
             context_busy[step_context] = context_busy[step_context] & context_valid[step_context];
         end
     end
 
     // give a context to a new list with words left over
-    reg [11:0] new_remaining;
+    reg [27:0] new_remaining;
     reg [35:0] new_next_row;
     reg        needs_context;
     reg [7:0]  allocate;
@@ -141,9 +141,9 @@ module ebc_part_list_fetch (
     always @(*) begin
         needs_context = 1'b0;
         for (new_bank = 0; new_bank < 4; new_bank = new_bank + 1) begin
-            new_remaining[new_bank * 3 +: 3] = new_wanted[new_bank] ? new_words[new_bank * 3 +: 3] - {2'd0, new_grant[new_bank]} : 3'd0;
+            new_remaining[new_bank * 7 +: 7] = new_wanted[new_bank] ? new_words[new_bank * 7 +: 7] - {6'd0, new_grant[new_bank]} : 7'd0;
             new_next_row[new_bank * 9 +: 9] = new_row[new_bank * 9 +: 9] + {8'd0, new_grant[new_bank]};
-            needs_context = needs_context | (new_remaining[new_bank * 3 +: 3] != 3'd0);
+            needs_context = needs_context | (new_remaining[new_bank * 7 +: 7] != 7'd0);
         end
         free_seen = 1'b0;
         for (free_context = 0; free_context < 8; free_context = free_context + 1) begin
@@ -154,7 +154,7 @@ module ebc_part_list_fetch (
 
     // update the contexts and their ages
     reg [7:0]   valid_update;
-    reg [95:0]  count_update;
+    reg [223:0] count_update;
     reg [287:0] row_update;
     reg [27:0]  age_update;
     integer update_context;
@@ -169,7 +169,7 @@ module ebc_part_list_fetch (
         for (update_context = 0; update_context < 8; update_context = update_context + 1) begin
             for (update_bank = 0; update_bank < 4; update_bank = update_bank + 1) begin
                 if (allocate[update_context]) begin
-                    count_update[(update_context * 4 + update_bank) * 3 +: 3] = new_remaining[update_bank * 3 +: 3];
+                    count_update[(update_context * 4 + update_bank) * 7 +: 7] = new_remaining[update_bank * 7 +: 7];
                     row_update[(update_context * 4 + update_bank) * 9 +: 9] = new_next_row[update_bank * 9 +: 9];
                 end
             end
@@ -185,7 +185,7 @@ module ebc_part_list_fetch (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             context_valid <= 8'd0;
-            context_count <= 96'd0;
+            context_count <= 224'd0;
             context_row <= 288'd0;
             age <= 28'd0;
         end else begin

@@ -120,7 +120,7 @@ module ebc_partition #(
     wire        hash_fail;
     wire        list_valid;
     wire [10:0] list_pointer;
-    wire [3:0]  list_last;
+    wire [7:0]  list_last;
     wire [1:0]  probes_in_flight;
     wire        probe_empty;
 
@@ -132,8 +132,8 @@ module ebc_partition #(
         .issue_bucket(issue_bucket),
         .write_hash(write_hash),
         .write_addr(write_addr),
-        .way0(hash_word[24:0]),
-        .way1(hash_word[56:32]),
+        .way0(hash_word[28:0]),
+        .way1(hash_word[60:32]),
         .sram_enable(hash_enable),
         .sram_write(hash_write),
         .sram_addr(hash_addr),

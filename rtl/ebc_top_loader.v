@@ -67,13 +67,19 @@ module ebc_top_loader (
     wire [10:0] header_end = {2'd0, header_row} + {1'd0, header_count};
     wire [10:0] memory_rows = (header_mem == 3'd5) ? 11'd64 : 11'd512;
     wire        header_bad = (header_mem[2:1] == 2'b11) | (header_count == 10'd0) | (header_end > memory_rows);
+    wire        header_null = beat_last & (header_count == 10'd0);
 
     // check the record length against dma_last
+    // A session must open with a null record. Anything else in its place
+    // is dropped up to dma_last and flagged, so that a lost record never
+    // leaves the index valid.
+    wire in_resync = load_state == LOAD_RESYNC;
     wire in_header = load_state == LOAD_HEADER;
     wire in_data = load_state == LOAD_DATA;
     wire take_beat = beat_accept;
     wire last_expected = record_remaining == 10'd1;
-    wire header_error = in_header & (beat_last | header_bad);
+    wire header_error = in_header & ~header_null & (beat_last | header_bad);
+    wire resync_error = in_resync & ~header_null;
     wire data_error = in_data & (beat_last ^ last_expected);
     wire data_write = take_beat & in_data & ~(beat_last & ~last_expected);
 
@@ -83,7 +89,7 @@ module ebc_top_loader (
         if (!rst_n) begin
             load_error_set <= 1'b0;
         end else begin
-            load_error_set <= take_beat & (header_error | data_error);
+            load_error_set <= take_beat & (header_error | data_error | resync_error);
         end
     end
 
@@ -94,6 +100,13 @@ module ebc_top_loader (
             load_state <= LOAD_RESYNC;
         end else if (beat_accept) begin
             case (load_state)
+                LOAD_RESYNC: begin
+                    if (beat_last) begin
+                        load_state <= LOAD_HEADER;
+                    end else begin
+                        load_state <= LOAD_SKIP;
+                    end
+                end
                 LOAD_HEADER: begin
                     if (beat_last) begin
                         load_state <= LOAD_HEADER;
