@@ -65,11 +65,29 @@ the loads are set.
 
 The arcs from a register's clear pin to its output are timed as well. The
 core and AXI resets are asserted on an edge of their own clock, and a register
-that one of them clears can be sampled by the other domain, so those paths
-must meet setup and hold like any other. This build of ``sta`` ignores a plain
-``set sta_preset_clr_arcs_enabled 1``, so the script calls
-``sta::set_preset_clr_arcs_enabled`` and stops unless the timer reports the
-arcs enabled.
+that one of them clears can be sampled by the other domain, by the TAP or
+outside the block, so those paths must meet setup and hold like any other.
+This build of ``sta`` ignores a plain ``set sta_preset_clr_arcs_enabled 1``,
+so the script calls ``sta::set_preset_clr_arcs_enabled`` and stops unless the
+timer reports the arcs enabled. Four kinds of path through a clear pin are
+treated apart, each for the reason given beside it in the script:
+
+* A path that ends at a register cleared by the same reset is left out,
+  because that register is in reset when it samples.
+* The clear of the scan enable register is left out, because outside test
+  mode the register is 0 before and after it.
+* A core reset that clears the BIST result or done flag is bounded to one
+  core period into the TAP, like the result itself.
+* In ``shift`` the reset ports act directly and the tester holds them, so
+  paths from them are left out. In ``func`` and ``bist`` a path from ``rst_n``
+  or ``cfg_rst_n`` through a clear pin stops the session, since those ports
+  must reach only their synchronizers.
+
+The same treatment is in ``flow/top/report.tcl``, which times the flow's
+databases. On the top's database of the RTL before the resets were asserted
+through their synchronizers, that script stops on the last rule, with ``axi_wready`` and the AXI read
+data register among the endpoints that a reset port reaches through clear
+pins.
 
 A session fails when a loaded net has no parasitics (dummy clock loads and
 unused inputs drive nothing and are left out) or when setup or hold has no
