@@ -26,7 +26,7 @@ module ebc_part_key_buffer (
     reg [3:0]  count;
 
     wire [8:0]  seed [0:63];
-    wire [17:0] entry [0:7];
+    wire [26:0] entry [0:7];
 
     // register the key ports
     always @(posedge clk or negedge rst_n) begin
@@ -58,37 +58,38 @@ module ebc_part_key_buffer (
         end
     endgenerate
 
-    // fold the key as it arrives, so that a buffered key waits as its tag and bucket
-    wire [8:0] port_seed = seed[port_key[17:12]];
-
-    // multiply the seed by {1, key[11:9]} in GF(2^9), x^9 = x^4 + 1
-    wire [8:0] seed_x1 = {port_seed[7:0], 1'b0} ^ {4'd0, port_seed[8], 3'd0, port_seed[8]};
-    wire [8:0] seed_x2 = {seed_x1[7:0], 1'b0} ^ {4'd0, seed_x1[8], 3'd0, seed_x1[8]};
-    wire [8:0] seed_x3 = {seed_x2[7:0], 1'b0} ^ {4'd0, seed_x2[8], 3'd0, seed_x2[8]};
-    wire [8:0] seed_product = seed_x3 ^ ({9{port_key[9]}} & port_seed) ^ ({9{port_key[10]}} & seed_x1) ^ ({9{port_key[11]}} & seed_x2);
-
-    wire [8:0]  port_bucket = port_key[8:0] ^ seed_product;
-    wire [17:0] port_entry = {port_key[17:9], port_bucket};
+    // look up the seed as the key arrives, so that a buffered key waits with its seed
+    // The seed's product is formed after the issue multiplexer, which keeps it
+    // off the path from the seed table into the buffer.
+    wire [8:0]  port_seed = seed[port_key[17:12]];
+    wire [26:0] port_entry = {port_key, port_seed};
 
     // issue the oldest key, bypassing an empty buffer
     wire push = port_valid & (occupied | ~probe_room);
     wire pop = occupied & probe_room;
 
-    wire [17:0] issue_entry = occupied ? entry[read_pointer] : port_entry;
+    wire [26:0] issue_entry = occupied ? entry[read_pointer] : port_entry;
+    wire [8:0]  issue_seed = issue_entry[8:0];
+
+    // multiply the seed by {1, key[11:9]} in GF(2^9), x^9 = x^4 + 1
+    wire [8:0] seed_x1 = {issue_seed[7:0], 1'b0} ^ {4'd0, issue_seed[8], 3'd0, issue_seed[8]};
+    wire [8:0] seed_x2 = {seed_x1[7:0], 1'b0} ^ {4'd0, seed_x1[8], 3'd0, seed_x1[8]};
+    wire [8:0] seed_x3 = {seed_x2[7:0], 1'b0} ^ {4'd0, seed_x2[8], 3'd0, seed_x2[8]};
+    wire [8:0] seed_product = seed_x3 ^ ({9{issue_entry[18]}} & issue_seed) ^ ({9{issue_entry[19]}} & seed_x1) ^ ({9{issue_entry[20]}} & seed_x2);
 
     assign issue_valid = probe_room & (occupied | port_valid);
-    assign issue_tag = issue_entry[17:9];
-    assign issue_bucket = issue_entry[8:0];
+    assign issue_tag = issue_entry[26:18];
+    assign issue_bucket = issue_entry[17:9] ^ seed_product;
     assign empty = ~port_valid & ~occupied;
 
     // hold up to eight keys
     generate
         for (index = 0; index < 8; index = index + 1) begin : g_entry
-            reg [17:0] value;
+            reg [26:0] value;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
-                    value <= 18'd0;
+                    value <= 27'd0;
                 else if (push && write_pointer == index)
                     value <= port_entry;
             end

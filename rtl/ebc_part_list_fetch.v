@@ -30,6 +30,7 @@ module ebc_part_list_fetch (
     reg [35:0]  address_row;
 
     wire [3:0]  new_wanted;
+    wire [3:0]  new_more;
     wire [27:0] new_words;
     wire [35:0] new_row;
 
@@ -43,7 +44,9 @@ module ebc_part_list_fetch (
             wire [2:0] offset = {1'b0, BANK_INDEX} - {1'b0, list_pointer[1:0]};
             wire [5:0] later_words = list_last[7:2] - {5'd0, list_last[1:0] < offset[1:0]};
 
-            assign new_wanted[bank] = list_valid & ({6'd0, offset[1:0]} <= list_last);
+            // compare the low bits only, to keep the long count off the allocation path
+            assign new_wanted[bank] = list_valid & ((|list_last[7:2]) | (offset[1:0] <= list_last[1:0]));
+            assign new_more[bank] = list_valid & ((|list_last[7:3]) | ((list_last[7:2] == 6'd1) & (offset[1:0] <= list_last[1:0])));
             assign new_words[bank * 7 +: 7] = {1'b0, later_words} + 7'd1;
             assign new_row[bank * 9 +: 9] = list_pointer[10:2] + {8'd0, offset[2]};
         end
@@ -143,7 +146,7 @@ module ebc_part_list_fetch (
         for (new_bank = 0; new_bank < 4; new_bank = new_bank + 1) begin
             new_remaining[new_bank * 7 +: 7] = new_wanted[new_bank] ? new_words[new_bank * 7 +: 7] - {6'd0, new_grant[new_bank]} : 7'd0;
             new_next_row[new_bank * 9 +: 9] = new_row[new_bank * 9 +: 9] + {8'd0, new_grant[new_bank]};
-            needs_context = needs_context | (new_remaining[new_bank * 7 +: 7] != 7'd0);
+            needs_context = needs_context | (new_wanted[new_bank] & (new_more[new_bank] | ~new_grant[new_bank]));
         end
         free_seen = 1'b0;
         for (free_context = 0; free_context < 8; free_context = free_context + 1) begin
