@@ -16,12 +16,12 @@
     "top": "ebc_tb",
     "files": ["tb/ebc_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases", "tests/review_cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency", "+test=bist", "+test=load", "+test=load_change",
-                 "+test=capacity",
-                 "+test=marks", "+test=axi", "+test=reset_core", "+test=reset_cfg", "+test=reset_all",
+    "plusargs": ["+test=workload", "+test=latency", "+test=bist,scan_capture", "+test=load,null_record",
+                 "+test=load_change", "+test=capacity,fold,long_list",
+                 "+test=marks", "+test=axi", "+test=reset_core", "+test=reset_cfg,reset_cross", "+test=reset_all",
                  "+test=shift"]
   },
   "spec": "doc/interface.rst",

@@ -81,6 +81,7 @@ module ebc_tb;
   logic        scan_en = 1'b0;
   logic [71:0] scan_in = '0;
   wire  [71:0] scan_out;
+  wire  [1:0]  scan_phase;
 
   // core and cfg clocks
   // cfg_clk toggles in the same step as each core_clk rise, so both domains see one edge and no delta race.
@@ -145,7 +146,8 @@ module ebc_tb;
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .scan_phase(scan_phase)
   );
 
   // error reporting
@@ -154,6 +156,7 @@ module ebc_tb;
   bit judge = 1'b0;
   string test_name = "workload";
   string case_root = "tests/cases";
+  string review_root = "tests/review_cases";
 
   function automatic void fail(string message);
     errors++;
@@ -191,6 +194,8 @@ module ebc_tb;
   bit exp_load_error = 1'b0;
   bit session_error = 1'b0;
   longint dma_accepted = 0;
+  int null_records = 0;
+  int lost_first_records = 0;
 
   // shadow of the voxel port and the vectors
   logic [1023:0] sh_vec [4];
@@ -299,6 +304,31 @@ module ebc_tb;
     end
   endfunction
 
+  // seeded fold: key bits 8:0 XOR the product of the seed and {1, key[11:9]} in GF(2^9), modulo x^9 + x^4 + 1
+  function automatic logic [8:0] seed_product(logic [8:0] seed, logic [2:0] low_tag);
+    logic [8:0] power;
+    logic [8:0] product;
+    logic [3:0] multiplier;
+    multiplier = {1'b1, low_tag};
+    power = seed;
+    product = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (multiplier[i])
+        product ^= power;
+      power = {power[7:0], 1'b0} ^ (power[8] ? 9'h011 : 9'h000);
+    end
+    return product;
+  endfunction
+
+  function automatic logic [8:0] fold(logic [17:0] key, logic [8:0] seed);
+    return key[8:0] ^ seed_product(seed, key[11:9]);
+  endfunction
+
+  // key back from its bucket and tag
+  function automatic logic [17:0] unfold(int bucket, logic [8:0] tag, logic [8:0] seed);
+    return {tag, 9'(bucket) ^ seed_product(seed, tag[2:0])};
+  endfunction
+
   // list of one key in one partition; returns 1 on a hit
   function automatic bit probe_part(int part, logic [17:0] key, output bit in_scope);
     logic [8:0]  bucket;
@@ -309,7 +339,7 @@ module ebc_tb;
     int          count;
     int          group_ids [4];
     in_scope = 1'b1;
-    bucket = key[8:0] ^ sh_seed[part][key[17:12]];
+    bucket = fold(key, sh_seed[part][key[17:12]]);
     if (!sh_hash_ok[part][bucket]) begin
       unknown_probe = 1'b1;
       return 1'b0;
@@ -327,7 +357,7 @@ module ebc_tb;
     if (!hit)
       return 1'b0;
     pointer = int'(way[20:10]);
-    count = int'(way[24:21]) + 1;
+    count = int'(way[28:21]) + 1;
     if (count > 4)
       in_scope = 1'b0;
     for (int g = 0; g < 4; g++)
@@ -434,12 +464,19 @@ module ebc_tb;
   endfunction
 
   // load beat rules of the DMA port
+  // A session must open with a null record (count 0 with dma_last), which is also ignored wherever a header is due.
   function automatic void loader_beat(logic [63:0] beat, bit last);
     int rows;
+    bit null_record;
+    null_record = last && beat[27:18] == 0;
     case (ld_state)
       LD_SYNC: begin
-        if (last)
-          ld_state = LD_HEADER;
+        if (!null_record) begin
+          exp_load_error = 1'b1;
+          session_error = 1'b1;
+          lost_first_records++;
+        end
+        ld_state = (last) ? LD_HEADER : LD_DROP;
       end
       LD_HEADER: begin
         ld_part = int'(beat[1:0]);
@@ -448,7 +485,9 @@ module ebc_tb;
         ld_count = int'(beat[27:18]);
         ld_index = 0;
         rows = (ld_mem == MEM_SEED) ? 64 : 512;
-        if (last) begin
+        if (null_record) begin
+          null_records++;
+        end else if (last) begin
           exp_load_error = 1'b1;
           session_error = 1'b1;
         end else if (ld_mem > MEM_SEED || ld_count == 0 || ld_row + ld_count > rows) begin
@@ -592,11 +631,30 @@ module ebc_tb;
   // core edge monitor
   longint probed_before = 0;
 
+  // Edge a is the first core edge that samples rst_n low and edge b the first that samples it high again.
+  // The core works normally up to edge a + 1, is cleared just after it, and its ports stay closed to edge b + 2.
+  longint core_reset_a = -10;
+  longint core_reset_b = -10;
+  bit     core_in_reset = 1'b0;
+  bit     core_closed = 1'b0;
+  bit     track_vox_ready = 1'b0;
+  bit     vox_ready_seen [longint];
+
   always @(posedge core_clk) begin
     cycle++;
 
-    // ports stay closed in core reset
-    if (!rst_n) begin
+    // reset edges of the core
+    if (!rst_n && !core_in_reset) begin
+      core_in_reset = 1'b1;
+      core_reset_a = cycle;
+    end else if (rst_n && core_in_reset) begin
+      core_in_reset = 1'b0;
+      core_reset_b = cycle;
+    end
+    core_closed = core_in_reset ? (cycle >= core_reset_a + 2) : (cycle <= core_reset_b + 2);
+
+    // ports stay closed from edge a + 2 to edge b + 2
+    if (core_closed) begin
       if (judge && (vox_ready || dma_ready || blk_valid))
         fail($sformatf("port open in core reset: vox_ready %0b dma_ready %0b blk_valid %0b",
                        vox_ready, dma_ready, blk_valid));
@@ -644,6 +702,17 @@ module ebc_tb;
         blk_beat(blk_data, blk_last);
     end
 
+    if (track_vox_ready)
+      vox_ready_seen[cycle] = vox_ready;
+    phase_check();
+
+    // the core is cleared just after edge a + 1
+    if (core_in_reset && cycle == core_reset_a + 1) begin
+      shadow_core_reset();
+      blk_hold = 1'b0;
+      blk_valid_prev = 1'b0;
+    end
+
     if (cfg_clk)
       cfg_edge();
   end
@@ -664,6 +733,11 @@ module ebc_tb;
   logic [31:0] r_hold_data = '0;
   bit axi_strict = 1'b1;
   longint w_accept_cycle = 0;
+  longint cfg_reset_a = -10;
+  longint cfg_reset_b = -10;
+  longint cfg_reset_a_cycle = -10;
+  bit     cfg_in_reset = 1'b0;
+  bit     cfg_closed = 1'b0;
 
   // cfg_clk edge, called from the core monitor so both share one cycle count
   function automatic void cfg_edge();
@@ -675,10 +749,26 @@ module ebc_tb;
     r_fire = axi_rvalid && axi_rready;
     r_data = axi_rdata;
     r_cycle = cycle;
-    if (!cfg_rst_n) begin
+
+    // reset edges of the AXI domain, counted on cfg_clk as for the core
+    if (!cfg_rst_n && !cfg_in_reset) begin
+      cfg_in_reset = 1'b1;
+      cfg_reset_a = cfg_edges;
+      cfg_reset_a_cycle = cycle;
+    end else if (cfg_rst_n && cfg_in_reset) begin
+      cfg_in_reset = 1'b0;
+      cfg_reset_b = cfg_edges;
+    end
+    cfg_closed = cfg_in_reset ? (cfg_edges >= cfg_reset_a + 2) : (cfg_edges <= cfg_reset_b + 2);
+    if (cfg_closed) begin
       if (judge && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
         fail($sformatf("AXI port open in AXI reset: awready %0b wready %0b arready %0b bvalid %0b rvalid %0b",
                        axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+      aw_fire = 1'b0;
+      w_fire = 1'b0;
+      b_fire = 1'b0;
+      ar_fire = 1'b0;
+      r_fire = 1'b0;
       b_due = 1'b0;
       r_due = 1'b0;
       b_hold = 1'b0;
@@ -712,6 +802,14 @@ module ebc_tb;
     b_hold = axi_bvalid && !axi_bready;
     r_hold = axi_rvalid && !axi_rready;
     r_hold_data = axi_rdata;
+
+    // the AXI domain is cleared just after edge a + 1, so nothing is due after it
+    if (cfg_in_reset && cfg_edges == cfg_reset_a + 1) begin
+      b_due = 1'b0;
+      r_due = 1'b0;
+      b_hold = 1'b0;
+      r_hold = 1'b0;
+    end
   endfunction
 
   // TAP state tracking
@@ -1136,7 +1234,6 @@ module ebc_tb;
   task automatic core_reset(int length, bit release_phase, bit flush);
     @(negedge core_clk);
     rst_n = 1'b0;
-    shadow_core_reset();
     if (flush) begin
       vox_q.delete();
       dma_q.delete();
@@ -1173,7 +1270,6 @@ module ebc_tb;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     trst_n = 1'b0;
-    shadow_core_reset();
     vox_q.delete();
     dma_q.delete();
     vox_valid = 1'b0;
@@ -1276,6 +1372,9 @@ module ebc_tb;
   endfunction
 
   // Indexes with lists longer than eight words are spread over the whole list space, and one list wraps past word 2047.
+  logic [17:0] gen_extra_keys [$];
+  int          gen_extra_missed = 0;
+
   function automatic void gen_index(int key_count, int max_words);
     bit spread;
     spread = max_words > 8;
@@ -1286,7 +1385,13 @@ module ebc_tb;
     // the all-zero entry of each partition, tag 0 in bucket 0, always goes in
     own_keys.delete();
     for (int p = 0; p < 4; p++)
-      own_keys.push_back({9'd0, gen_seed[p][0]});
+      own_keys.push_back(unfold(0, 9'd0, gen_seed[p][0]));
+
+    // keys that a test asks for go into every partition
+    gen_extra_missed = 0;
+    foreach (gen_extra_keys[i])
+      if (!(gen_extra_keys[i] inside {own_keys}))
+        own_keys.push_back(gen_extra_keys[i]);
     while (own_keys.size() < key_count) begin
       logic [17:0] key;
       bit seen;
@@ -1317,18 +1422,21 @@ module ebc_tb;
         bit wrap;
         key = own_keys[k];
         wrap = spread && k == own_keys.size() - 1;
-        if (!wrap && k != p && $urandom_range(3, 0) == 0)
+        if (!wrap && k != p && !(key inside {gen_extra_keys}) && $urandom_range(3, 0) == 0)
           continue;
-        bucket = key[8:0] ^ gen_seed[p][key[17:12]];
-        if (occupancy[bucket] == 2)
+        bucket = fold(key, gen_seed[p][key[17:12]]);
+        if (occupancy[bucket] == 2) begin
+          if (key inside {gen_extra_keys})
+            gen_extra_missed++;
           continue;
+        end
         words = wrap ? 16 : $urandom_range(max_words, 1);
         if (spread && !wrap)
           pointer += $urandom_range(1800 / key_count, 0);
         if (!wrap && pointer + words > 2030)
           continue;
         start = wrap ? 2040 : pointer;
-        way = {7'($urandom_range(1, 0) ? $urandom : 0), 4'(words - 1), 11'(start), key[17:9], 1'b1};
+        way = {3'($urandom_range(1, 0) ? $urandom : 0), 8'(words - 1), 11'(start), key[17:9], 1'b1};
         gen_hash[p][bucket][32 * occupancy[bucket] +: 32] = way;
         occupancy[bucket]++;
         for (int i = 0; i < words; i++)
@@ -1469,6 +1577,21 @@ module ebc_tb;
   // opening steps of every functional run
   task automatic start_run();
     note($sformatf("test %s, core_clk %.3f ns", test_name, period_ns));
+
+    // return the bench to its defaults after an earlier test of the same run
+    case_mode = 1'b0;
+    case_blk_pos = 0;
+    blk_mode = 0;
+    vox_gap_pct = 0;
+    dma_gap_pct = 0;
+    random_inputs = 1'b0;
+    stall_count_en = 1'b0;
+    track_probed = 1'b0;
+    track_key_cycles = 1'b0;
+    proto_beats = 0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    axi_idle();
     for (int p = 0; p < 4; p++)
       for (int t = 0; t < 64; t++)
         sh_seed[p][t] = '0;
@@ -1576,6 +1699,17 @@ module ebc_tb;
     leave_load(run_enable);
   endtask
 
+  // A session that opened in mid-record loses that record with a load error, so a session of a null record
+  // alone is needed to make the kept index valid again.
+  task automatic restore_index(string what);
+    if (!session_error)
+      return;
+    note($sformatf("%s: the session opened in mid-record and lost that record, reloading nothing to validate the index", what));
+    expect_load_error(what);
+    empty_session(1'b1);
+    wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run enable");
+  endtask
+
   task automatic expect_load_error(string what);
     logic [31:0] data;
     axi_read(REG_STATUS, data);
@@ -1598,8 +1732,8 @@ module ebc_tb;
     foreach (own_keys[k]) begin
       logic [17:0] key;
       key = own_keys[k];
-      if ((key[8:0] ^ sh_seed[part][key[17:12]]) == 9'(row)) begin
-        word[31:0] = {7'd0, 4'($urandom_range(3, 0)), 11'($urandom_range(gen_words[part] - 1, 0)), key[17:9], 1'b1};
+      if (fold(key, sh_seed[part][key[17:12]]) == 9'(row)) begin
+        word[31:0] = {3'd0, 8'($urandom_range(3, 0)), 11'($urandom_range(gen_words[part] - 1, 0)), key[17:9], 1'b1};
         break;
       end
     end
@@ -1607,7 +1741,7 @@ module ebc_tb;
   endfunction
 
   function automatic int bucket_of(int part, logic [17:0] key);
-    return int'(key[8:0] ^ sh_seed[part][key[17:12]]);
+    return int'(fold(key, sh_seed[part][key[17:12]]));
   endfunction
 
   // move one way of a key to another list, for a clean record that changes something visible
@@ -1616,7 +1750,7 @@ module ebc_tb;
     int row;
     key = own_keys[$urandom_range(own_keys.size() - 1, 0)];
     row = bucket_of(part, key);
-    gen_hash[part][row][31:0] = {7'd0, 4'($urandom_range(3, 0)), 11'($urandom_range(gen_words[part] - 1, 0)), key[17:9], 1'b1};
+    gen_hash[part][row][31:0] = {3'd0, 8'($urandom_range(3, 0)), 11'($urandom_range(gen_words[part] - 1, 0)), key[17:9], 1'b1};
     return row;
   endfunction
 
@@ -1755,6 +1889,7 @@ module ebc_tb;
     dma_gap_pct = 0;
     leave_load(1'b1);
     wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run enable");
+    restore_index("load mode cleared in mid-record");
     probe_key_groups(4);
     note("record after a mid-record load-mode change loaded alone");
 
@@ -1763,8 +1898,8 @@ module ebc_tb;
     for (int b = 0; b < 512; b++) begin
       logic [8:0] tag;
       tag = 9'($urandom);
-      dense_keys[b] = {tag, 9'(b) ^ gen_seed[part][tag[8:3]]};
-      gen_hash[part][b] = {32'd0, 7'd0, 4'd0, 11'(b), tag, 1'b1};
+      dense_keys[b] = unfold(b, tag, gen_seed[part][tag[8:3]]);
+      gen_hash[part][b] = {32'd0, 3'd0, 8'd0, 11'(b), tag, 1'b1};
       gen_bank[part][b % 4][b / 4] = gen_list_word();
     end
     enter_load();
@@ -1791,6 +1926,7 @@ module ebc_tb;
     wait_dma_done(4000);
     leave_load(1'b1);
     wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run enable");
+    restore_index("load mode cleared in a gapless record");
     for (int b = written - 4; b < written + 4; b++)
       vox_q.push_back({2'b11, 1'b0, 11'd0, dense_keys[b]});
     wait_vox_done(4000);
@@ -1830,7 +1966,7 @@ module ebc_tb;
           way = sh_hash[p][r][32 * w +: 32];
           if (!way[0])
             continue;
-          key = {way[9:1], 9'(r) ^ sh_seed[p][way[9:4]]};
+          key = unfold(r, way[9:1], sh_seed[p][way[9:4]]);
           if (!probed_keys.exists(key))
             missing++;
         end
@@ -1925,17 +2061,17 @@ module ebc_tb;
     note($sformatf("BIST refused %s", what));
   endtask
 
-  // march data left by M6: the inverse checkerboard in every row
+  // march data left by M6: the checkerboard in every row
   function automatic void shadow_march_data();
     for (int p = 0; p < 4; p++)
       for (int r = 0; r < 512; r++) begin
         logic [63:0] pattern;
         for (int i = 0; i < 64; i++)
           pattern[i] = i[0] ^ r[0];
-        sh_hash[p][r] = ~pattern;
+        sh_hash[p][r] = pattern;
         sh_hash_ok[p][r] = 1'b1;
         for (int b = 0; b < 4; b++) begin
-          sh_bank[p][b][r] = ~pattern;
+          sh_bank[p][b][r] = pattern;
           sh_bank_ok[p][b][r] = 1'b1;
         end
       end
@@ -2065,8 +2201,8 @@ module ebc_tb;
     $display("FIGURE bist_cycles %0d", bist_cycles);
     if (bist_cycles > 10000)
       fail($sformatf("BIST took %0d cycles, the specification's bound is 10,000", bist_cycles));
-    if (bist_cycles < 9216)
-      fail($sformatf("BIST took %0d cycles, fewer than the 9,216 operations of the march", bist_cycles));
+    if (bist_cycles < 9728)
+      fail($sformatf("BIST took %0d cycles, fewer than the 9,728 operations of the march", bist_cycles));
     if (data[22:20] != 3'b011 || data[19:0] != 0)
       fail($sformatf("BIST register %08h, expected done and pass", data));
     tap_step(1'b0, 1'b0, done);
@@ -2113,8 +2249,8 @@ module ebc_tb;
     // both ways of one row matching a key: way 0 wins
     part = 3;
     row = bucket_of(part, own_keys[6]);
-    gen_hash[part][row] = {7'd0, 4'd1, 11'($urandom_range(gen_words[part] - 2, 0)), own_keys[6][17:9], 1'b1,
-                           7'd0, 4'd2, 11'($urandom_range(gen_words[part] - 3, 0)), own_keys[6][17:9], 1'b1};
+    gen_hash[part][row] = {3'd0, 8'd1, 11'($urandom_range(gen_words[part] - 2, 0)), own_keys[6][17:9], 1'b1,
+                           3'd0, 8'd2, 11'($urandom_range(gen_words[part] - 3, 0)), own_keys[6][17:9], 1'b1};
     push_sync();
     push_record(part, MEM_HASH, row, 1);
     wait_dma_done(200);
@@ -2342,6 +2478,7 @@ module ebc_tb;
       wait_dma_done(4000);
       leave_load(1'b1);
       wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run enable");
+      restore_index("rst_n in mid-record");
       probe_key_groups(4);
       note("the clean records after a reset in mid-record loaded alone");
     end
@@ -2400,7 +2537,7 @@ module ebc_tb;
       fork
         cfg_reset(4, phase);
         begin
-          core_cycles(2);
+          wait (cfg_closed);
           axi_write(REG_CTRL, 32'h1);
         end
       join
@@ -2409,7 +2546,7 @@ module ebc_tb;
       fork
         cfg_reset(4, phase);
         begin
-          core_cycles(2);
+          wait (cfg_closed);
           axi_read(REG_ID, data);
           if (data[31:16] != 16'hEBC0)
             fail($sformatf("ID read in the first cycle after cfg_rst_n gives %08h", data));
@@ -2475,6 +2612,7 @@ module ebc_tb;
     dma_gap_pct = 0;
     leave_load(1'b1);
     wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run enable");
+    restore_index("cfg_rst_n in mid-record");
     probe_key_groups(4);
     note("cfg_rst_n in mid-record acts as a load-mode change");
   endtask
@@ -2529,7 +2667,6 @@ module ebc_tb;
       end else if (kind == 1) begin
         @(negedge core_clk);
         rst_n = 1'b0;
-        shadow_core_reset();
         vox_q.delete();
         dma_q.delete();
         judge = 1'b1;
@@ -2608,6 +2745,607 @@ module ebc_tb;
     core_cycles(10);
     read_id();
     expect_reg(REG_STATUS, 32'h0000_033F, 32'h0000_0001, "STATUS after leaving test mode");
+  endtask
+
+  // review cases: null records, long lists, the seeded fold, scan capture and resets near the other clock
+
+  // index with null records between records, partition 0's seed table first
+  function automatic void push_index_with_nulls();
+    push_sync();
+    for (int p = 0; p < 4; p++) begin
+      push_record(p, MEM_SEED, 0, 64);
+      push_null($urandom);
+      push_record(p, MEM_HASH, 0, 512);
+      for (int b = 0; b < 4; b++)
+        if (gen_rows[p][b] > 0) begin
+          if ($urandom_range(1, 0))
+            push_null($urandom);
+          push_record(p, 1 + b, 0, gen_rows[p][b]);
+        end
+    end
+    push_null($urandom);
+  endfunction
+
+  // a null record with random bits in every field that it ignores
+  function automatic void push_null(logic [31:0] noise);
+    logic [63:0] beat;
+    beat = {noise, noise ^ 32'h5A5A_A5A5};
+    beat[27:18] = '0;
+    dma_q.push_back({1'b1, beat});
+  endfunction
+
+  task automatic test_null_record();
+    int nulls_before;
+    start_run();
+
+    // keys in seed group 63, so that the seed record's last beat, which reads as a null record, must be written
+    gen_extra_keys.delete();
+    for (int i = 0; i < 6; i++)
+      gen_extra_keys.push_back({6'd63, 12'($urandom)});
+    gen_index(40, 6);
+    gen_extra_keys.delete();
+    if (gen_extra_missed > 0)
+      note($sformatf("%0d placements of the group 63 keys found their bucket full", gen_extra_missed));
+
+    // session opened by a null record, seed table of partition 0 first, null records between records
+    nulls_before = null_records;
+    push_index_with_nulls();
+    note($sformatf("loading %0d beats: null record first, then partition 0's seed table, null records between records", dma_q.size()));
+    load_queued(1'b1);
+    expect_reg(REG_STATUS, 32'h0000_0204, 32'h0000_0004, "index_valid set and no load error after a session with null records");
+    wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run enable");
+    note($sformatf("%0d null records taken where a header was due", null_records - nulls_before));
+    probe_each_key();
+    note("every key probed after a session with null records");
+
+    // a session after rst_n, load mode held in CTRL through the reset
+    set_ctrl(1'b0, 1'b1);
+    wait_status(ST_LOAD_ACTIVE, 1'b1, 40, "load mode before rst_n");
+    push_sync();
+    wait_dma_done(200);
+    core_reset(4, 1'b0, 1'b1);
+    wait_status(ST_LOAD_ACTIVE, 1'b1, 40, "load mode copied after rst_n");
+    push_sync();
+    push_seeds();
+    push_null($urandom);
+    wait_dma_done(4000);
+    leave_load(1'b1);
+    expect_reg(REG_STATUS, 32'h0000_0200, 32'h0, "no load error in the session after rst_n");
+    wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run enable");
+    probe_each_key();
+    note("seed tables reloaded after rst_n in a session opened by a null record, partition 0 first");
+
+    // a session whose first record is not a null record loses that record with a load error
+    for (int t = 0; t < 64; t++)
+      gen_seed[0][t] = 9'($urandom);
+    enter_load();
+    push_record(0, MEM_SEED, 0, 64);
+    push_null($urandom);
+    push_record(1, MEM_SEED, 0, 64);
+    wait_dma_done(2000);
+    core_cycles(4);
+    if (lost_first_records == 0 || !exp_load_error)
+      fail("bench error: the session without a null record lost nothing in the bench");
+    expect_load_error("session opened without a null record");
+    leave_load(1'b1);
+    expect_reg(REG_STATUS, 32'h0000_0004, 32'h0, "index_valid clear after a session that lost its first record");
+    empty_session(1'b1);
+    wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run enable");
+    probe_each_key();
+    note("the first record of a session without a null record was dropped, and partition 0 kept its seeds");
+  endtask
+
+  // one list word of up to six IDs
+  function automatic logic [63:0] pack_ids(int ids [$], int first);
+    logic [63:0] word;
+    int count;
+    word = '0;
+    count = 0;
+    for (int j = 0; j < 6 && first + j < ids.size(); j++) begin
+      word[10 * j +: 10] = 10'(ids[first + j]);
+      count++;
+    end
+    word[62:60] = 3'(count);
+    return word;
+  endfunction
+
+  // lists longer than 16 words: 20 words, every edge of the partition, the longest of 256 words across
+  // the wrap of the list space, and a short list beside them
+  task automatic test_long_list();
+    int starts [4];
+    int lengths [4];
+    int distinct [4];
+    start_run();
+    starts = '{1900, 200, 300, 500};
+    own_keys.delete();
+    while (own_keys.size() < 4) begin
+      logic [17:0] key;
+      key = 18'($urandom);
+      if (!(key inside {own_keys}))
+        own_keys.push_back(key);
+    end
+    for (int p = 0; p < 4; p++) begin
+      int occupancy [512];
+      for (int t = 0; t < 64; t++)
+        gen_seed[p][t] = 9'($urandom);
+      for (int r = 0; r < 512; r++) begin
+        occupancy[r] = 0;
+        gen_hash[p][r] = '0;
+        for (int b = 0; b < 4; b++)
+          gen_bank[p][b][r] = '0;
+      end
+      for (int b = 0; b < 4; b++)
+        gen_rows[p][b] = 512;
+      gen_words[p] = 2048;
+      for (int k = 0; k < 4; k++) begin
+        int ids [$];
+        logic [8:0] bucket;
+        case (k)
+          0: for (int i = 0; i < 256 * 6; i++)
+               ids.push_back($urandom_range(1023, 0));
+          1: begin
+            for (int i = 0; i < edges_per_part; i++)
+              ids.push_back(i);
+            ids.shuffle();
+            ids = ids[0:119];
+          end
+          2: begin
+            for (int i = 0; i < edges_per_part; i++)
+              ids.push_back(i);
+            ids.shuffle();
+          end
+          default: for (int i = 0; i < 14; i++)
+                     ids.push_back($urandom_range(edges_per_part - 1, 0));
+        endcase
+        lengths[k] = (ids.size() + 5) / 6;
+        if (p == 0) begin
+          bit seen [int];
+          foreach (ids[i])
+            if (ids[i] < edges_per_part)
+              seen[ids[i]] = 1'b1;
+          distinct[k] = seen.num();
+        end
+        for (int i = 0; i < lengths[k]; i++)
+          gen_bank[p][(starts[k] + i) % 4][((starts[k] + i) / 4) % 512] = pack_ids(ids, 6 * i);
+        bucket = fold(own_keys[k], gen_seed[p][own_keys[k][17:12]]);
+        gen_hash[p][bucket][32 * occupancy[bucket] +: 32] = {3'd0, 8'(lengths[k] - 1), 11'(starts[k]), own_keys[k][17:9], 1'b1};
+        occupancy[bucket]++;
+      end
+    end
+    note($sformatf("lists of %0d, %0d, %0d and %0d words in every partition", lengths[0], lengths[1], lengths[2], lengths[3]));
+    push_sync();
+    push_index();
+    load_queued(1'b1);
+    wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run enable");
+
+    // each list alone, then all four in one frame
+    for (int k = 0; k < 4; k++) begin
+      longint mismatches_before;
+      mismatches_before = blk_mismatches;
+      vox_q.push_back({2'b11, 1'b0, 11'd0, own_keys[k]});
+      wait_vox_done(4000);
+      wait_drains(8000);
+      if (blk_mismatches == mismatches_before)
+        note($sformatf("list %0d of %0d words: the %0d edges of partition 0 and the other partitions' bits match",
+                       k, lengths[k], distinct[k]));
+    end
+    vox_q.push_back({2'b01, 1'b0, 11'd0, own_keys[3]});
+    vox_q.push_back({2'b00, 1'b0, 11'd0, own_keys[1]});
+    vox_q.push_back({2'b00, 1'b0, 11'd0, own_keys[0]});
+    vox_q.push_back({2'b10, 1'b0, 11'd0, own_keys[2]});
+    wait_vox_done(8000);
+    wait_drains(8000);
+    note("the four long lists in one frame match");
+
+    // the model's case with lists over 16 words
+    review_case("long_list");
+  endtask
+
+  // a case of the review folder, loaded and probed, every beat compared with the model's readout
+  task automatic review_case(string name);
+    string saved_root;
+    saved_root = case_root;
+    case_root = review_root;
+    start_run();
+    open_case(name);
+    case_root = saved_root;
+    if (!case_mode)
+      return;
+    load_case();
+    for (int i = 0; i < int'(case_counts[1]); i++)
+      vox_q.push_back(case_vox[i]);
+    wait_vox_done(200 * int'(case_counts[1]) + 5000);
+    wait_drains(40000);
+    check_case_counts(name);
+    case_mode = 1'b0;
+  endtask
+
+  // keys that differ only in bits 11:9 (voxels 8 apart in y), which the fold must spread over buckets
+  task automatic test_fold();
+    int columns;
+    int ways;
+    int attempts;
+    start_run();
+
+    // the bench's own index, seeds drawn again until every column key has a place
+    gen_extra_keys.delete();
+    for (int column = 0; column < 6; column++) begin
+      logic [17:0] base;
+      base = {6'(column * 11), 3'd0, 9'(column * 37)};
+      for (int y = 0; y < 8; y++)
+        gen_extra_keys.push_back(base | (18'(y) << 9));
+    end
+    attempts = 0;
+    do begin
+      gen_index(64, 4);
+      attempts++;
+    end while (gen_extra_missed > 0 && attempts < 20);
+    if (gen_extra_missed > 0)
+      fail("no seeds in 20 draws placed all 48 column keys, 8 keys a group and bucket bits");
+    note($sformatf("48 keys in 6 columns of 8 keys differing only in bits 11:9 placed in every partition (seed draws %0d)", attempts));
+    gen_extra_keys.delete();
+    push_sync();
+    push_index();
+    load_queued(1'b1);
+    wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run enable");
+    probe_each_key();
+    probe_key_groups(8);
+    note("every key of the columns probed alone and eight to a frame");
+
+    // the model's case, built by the model's index builder
+    review_case("fold");
+    ways = 0;
+    columns = 0;
+    for (int p = 0; p < 4; p++) begin
+      int column_size [logic [17:0]];
+      for (int r = 0; r < 512; r++)
+        for (int w = 0; w < 2; w++) begin
+          logic [31:0] way;
+          logic [17:0] key;
+          way = sh_hash[p][r][32 * w +: 32];
+          if (!way[0])
+            continue;
+          ways++;
+          key = unfold(r, way[9:1], sh_seed[p][way[9:4]]);
+          key[11:9] = 3'd0;
+          if (column_size.exists(key))
+            column_size[key]++;
+          else
+            column_size[key] = 1;
+        end
+      foreach (column_size[key])
+        if (column_size[key] >= 3)
+          columns++;
+    end
+    note($sformatf("the model's fold case loads %0d keys with %0d groups of three or more that differ only in bits 11:9",
+                   ways, columns));
+    if (columns == 0)
+      fail("the fold case has no three keys that differ only in bits 11:9");
+  endtask
+
+  // phase of the current core cycle, from scan_phase
+  logic [1:0] phase_seen = '0;
+  longint     phase_errors = 0;
+  bit         phase_known = 1'b0;
+
+  // scan_phase is 0 in the first cycle after the core reset is released (edge b + 1) and counts every cycle
+  function automatic void phase_check();
+    if (!core_in_reset && cycle == core_reset_b + 2) begin
+      if (scan_phase !== 2'd0 && judge)
+        fail($sformatf("scan_phase %0d in the first core cycle after the reset, expected 0", scan_phase));
+      phase_seen = 2'd0;
+      phase_known = 1'b1;
+    end else if (core_in_reset || cycle < core_reset_b + 2) begin
+      phase_known = 1'b0;
+    end else begin
+      if (phase_known && scan_phase !== phase_seen + 2'd1 && judge) begin
+        phase_errors++;
+        if (phase_errors <= 4)
+          fail($sformatf("scan_phase went from %0d to %0d", phase_seen, scan_phase));
+      end
+      phase_seen = scan_phase;
+      phase_known = 1'b1;
+    end
+  endfunction
+
+  // wait for the falling edge inside a cycle whose scan_phase is the given one
+  task automatic wait_phase(logic [1:0] phase);
+    do
+      @(negedge core_clk);
+    while (scan_phase !== phase);
+  endtask
+
+  // STALLS counts the edges of its own clock while vox_valid is high and a held drain keeps vox_ready low
+  task automatic capture_window(int shifts, int drop_phase, int low_periods, int more_shifts, int expected, string what);
+    logic [31:0] stalls_before;
+    logic [31:0] stalls_after;
+    axi_read(REG_STALLS, stalls_before);
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    core_cycles(12);
+
+    // scan_en sampled high at wrap W0, then vox_valid opens the window
+    wait_phase(2'd0);
+    scan_en = 1'b1;
+    wait_phase(2'd0);
+    vox_valid = 1'b1;
+
+    // shifts up to W(L), with scan_en dropped in the given phase of the last shift period
+    for (int period = 1; period < shifts; period++)
+      wait_phase(2'd0);
+    if (drop_phase > 0)
+      wait_phase(2'(drop_phase));
+    scan_en = 1'b0;
+
+    // low for the given periods, then optionally a second load and capture
+    for (int period = 0; period < low_periods; period++)
+      wait_phase(2'd0);
+    if (more_shifts > 0) begin
+      wait_phase(2'd1);
+      scan_en = 1'b1;
+      for (int period = 0; period < more_shifts; period++)
+        wait_phase(2'd1);
+      scan_en = 1'b0;
+      for (int period = 0; period < 3; period++)
+        wait_phase(2'd1);
+    end
+    core_cycles(8);
+    vox_valid = 1'b0;
+    core_cycles(4);
+    test_mode = 1'b0;
+    core_cycles(8);
+    axi_read(REG_STALLS, stalls_after);
+    note($sformatf("%s: %0d edges of the STALLS counter's clock, %0d expected", what, stalls_after - stalls_before, expected));
+    if (stalls_after - stalls_before != 32'(expected))
+      fail($sformatf("%s: the STALLS counter's clock gave %0d edges in test mode, expected %0d", what, stalls_after - stalls_before, expected));
+  endtask
+
+  task automatic test_scan_capture();
+    logic [31:0] stalls_before;
+    logic [31:0] stalls_after;
+    start_run();
+    load_own_index(24, 4);
+
+    // hold a drain so that vox_ready stays low
+    blk_mode = 2;
+    push_frame(3, 1'b0);
+    wait_vox_done(2000);
+    while (!blk_valid)
+      @(negedge core_clk);
+    judge = 1'b1;
+
+    // functional mode: one count a core cycle
+    axi_read(REG_STALLS, stalls_before);
+    @(negedge core_clk);
+    vox_data = {2'b11, 1'b0, 11'd0, own_keys[0]};
+    vox_valid = 1'b1;
+    core_cycles(40);
+    vox_valid = 1'b0;
+    core_cycles(4);
+    axi_read(REG_STALLS, stalls_after);
+    if (stalls_after - stalls_before != 32'd40)
+      fail($sformatf("STALLS counted %0d of 40 cycles with vox_valid high in functional mode", stalls_after - stalls_before));
+    note("STALLS counts every core edge in functional mode");
+
+    // test mode: L shifts and one capture for each clock group
+    capture_window(5, 0, 3, 0, 6, "5 shifts, scan_en dropped in phase 0, low for 3 periods");
+    capture_window(5, 1, 3, 0, 6, "5 shifts, scan_en dropped between phases 0 and 1 of the last period");
+    capture_window(4, 2, 1, 0, 5, "4 shifts, scan_en dropped in phase 2, low for one period");
+    capture_window(6, 3, 2, 0, 7, "6 shifts, scan_en dropped in phase 3 before the wrap");
+    capture_window(3, 1, 1, 2, 7, "3 shifts and a capture, then 2 shifts and a capture");
+
+    // back to work: the held drain comes out unchanged
+    blk_mode = 0;
+    wait_drains(4000);
+    run_frames(1, 20);
+    note("the drain held through test mode matches, and a frame after it");
+  endtask
+
+  // Resets of one domain alone, a tenth of a nanosecond before an edge of the other domain's clock.
+  task automatic near_edge();
+    @(negedge core_clk);
+    #(period_ns / 2.0 - 0.1);
+  endtask
+
+  task automatic test_reset_cross();
+    logic [31:0] data;
+    logic [31:0] last_read;
+    longint first_ready;
+    longint first_accept;
+    start_run();
+    load_own_index(40, 6);
+    clear_counters();
+    run_frames(1, 20);
+
+    // cfg_rst_n alone with the core idle and run enable set, falling just before each of the two core edges of a cfg_clk period
+    for (int phase = 0; phase < 2; phase++) begin
+      longint edge_a;
+      wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run enable");
+      expect_reg(REG_STATUS, 32'h0000_0001, 32'h0000_0001, "idle before cfg_rst_n");
+      while (cfg_clk != phase)
+        @(negedge core_clk);
+      vox_ready_seen.delete();
+      track_vox_ready = 1'b1;
+      near_edge();
+      cfg_rst_n = 1'b0;
+      ctrl_value = '0;
+      repeat (4) @(negedge core_clk);
+      near_edge();
+      cfg_rst_n = 1'b1;
+      core_cycles(20);
+      track_vox_ready = 1'b0;
+      edge_a = cfg_reset_a_cycle;
+
+      // the core copy can change only from CTRL cleared just after cfg_clk edge a + 1, two core edges after edge a
+      foreach (vox_ready_seen[edge_number])
+        if (edge_number <= edge_a + 3 && !vox_ready_seen[edge_number])
+          fail($sformatf("vox_ready low at core edge %0d, before the AXI domain was cleared (its edge a at core edge %0d)",
+                         edge_number, edge_a));
+      if (vox_ready)
+        fail("vox_ready still high 24 cycles after cfg_rst_n cleared run_en");
+      expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after cfg_rst_n alone");
+      expect_reg(REG_STATUS, 32'h0000_0409, 32'h0000_0401, "idle, cfg_reset_seen set and run_active clear");
+      check_counters("counters across cfg_rst_n alone");
+      axi_write(REG_STATUS, 32'h0000_0400);
+      note($sformatf("cfg_rst_n alone %0s a cfg_clk edge: the core kept run_active to core edge %0d or later",
+                     phase ? "between core edges of" : "on the core edge of", edge_a + 3));
+
+      // a write presented once the ports have closed is taken in the first cycle that its ready allows
+      fork
+        cfg_reset(4, phase[0]);
+        begin
+          int steps;
+          int ready_step;
+          wait (cfg_closed);
+          cfg_step();
+          axi_awvalid = 1'b1;
+          axi_wvalid = 1'b1;
+          axi_awaddr = REG_CTRL;
+          axi_wdata = 32'h1;
+          axi_wstrb = 4'hF;
+          axi_bready = 1'b1;
+          steps = 0;
+          ready_step = -1;
+          while (!aw_fire && steps < 100) begin
+            if (ready_step < 0 && axi_awready && axi_wready)
+              ready_step = steps;
+            cfg_step();
+            steps++;
+          end
+          axi_awvalid = 1'b0;
+          axi_wvalid = 1'b0;
+          if (!aw_fire)
+            fail("a write held through cfg_rst_n was never taken");
+          else if (steps != ready_step + 1)
+            fail($sformatf("a write held through cfg_rst_n was taken %0d cfg_clk cycles after its ready rose",
+                           steps - ready_step - 1));
+        end
+      join
+      ctrl_value = 32'h1;
+      cfg_step();
+      cfg_step();
+      expect_reg(REG_CTRL, 32'h7, 32'h1, "CTRL written in the first cycle after cfg_rst_n");
+      axi_write(REG_STATUS, 32'h0000_0400);
+      wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run enable after cfg_rst_n");
+      run_frames(1, 20);
+    end
+
+    // rst_n alone in mid-frame just before a cfg_clk edge, with back-to-back AXI reads of VOXELS
+    for (int phase = 0; phase < 2; phase++) begin
+      longint edge_a;
+      longint read_edges [$];
+      logic [31:0] read_values [$];
+      int sampled_near;
+      bit reading;
+      push_frame(400, 1'b0);
+      while (exp_voxels < 100)
+        @(negedge core_clk);
+      reading = 1'b1;
+      fork
+        begin
+          // rvalid rises at the cfg_clk edge that accepts the read and samples the counter, one cfg_clk
+          // cycle before the edge that takes the data with rready held high
+          cfg_step();
+          axi_rready = 1'b1;
+          axi_arvalid = 1'b1;
+          axi_araddr = REG_VOXELS;
+          while (reading) begin
+            cfg_step();
+            if (r_fire) begin
+              read_values.push_back(r_data);
+              read_edges.push_back(r_cycle - 2);
+            end
+          end
+          axi_arvalid = 1'b0;
+        end
+        begin
+          // A read accepted at cfg_clk edge X samples its data there, and the next one is accepted at X + 2,
+          // four core edges later. Fall just before that edge, or just before the core edge ahead of it.
+          core_cycles(10);
+          do
+            cfg_step();
+          while (!ar_fire);
+          repeat (phase == 0 ? 3 : 2)
+            @(negedge core_clk);
+          #(period_ns / 2.0 - 0.1);
+          rst_n = 1'b0;
+          @(posedge core_clk);
+          @(posedge core_clk);
+          @(negedge core_clk);
+          vox_q.delete();
+          vox_valid = 1'b0;
+          core_cycles(3);
+          near_edge();
+          rst_n = 1'b1;
+          core_cycles(30);
+          reading = 1'b0;
+        end
+      join
+      edge_a = core_reset_a;
+      last_read = 0;
+      foreach (read_values[i]) begin
+        if (read_edges[i] > edge_a + 1 && read_values[i] != 0)
+          fail($sformatf("VOXELS sampled at core edge %0d reads %0d, after rst_n cleared the core at edge %0d",
+                         read_edges[i], read_values[i], edge_a + 1));
+        if (read_edges[i] <= edge_a + 1 && (read_values[i] == 0 || read_values[i] < last_read))
+          fail($sformatf("VOXELS sampled at core edge %0d reads %0d, before rst_n cleared the core at edge %0d (last read %0d)",
+                         read_edges[i], read_values[i], edge_a + 1, last_read));
+        if (read_edges[i] <= edge_a + 1)
+          last_read = read_values[i];
+      end
+      sampled_near = 0;
+      foreach (read_edges[i])
+        if (read_edges[i] == edge_a || read_edges[i] == edge_a + 1)
+          sampled_near++;
+      if (sampled_near == 0)
+        fail($sformatf("no VOXELS read was sampled at core edge %0d or %0d, the edges a and a + 1 of rst_n", edge_a, edge_a + 1));
+      note($sformatf("rst_n alone in mid-frame with edge a at core edge %0d: %0d VOXELS reads, the last before the clear gave %0d",
+                     edge_a, read_values.size(), last_read));
+      expect_core_cleared("after rst_n alone near a cfg_clk edge");
+
+      reload_seeds(1'b1);
+      probe_key_groups(4);
+    end
+
+    // rst_n alone in load mode with a null record held on the DMA port through it, released just before a cfg_clk edge
+    for (int phase = 0; phase < 2; phase++) begin
+      int waited;
+      enter_load();
+      push_sync();
+      wait_dma_done(200);
+      while (cfg_clk == phase[0])
+        @(negedge core_clk);
+      near_edge();
+      rst_n = 1'b0;
+      core_cycles(3);
+      push_sync();
+      push_seeds();
+      core_cycles(1);
+      near_edge();
+      rst_n = 1'b1;
+      first_ready = -1;
+      first_accept = -1;
+      waited = 0;
+      while (first_accept < 0 && waited < 200) begin
+        @(posedge core_clk);
+        #0.01;
+        waited++;
+        if (first_ready < 0 && dma_ready)
+          first_ready = waited;
+        if (dma_fired)
+          first_accept = waited;
+      end
+      if (first_accept < 0)
+        fail("the DMA beat held through rst_n was never taken");
+      else if (first_accept != first_ready + 1)
+        fail($sformatf("the DMA beat held through rst_n was taken %0d cycles after dma_ready rose", first_accept - first_ready - 1));
+      wait_dma_done(4000);
+      leave_load(1'b1);
+      wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run enable");
+      probe_key_groups(4);
+      note("the null record held through rst_n alone was taken in the first cycle of dma_ready, and every key matches");
+    end
   endtask
 
   // accept cycles of keys, for the counter windows
@@ -2877,126 +3615,180 @@ module ebc_tb;
 
   // main sequence
   // Each test runs in its own process to keep the generated code of any one process small.
+  // A run may name several tests, separated by commas, which run in turn from a reset of every domain.
+  string test_list = "workload";
+  int test_numbers [$];
+  string known_tests [17] = '{"workload", "latency", "bist", "load", "load_change", "capacity", "marks", "axi", "reset_core", "reset_cfg", "reset_all", "shift", "null_record", "fold", "long_list", "scan_capture", "reset_cross"};
+  int test_number = -1;
+  string test_queue [$];
   bit test_started = 1'b0;
   bit test_finished = 1'b0;
+
+  function automatic void split_tests(string text);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        test_queue.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
 
   initial begin
     for (int p = 0; p < 4; p++)
       sh_vec[p] = '0;
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("cases=%s", case_root));
-    if (!(test_name inside {"workload", "latency", "bist", "load", "load_change", "capacity", "marks", "axi",
-                            "reset_core", "reset_cfg", "reset_all", "shift"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      test_finished = 1'b1;
+    split_tests(test_list);
+    foreach (test_queue[i]) begin
+      int found;
+      found = -1;
+      foreach (known_tests[n])
+        if (known_tests[n] == test_queue[i])
+          found = n;
+      if (found < 0)
+        fail($sformatf("unknown test %s", test_queue[i]));
+      test_numbers.push_back(found);
     end
-    test_started = 1'b1;
-    wait (test_finished);
+    if (errors == 0) begin
+      foreach (test_queue[i]) begin
+        test_name = test_queue[i];
+        test_number = test_numbers[i];
+        test_started = 1'b1;
+        wait (test_finished);
+        test_started = 1'b0;
+        test_finished = 1'b0;
+        note($sformatf("test %s done, %0d errors so far", test_name, errors));
+      end
+    end
     core_cycles(4);
     if (errors == 0) begin
-      $display("test %s finished at cycle %0d with no errors", test_name, cycle);
+      $display("test %s finished at cycle %0d with no errors", test_list, cycle);
       $display("BENCH PASS");
     end else begin
-      $display("test %s finished at cycle %0d with %0d errors", test_name, cycle, errors);
+      $display("test %s finished at cycle %0d with %0d errors", test_list, cycle, errors);
       $display("BENCH FAIL");
     end
     $finish;
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "workload") begin
-      test_workload();
-      test_finished = 1'b1;
-    end
+  always begin
+    wait (test_started && test_number == 0);
+    test_workload();
+    test_finished = 1'b1;
+    wait (!test_started);
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "latency") begin
-      test_latency();
-      test_finished = 1'b1;
-    end
+  always begin
+    wait (test_started && test_number == 1);
+    test_latency();
+    test_finished = 1'b1;
+    wait (!test_started);
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "bist") begin
-      test_bist();
-      test_finished = 1'b1;
-    end
+  always begin
+    wait (test_started && test_number == 2);
+    test_bist();
+    test_finished = 1'b1;
+    wait (!test_started);
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "load") begin
-      test_load();
-      test_finished = 1'b1;
-    end
+  always begin
+    wait (test_started && test_number == 3);
+    test_load();
+    test_finished = 1'b1;
+    wait (!test_started);
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "load_change") begin
-      test_load_change();
-      test_finished = 1'b1;
-    end
+  always begin
+    wait (test_started && test_number == 4);
+    test_load_change();
+    test_finished = 1'b1;
+    wait (!test_started);
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "capacity") begin
-      test_capacity();
-      test_finished = 1'b1;
-    end
+  always begin
+    wait (test_started && test_number == 5);
+    test_capacity();
+    test_finished = 1'b1;
+    wait (!test_started);
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "marks") begin
-      test_marks();
-      test_finished = 1'b1;
-    end
+  always begin
+    wait (test_started && test_number == 6);
+    test_marks();
+    test_finished = 1'b1;
+    wait (!test_started);
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "axi") begin
-      test_axi();
-      test_finished = 1'b1;
-    end
+  always begin
+    wait (test_started && test_number == 7);
+    test_axi();
+    test_finished = 1'b1;
+    wait (!test_started);
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "reset_core") begin
-      test_reset_core();
-      test_finished = 1'b1;
-    end
+  always begin
+    wait (test_started && test_number == 8);
+    test_reset_core();
+    test_finished = 1'b1;
+    wait (!test_started);
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "reset_cfg") begin
-      test_reset_cfg();
-      test_finished = 1'b1;
-    end
+  always begin
+    wait (test_started && test_number == 9);
+    test_reset_cfg();
+    test_finished = 1'b1;
+    wait (!test_started);
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "reset_all") begin
-      test_reset_all();
-      test_finished = 1'b1;
-    end
+  always begin
+    wait (test_started && test_number == 10);
+    test_reset_all();
+    test_finished = 1'b1;
+    wait (!test_started);
   end
 
-  initial begin
-    wait (test_started);
-    if (test_name == "shift") begin
-      test_shift();
-      test_finished = 1'b1;
-    end
+  always begin
+    wait (test_started && test_number == 11);
+    test_shift();
+    test_finished = 1'b1;
+    wait (!test_started);
+  end
+
+  always begin
+    wait (test_started && test_number == 12);
+    test_null_record();
+    test_finished = 1'b1;
+    wait (!test_started);
+  end
+
+  always begin
+    wait (test_started && test_number == 13);
+    test_fold();
+    test_finished = 1'b1;
+    wait (!test_started);
+  end
+
+  always begin
+    wait (test_started && test_number == 14);
+    test_long_list();
+    test_finished = 1'b1;
+    wait (!test_started);
+  end
+
+  always begin
+    wait (test_started && test_number == 15);
+    test_scan_capture();
+    test_finished = 1'b1;
+    wait (!test_started);
+  end
+
+  always begin
+    wait (test_started && test_number == 16);
+    test_reset_cross();
+    test_finished = 1'b1;
+    wait (!test_started);
   end
 
 endmodule
