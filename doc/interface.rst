@@ -236,9 +236,10 @@ match, way 0 is used. The key is given back by its bucket and tag, since
 ``key[17:9]`` is the tag and
 ``key[8:0] = bucket XOR (seed[tag[8:3]] * {1, tag[2:0]})``, so two keys never
 collide on their tag within one bucket. Two different keys of one seed group
-(equal ``key[17:12]``) share a bucket under at most one seed: with equal bits
-11:9 they never do, and otherwise only under the seed
-``(a[8:0] XOR b[8:0]) / (a[11:9] XOR b[11:9])``.
+(equal ``key[17:12]``) share a bucket under at most one seed. With equal bits
+11:9 they never do, and otherwise they do only under the seed
+``(a[8:0] XOR b[8:0]) / (a[11:9] XOR b[11:9])``, the quotient taken in
+GF(2^9).
 
 Word ``i`` of a list with pointer ``P`` is in bank ``(P + i) mod 4`` at row
 ``((P + i) div 4) mod 512``. A list word holds six edge IDs:

@@ -196,7 +196,8 @@ marks-only beats add one cycle each.
 The testbench's ``+test=workload`` run on the RTL measures 4,063 cycles
 (``FIGURE frame_cycles``), with lists of 8.35 edges a voxel on average.
 ``+test=latency`` measures 12 cycles for the worst list inside the latency
-scope, and 12 to 25 cycles for the lists outside it.
+scope, and 12 to 28 cycles for the lists outside it, the longest being a
+20-word list with 30 IDs in each group.
 
 Configuration and test
 ----------------------
