@@ -25,7 +25,7 @@ for {set phase 0} {$phase < 4} {incr phase} {
 # Test inputs
 # Shift holds test_mode high, which puts the AXI domain on phase 3 and bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is left free. It reaches only the register that samples it at the phase wrap, which drives every scan enable, so shift and capture paths are both timed against the phase clocks.
+# scan_en is left free. It reaches only the register that samples it at the phase wrap, which drives every scan enable, so the functional paths are timed against the phase clocks beside the shift paths. Capture comes four core cycles after the last shift, which the functional mode covers.
 
 # The AXI registers shift on phase 3 in this mode, so the AXI ports are timed against it.
 set axi_clock shift_clk3
