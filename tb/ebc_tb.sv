@@ -3101,6 +3101,51 @@ module ebc_tb;
       fail($sformatf("%s: the STALLS counter's clock gave %0d edges in test mode, expected %0d", what, stalls_after - stalls_before, expected));
   endtask
 
+  // The capture edge is the wrap W(L+1): a window over the three edges before it sees none, and one over it sees one.
+  task automatic capture_edge(bit over_wrap);
+    logic [31:0] stalls_before;
+    logic [31:0] stalls_after;
+    int expected;
+    string window;
+    axi_read(REG_STALLS, stalls_before);
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    core_cycles(12);
+
+    // one shift, scan_en dropped in phase 1 of its period
+    wait_phase(2'd0);
+    scan_en = 1'b1;
+    wait_phase(2'd0);
+    wait_phase(2'd1);
+    scan_en = 1'b0;
+
+    // the capture period
+    wait_phase(2'd0);
+    if (over_wrap) begin
+      wait_phase(2'd3);
+      vox_valid = 1'b1;
+      core_cycles(12);
+    end else begin
+      vox_valid = 1'b1;
+      wait_phase(2'd3);
+    end
+    vox_valid = 1'b0;
+    core_cycles(4);
+    test_mode = 1'b0;
+    core_cycles(8);
+    axi_read(REG_STALLS, stalls_after);
+    expected = over_wrap ? 1 : 0;
+    if (over_wrap)
+      window = "the capture wrap and the 12 edges after it";
+    else
+      window = "the three edges before the capture wrap";
+    note($sformatf("%s: %0d edges of the STALLS counter's clock, %0d expected", window, stalls_after - stalls_before, expected));
+    if (stalls_after - stalls_before != 32'(expected))
+      fail($sformatf("the STALLS counter's clock gave %0d edges in %s, expected %0d", stalls_after - stalls_before,
+                     window, expected));
+  endtask
+
   task automatic test_scan_capture();
     logic [31:0] stalls_before;
     logic [31:0] stalls_after;
@@ -3134,6 +3179,8 @@ module ebc_tb;
     capture_window(4, 2, 1, 0, 5, "4 shifts, scan_en dropped in phase 2, low for one period");
     capture_window(6, 3, 2, 0, 7, "6 shifts, scan_en dropped in phase 3 before the wrap");
     capture_window(3, 1, 1, 2, 7, "3 shifts and a capture, then 2 shifts and a capture");
+    capture_edge(1'b0);
+    capture_edge(1'b1);
 
     // back to work: the held drain comes out unchanged
     blk_mode = 0;
@@ -3183,13 +3230,15 @@ module ebc_tb;
           fail($sformatf("vox_ready low at core edge %0d, before the AXI domain was cleared (its edge a at core edge %0d)",
                          edge_number, edge_a));
       if (vox_ready)
-        fail("vox_ready still high 24 cycles after cfg_rst_n cleared run_en");
+        fail("vox_ready still high 20 cycles after cfg_rst_n, which cleared run_en, was released");
       expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after cfg_rst_n alone");
       expect_reg(REG_STATUS, 32'h0000_0409, 32'h0000_0401, "idle, cfg_reset_seen set and run_active clear");
       check_counters("counters across cfg_rst_n alone");
       axi_write(REG_STATUS, 32'h0000_0400);
-      note($sformatf("cfg_rst_n alone %0s a cfg_clk edge: the core kept run_active to core edge %0d or later",
-                     phase ? "between core edges of" : "on the core edge of", edge_a + 3));
+      if (phase)
+        note($sformatf("cfg_rst_n alone between cfg_clk edges: the core kept run_active to core edge %0d or later", edge_a + 3));
+      else
+        note($sformatf("cfg_rst_n alone on a cfg_clk edge: the core kept run_active to core edge %0d or later", edge_a + 3));
 
       // a write presented once the ports have closed is taken in the first cycle that its ready allows
       fork
