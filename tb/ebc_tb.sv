@@ -100,9 +100,19 @@ module ebc_tb;
   end
 
   // free-running tck with an offset that never meets a core edge
+  // A test may stop tck low once for tck_hold_ns after a falling edge, which IEEE 1149.1 allows, to place a later edge.
+  real tck_hold_ns = 0.0;
+
   initial begin
     #13.13;
-    forever #50.0 tck = ~tck;
+    forever begin
+      #50.0;
+      tck = ~tck;
+      if (!tck && tck_hold_ns > 0.0) begin
+        #(tck_hold_ns);
+        tck_hold_ns = 0.0;
+      end
+    end
   end
 
   ebc_top dut (
@@ -3101,6 +3111,144 @@ module ebc_tb;
       fail($sformatf("%s: the STALLS counter's clock gave %0d edges in test mode, expected %0d", what, stalls_after - stalls_before, expected));
   endtask
 
+  // A BIST request from the TAP whose Update-DR falls just before core edge target, with tck held low to place it.
+  // Returns 0 when the target is too close to reach.
+  task automatic tap_bist_start_at(longint target, output bit placed);
+    bit unused;
+    real target_ns;
+    real slack_ns;
+    placed = 1'b0;
+    target_ns = period_ns / 2.0 + period_ns * real'(target - 1) - period_ns / 2.0 + 0.3;
+
+    // Run-Test/Idle to Pause-DR with bit 0 set
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b1, unused);
+    tap_step(1'b0, 1'b0, unused);
+
+    // wait in Pause-DR, then Exit2-DR and Update-DR, whose falling edge comes 150 ns plus the hold after this rising edge
+    while (target_ns - $realtime >= 350.0)
+      tap_step(1'b0, 1'b0, unused);
+    if (target_ns - $realtime < 250.0) begin
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      return;
+    end
+    tap_step(1'b1, 1'b0, unused);
+    slack_ns = target_ns - $realtime - 150.0;
+    tck_hold_ns = slack_ns;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    placed = 1'b1;
+  endtask
+
+  // A request that reaches the BIST controller in its first idle cycle after a BIST must start a whole new march.
+  // Requests are aimed one core cycle apart around the end of a BIST, from clearly refused to accepted.
+  task automatic test_bist_restart();
+    logic [31:0] data;
+    longint first_done;
+    longint start_cycle;
+    longint duration;
+    longint low;
+    longint high;
+    bit accepted;
+    bit unused;
+    start_run();
+    tap_step(1'b0, 1'b0, unused);
+    tap_instruction(IR_BIST_START);
+
+    // one BIST, its done flag read back to back over AXI
+    tap_bist_start();
+    start_cycle = update_dr_cycle;
+    first_done = -1;
+    cfg_step();
+    axi_rready = 1'b1;
+    axi_arvalid = 1'b1;
+    axi_araddr = REG_BIST;
+    while (first_done < 0 && cycle < start_cycle + 12000) begin
+      cfg_step();
+      if (r_fire && r_data[20])
+        first_done = r_cycle - 2;
+    end
+    axi_arvalid = 1'b0;
+    core_cycles(8);
+    if (first_done < 0) begin
+      fail("BIST never finished");
+      return;
+    end
+    duration = first_done - start_cycle;
+    note($sformatf("BIST done seen %0d cycles after its Update-DR", duration));
+
+    // search for the first accepted offset, every accepted request's BIST checked in full
+    attempt_restart(duration, -48, accepted);
+    if (accepted)
+      fail("a request aimed 48 cycles before the end of a BIST was accepted");
+    attempt_restart(duration, 4, accepted);
+    if (!accepted)
+      fail("a request aimed 4 cycles after the end of a BIST was refused");
+    low = -48;
+    high = 4;
+    while (high - low > 1) begin
+      longint middle;
+      middle = (low + high) / 2;
+      attempt_restart(duration, middle, accepted);
+      if (accepted)
+        high = middle;
+      else
+        low = middle;
+    end
+    note($sformatf("the first request accepted after a BIST is aimed %0d cycles from its done flag as read over AXI", high));
+  endtask
+
+  // one BIST, then a request aimed at the given offset from its expected end; a new BIST must run in full
+  task automatic attempt_restart(longint duration, longint offset, output bit accepted);
+    logic [31:0] data;
+    longint aim;
+    longint start_cycle;
+    longint done_cycle;
+    bit placed;
+    tap_bist_start();
+    start_cycle = update_dr_cycle;
+    aim = start_cycle + duration + offset;
+    while (cycle < aim - 120)
+      @(negedge core_clk);
+    tap_bist_start_at(aim, placed);
+    accepted = 1'b0;
+    if (!placed) begin
+      fail($sformatf("request at offset %0d could not be placed", offset));
+      return;
+    end
+
+    // the first BIST has ended by now, so a busy controller runs the new request
+    while (cycle < start_cycle + duration + 40)
+      @(negedge core_clk);
+    axi_read(REG_STATUS, data);
+    accepted = data[ST_BIST_BUSY];
+    if (accepted) begin
+      note($sformatf("request aimed %0d cycles from the end of a BIST (Update-DR at core edge %0d): a new BIST runs",
+                     offset, update_dr_cycle));
+      start_cycle = update_dr_cycle;
+      done_cycle = -1;
+      for (int poll = 0; poll < 4000 && done_cycle < 0; poll++) begin
+        axi_read(REG_BIST, data);
+        if (data[20])
+          done_cycle = r_cycle;
+      end
+      if (done_cycle < 0 || done_cycle - start_cycle > 10000)
+        fail($sformatf("the BIST of a request aimed %0d cycles from the end of the last took %0d cycles",
+                       offset, done_cycle - start_cycle));
+      if (data[22:20] != 3'b011 || data[19:0] != 0)
+        fail($sformatf("the BIST of a request aimed %0d cycles from the end of the last gave BIST register %08h",
+                       offset, data));
+    end else begin
+      note($sformatf("request aimed %0d cycles from the end of a BIST (Update-DR at core edge %0d): refused",
+                     offset, update_dr_cycle));
+      expect_reg(REG_BIST, 32'h007F_FFFF, 32'h0030_0000, "result of the running BIST over the refused request");
+    end
+  endtask
+
   // The capture edge is the wrap W(L+1): a window over the three edges before it sees none, and one over it sees one.
   task automatic capture_edge(bit over_wrap);
     logic [31:0] stalls_before;
@@ -3667,7 +3815,7 @@ module ebc_tb;
   // A run may name several tests, separated by commas, which run in turn from a reset of every domain.
   string test_list = "workload";
   int test_numbers [$];
-  string known_tests [17] = '{"workload", "latency", "bist", "load", "load_change", "capacity", "marks", "axi", "reset_core", "reset_cfg", "reset_all", "shift", "null_record", "fold", "long_list", "scan_capture", "reset_cross"};
+  string known_tests [18] = '{"workload", "latency", "bist", "load", "load_change", "capacity", "marks", "axi", "reset_core", "reset_cfg", "reset_all", "shift", "null_record", "fold", "long_list", "scan_capture", "reset_cross", "bist_restart"};
   int test_number = -1;
   string test_queue [$];
   bit test_started = 1'b0;
@@ -3836,6 +3984,13 @@ module ebc_tb;
   always begin
     wait (test_started && test_number == 16);
     test_reset_cross();
+    test_finished = 1'b1;
+    wait (!test_started);
+  end
+
+  always begin
+    wait (test_started && test_number == 17);
+    test_bist_restart();
     test_finished = 1'b1;
     wait (!test_started);
   end
