@@ -3112,7 +3112,7 @@ module ebc_tb;
   endtask
 
   // A BIST request from the TAP whose Update-DR falls just before core edge target, with tck held low to place it.
-  // Returns 0 when the target is too close to reach.
+  // placed stays 0 when the target is too close to reach.
   task automatic tap_bist_start_at(longint target, output bit placed);
     bit unused;
     real target_ns;
