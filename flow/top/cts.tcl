@@ -10,6 +10,63 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set tree_delay [partition_tree_delay $views/ebc_partition_slow.lib]
 puts [format "cts: partition clock tree path %.3f ns" $tree_delay]
 
+# Repeat core_clk up the south channel
+# The port's wire runs 1.2 mm up the channel to the spine, which took 1.2 ns
+# from the port to the tree's root. Two fixed repeaters in the channel's rows
+# split it into three.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_box [[$block findBTerm core_clk] getBBox]
+set channel_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set channel_height [expr {[[[ord::get_db] findMaster ebc_partition] getHeight] / double($dbu)}]
+set clock_net core_clk
+foreach fraction {0.3 0.65} {
+    set y [expr {$fraction * $channel_height}]
+    set name clock_repeater[expr {round($fraction * 100)}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net $clock_net -location [list $channel_x $y] \
+        -buffer_name $name -net_name ${name}_out
+    set repeater ""
+    foreach load [[$block findNet $clock_net] getITerms] {
+        if {[string match ${name}* [[$load getInst] getName]]} {
+            set repeater [$load getInst]
+        }
+    }
+    if {$repeater eq ""} {
+        error "cts: no repeater $name on $clock_net"
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] <= $y * $dbu && [$box yMax] > $y * $dbu && [$box xMin] < $channel_x * $dbu && [$box xMax] > $channel_x * $dbu} {
+            set site [expr {[[$row getSite] getWidth]}]
+            set x [expr {[$box xMin] + (round($channel_x * $dbu - [$box xMin]) / $site - 10) * $site}]
+            $repeater setOrient [$row getOrient]
+            $repeater setLocation $x [$box yMin]
+        }
+    }
+    $repeater setPlacementStatus FIRM
+    set clock_net [[[$repeater findITerm X] getNet] getName]
+}
+
+# Drive each partition's clk pin from a buffer beside its gate
+# The partition gate (sg13g2_lgcp_1, the kit's only gate size) drove the wire
+# to the partition's clk pin, 0.29 pF, with 1.8 ns of slew. The partitions'
+# flops then came 1.2 ns late, and the tree delayed every other branch by 25
+# buffers to match.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {u_partition_gate\.u_gate$} [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set net [get_nets -of_objects [get_pins [$inst getName]/GCLK]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name $net] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name partition_clock$gate_buffers
+    incr gate_buffers
+}
+if {$gate_buffers != 4} {
+    error "cts: expected four partition clock gates, found $gate_buffers"
+}
+detailed_placement
+
 # Build the tree without repair
 # The kit's Liberty limits every output to a fanout of 8, so the leaf clusters
 # hold at most 8 sinks and the trunk is rebuffered every 100 um. The tree
@@ -47,11 +104,14 @@ proc delay_branch {name load_pins sink_pins target} {
     puts [format "cts: %s delayed by %d buffers to %.3f ns" $name $count [mean_arrival $sink_pins]]
 }
 
-# Balance the AXI domain and the free core_clk flops to the flop groups
-# cfg_clk has its own port, and the phase counter and core reset
-# synchronizer sit on the root of core_clk, so the tree builder leaves both
-# early. Their synchronous paths to the groups lose that time in setup or hold.
-set group_pins {}
+# Balance every branch to the latest one
+# The tree builder balances the partitions' clk pins, through the clock tree
+# path of their view, against the flop groups only coarsely. With the root
+# repeated in the channel, group 0 came 1.0 ns before the partitions. cfg_clk
+# has its own port, and the phase counter and core reset synchronizer sit on
+# the root of core_clk. Each early branch is delayed at its gate or mux
+# input, or at its flops when it has no gate, which keeps its own tree.
+set gate_pins {}
 set axi_pins {}
 set free_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -60,19 +120,44 @@ foreach inst [[ord::get_db_block] getInsts] {
     set root [clock_root $inst]
     set pin [get_pins [$inst getName]/CLK]
     if {[string match *u_group_gate* $root]} {
-        lappend group_pins $pin
+        dict lappend gate_pins $root $pin
     } elseif {[string match *u_cfg_mux* $root]} {
         lappend axi_pins $pin
     } elseif {[[$clock getNet] getName] ne "tck" && ![string match u_tap* [$inst getName]]} {
         lappend free_pins $pin
     }
 }
-set target [mean_arrival $group_pins]
-puts [format "cts: %d group flops at a mean of %.3f ns" [llength $group_pins] $target]
-delay_branch cfg_clock [get_pins u_clock_unit.u_cfg_mux.u_mux/A0] $axi_pins $target
 foreach pin $free_pins {
     lappend free_nets([get_full_name [get_nets -of_objects $pin]]) $pin
 }
+set partition_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {gen_phase\\?\[(\d)\\?\]\.u_partition_gate\.u_gate$} [$inst getName] -> phase]} {
+        dict set partition_gates $phase [$inst getName]
+    }
+}
+set means {}
+dict for {phase gate} $partition_gates {
+    lappend means [expr {[mean_arrival [get_pins u_part$phase/clk]] + $tree_delay}]
+}
+dict for {gate pins} $gate_pins {
+    lappend means [mean_arrival $pins]
+}
+lappend means [mean_arrival $axi_pins]
+foreach net [array names free_nets] {
+    lappend means [mean_arrival $free_nets($net)]
+}
+set target [lindex [lsort -real $means] end]
+puts [format "cts: branches at %s ns, balanced to %.3f ns" [join [lmap mean $means {format %.3f $mean}] " "] $target]
+
+dict for {phase gate} $partition_gates {
+    delay_branch partition$phase [get_pins $gate/CLK] [get_pins u_part$phase/clk] [expr {$target - $tree_delay}]
+}
+dict for {gate pins} $gate_pins {
+    regexp {gen_phase\\?\[(\d)\\?\]} $gate -> phase
+    delay_branch group$phase [get_pins $gate/CLK] $pins $target
+}
+delay_branch cfg_clock [get_pins u_clock_unit.u_cfg_mux.u_mux/A0] $axi_pins $target
 set branch 0
 foreach net [lsort [array names free_nets]] {
     delay_branch core_free$branch $free_nets($net) $free_nets($net) $target

@@ -70,13 +70,35 @@ foreach name $partitions {
 
 # Remove rows under the partitions
 cut_rows -halo_width_x 2 -halo_width_y 2
-set row_count [llength [$block getRows]]
-puts "floorplan: $row_count rows in the spine and channels"
 
-# Block the partitions for the top's cells
+# Remove the channels' rows
+# The north and south ports reach the spine on TopMetal1 straight over the
+# partitions, where no layer runs east to west. Cells placed in the channels
+# near those ports pulled their nets sideways over the partitions (11,081
+# Metal5 overflows at global route), and a soft blockage kept neither the
+# placer nor the legalizer out. The spine holds every cell of the top,
+# except for the clock's repeaters in the south channel, whose rows stay
+# under a blockage.
+set spine_y0 [expr {round($part_h * $dbu)}]
+set spine_y1 [expr {round($north_y * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $spine_y1} {
+        odb::dbRow_destroy $row
+    }
+}
+odb::dbBlockage_create $block [expr {round($part_w * $dbu)}] 0 [expr {round($east_x * $dbu)}] $spine_y0
+set row_count [llength [$block getRows]]
+puts "floorplan: $row_count rows in the spine and the south channel"
+
+# Block the partitions for the top's cells, and Metal5 over them
+# The partition's abstract leaves Metal5 open (see the views), so that the
+# global router keeps every TopMetal1 track over the partitions.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
 foreach name $partitions {
     set box [[$block findInst $name] getBBox]
     odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
 # Collect the ports of each interface
@@ -122,14 +144,22 @@ foreach name $partitions {
         }
     }
 }
+# A port also keeps out of the global router's gcell columns (7.2 um, 15
+# Metal2 tracks) that a strap touches, because the router closes those
+# columns and a port in one had to leave it sideways over the partition.
+set gcell 7.2
 proc clear_tracks {x_from x_to} {
     set tracks {}
     set clearance [expr {$::tm1_spacing + $::tm1_width / 2.0}]
     set k [expr {int(ceil(($x_from - $::tm1_offset) / $::tm1_pitch))}]
     for {set x [expr {$::tm1_offset + $k * $::tm1_pitch}]} {$x <= $x_to} {set x [expr {$x + $::tm1_pitch}]} {
         set free 1
+        set column [expr {int(floor($x / $::gcell))}]
         foreach strap $::straps {
-            if {$x > [lindex $strap 0] - $clearance && $x < [lindex $strap 1] + $clearance} {
+            set first [expr {int(floor([lindex $strap 0] / $::gcell))}]
+            set last [expr {int(floor([lindex $strap 1] / $::gcell))}]
+            if {($x > [lindex $strap 0] - $clearance && $x < [lindex $strap 1] + $clearance) ||
+                ($column >= $first && $column <= $last)} {
                 set free 0
                 break
             }
@@ -178,9 +208,23 @@ proc place_side {names edge} {
 place_side $west_ports west
 place_side $east_ports east
 
+# Put a group's single-bit handshake ports between the halves of its buses
+# AXI's readies follow its valids through logic (7.8 ns of budget at each
+# end leaves 1.76 ns), and in name order axi_wvalid sat 1.2 mm from the
+# logic's centre (-1.6 ns at global route).
+proc centre_controls {names} {
+    set buses {}
+    set controls {}
+    foreach name $names {
+        if {[string match {*\[*} $name]} { lappend buses $name } else { lappend controls $name }
+    }
+    set half [expr {[llength $buses] / 2}]
+    return [concat [lrange $buses 0 [expr {$half - 1}]] $controls [lrange $buses $half end]]
+}
+
 # Place load west and AXI east of the channel on the north edge
-place_top_metal $dma_ports north [expr {$part_w - 20.0}] -1
-place_top_metal $axi_ports north [expr {$east_x + 20.0}] 1
+place_top_metal [centre_controls $dma_ports] north [expr {$part_w - 20.0}] -1
+place_top_metal [centre_controls $axi_ports] north [expr {$east_x + 20.0}] 1
 
 # Place clocks and resets in the south channel on Metal4
 set x [expr {$part_w + $channel / 2.0 - 1.5 * 4.8}]
@@ -190,11 +234,46 @@ foreach name $clock_ports {
     set x [expr {$x + 4.8}]
 }
 
-# Place the TAP west of the channel and the scan ports either side of it
-place_top_metal $tap_ports south [expr {$part_w - 20.0}] -1
-set half [expr {[llength $scan_ports] / 2}]
-place_top_metal [lrange $scan_ports 0 [expr {$half - 1}]] south [expr {$part_w - 80.0}] -1
-place_top_metal [lrange $scan_ports $half end] south [expr {$east_x + 20.0}] 1
+# Place the TAP and scan ports on the south edge near the pins they join
+# Each wire runs straight north over a partition to the spine, so a port
+# takes the free track nearest the mean x of the partition pins on its net,
+# or nearest the channel when it joins only the top's cells. Placed in name
+# order, partition 0's scan outputs reached ports over partition 1, and their
+# wires ran east along the south edge (1,580 overflows at global route).
+set channel_x [expr {$part_w + $channel / 2.0}]
+set free_tracks [concat [clear_tracks 20.0 [expr {$part_w - 20.0}]] \
+                        [clear_tracks [expr {$east_x + 20.0}] [expr {$die_w - 20.0}]]]
+set wanted {}
+foreach name [concat $tap_ports $scan_ports] {
+    set total 0.0
+    set count 0
+    foreach pin [[[$block findBTerm $name] getNet] getITerms] {
+        if {[[[$pin getInst] getMaster] getName] ne "ebc_partition"} continue
+        lassign [$pin getAvgXY] found x y
+        set total [expr {$total + double($x) / $dbu}]
+        incr count
+    }
+    lappend wanted [list $name [expr {$count ? $total / $count : $channel_x}]]
+}
+set used {}
+foreach entry [lsort -real -index 1 $wanted] {
+    lassign $entry name target
+    set best -1
+    foreach x $free_tracks {
+        if {[dict exists $used $x]} continue
+        if {$best < 0 || abs($x - $target) < abs($best - $target)} {
+            set best $x
+        }
+    }
+    if {$best < 0} {
+        error "no free TopMetal1 track left on the south edge for $name"
+    }
+    dict set used $best $name
+    place_pin -pin_name $name -layer TopMetal1 -location [list $best 1.0] \
+        -pin_size [list $tm1_width 2.0] -force_to_die_boundary
+}
+puts [format "floorplan: %d TAP and scan ports on the south edge, %d tracks free" \
+    [llength $wanted] [llength $free_tracks]]
 
 # Check that every port is placed
 foreach bterm [$block getBTerms] {

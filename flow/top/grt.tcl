@@ -87,28 +87,31 @@ foreach net [$block getNets] {
 puts "grt: took the non-default rule off $ndr_nets clock nets"
 
 # Route
-# Overflow over the partitions did not fall in three rounds of 50 iterations,
-# so ten are run and the rest is left for the record.
-global_route -congestion_iterations 10 -congestion_report_file $build/7_grt_congestion.rpt \
+global_route -congestion_iterations 50 -congestion_report_file $build/7_grt_congestion.rpt \
     -allow_congestion -verbose
-
-# Report timing on the routed wires
-# Repair is left to the routed database. With the overflow over the
-# partitions, repair_design on the global route's wires made no progress in
-# 20 minutes.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Check antennas
-# repair_antennas is left out here. Each of its rounds routes again around
-# the overflow over the partitions, and one round had not ended in 20 minutes.
-check_antennas
-
-# Fill the rows before detailed routing
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+# Repair on the routed wires
+# The margins cover the step from the global route's estimate to the
+# extraction, which the partition measured at up to 0.2 ns on long nets.
+# The incremental route stops with GRT-0232 on the three overflows that the
+# first route leaves, so every net is routed again.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin 0.1 -allow_setup_violations
+detailed_placement
 check_placement -verbose
+global_route -congestion_iterations 50 -congestion_report_file $build/7_grt_congestion_repair.rpt \
+    -allow_congestion
+
+# Repair antennas, then route again for the guides and the estimate
+# repair_antennas leaves no routes that estimate_parasitics can read.
+repair_antennas -iterations 5 -ratio_margin 30
+global_route -congestion_iterations 50 -congestion_report_file $build/7_grt_congestion_final.rpt \
+    -allow_congestion
+check_antennas
 
 # Report
 estimate_parasitics -global_routing
@@ -119,6 +122,11 @@ report_worst_slack -min -digits 3
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 3 > $build/7_grt_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -digits 3 > $build/7_grt_hold.rpt
 report_design_area
+
+# Fill the rows before detailed routing
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
 
 write_db $build/7_grt.odb
 puts "grt: wrote $build/7_grt.odb"

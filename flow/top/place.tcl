@@ -17,7 +17,17 @@ source $platform/setRC.tcl
 # Keep the cells that the kit bars from mapping
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# Place globally in the spine and the channels
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set partition_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ebc_partition"} {
+        set box [$inst getBBox]
+        lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Place globally in the spine
 # The timing-driven mode is left off because its rebuffering stops with
 # RSZ-2008 (wire step options empty) on the spine's long nets. Timing is
 # repaired after repair_design has buffered them.
@@ -28,13 +38,82 @@ puts "place: after global placement"
 report_worst_slack -max
 report_tns
 
+# Buffer the partitions' pins that join a port
+# These wires run 1.2 mm over a partition on TopMetal1, where no buffer can
+# stand, and repair_design sees no limit on a partition's pins. A partition's
+# scan_out drove 0.79 pF, and a port drove 0.54 pF into a partition's scan_in.
+# A buffer in the spine beside each pin takes its side of the wire.
+set port_buffers 0
+foreach part [$block getInsts] {
+    if {[[$part getMaster] getName] ne "ebc_partition"} continue
+    set box [$part getBBox]
+    foreach pin [$part getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getBTerms]]} continue
+        lassign [$pin getAvgXY] found x y
+        set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 8000 : [$box yMax] + 8000}]
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        set sta_pin [get_pins [$part getName]/[[$pin getMTerm] getName]]
+        if {[$pin isOutputSignal]} {
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $sta_pin]] \
+                -location $location -buffer_name port_buffer$port_buffers
+        } else {
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $sta_pin \
+                -location $location -buffer_name port_buffer$port_buffers
+        }
+        incr port_buffers
+    }
+}
+puts "place: $port_buffers buffers at partition pins on port nets"
+
+# Buffer each north and south port at the spine edge below it
+# The port's wire then runs straight over the partition to a buffer at the
+# same x, and only the buffer's side of the net turns along the spine. The
+# clock ports are left to the tree.
+set spine_low 0
+set spine_high [$block getDieArea]
+set spine_high [$spine_high yMax]
+foreach box $partition_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$y0 == 0} {
+        set spine_low [expr {max($spine_low, $y1)}]
+    } else {
+        set spine_high [expr {min($spine_high, $y0)}]
+    }
+}
+set edge_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set box [$bterm getBBox]
+    if {[$box yMin] > $spine_low && [$box yMax] < $spine_high} continue
+    if {[$bterm getName] in {core_clk cfg_clk tck}} continue
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {[$box yMin] < $spine_low ? $spine_low / double($dbu) + 4.0 : $spine_high / double($dbu) - 8.0}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+        -location [list $x $y] -buffer_name edge_buffer$edge_buffers
+    incr edge_buffers
+}
+puts "place: $edge_buffers north and south ports buffered at the spine edge"
+
 # Buffer the spine's long wires and fix slew and capacitance
 set_max_fanout 8 [current_design]
 repair_design
 puts "place: after repair_design"
 
 # Legalize, then repair setup on the estimated wires
-detailed_placement
+# A few cells on the clock ports' nets are placed in the blocked south
+# channel, up to 1.2 mm from the spine's rows, so they may move that far.
+detailed_placement -max_displacement {1000 1300}
+
+# Open the south channel's rows to repair buffers
+# The long wires from the clock and reset ports up the channel need them.
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box getDX] < 100 * $dbu} {
+        $blockage setSoft
+    }
+}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement

@@ -2,12 +2,23 @@
 
 source flow/top/load.tcl
 read_db $build/7_grt.odb
+set_thread_count 8
 
 # Route
-# The global route keeps overflow over the partitions, so the detailed route
-# is cut off after ten passes and leaves its violations for the record.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-detailed_route -output_drc $build/8_route_drc.rpt -droute_end_iter 10 -verbose 1
+detailed_route -output_drc $build/8_route_drc.rpt -droute_end_iter 40 -verbose 1
+
+# Repair the antennas that the detailed route left, and route again
+# The global route's repair sees only its own guides, so a few long nets
+# break the rule once routed in detail.
+check_antennas -report_file $build/8_route_antenna_first.rpt
+remove_fillers
+set repaired [repair_antennas -iterations 3 -ratio_margin 10]
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+if {$repaired} {
+    detailed_route -output_drc $build/8_route_drc.rpt -droute_end_iter 40 -verbose 1
+}
 check_antennas -report_file $build/8_route_antenna.rpt
 
 write_db $build/8_route.odb

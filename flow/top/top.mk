@@ -15,7 +15,7 @@ TOP_PARTITION_DB = $(abspath $(TOP_PARTITION_ODB))
 TOP_PARTITION_GDS ?= build/part_flow/6_final.gds
 
 # The spine holds the top's cells and the buses between the partitions
-TOP_SPINE_HEIGHT ?= 180
+TOP_SPINE_HEIGHT ?= 240
 
 TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_ENV := PLATFORM_DIR=$(TOP_PLATFORM) \

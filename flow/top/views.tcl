@@ -84,6 +84,17 @@ if {$corner eq "slow"} {
         error "expected one TopMetal1 obstruction in the partition abstract, found $count"
     }
 
+    # Move the Metal5 obstruction out of the abstract
+    # The global router halves the layer above a block's obstruction, which
+    # left TopMetal1 one track a gcell over the partitions, and the north and
+    # south ports' nets stepped sideways over the partitions wherever a
+    # column was taken. The top's floorplan blocks Metal5 over each
+    # partition instead, as a routing obstruction of its own.
+    set count [regsub {(\n\s*OBS\s*\n(?:.*\n)*?)\s*LAYER Metal5 ;\n\s*RECT[^;]*;\n} $text {\1} text]
+    if {$count != 1} {
+        error "expected one Metal5 obstruction in the partition abstract, found $count"
+    }
+
     # Clip the obstructions to the outline
     # The partition's TopMetal1 straps end up to 0.63 um past its edges, and
     # the bloated obstructions follow them on Metal1 to Metal5. Past the spine
