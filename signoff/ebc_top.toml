@@ -17,7 +17,7 @@ gds = "build/top_flow/6_final.gds"
 # straps nearest a quarter and three quarters of the die's height
 [power]
 sources.VDD = [["TopMetal2", 654.0, 675.0], ["TopMetal2", 1962.0, 675.0], ["TopMetal2", 3269.0, 675.0],
-               ["TopMetal2", 654.0, 1935.0], ["TopMetal2", 1962.0, 1935.0], ["TopMetal2", 3269.0, 1935.0]]
+               ["TopMetal2", 654.0, 1995.0], ["TopMetal2", 1962.0, 1995.0], ["TopMetal2", 3269.0, 1995.0]]
 sources.VSS = [["TopMetal2", 654.0, 645.0], ["TopMetal2", 1962.0, 645.0], ["TopMetal2", 3269.0, 645.0],
                ["TopMetal2", 654.0, 1965.0], ["TopMetal2", 1962.0, 1965.0], ["TopMetal2", 3269.0, 1965.0]]
 

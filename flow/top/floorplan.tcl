@@ -222,9 +222,15 @@ proc centre_controls {names} {
     return [concat [lrange $buses 0 [expr {$half - 1}]] $controls [lrange $buses $half end]]
 }
 
+# Keep the north and south ports 100 um from the channel
+# The router took the nets of ports beside the channel into it, where they
+# met with jogs on TopMetal1 near the die's edge, and left 14 shorts between
+# them and the channel's supply straps.
+set channel_clearance 100.0
+
 # Place load west and AXI east of the channel on the north edge
-place_top_metal [centre_controls $dma_ports] north [expr {$part_w - 20.0}] -1
-place_top_metal [centre_controls $axi_ports] north [expr {$east_x + 20.0}] 1
+place_top_metal [centre_controls $dma_ports] north [expr {$part_w - $channel_clearance}] -1
+place_top_metal [centre_controls $axi_ports] north [expr {$east_x + $channel_clearance}] 1
 
 # Place clocks and resets in the south channel on Metal4
 set x [expr {$part_w + $channel / 2.0 - 1.5 * 4.8}]
@@ -241,8 +247,8 @@ foreach name $clock_ports {
 # order, partition 0's scan outputs reached ports over partition 1, and their
 # wires ran east along the south edge (1,580 overflows at global route).
 set channel_x [expr {$part_w + $channel / 2.0}]
-set free_tracks [concat [clear_tracks 20.0 [expr {$part_w - 20.0}]] \
-                        [clear_tracks [expr {$east_x + 20.0}] [expr {$die_w - 20.0}]]]
+set free_tracks [concat [clear_tracks 20.0 [expr {$part_w - $channel_clearance}]] \
+                        [clear_tracks [expr {$east_x + $channel_clearance}] [expr {$die_w - 20.0}]]]
 set wanted {}
 foreach name [concat $tap_ports $scan_ports] {
     set total 0.0

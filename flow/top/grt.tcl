@@ -57,15 +57,15 @@ check_placement -verbose
 
 # Route signals and clocks on Metal2 to TopMetal1
 # Metal2 and Metal3 lose more of their tracks to the cells' pins, so the
-# global router leaves them more room. TopMetal1 keeps all of what the router
-# gives it, because over the partitions that is one wire a gcell, which each
-# north and south port needs. The global router blocks the top
-# routing layer over a block that obstructs the layer below it, which closed
-# TopMetal1 over the partitions and left the north and south ports only the
-# channel (42,176 overflow). TopMetal2 is therefore named as the top signal
-# layer with no capacity, so that TopMetal1 stays open and nothing is routed
-# on TopMetal2, which carries power only. Detailed routing stops at TopMetal1.
-set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal1
+# global router leaves them more room. TopMetal1 keeps every track for the
+# north and south ports over the partitions. The global router closed the
+# top routing layer over a block, which left those ports only the channel
+# (42,176 overflow), so TopMetal2 is named as the top layer with no
+# capacity, for clocks too: tck, whose top layer was TopMetal1, stepped
+# sideways over a partition and shorted to two of its straps. Nothing is
+# routed on TopMetal2, which carries power only, and detailed routing stops
+# at TopMetal1.
+set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
@@ -106,11 +106,9 @@ check_placement -verbose
 global_route -congestion_iterations 50 -congestion_report_file $build/7_grt_congestion_repair.rpt \
     -allow_congestion
 
-# Repair antennas, then route again for the guides and the estimate
-# repair_antennas leaves no routes that estimate_parasitics can read.
-repair_antennas -iterations 5 -ratio_margin 30
-global_route -congestion_iterations 50 -congestion_report_file $build/7_grt_congestion_final.rpt \
-    -allow_congestion
+# Check antennas
+# They are repaired after the detailed route. repair_antennas here stopped
+# with GRT-0232 on the few overflows that its own routing leaves.
 check_antennas
 
 # Report

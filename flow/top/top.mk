@@ -34,7 +34,7 @@ TOP_ENV := PLATFORM_DIR=$(TOP_PLATFORM) \
            TMPDIR=/tmp
 TOP_OPENROAD := openroad -no_init -exit -threads $(TOP_THREADS)
 
-.PHONY: top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-final top-gds top-handoff top-report top-picture top-early
+.PHONY: top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-eco top-final top-gds top-handoff top-report top-picture top-early
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-views: $(TOP_VIEWS)/ebc_partition_slow.lib
@@ -45,6 +45,7 @@ top-scan: $(TOP_BUILD)/5_scan.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-grt: $(TOP_BUILD)/7_grt.odb
 top-route: $(TOP_BUILD)/8_route.odb
+top-eco: $(TOP_BUILD)/9_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 top-handoff: $(TOP_HANDOFF)/ebc_top_fast.lib
@@ -115,8 +116,14 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/top/route.tcl flow/top/loa
 	$(call top_stage,8_route,route.tcl)
 	@grep "^route:" $(TOP_BUILD)/logs/8_route.log
 
+# Repair setup and hold on the extracted wires and route again
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/top/eco.tcl flow/top/load.tcl flow/partition/extract.tcl $(TOP_SDC)
+	rm -f $@
+	$(call top_stage,9_eco,eco.tcl)
+	@grep "^eco:" $(TOP_BUILD)/logs/9_eco.log
+
 # Write the routed database, DEF and netlist, and extract
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/8_route.odb flow/top/final.tcl flow/top/load.tcl $(TOP_SDC)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/9_eco.odb flow/top/final.tcl flow/top/load.tcl $(TOP_SDC)
 	rm -f $@
 	$(call top_stage,6_final,final.tcl)
 	@grep "^final:" $(TOP_BUILD)/logs/6_final.log
