@@ -57,15 +57,15 @@ check_placement -verbose
 
 # Route signals and clocks on Metal2 to TopMetal1
 # Metal2 and Metal3 lose more of their tracks to the cells' pins, so the
-# global router leaves them more room. TopMetal1 keeps all of what the router
-# gives it, because over the partitions that is one wire a gcell, which each
-# north and south port needs. The global router blocks the top
-# routing layer over a block that obstructs the layer below it, which closed
-# TopMetal1 over the partitions and left the north and south ports only the
-# channel (42,176 overflow). TopMetal2 is therefore named as the top signal
-# layer with no capacity, so that TopMetal1 stays open and nothing is routed
-# on TopMetal2, which carries power only. Detailed routing stops at TopMetal1.
-set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal1
+# global router leaves them more room. TopMetal1 keeps every track for the
+# north and south ports over the partitions. The global router closed the
+# top routing layer over a block, which left those ports only the channel
+# (42,176 overflow), so TopMetal2 is named as the top layer with no
+# capacity, for clocks too: tck, whose top layer was TopMetal1, stepped
+# sideways over a partition and shorted to two of its straps. Nothing is
+# routed on TopMetal2, which carries power only, and detailed routing stops
+# at TopMetal1.
+set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
@@ -87,28 +87,29 @@ foreach net [$block getNets] {
 puts "grt: took the non-default rule off $ndr_nets clock nets"
 
 # Route
-# Overflow over the partitions did not fall in three rounds of 50 iterations,
-# so ten are run and the rest is left for the record.
-global_route -congestion_iterations 10 -congestion_report_file $build/7_grt_congestion.rpt \
+global_route -congestion_iterations 50 -congestion_report_file $build/7_grt_congestion.rpt \
     -allow_congestion -verbose
-
-# Report timing on the routed wires
-# Repair is left to the routed database. With the overflow over the
-# partitions, repair_design on the global route's wires made no progress in
-# 20 minutes.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Check antennas
-# repair_antennas is left out here. Each of its rounds routes again around
-# the overflow over the partitions, and one round had not ended in 20 minutes.
-check_antennas
-
-# Fill the rows before detailed routing
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+# Repair on the routed wires
+# The margins cover the step from the global route's estimate to the
+# extraction, which the partition measured at up to 0.2 ns on long nets.
+# The incremental route stops with GRT-0232 on the three overflows that the
+# first route leaves, so every net is routed again.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin 0.1 -allow_setup_violations
+detailed_placement
 check_placement -verbose
+global_route -congestion_iterations 50 -congestion_report_file $build/7_grt_congestion_repair.rpt \
+    -allow_congestion
+
+# Check antennas
+# They are repaired after the detailed route. repair_antennas here stopped
+# with GRT-0232 on the few overflows that its own routing leaves.
+check_antennas
 
 # Report
 estimate_parasitics -global_routing
@@ -119,6 +120,11 @@ report_worst_slack -min -digits 3
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 3 > $build/7_grt_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -digits 3 > $build/7_grt_hold.rpt
 report_design_area
+
+# Fill the rows before detailed routing
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
 
 write_db $build/7_grt.odb
 puts "grt: wrote $build/7_grt.odb"
