@@ -61,12 +61,13 @@ detailed_route -output_drc $build/9_eco_drc.rpt -droute_end_iter 40 -verbose 1
 check_antennas -report_file $build/9_eco_antenna_first.rpt
 # Its incremental route stops with GRT-0232 on the global route's few
 # overflows unless congestion is allowed. A repair that still stops is
-# reported, and the antennas it leaves stay in the check below.
+# reported, the diodes that it placed are routed, and the antennas it leaves
+# stay in the check below.
 remove_fillers
 grt::set_allow_congestion 1
 if {[catch {repair_antennas -iterations 3 -ratio_margin 10} repaired]} {
     puts "eco: antenna repair stopped: $repaired"
-    set repaired 0
+    set repaired 1
 }
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
