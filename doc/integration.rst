@@ -57,24 +57,33 @@ shift clocks from it. ``cfg_clk`` is not used in test mode.
 Resets
 ------
 
-=============  ==========  ==========================================
-Port           Domain      Clock that must run during the reset
-=============  ==========  ==========================================
-``rst_n``      core        ``core_clk``
-``cfg_rst_n``  AXI         ``cfg_clk`` and ``core_clk``
-``trst_n``     TAP         ``tck``
-=============  ==========  ==========================================
+=============  ==========  ============================  ====================================
+Port           Domain      Clocks that must run          Minimum length
+=============  ==========  ============================  ====================================
+``rst_n``      core        ``core_clk``                  4 ``core_clk`` cycles
+``cfg_rst_n``  AXI         ``cfg_clk`` and ``core_clk``  2 ``cfg_clk`` cycles (4 ``core_clk``
+                                                         cycles)
+``trst_n``     TAP         ``tck``                       2 ``tck`` cycles
+=============  ==========  ============================  ====================================
 
-Each reset is asserted asynchronously and released through a synchronizer in
-its own domain, so its clock must run while it is asserted. No order is needed
-between the three resets, and each may be asserted alone at any time. What
-each reset does to the other domains, and its minimum length, are given in
-*Interfaces and registers*, section "Resets". At power-up you assert all three
-together, start the clocks, hold the resets for at least their minimum length
-and then release them in any order.
+``rst_n`` and ``cfg_rst_n`` are asserted as well as released synchronously.
+Each is sampled by a two-stage synchronizer on its own clock, and the
+synchronizer's output clears the domain, so a register changes only just
+after an edge of its own clock. A reset that no clock edge samples has no
+effect, so the clocks must run for the whole reset. If edge ``a`` of the
+clock is the first that samples the reset low and edge ``b`` the first that
+samples it high again, the domain is cleared just after edge ``a + 1`` and
+loads again at edge ``b + 2``. ``trst_n`` is asserted asynchronously, as
+IEEE 1149.1 requires, and released through a synchronizer on ``tck``.
+
+No order is needed between the three resets, and each may be asserted alone at
+any time. What each reset does to the other domains is given in *Interfaces
+and registers*, section "Resets". At power-up you assert all three together,
+start the clocks, hold the resets for at least their minimum length with the
+clocks running and then release them in any order.
 
 In test mode the reset synchronizers are bypassed and the reset ports act
-directly, so hold them released during shift and capture.
+directly and asynchronously, so hold them released during shift and capture.
 
 Bring-up
 --------
@@ -83,8 +92,10 @@ After reset the block refuses voxels until an index is loaded. Use this
 sequence over AXI and the DMA port:
 
 #. Write ``CTRL.load_mode`` to 1 and wait until ``STATUS.load_active`` is set.
-#. Send one beat with ``dma_last`` set (a header alone is enough) so that the
-   loader starts on a record boundary.
+#. Send a null record, a single header beat with count 0 and ``dma_last``
+   set. Every load session must begin with one, because after a reset or a
+   change of load mode the loader cannot tell whether the DMA is in the middle
+   of a record.
 #. Send the records of every partition: the hash table, the four banks and
    the seed table.
 #. Write ``CTRL.load_mode`` to 0, then check that ``STATUS.index_valid`` is set
@@ -94,6 +105,20 @@ sequence over AXI and the DMA port:
 The block then accepts frames on the voxel port and drains each frame on the
 blocked-edge port. A BIST or an ``rst_n`` leaves the block without a valid
 index, and you repeat the sequence.
+
+If the first beat of a session is not a null record, nothing is written up to
+and including the next ``dma_last``, ``STATUS.load_error`` is set, and the
+session never sets ``index_valid``. The loader ignores a null record wherever
+it expects a header, so you may also send one between any two records.
+
+The index comes from the host software's index builder. Each hash way holds
+the word count of its list minus one in bits 28:21, so a list may have up to
+256 words, and bits 31:29 are written 0. The way format and the bucket that a
+key is probed at are given in *Interfaces and registers*, section "Hash table
+and lists".
+
+At power-up ``STATUS.cfg_reset_seen`` is set when the core leaves reset before
+the AXI domain does, so clear it during bring-up.
 
 Power
 -----
@@ -125,7 +150,7 @@ clocks and resets   ``core_clk``, ``cfg_clk``, ``rst_n``,             south, at 
                     ``cfg_rst_n``
 TAP                 ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``    south
 scan                ``test_mode``, ``scan_en``, ``scan_in``,          south
-                    ``scan_out``
+                    ``scan_out``, ``scan_phase``
 ==================  ================================================  ======================
 
 The voxel and blocked-edge budgets assume that the voxelizer and the
@@ -181,7 +206,8 @@ register. Instantiate it as follows:
        .test_mode   (test_mode),
        .scan_en     (scan_en),
        .scan_in     (ebc_scan_in),
-       .scan_out    (ebc_scan_out)
+       .scan_out    (ebc_scan_out),
+       .scan_phase  (ebc_scan_phase)
    );
 
 Tie ``test_mode`` and ``scan_en`` low outside scan test. ``tdo`` is driven 0
@@ -192,20 +218,44 @@ shared line.
 Test mode and scan
 ------------------
 
-Set ``test_mode`` high for the whole scan test. ``scan_en`` high shifts and
-low captures. While ``scan_en`` is high, the top's four phase gates pass one
-``core_clk`` pulse in four, one phase after another, and each chain shifts on
-the pulses of its own phase. Partition ``p`` shifts on phase ``p``, and the
-top's eight chains are split two to a phase. Capture uses every gate on
-``core_clk``. The 72 chains and their scan port bits are listed in
-*Interfaces and registers*, section "Scan".
+Set ``test_mode`` high for the whole scan test. The top's two-bit phase
+counter runs on ``core_clk`` in every mode and is driven from its register to
+``scan_phase``. It is 0 in the first core cycle after the core reset is
+released and counts up by one each cycle. The edge that ends a cycle with
+``scan_phase`` at 3 is a phase wrap. Partition ``p`` shifts on phase ``p``,
+and the top's eight chains are split two to a phase. The 72 chains and their
+scan port bits are listed in *Interfaces and registers*, section "Scan".
 
-No chain holds more than 256 flops, so a full load or unload takes 256 pulses
-of each phase, which is 1,024 ``core_clk`` cycles (8.9 us at 115.2 MHz). Apply
-each chain's data and sample its output around its own phase's pulse, within
-the scan port budget of 40% of the shift period outside the block. The TAP and
-the phase counter are not in any chain, so the TAP stays usable throughout the
-scan test.
+The top samples ``scan_en`` at the wraps alone, and the sampled value is the
+scan enable of every scan flop until the next wrap. After a wrap that samples
+it high, each chain shifts once, at the edge that ends the cycle of its own
+phase, and phase 3 shifts at the next wrap. When a wrap samples ``scan_en`` low
+after shifting, every phase gate stays closed for three edges and then passes
+the next wrap, which is the single capture edge. The gates stay closed after
+the capture until a wrap samples ``scan_en`` high again.
+
+Apply a pattern as follows:
+
+#. Release ``rst_n`` with ``test_mode`` high, and hold it released.
+#. Find the wraps from ``scan_phase``. Change ``scan_en`` in a cycle with
+   ``scan_phase`` at 0 or 1 to keep it clear of the wraps.
+#. For a load of ``L`` shifts, drive ``scan_en`` high so that the wraps
+   ``W0`` to ``W(L-1)`` sample it high, and low for ``W(L)``. A chain on phase
+   ``q`` shifts at the edges that end the cycles with ``scan_phase`` at ``q``
+   after ``W0``, up to and including ``W(L)``. Present each bit on
+   ``scan_in`` before that edge, and read the next bit on ``scan_out`` after
+   it.
+#. Every flop captures once at ``W(L+1)``, four core cycles after ``W(L)``.
+#. Keep ``scan_en`` high at ``W(L+1)`` to unload the response while the next
+   pattern loads, or low to hold the chains until a later wrap.
+
+A pattern of ``L`` shifts and its capture take ``4 * (L + 1)`` core cycles.
+No chain holds more than 256 flops, so a full load and its capture take 1,028
+``core_clk`` cycles (8.92 us at 115.2 MHz). The scan chain ports have 13.89 ns
+of the 34.72 ns shift period outside the block, and ``scan_en`` and
+``scan_phase`` have 3.47 ns of the 8.68 ns core period. The TAP, the phase
+counter and the registers that sample ``scan_en`` are not in any chain, so the
+TAP stays usable throughout the scan test.
 
 BIST through the TAP
 --------------------
@@ -223,8 +273,9 @@ To run the memory BIST:
    pass through Update-DR.
 #. Load ``BIST_STATUS`` after the wait that *Interfaces and registers* gives
    in section "TAP".
-#. Capture and shift ``BIST_STATUS`` until its done bit is set. The length of
-   a BIST is derived in *Specification*, section "Configuration and test".
+#. Capture and shift ``BIST_STATUS`` until its done bit is set. A BIST takes
+   at most 9,744 ``core_clk`` cycles (84.6 us), as derived in
+   *Specification*, section "Configuration and test".
 #. Read the pass bit. If it is clear, the fail bits name the SRAMs that
    failed. The refused bit shows a start that was refused.
 #. Load the index again before you enable frames.
