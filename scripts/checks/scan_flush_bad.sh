@@ -63,4 +63,10 @@ moved=$(grep -c 'FAIL partition 1 chain [0-9]* (' "$build/swapped.log")
 grep -q '^scan_flush: FAIL' "$build/swapped.log" || fail "the flush ended without its FAIL line"
 [ "$chains" -eq 16 ] && [ "$moved" -eq 16 ] || fail "$chains chains failed, $moved of them in partition 1, where its 16 moved"
 echo "scan: the $chains chains of partition 1 failed, and no other"
+
+# The pulse count must fail at partition 1's clock pin alone
+pins=$(grep -c 'FAIL partition [0-9] clock pin' "$build/swapped.log")
+grep -q 'FAIL partition 1 clock pin' "$build/swapped.log" || fail "the pulses at partition 1's clock pin passed"
+[ "$pins" -eq 1 ] || fail "$pins clock pins failed, where one moved"
+echo "scan: the pulse count failed at partition 1's clock pin, and no other"
 echo "scan_flush_bad: PASS"
