@@ -30,11 +30,11 @@ test has not been written yet, the row says so.
        loadable 9-bit seeds in each partition that the index builder picks one
        tag group at a time. Trials placed 512 keys.
      - ``model/capacity.py`` reports the keys that the builder places on
-       random and clustered roadmaps: 400 keys a partition in 20 of 20
-       random trials, stated in *Specification*, section "Key capacity".
-       Bench run ``+test=capacity`` loads an index of 400 keys in every
-       partition and probes every key. The capacity is below the 512 keys
-       that the fix expected, for the reason given there.
+       random and clustered roadmaps, stated in *Specification*, section
+       "Key capacity". With the plain XOR of this fix it placed 400 keys a
+       partition in 20 of 20 random trials, below the 512 expected, for the
+       reason found in R10. Bench run ``+test=capacity`` loads a full index in
+       every partition and probes every key.
    * - R2
      - high
      - ``cfg_rst_n`` asserted at voxel 2,000 cleared run enable and the hash
@@ -125,6 +125,102 @@ test has not been written yet, the row says so.
      - The scan flush script and its chain report for each phase, not
        written yet because the chains are not stitched. The RTL already
        splits the top's flops into four clock groups of 150 to 198 flops.
+
+A second review of the plan worked six more cases through it by reading
+only. Each was shown with a directed test on the design as it stood, failed
+there, and was fixed at its cause. The tests named below fail on the RTL
+before these fixes (commit ``cbd272b``) and pass after them, as
+``tb/README.rst`` records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R10
+     - high
+     - Keys 0x00000, 0x00200 and 0x00400 share bits 8:0 and seed group, so
+       with ``key[8:0] XOR seed`` all three fall in one two-way bucket under
+       every seed. Any three keys that differ only in bits 11:9 (voxels 8
+       apart in ``y``) do this, and the builder can place none of them, or
+       leaves a voxel out so that its edges read free.
+     - The bucket is ``key[8:0]`` XORed with the product of the seed and
+       ``{1, key[11:9]}`` in GF(2^9), so two keys of a group share a bucket
+       under at most one seed. The key still follows from bucket, tag and
+       seed table. Capacity rose from 400 to 810 keys a partition on random
+       roadmaps (480 clustered).
+     - Bench run ``+test=fold`` (in ``+test=capacity,fold,long_list``) loads
+       an index built by the model over columns of keys that differ only in
+       bits 11:9 and probes every key. ``model/capacity.py`` gives the new
+       capacity, and ``tests/test_model.py`` checks the three keys above.
+   * - R11
+     - high
+     - Setting load mode after reset is a change of load mode, so the loader
+       dropped beats up to the next ``dma_last``, which was the whole first
+       record of the session (for example partition 0's seed table), with
+       no error. The loader cannot skip the drop, since after a reset it
+       cannot tell whether the DMA is in mid-record.
+     - A null record, one header beat with count 0 and ``dma_last``, is
+       ignored wherever the loader meets it and must open every load
+       session. It ends any drop without losing a record.
+     - Bench run ``+test=null_record`` (in ``+test=load,null_record``):
+       sessions that open with a null record and carry null records between
+       records load every record, checked by probing. The case generator
+       opens every load session with one.
+   * - R12
+     - medium
+     - A voxel near the arm's base that blocks 120 edges of a partition needs
+       a list of 20 words, but the entry's 4-bit word count describes at
+       most 16 words (96 edges).
+     - The word count takes four of the spare bits of each way and is 8 bits
+       wide, for lists of up to 256 words. A list of all 1,024 edges needs
+       171.
+     - Bench run ``+test=long_list`` with lists of 20, 128 and 256 words, each
+       checked bit for bit against the model. The latency of a list outside
+       the 12-cycle scope is stated in *Interfaces and registers*.
+   * - R13
+     - medium
+     - ``scan_en`` falling 12 ns into a shift period, inside its 40% input
+       budget, left phases 2 and 3 one shift short and started capture on
+       every gate at once, and ``scan_en`` low for one period gave four
+       capture edges. No port carried the phase for the tester to align to.
+     - ``scan_phase[1:0]`` carries the phase counter out. ``scan_en`` is
+       sampled only at the phase wrap, each load ends with exactly one
+       capture edge on every gate, and the gates stay closed until a wrap
+       samples ``scan_en`` high.
+     - Bench run ``+test=scan_capture`` (in ``+test=bist,scan_capture``)
+       counts the clock edges of a clock group around every wrap. The scan
+       flush check shifts every chain aligned to ``scan_phase``.
+   * - R14
+     - medium
+     - ``cfg_rst_n`` alone cleared run enable asynchronously just before a
+       ``core_clk`` edge that sampled it, on a path timed as synchronous, and
+       ``rst_n`` alone cleared a counter that an AXI read was sampling.
+       Recovery checks cover only the release, so sign-off could not see it.
+     - ``rst_n`` and ``cfg_rst_n`` are asserted as well as released through
+       their synchronizers, so a register changes only just after an edge of
+       its own clock. ``trst_n`` stays asynchronous, as IEEE 1149.1 requires.
+     - Bench run ``+test=reset_cross`` (in ``+test=reset_cfg,reset_cross``)
+       asserts each reset alone near the other clock's edges and checks the
+       outcome and an access in the first cycle after release. The top's
+       timing report and the flat timing check time the clear-to-output
+       arcs, so these paths are timed as data.
+   * - R15
+     - medium
+     - With the march ending at all zeros, the checkerboard element never
+       let bit ``i`` fall while its neighbour ``j`` should be 1, so a fall of
+       ``i`` that forces ``j`` to 0 passed in half of the neighbouring pairs.
+     - The checkerboard element runs five operations a row: write pattern,
+       write inverse, read inverse, write pattern, read pattern. The BIST
+       takes at most 9,744 cycles.
+     - ``scripts/bist_faults.sh`` injects neighbour coupling faults of both
+       kinds on even and odd bits, above and below, on even and odd rows:
+       31 of 31 are caught, where four escaped before. The bench prints
+       ``FIGURE bist_cycles`` (9,755 at the ports).
 
 These budgets were also recomputed and found sound: the eight-entry credit
 loop against a round trip of about five cycles, the drain of 48 and 64 beats
