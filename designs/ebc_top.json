@@ -16,7 +16,7 @@
     "top": "ebc_tb",
     "files": ["tb/ebc_tb.sv"],
     "inc": [],
-    "data": ["tests/cases", "tests/review_cases"],
+    "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency,bist_restart +limit_us=3000", "+test=bist,scan_capture", "+test=load,null_record",

@@ -9,14 +9,16 @@ MODEL_BUILD := build/model
 # Regenerate the committed cases
 cases:
 	$(MODEL_PYTHON) model/gen_cases.py --out tests/cases
+	$(MODEL_PYTHON) tests/gen_review_cases.py --out tests/cases/review
 
 # Regenerate into the build folder and compare with the committed cases
 cases-check:
 	rm -rf $(MODEL_BUILD)/cases
 	mkdir -p $(MODEL_BUILD)
 	$(MODEL_PYTHON) model/gen_cases.py --out $(MODEL_BUILD)/cases
+	$(MODEL_PYTHON) tests/gen_review_cases.py --out $(MODEL_BUILD)/cases/review
 	diff -r tests/cases $(MODEL_BUILD)/cases
-	@echo "cases-check: tests/cases matches model/gen_cases.py"
+	@echo "cases-check: tests/cases matches model/gen_cases.py and tests/gen_review_cases.py"
 
 # Install pytest from PyPI only when it is missing
 model-test:

@@ -166,7 +166,7 @@ module ebc_tb;
   bit judge = 1'b0;
   string test_name = "workload";
   string case_root = "tests/cases";
-  string review_root = "tests/review_cases";
+  string review_root = "tests/cases/review";
 
   function automatic void fail(string message);
     errors++;

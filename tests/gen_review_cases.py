@@ -130,7 +130,7 @@ def case_long_list(directory, edges):
 
 def main():
     parser = argparse.ArgumentParser(description="write the testbench's review cases")
-    parser.add_argument("--out", default=os.path.join(REPO, "tests", "review_cases"))
+    parser.add_argument("--out", default=os.path.join(REPO, "tests", "cases", "review"))
     arguments = parser.parse_args()
     edges = model.read_edges()
     log("EDGES %d, writing to %s" % (edges, arguments.out))
