@@ -48,7 +48,7 @@ ci:
 SIGNOFF_ARGS ?=
 OWN_CHECKS := part-check scan-flush four-state-reset check-flat-timing check-insertion-skew \
               check-hold-buffer-area check-ir-shift
-SIGNOFF_STEPS := part-views part-signoff top-gds top-signoff $(OWN_CHECKS)
+SIGNOFF_STEPS := part-views part-signoff top-gds top-handoff top-signoff $(OWN_CHECKS)
 signoff:
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \

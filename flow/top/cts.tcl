@@ -77,6 +77,27 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -balance_levels
 
+# Keep tck's root buffer under its port
+# The tree builder put it in the south channel, whose rows are the nearest to
+# the port, and the port's wire ran along the die's edge to it across two of
+# the partition's supply straps.
+set spine_low 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq "ebc_partition" && [$box yMin] == 0} {
+        set spine_low [expr {max($spine_low, [$box yMax])}]
+    }
+}
+set tck_box [[$block findBTerm tck] getBBox]
+foreach load [[[$block findBTerm tck] getNet] getITerms] {
+    set root [$load getInst]
+    if {[string match sg13g2_buf_* [[$root getMaster] getName]]} {
+        $root setLocation [expr {([$tck_box xMin] + [$tck_box xMax]) / 2}] [expr {$spine_low + 4 * $dbu}]
+        puts "cts: moved [$root getName] under the tck port"
+    }
+}
+detailed_placement
+
 # Propagate the clocks through the new tree
 set ::clock_tree_built 1
 read_top_sdc $::env(FLOW_SDC)
@@ -93,7 +114,7 @@ proc delay_branch {name load_pins sink_pins target} {
     set count 0
     while {[set gap [expr {$target - [mean_arrival $sink_pins]}]] > 0.06} {
         insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $load_pins -load_pins_on_diff_nets \
-            -buffer_name ${name}_delay$count -net_name ${name}_delay$count
+            -buffer_name ${name}_delay$count -net_name ${name}_delayed$count
         detailed_placement
         estimate_parasitics -placement
         incr count

@@ -21,17 +21,23 @@ report_insertion "eco: routed" [partition_tree_delay $views/ebc_partition_slow.l
 # repair_design is not run here, because a buffer that it adds drives a new
 # net without parasitics. The hold margin covers the change that routing
 # every net again brings, as in the partition.
+# The repair needs the incremental global route (without it repair_timing
+# crashed), but every net is routed again below, so a stop of its last step
+# with GRT-0232 is only reported.
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 detailed_placement
-global_route -end_incremental -allow_congestion
+if {[catch {global_route -end_incremental -allow_congestion} message]} {
+    puts "eco: the incremental route stopped: $message"
+}
 
 # Route every signal net again
 # Rerouting only the changed nets stops the router on pins of unchanged cells
-# beside moved ones (DRT-1231), so every signal wire is rebuilt from a fresh
-# global route with the settings of the global route stage.
+# beside moved ones (DRT-1231), and the incremental global route stopped with
+# GRT-0232, so every signal wire is rebuilt from a fresh global route with
+# the settings of the global route stage.
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
@@ -49,6 +55,18 @@ set_global_routing_layer_adjustment TopMetal2 1.0
 global_route -congestion_iterations 50 -congestion_report_file $build/9_eco_congestion.rpt \
     -allow_congestion -verbose
 
+# Repair slew, capacitance and hold on the new route's wires
+# The load bus's flops drove up to 676 fF against 600 once extracted, since
+# nothing repaired the routed wires' loads. The new route's estimate is what
+# the detailed route will follow. Every net is routed again after it,
+# because the incremental route stopped with GRT-0232 here.
+estimate_parasitics -global_routing
+repair_design -cap_margin 15 -slew_margin 15
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+detailed_placement
+global_route -congestion_iterations 50 -congestion_report_file $build/9_eco_congestion_repair.rpt \
+    -allow_congestion
+
 # Fill the rows again and route
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -59,16 +77,11 @@ detailed_route -output_drc $build/9_eco_drc.rpt -droute_end_iter 40 -verbose 1
 
 # Repair the antennas that the detailed route left, and route again
 check_antennas -report_file $build/9_eco_antenna_first.rpt
-# Its incremental route stops with GRT-0232 on the global route's few
-# overflows unless congestion is allowed. A repair that still stops is
-# reported, the diodes that it placed are routed, and the antennas it leaves
-# stay in the check below.
+# Diodes only: a jumper climbs one layer, and above TopMetal1 the global
+# router has no capacity, so each repair with jumpers stopped with GRT-0232
+# and left the nets it had ripped up without a route (71 unrouted nets).
 remove_fillers
-grt::set_allow_congestion 1
-if {[catch {repair_antennas -iterations 3 -ratio_margin 10} repaired]} {
-    puts "eco: antenna repair stopped: $repaired"
-    set repaired 1
-}
+set repaired [repair_antennas -diode_only -allow_congestion -iterations 3 -ratio_margin 10]
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 if {$repaired} {

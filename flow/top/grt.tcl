@@ -106,9 +106,10 @@ check_placement -verbose
 global_route -congestion_iterations 50 -congestion_report_file $build/7_grt_congestion_repair.rpt \
     -allow_congestion
 
-# Check antennas
-# They are repaired after the detailed route. repair_antennas here stopped
-# with GRT-0232 on the few overflows that its own routing leaves.
+# Repair antennas with diodes
+# A jumper climbs one layer, and above TopMetal1 the router has no capacity,
+# so a repair with jumpers stopped with GRT-0232.
+repair_antennas -diode_only -allow_congestion -iterations 5 -ratio_margin 30
 check_antennas
 
 # Report

@@ -1,66 +1,58 @@
 # Top layout picture
 
 import os
-import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-# Read the macro sizes from the LEFs
 def_file, picture = sys.argv[1], sys.argv[2]
 platform = os.environ["PLATFORM_DIR"]
-sizes = {}
-for lef in (os.path.join(platform, "lef", "sg13g2_stdcell.lef"), os.environ["PARTITION_LEF"]):
-    text = open(lef).read()
-    for name, width, height in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S):
-        sizes[name] = (float(width), float(height))
 
-# Read the die and the placed instances from the DEF
-text = open(def_file).read()
-scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-die = [int(value) / scale for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
-components = re.findall(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", text)
-print(f"picture: read {def_file}, {len(components)} placed instances")
-
-# Draw the partitions and the cells as boxes, each on its own layer
-layout = db.Layout()
-layout.dbu = 0.001
-canvas = layout.create_cell("ebc_top")
-layers = {"partition": layout.layer(1, 0), "cell": layout.layer(2, 0), "die": layout.layer(3, 0)}
-canvas.shapes(layers["die"]).insert(db.DBox(*die))
-for instance, master, x, y, orientation in components:
-    if master not in sizes:
-        continue
-    width, height = sizes[master]
-    if orientation in ("W", "E", "FW", "FE"):
-        width, height = height, width
-    kind = "partition" if master == "ebc_partition" else "cell"
-    left, bottom = int(x) / scale, int(y) / scale
-    canvas.shapes(layers[kind]).insert(db.DBox(left, bottom, left + width, bottom + height))
-
-# Colour the layers and write the picture
-# The view draws only a layout that it loaded itself, so the boxes pass
-# through a scratch file beside the picture.
-scratch = os.path.splitext(picture)[0] + ".gds"
-layout.write(scratch)
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.load_layout(scratch, True)
+# Read the DEF with the kit's LEF views and the partition's abstract
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = [
+    os.path.join(platform, "lef", "sg13g2_tech.lef"),
+    os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
+    os.environ["PARTITION_LEF"],
+]
+config.read_lef_with_def = False
+config.macro_resolution_mode = 1
+config.produce_cell_outlines = True
+config.cell_outline_layer = "OUTLINE"
+view = lay.LayoutView(True)
+view.load_layout(def_file, options, True)
 view.max_hier()
-colours = {"1/0": 0xff9db4d8, "2/0": 0xffc0392b, "3/0": 0xff000000}
-layer = view.begin_layers()
-while not layer.at_end():
-    properties = layer.current().dup()
-    source = properties.source.split("@")[0]
-    properties.fill_color = colours.get(source, 0xff808080)
-    properties.frame_color = colours.get(source, 0xff808080)
-    properties.dither_pattern = 1 if source == "3/0" else 0
-    view.set_layer_properties(layer, properties)
-    layer.next()
+print(f"picture: read {def_file}")
+
+# Drop the name labels, which hide the layout at this scale
+layout = view.active_cellview().layout()
+for cell in layout.each_cell():
+    for index in layout.layer_indexes():
+        texts = [shape for shape in cell.shapes(index).each(db.Shapes.STexts)]
+        for shape in texts:
+            cell.shapes(index).erase(shape)
+
+# Draw outlines, the spine's routing and the upper layers
+view.clear_layers()
+colours = {"OUTLINE": 0x808080, "Metal3": 0x2060ff, "Metal4": 0x20c0c0, "Metal5": 0xd08000,
+           "TopMetal1": 0xc02020, "TopMetal2": 0x9040c0}
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    name = info.name or str(info)
+    key = next((layer for layer in colours if name.startswith(layer)), None)
+    if key is None or name.endswith(".LABEL") or name.endswith(".PIN"):
+        continue
+    node = lay.LayerPropertiesNode()
+    node.source_layer_index = index
+    node.source_cellview = 0
+    node.fill_color = colours[key]
+    node.frame_color = colours[key]
+    node.dither_pattern = 1 if key in ("TopMetal1", "TopMetal2") else 5
+    view.insert_layer(view.end_layers(), node)
+view.set_config("background-color", "#ffffff")
+view.set_config("ghost-cells-visible", "false")
 view.zoom_fit()
-view.save_image(picture, 1600, 1070)
-os.remove(scratch)
+view.save_image(picture, 1600, 1090)
 print(f"picture: wrote {picture}")

@@ -69,9 +69,8 @@ puts "place: $port_buffers buffers at partition pins on port nets"
 # Buffer each north and south port at the spine edge below it
 # The port's wire then runs straight over the partition to a buffer at the
 # same x, and only the buffer's side of the net turns along the spine. The
-# channel's clock ports are left to the tree. tck is buffered too: left to
-# the tree, its root buffer went to the south channel, and the port's wire
-# ran along the die's edge to it across two of the partition's straps.
+# clock ports are left to the tree, which built no tree below a buffer here
+# (tck's 62 flops hung on one buffer).
 set spine_low 0
 set spine_high [$block getDieArea]
 set spine_high [$spine_high yMax]
@@ -89,7 +88,7 @@ foreach bterm [$block getBTerms] {
     if {[$net getSigType] ne "SIGNAL"} continue
     set box [$bterm getBBox]
     if {[$box yMin] > $spine_low && [$box yMax] < $spine_high} continue
-    if {[$bterm getName] in {core_clk cfg_clk}} continue
+    if {[$bterm getName] in {core_clk cfg_clk tck}} continue
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {[$box yMin] < $spine_low ? $spine_low / double($dbu) + 4.0 : $spine_high / double($dbu) - 8.0}]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \

@@ -12,16 +12,11 @@ detailed_route -output_drc $build/8_route_drc.rpt -droute_end_iter 40 -verbose 1
 # The global route's repair sees only its own guides, so a few long nets
 # break the rule once routed in detail.
 check_antennas -report_file $build/8_route_antenna_first.rpt
-# Its incremental route stops with GRT-0232 on the global route's few
-# overflows unless congestion is allowed. A repair that still stops is
-# reported, the diodes that it placed are routed, and the antennas it leaves
-# stay in the check below.
+# Diodes only: a jumper climbs one layer, and above TopMetal1 the global
+# router has no capacity, so each repair with jumpers stopped with GRT-0232
+# and left the nets it had ripped up without a route (71 unrouted nets).
 remove_fillers
-grt::set_allow_congestion 1
-if {[catch {repair_antennas -iterations 3 -ratio_margin 10} repaired]} {
-    puts "route: antenna repair stopped: $repaired"
-    set repaired 1
-}
+set repaired [repair_antennas -diode_only -allow_congestion -iterations 3 -ratio_margin 10]
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 if {$repaired} {

@@ -174,10 +174,10 @@ top-report: $(TOP_BUILD)/$(TOP_REPORT_STAGE).odb flow/top/report.tcl
 	    done; \
 	done
 
-# Draw the placed top
-top-picture: $(TOP_BUILD)/4_place.odb flow/top/picture.py
+# Draw the routed top
+top-picture: $(TOP_BUILD)/6_final.odb flow/top/picture.py
 	PLATFORM_DIR=$(TOP_PLATFORM) PARTITION_LEF=$(CURDIR)/$(TOP_VIEWS)/ebc_partition.lef \
-	    $(PYTHON_EXE) flow/top/picture.py $(TOP_BUILD)/4_place.def $(TOP_BUILD)/ebc_top_place.png
+	    $(PYTHON_EXE) flow/top/picture.py $(TOP_BUILD)/6_final.def $(TOP_BUILD)/ebc_top_route.png
 
 # Hold the placed top's constraints to the limits in every mode
 top-early: $(TOP_BUILD)/4_place.odb
