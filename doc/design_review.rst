@@ -103,9 +103,9 @@ test has not been written yet, the row says so.
        *Interfaces and registers*, section "Memory BIST".
      - ``scripts/bist_faults.sh``, a testbench that injects stuck-at,
        transition, inter-word coupling, neighbouring-bit coupling and decoder
-       faults and detects each (11 cases pass). Bench run ``+test=bist``
-       prints ``FIGURE bist_cycles`` (9,240 on the RTL). The run on the
-       routed netlist is not done yet, because no level is routed.
+       faults and detects each (31 cases pass since R15). Bench run
+       ``+test=bist`` prints ``FIGURE bist_cycles``: 9,755 on the RTL and on
+       the top's routed netlist in the top's sign-off run (``gatesim``).
    * - R8
      - medium
      - An outline sized from the synthesized area (290,000 um2 and the SRAMs)
@@ -122,9 +122,10 @@ test has not been written yet, the row says so.
      - Six top chains over four shift phases gave phases of 512, 512, 256 and
        256 top flops, a 9% imbalance in shift current.
      - Eight top chains, two a phase.
-     - The scan flush script and its chain report for each phase, not
-       written yet because the chains are not stitched. The RTL already
-       splits the top's flops into four clock groups of 150 to 198 flops.
+     - The scan flush script (``make scan-flush``) shifts every chain of
+       both routed netlists and passes. The top's eight chains hold 764
+       flops, and its four clock groups hold 198, 196, 151 and 219 flops
+       (phase 3 takes the AXI domain too).
 
 A second review of the plan worked six more cases through it by reading
 only. Each was shown with a directed test on the design as it stood, failed

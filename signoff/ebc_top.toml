@@ -27,6 +27,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the phase flops become scan flops in the floorplan stage and the top's eight chains are stitched after placement; scan_out[7:0] are tied low until then"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]"]
+reason = "every AXI4-Lite response is OKAY, as the register map of the interface specification gives it"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the registers are 32 bits wide, and address bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]",
+         "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]",
+         "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]",
+         "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]",
+         "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]",
+         "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "only CTRL bits 2:0 and the STATUS W1C bits 10:8 are writable, so the other data bits and the upper byte strobes are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["vox_data[18]", "vox_data[19]", "vox_data[20]", "vox_data[21]", "vox_data[22]",
+         "vox_data[23]", "vox_data[24]", "vox_data[25]", "vox_data[26]", "vox_data[27]",
+         "vox_data[28]"]
+reason = "bits 28:18 of a voxel beat are reserved and ignored; the beat carries an 18-bit key and the frame marks"
+
 [[mode]]
 name = "func"
 sdc = ["flow/top/ebc_top.func.sdc"]
@@ -82,10 +109,6 @@ to = ["u_tap.start_toggle"]
 modes = ["func", "bist"]
 reason = "the core reset clears the TAP's start toggle so that it starts equal to the core's synchronizer, which the same reset holds; the toggle is read only through that synchronizer, so its release meets no tck register"
 
-[[crossing]]
-scheme = "static"
-from = ["u_part*.scan_out"]
-reason = "the partition ties its scan outputs low until its chains are stitched, so its view gives them no clock"
 
 # The kit's extra rules take over an hour on a die of this size, and a
 # release of over 10,000 cells leaves them out as well
