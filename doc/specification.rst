@@ -447,12 +447,18 @@ spine height at 52% over 3,780 um                   139 um
 The extra height holds the key broadcast and load bus repeaters and the
 clock unit. The spine is resized from the top's placement.
 
-With the recomputed partition outline the die is 3,923.04 by 2,608.20 um
-(run record ``top_place_1``): a channel of 39.84 um keeps the east pair on
-the 0.48 um site grid, and the spine is 48 rows (181.44 um). The top's placed
-cells fill 9.4% of the spine and channel rows. The spine keeps its height
-because 581 signal nets cross the die's centre from west to east, against
-about 860 horizontal tracks on Metal3 and Metal5 in 181 um.
+With the recomputed partition outline the die is 3,923.04 by 2,668.68 um: a
+channel of 39.84 um keeps the east pair on the 0.48 um site grid, and the
+spine is 64 rows (241.92 um). The spine was first 48 rows (181.44 um, run
+record ``top_place_1``), where 581 signal nets cross the die's centre from
+west to east against about 860 horizontal tracks on Metal3 and Metal5. The
+global route of that spine ran its Metal3 rows between the partitions at 90%
+of their tracks, and the spine now also holds a buffer under every north and
+south port, so it was made 16 rows taller (run record ``top_route_3``). Only
+the spine and the south channel have rows. The south channel's rows hold only
+the two repeaters of ``core_clk``, and the top's other cells stay out of the
+channels, so that every north and south port's wire runs straight over a
+partition to the spine.
 
 =============  ==========================  ==========
 Die            Arithmetic                  Result

@@ -35,7 +35,12 @@ Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overf
 ``part_route_3`` (first)   repair, routed  -0.083    -0.168     -0.096     0            0      sign-off ``part_snap1``
 ``part_route_3`` (second)  repair, routed  +0.055    0.000      -0.234     0            0      sign-off ``part_snap2``
 ``part_route_3`` (third)   sign-off run    +0.243    0.000      -0.091     0            0      1,244,903 um2, 52.8%
-``top_route_2``             detailed route  -1.208    -31.4      +0.054     13,107       6,524  tree figures; route cut off
+``top_route_2``            detailed route  -1.208    -31.4      +0.054     13,107       6,524  tree figures; route cut off
+``top_route_3`` (soft)     global route    -1.216    -61.5      -0.088     8,868        --     old views; soft blockage
+``top_route_3`` (Metal5)   global route    -1.601    --         -0.540     1,501        --     old views; TopMetal1 whole
+``top_route_3`` (rows)     global route    -0.652    --         -0.367     3            --     old views; no channel rows
+``part_route_4``           sign-off run    +0.012    0.000      -0.004     0            0      1,262,436 um2, 54%
+``top_route_3`` (final)    sign-off run    -0.309    -0.536     -0.084     0            8      129,784 um2 of top cells
 =========================  ==============  ========  =========  =========  ===========  =====  ======================
 
 Areas of the partition include its five SRAMs (750,512 um2). The top's area

@@ -10,66 +10,77 @@ graph-search block. The top also holds the DMA loader, the AXI4-Lite
 registers, the memory BIST controller, the IEEE 1149.1 TAP and the shift
 clock gates for scan. The design is not signed off.
 
-![Routed partition: hash SRAM top left, bank SRAMs in two rows along the bottom, spine edge at the top](runs/pictures/ebc_partition_route.png)
+![Routed top: four partitions around the spine, north and south port wires on TopMetal1 over the partitions, TopMetal2 supply straps across the die](runs/pictures/ebc_top_route.png)
 
 ## Targets and results
 
-Partition figures are from its whole `signoff run` at commit `9f6b29d`
-(`build/signoff/ebc_partition/report.json`, recorded in `runs/signoff.csv`),
-which ended SIGNOFF OPEN with 26 checks passed. Top figures are from the
-flow's own reports, as recorded in `runs/`, unless a sign-off run is named.
-Bench figures are from the testbench on the RTL and on the partition's final
-netlist.
+The figures are from the whole `signoff run` of each level on the RTL of
+commit `eda9a3f` (the review changes R10 to R15) and the flow of commit
+`6f6f98f`: the partition's run ended SIGNOFF OPEN with 25 checks passed and
+is recorded in `runs/signoff.csv`. The top's run had ended every group but
+DRC, whose extra rule decks had run for over an hour, when this was written,
+so it has no verdict and no record row yet; its groups are given in
+`runs/top_route_3.rst`, and the partition's in `runs/part_route_4.rst`.
+The steps of `make signoff` were run one at a time on these databases, the
+project's own checks included.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| Setup, partition, slow corner | 0 ns | +0.243 ns, routed and extracted | partition sign-off | met |
-| Hold, partition, every corner and mode | 0 ns | -0.091 ns fast, -0.064 ns slow, 11 endpoints at SRAM BIST inputs | partition sign-off | open |
-| Setup and hold, top | 0 ns | -1.208 ns setup, +0.054 ns hold at the tree; routed with 6,524 router violations and streamed, no sign-off run | `runs/top_route_2.rst` | open |
-| DRC, LVS, antenna, partition | no marker | 0, clean, 0 | partition sign-off | met (main rules; the kit's extra rules are left out, as at a release) |
-| Frame of 4,000 voxels | under 4,200 cycles | 4,063 cycles | `+test=workload` | met on RTL and partition netlist |
-| Voxel-to-bit latency | 12 cycles | 12 cycles | `+test=latency` | met on RTL and partition netlist |
-| March BIST, 20 SRAMs | 10,000 cycles on the routed netlist | 9,240 cycles, partition netlist in the top's RTL | `+test=bist` | met at the partition; the top's netlist is not routed |
-| Partition outline and utilization | 1.6:1, 52% | 1,941.60 x 1,213.38 um, 50.4% placed, 52.8% routed | `make part-check`, partition sign-off | met at placement |
-| Insertion delay, core_clk | 5.1 ns | partition tree 1.86 ns at its `clk` pin (slow); flat figure not measured on routed views | partition sign-off | open |
-| Skew, core and each shift phase | 0.8 ns | 0.52 ns inside the partition (slow) | partition sign-off | open at the top |
-| Static IR drop, per level share | 1.0% partition, 0.6% top | 0.17% partition (2.0 mV) at 45.3 mW | partition sign-off | met at the partition |
-| Hold buffers | 10% of cell area | 1.64% partition (488 hold buffers, 8,129 of 494,391 um2; `scripts/checks/hold_buffer_area.tcl` on the routed partition) | own script | met at the partition |
-| Cells a partition | 17,500 estimate, 35,000 limit | 26,046 synthesized at 768 edges | partition sign-off | within the limit |
-| Cells of the top's own logic | 13,000 estimate, 26,000 limit | 3,952 synthesized | `make top-synth` | within the limit |
-| Key capacity a partition | stated | 400 keys (random roadmap, 20 of 20 trials) | `model/capacity.py` | stated |
+| Setup, partition, slow corner | 0 ns | +0.012 ns, routed and extracted | partition sign-off | met |
+| Hold, partition, every corner and mode | 0 ns | -0.004 ns fast, one endpoint at an SRAM data input | partition sign-off | open |
+| Setup, top, every mode | 0 ns | +0.063 ns in func and bist at the slow corner; -0.309 ns in shift (3 endpoints from the shift enable register to the partition gates) | top sign-off | open |
+| Hold, top, every corner and mode | 0 ns | -0.084 ns fast in func and bist (a scan input), -0.090 ns output hold in shift | top sign-off | open |
+| Flat timing across the hierarchy | 0 ns | -6.350 ns setup in func (clear-to-output arcs into the hash SRAMs' address pins), -0.605 ns hold (a scan input) | `make check-flat-timing` | open |
+| DRC, LVS, partition | no marker | 0, clean | partition sign-off | met (main rules; the kit's extra rules are left out in a block of over 10,000 cells) |
+| Antenna, partition | no net over the limit | one net at ratio 295 against 200 | partition sign-off | open |
+| DRC, LVS, antenna, top | no marker | main decks 0 markers, extra decks 20 Metal2 area markers (M2.d) with two decks unfinished; LVS one short (the eight TopMetal1 shorts of `scan_in[2]`); antenna 0 | top sign-off | open |
+| Frame of 4,000 voxels | under 4,200 cycles | 4,063 cycles | `+test=workload` | met on RTL and both netlists |
+| Voxel-to-bit latency | 12 cycles | 12 cycles | `+test=latency` | met on RTL and both netlists |
+| March BIST, 20 SRAMs | 10,000 cycles on the routed netlist | 9,755 cycles at the ports, on the RTL and on the top's routed netlist | `+test=bist`, and the top's sign-off (`gatesim`) | met |
+| Partition outline and utilization | 1.6:1, 52% | 1,941.60 x 1,213.38 um, 51% placed, 54% routed | `make part-check`, partition sign-off | met at placement |
+| Insertion delay, core_clk | 5.1 ns | 4.681 ns at the slow corner, flat, to every flop and SRAM clock pin | `make check-insertion-skew` | met |
+| Skew, core and each shift phase | 0.8 ns | 1.376 ns on core_clk; shift phases 0.742, 0.926, 0.754 and 1.299 ns | `make check-insertion-skew` | open |
+| Static IR drop, per level share | 1.0% partition, 0.6% top | partition 0.12% (1.5 mV at 46.4 mW); top VSS 0.97% (11.6 mV), VDD within | sign-off of each level | open at the top |
+| Static IR drop in shift | same shares | 0.032% partition, 0.535% top | `make check-ir-shift` | met |
+| Hold buffers | 10% of cell area | 1.58% of the chip's cell area (2,076 hold buffers), 1.91% of the top's | `make check-hold-buffer-area` | met |
+| Cells a partition | 17,500 estimate, 35,000 limit | 26,786 synthesized at 768 edges | partition sign-off | within the limit |
+| Key capacity a partition | stated | 480 keys clustered, 810 random (20 of 20 trials) | `model/capacity.py` | stated |
 
 Every miss stands in `signoff/pending` with its figure. The design is not
 signed off.
 
 ## RTL freeze
 
-The RTL is frozen at commit `9f6b29d`. The outlines that 52% utilization
-gives, as placed and routed in this pass, are:
+The RTL was frozen at commit `9f6b29d`. The review changes R10 to R15
+(`doc/design_review.rst`) came after it, each commit naming its row, and the
+last of them is commit `eda9a3f`. The outlines, as placed and routed, are:
 
 | Level | Die width | Die height |
 |---|---|---|
 | `ebc_partition` | 1,941.60 um | 1,213.38 um |
-| `ebc_top` | 3,923.04 um | 2,608.20 um |
+| `ebc_top` | 3,923.04 um | 2,668.68 um |
 
-The top's die holds the four partitions, a 181.44 um spine and a 39.84 um
-channel. A later RTL change needs a reason from a report, a review finding
-or a failing test, named in its commit.
+The top's die holds the four partitions, a 241.92 um spine and a 39.84 um
+channel. The spine grew from 181.44 um in the routing work of
+`runs/top_route_3.rst`. A later RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit.
 
 ## What is done and what is open
 
 Done: the specification (`doc/`), the reference model and index builder,
 the full RTL of both levels, the self-checking testbench with coverage and
-mutants in CI, the BIST fault testbench, the constraints of every mode, and
-the partition from synthesis through scan stitching, clock tree, routing,
-repair on its extraction, GDS, hand-off views and a whole sign-off run. The
-project's own checks are written (`doc/checks.rst`, `tb/README.rst`), each
-with a bad-input target that fails it.
+mutants in CI, the BIST fault testbench, the constraints of every mode, both
+levels from synthesis through scan stitching, clock tree, routing, repair on
+the extraction, GDS and hand-off views, a whole sign-off run of each level,
+and the project's own checks (`doc/checks.rst`, `tb/README.rst`), each with
+a bad-input target that fails it.
 
-Open: the top's global route keeps overflow over the partitions, where only
-TopMetal1 runs, and its detailed route is cut off with violations (see
-`runs/top_route_2.rst`). It is streamed but has no sign-off run yet. The partition's hold at SRAM BIST inputs, one clock
-pin's slew and three hold buffers' load are open in `signoff/pending`.
+Open, each with its figure in `signoff/pending`: at the partition, one
+antenna, one hold endpoint, four overloaded drivers and three scan inputs
+without a port buffer; at the top, eight shorts of one scan input, the load
+bus's drivers over their capacitance, a few slack misses in shift, clock slew
+at nine pins, the VSS drop, two synchronizers that feed a scan chain and a
+bench test that holds only on the RTL.
 
 ## Building and testing
 
@@ -95,7 +106,7 @@ Stages, each writing a database under `build/`:
     make part-synth part-floorplan part-pdn part-place part-scan part-cts \
          part-grt part-route part-eco part-final part-gds part-views   # partition
     make top-synth top-views top-floorplan top-pdn top-place top-scan \
-         top-cts top-grt top-route top-final top-gds top-handoff       # top
+         top-cts top-grt top-route top-eco top-final top-gds top-handoff   # top
     make top-report part-picture top-picture
 
 `make signoff` rebuilds every level from a clean checkout, runs
@@ -104,8 +115,8 @@ checks: the floorplan check, the scan flush and four-state reset
 simulations, flat timing, insertion and skew, hold-buffer area and the
 shift-mode IR drop. It takes hours and ends with `signoff: N passed, N
 failed`. The partition's hand-off views (GDS, LEF, Liberty for each corner,
-netlist, SDC, pin order) are in `build/part_flow/views/`. The top's go to
-`build/top_flow/handoff/` (`make top-handoff`), which no run has reached yet.
+netlist, SDC, pin order) are in `build/part_flow/views/`, and the top's in
+`build/top_flow/handoff/` (`make top-handoff`).
 
 `build/` is meant to be a link to a cache folder; everything in it is made
 again from the committed files.
@@ -117,6 +128,6 @@ again from the committed files.
 - `doc/interface.rst`: every port, format and register, with the outcome
   wherever requests meet.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/design_review.rst`: findings R1 to R9 and the runs that cover them.
+- `doc/design_review.rst`: findings R1 to R15 and the runs that cover them.
 - `runs/README.rst`: the table of runs and a record of each.
 - `tb/README.rst`: the testbench runs.
