@@ -160,10 +160,11 @@ The top's whole sign-off run (``build/signoff/ebc_top``, recorded in
   cycles).
 * routing and lvs: the eight shorts of ``scan_in[2]``.
 * drc: the main decks found no marker. Of the kit's extra decks, which the
-  run takes in for a level of under 10,000 cells, four ended and one found
-  20 Metal2 area markers (M2.d) where the top's wires end on the north
-  partitions' pins; the last two had run for over an hour, single-threaded,
-  when this record was written, so the run has no verdict yet. Whether the
+  run takes in for a level of under 10,000 cells, five ended and one of
+  them found 20 Metal2 area markers (M2.d) where the top's wires end on the
+  north partitions' pins; the last (``extra4``) had run for two hours,
+  single-threaded, when this record was written, so the run has no verdict
+  yet. Whether the
   partitions' own pin shapes would cover those 20 stubs in the merged
   layout was not checked.
 

@@ -18,7 +18,7 @@ The figures are from the whole `signoff run` of each level on the RTL of
 commit `eda9a3f` (the review changes R10 to R15) and the flow of commit
 `6f6f98f`: the partition's run ended SIGNOFF OPEN with 25 checks passed and
 is recorded in `runs/signoff.csv`. The top's run had ended every group but
-DRC, whose extra rule decks had run for over an hour, when this was written,
+DRC, one of whose extra rule decks had run for two hours when this was written,
 so it has no verdict and no record row yet; its groups are given in
 `runs/top_route_3.rst`, and the partition's in `runs/part_route_4.rst`.
 The steps of `make signoff` were run one at a time on these databases, the
@@ -33,7 +33,7 @@ project's own checks included.
 | Flat timing across the hierarchy | 0 ns | -6.350 ns setup in func (clear-to-output arcs into the hash SRAMs' address pins), -0.605 ns hold (a scan input) | `make check-flat-timing` | open |
 | DRC, LVS, partition | no marker | 0, clean | partition sign-off | met (main rules; the kit's extra rules are left out in a block of over 10,000 cells) |
 | Antenna, partition | no net over the limit | one net at ratio 295 against 200 | partition sign-off | open |
-| DRC, LVS, antenna, top | no marker | main decks 0 markers, extra decks 20 Metal2 area markers (M2.d) with two decks unfinished; LVS one short (the eight TopMetal1 shorts of `scan_in[2]`); antenna 0 | top sign-off | open |
+| DRC, LVS, antenna, top | no marker | main decks 0 markers, extra decks 20 Metal2 area markers (M2.d), one deck unfinished after two hours; LVS one short (the eight TopMetal1 shorts of `scan_in[2]`); antenna 0 | top sign-off | open |
 | Frame of 4,000 voxels | under 4,200 cycles | 4,063 cycles | `+test=workload` | met on RTL and both netlists |
 | Voxel-to-bit latency | 12 cycles | 12 cycles | `+test=latency` | met on RTL and both netlists |
 | March BIST, 20 SRAMs | 10,000 cycles on the routed netlist | 9,755 cycles at the ports, on the RTL and on the top's routed netlist | `+test=bist`, and the top's sign-off (`gatesim`) | met |
