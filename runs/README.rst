@@ -41,6 +41,8 @@ Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overf
 ``top_route_3`` (rows)     global route    -0.652    --         -0.367     3            --     old views; no channel rows
 ``part_route_4``           sign-off run    +0.012    0.000      -0.004     0            0      1,262,436 um2, 54%
 ``top_route_3`` (final)    sign-off run    -0.309    -0.536     -0.084     0            8      129,784 um2 of top cells
+``signoff_1`` (partition)  make signoff    +0.012    0.000      -0.004     0            0      OPEN, 25 passed
+``signoff_1`` (top)        make signoff    -0.309    -0.536     -0.090     0            0      FAIL on a stale row only
 =========================  ==============  ========  =========  =========  ===========  =====  ======================
 
 Areas of the partition include its five SRAMs (750,512 um2). The top's area

@@ -14,15 +14,18 @@ clock gates for scan. The design is not signed off.
 
 ## Targets and results
 
-The figures are from the whole `signoff run` of each level on the RTL of
-commit `eda9a3f` (the review changes R10 to R15) and the flow of commit
-`6f6f98f`: the partition's run ended SIGNOFF OPEN with 25 checks passed and
-is recorded in `runs/signoff.csv`. The top's run had ended every group but
-DRC, one of whose extra rule decks had run for two hours when this was written,
-so it has no verdict and no record row yet; its groups are given in
-`runs/top_route_3.rst`, and the partition's in `runs/part_route_4.rst`.
-The steps of `make signoff` were run one at a time on these databases, the
-project's own checks included.
+The figures are from one `make signoff SIGNOFF_ARGS="--record -j 12"` run,
+end to end, on the RTL of commit `eda9a3f` (the review changes R10 to R15)
+and the flow of commit `6f6f98f`, started at commit `fd958cd` on the routed
+and streamed databases of both levels (`runs/signoff_1.rst`). It ran every
+step and ended `signoff: 9 passed, 3 failed`. The partition's run ended
+SIGNOFF OPEN with 25 checks passed. The top's run ended SIGNOFF FAIL with 20
+passed: every one of its DRC decks passed, the kit's extra rules included
+(4 h 24 min of the run), and the only failure is the stale pending row that
+had been written for that group while it had no result. The other misses of
+the top are open rows. Both levels' figures are recorded in
+`runs/signoff.csv`. Flat timing and insertion and skew, two of the project's
+own checks, failed; the other five passed.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
@@ -33,7 +36,7 @@ project's own checks included.
 | Flat timing across the hierarchy | 0 ns | -6.350 ns setup in func (clear-to-output arcs into the hash SRAMs' address pins), -0.605 ns hold (a scan input) | `make check-flat-timing` | open |
 | DRC, LVS, partition | no marker | 0, clean | partition sign-off | met (main rules; the kit's extra rules are left out in a block of over 10,000 cells) |
 | Antenna, partition | no net over the limit | one net at ratio 295 against 200 | partition sign-off | open |
-| DRC, LVS, antenna, top | no marker | main decks 0 markers, extra decks 20 Metal2 area markers (M2.d), one deck unfinished after two hours; LVS one short (the eight TopMetal1 shorts of `scan_in[2]`); antenna 0 | top sign-off | open |
+| DRC, LVS, antenna, top | no marker | DRC 0 markers on every deck, the extra rules included; LVS one short (the eight TopMetal1 shorts of `scan_in[2]`, which the router's own check finds); antenna 0 | top sign-off | DRC met; LVS and routing open |
 | Frame of 4,000 voxels | under 4,200 cycles | 4,063 cycles | `+test=workload` | met on RTL and both netlists |
 | Voxel-to-bit latency | 12 cycles | 12 cycles | `+test=latency` | met on RTL and both netlists |
 | March BIST, 20 SRAMs | 10,000 cycles on the routed netlist | 9,755 cycles at the ports, on the RTL and on the top's routed netlist | `+test=bist`, and the top's sign-off (`gatesim`) | met |
