@@ -7,8 +7,8 @@ read_top_sdc $::env(FLOW_SDC)
 source flow/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set tree_delay [partition_tree_delay $views/ebc_partition_slow.lib]
-puts [format "cts: partition clock tree path %.3f ns" $tree_delay]
+set tree_delay [partition_tree_center $views/ebc_partition_slow.lib]
+puts [format "cts: partition clock tree paths centred at %.3f ns" $tree_delay]
 
 # Repeat core_clk up the south channel
 # The port's wire runs 1.2 mm up the channel to the spine, which took 1.2 ns
@@ -125,6 +125,86 @@ proc delay_branch {name load_pins sink_pins target} {
     puts [format "cts: %s delayed by %d buffers to %.3f ns" $name $count [mean_arrival $sink_pins]]
 }
 
+# Hang a branch's sinks higher up its tree, behind a buffer of their own
+# The tree builder delays the free core_clk flops (the phase counter, the
+# shift enable and the core reset synchronizer) with up to 40 buffers on its
+# trunk, and their branch came 0.6 ns after every other. Balanced to it,
+# every flop of the top came 0.6 ns after the partitions' flops. The sinks
+# move to the last net of their path that the clock reaches by the target
+# less a margin, behind one sg13g2_buf_4, and the buffers left without loads
+# go.
+proc rehang_branch {name sink_pins target} {
+    set block [ord::get_db_block]
+    set sinks [lmap pin $sink_pins {sta::sta_to_db_pin $pin}]
+    set old_net [[lindex $sinks 0] getNet]
+    set net $old_net
+    while 1 {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        if {[get_property [get_pins [$driver getName]/X] arrival_max_rise] <= $target - 0.3} break
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$net eq $old_net} {
+        error "cts: $name found no earlier net"
+    }
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] sx sy
+        incr x $sx
+        incr y $sy
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_rehung]
+    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block ${name}_rehung_out]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $leaf
+    }
+    global_connect
+    # Remove the buffers that now drive nothing
+    set removed 0
+    set net $old_net
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        set loads 0
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] } else { incr loads }
+        }
+        if {$loads > 0 || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        set next [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        set net $next
+    }
+    puts [format "cts: %s hung on %s behind %s, %d buffers removed" $name [$net getName] [$buffer getName] $removed]
+    return [get_pins [$buffer getName]/A]
+}
+
+# Feed the mux's test input from the root of phase 3
+# The tree builder hangs the mux's test input on a leaf of phase 3, so in
+# shift the AXI flops were clocked a whole subtree after the loader's. The
+# input moves to the gate's output before the branches are balanced, since
+# its load on that net had left phase 3's flops 0.3 ns late when it moved
+# after them; it is delayed to the functional input below.
+set test_input [[[ord::get_db_block] findInst u_clock_unit.u_cfg_mux.u_mux] findITerm A1]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {gen_phase\\?\[3\\?\]\.u_group_gate\.u_gate$} [$inst getName]]} {
+        set gate $inst
+    }
+}
+$test_input disconnect
+$test_input connect [[$gate findITerm GCLK] getNet]
+estimate_parasitics -placement
+
 # Balance every branch to the latest one
 # The tree builder balances the partitions' clk pins, through the clock tree
 # path of their view, against the flop groups only coarsely. With the root
@@ -165,11 +245,13 @@ dict for {gate pins} $gate_pins {
     lappend means [mean_arrival $pins]
 }
 lappend means [mean_arrival $axi_pins]
-foreach net [array names free_nets] {
-    lappend means [mean_arrival $free_nets($net)]
-}
 set target [lindex [lsort -real $means] end]
-puts [format "cts: branches at %s ns, balanced to %.3f ns" [join [lmap mean $means {format %.3f $mean}] " "] $target]
+set free_means {}
+foreach net [array names free_nets] {
+    lappend free_means [mean_arrival $free_nets($net)]
+}
+puts [format "cts: branches at %s ns, free flops at %s ns, balanced to %.3f ns" \
+    [join [lmap mean $means {format %.3f $mean}] " "] [join [lmap mean $free_means {format %.3f $mean}] " "] $target]
 
 dict for {phase gate} $partition_gates {
     delay_branch partition$phase [get_pins $gate/CLK] [get_pins u_part$phase/clk] [expr {$target - $tree_delay}]
@@ -181,23 +263,17 @@ dict for {gate pins} $gate_pins {
 delay_branch cfg_clock [get_pins u_clock_unit.u_cfg_mux.u_mux/A0] $axi_pins $target
 set branch 0
 foreach net [lsort [array names free_nets]] {
-    delay_branch core_free$branch $free_nets($net) $free_nets($net) $target
+    set entry $free_nets($net)
+    if {[mean_arrival $free_nets($net)] > $target - 0.06} {
+        set entry [rehang_branch core_free$branch $free_nets($net) $target]
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    delay_branch core_free$branch $entry $free_nets($net) $target
     incr branch
 }
 
-# Feed the mux's test input from the root of phase 3
-# The tree builder hangs the mux's test input on a leaf of phase 3, so in
-# shift the AXI flops were clocked a whole subtree after the loader's. The
-# input is moved to the gate's output and delayed to the functional input.
-set test_input [[[ord::get_db_block] findInst u_clock_unit.u_cfg_mux.u_mux] findITerm A1]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {gen_phase\\?\[3\\?\]\.u_group_gate\.u_gate$} [$inst getName]]} {
-        set gate $inst
-    }
-}
-$test_input disconnect
-$test_input connect [[$gate findITerm GCLK] getNet]
-estimate_parasitics -placement
+# Delay the mux's test input to its functional input
 set functional [mean_arrival [get_pins u_clock_unit.u_cfg_mux.u_mux/A0]]
 delay_branch shift_axi [get_pins u_clock_unit.u_cfg_mux.u_mux/A1] [get_pins u_clock_unit.u_cfg_mux.u_mux/A1] $functional
 detailed_placement

@@ -15,7 +15,151 @@ extract_corners $build/9_eco_before
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-report_insertion "eco: routed" [partition_tree_delay $views/ebc_partition_slow.lib]
+set tree_center [partition_tree_center $views/ebc_partition_slow.lib]
+report_insertion "eco: routed" $tree_center
+
+# Return the delay buffers that feed a net, nearest first
+# They are the sg13g2_buf_1 chains that the clock tree stage put on each
+# branch (named NAME_delayN), above the buffer that a rehung branch got.
+proc delay_chain {net} {
+    set chain {}
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq ""} break
+        set name [$driver getName]
+        if {[regexp {_delay\d+$} $name]} {
+            lappend chain $driver
+        } elseif {![string match *_rehung $name]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+}
+
+# Take a buffer out of a clock branch, and join its loads to its input net
+proc unbuffer {inst} {
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm X] getNet]
+    foreach pin [$out getITerms] {
+        if {[$pin isOutputSignal]} continue
+        $pin disconnect
+        $pin connect $in
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+}
+
+# Balance the clock branches again on the extracted wires
+# The clock tree stage balances on the placement estimate, which sign-off's
+# extraction then moved by up to 0.4 ns a branch: the top's flop groups came
+# 0.3 to 0.6 ns apart and 0.75 ns after the partitions' flops, for 1.376 ns
+# of skew over every sink. Each branch's mean arrival at the slow corner is
+# measured here (a partition's clk pin plus the middle of its view's clock
+# tree paths), and each branch gains or loses sg13g2_buf_1 delay buffers at
+# its gate, mux or flops to the common target. The target is the median
+# branch, raised to the earliest mean that the latest branch can reach by
+# losing all its delay buffers. Every wire is routed again below.
+remove_fillers
+set branches {}
+set gate_pins {}
+set axi_pins {}
+set free_pins {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [[$inst getMaster] getName] in {sg13g2_lgcp_1 ebc_partition}} continue
+    set root [clock_root $inst]
+    set pin [get_pins [$inst getName]/CLK]
+    if {[regexp {gen_phase\\?\[(\d)\\?\]\.u_group_gate} $root -> phase]} {
+        dict lappend gate_pins $phase $pin
+        dict set gate_roots $phase $root
+    } elseif {[string match *u_cfg_mux* $root]} {
+        lappend axi_pins $pin
+    } elseif {[[$clock getNet] getName] ne "tck" && ![string match u_tap* [$inst getName]]} {
+        dict lappend free_pins [[$clock getNet] getName] $pin
+    }
+}
+foreach inst [$block getInsts] {
+    if {[regexp {gen_phase\\?\[(\d)\\?\]\.u_partition_gate\.u_gate$} [$inst getName] -> phase]} {
+        set entry [$inst findITerm CLK]
+        lappend branches [list partition$phase [get_pins [$inst getName]/CLK] [$entry getNet] [get_pins u_part$phase/clk] $tree_center]
+    }
+}
+dict for {phase pins} $gate_pins {
+    set gate [dict get $gate_roots $phase]
+    lappend branches [list group$phase [get_pins $gate/CLK] [[$block findInst $gate] findITerm CLK] $pins 0.0]
+}
+set mux u_clock_unit.u_cfg_mux.u_mux
+lappend branches [list cfg_clock [get_pins $mux/A0] [[[$block findInst $mux] findITerm A0] getNet] $axi_pins 0.0]
+dict for {net pins} $free_pins {
+    # A rehung branch takes its delay at its own buffer's input
+    set entry $pins
+    set chain_net [$block findNet $net]
+    foreach pin [$chain_net getITerms] {
+        if {[$pin isOutputSignal] && [string match *_rehung [[$pin getInst] getName]]} {
+            set entry [get_pins [[$pin getInst] getName]/A]
+        }
+    }
+    lappend branches [list free_[llength $branches] $entry $chain_net $pins 0.0]
+}
+if {[llength $branches] < 10} {
+    error "eco: found [llength $branches] clock branches, expected at least 10"
+}
+set means {}
+set floors {}
+set stage_delays {}
+foreach branch $branches {
+    lassign $branch name entry chain_net sinks offset
+    if {[string match "*dbITerm*" $chain_net]} { set chain_net [$chain_net getNet] }
+    set mean [expr {[mean_arrival $sinks] + $offset}]
+    set chain {}
+    set removable 0.0
+    foreach buffer [delay_chain $chain_net] {
+        set stage [expr {[get_property [get_pins [$buffer getName]/X] arrival_max_rise] - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+        set removable [expr {$removable + $stage}]
+        lappend stage_delays $stage
+        lappend chain [list $buffer $stage]
+    }
+    dict set found $name [list $mean $chain]
+    lappend means $mean
+    lappend floors [expr {$mean - $removable}]
+    puts [format "eco: branch %-12s mean %.3f ns, %d delay buffers (%.3f ns)" $name $mean [llength $chain] $removable]
+}
+if {![llength $stage_delays]} {
+    error "eco: no clock branch has a delay buffer"
+}
+set sorted [lsort -real $means]
+set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+set target [expr {max($median, [lindex [lsort -real $floors] end])}]
+set per_buffer [expr {[tcl::mathop::+ {*}$stage_delays] / [llength $stage_delays]}]
+puts [format "eco: branches from %.3f to %.3f ns, balanced to %.3f ns, %.3f ns a delay buffer" [lindex $sorted 0] [lindex $sorted end] $target $per_buffer]
+foreach branch $branches {
+    lassign $branch name entry chain_net sinks offset
+    lassign [dict get $found $name] mean chain
+    set gap [expr {$target - $mean}]
+    set change 0
+    if {$gap > 0} {
+        set count [expr {int(round($gap / $per_buffer))}]
+        for {set at 0} {$at < $count} {incr at} {
+            insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $entry -load_pins_on_diff_nets \
+                -buffer_name ${name}_eco_delay$at -net_name ${name}_eco_delayed$at
+            incr change
+        }
+    } else {
+        foreach link $chain {
+            lassign $link buffer stage
+            if {-$gap < $stage / 2} break
+            set gap [expr {$gap + $stage}]
+            unbuffer $buffer
+            incr change -1
+        }
+    }
+    puts [format "eco: branch %-12s %+d delay buffers, %+.3f ns left" $name $change $gap]
+}
+detailed_placement
 
 # Repair setup and hold on the extracted wires
 # repair_design is not run here, because a buffer that it adds drives a new
@@ -24,7 +168,6 @@ report_insertion "eco: routed" [partition_tree_delay $views/ebc_partition_slow.l
 # The repair needs the incremental global route (without it repair_timing
 # crashed), but every net is routed again below, so a stop of its last step
 # with GRT-0232 is only reported.
-remove_fillers
 global_route -start_incremental -allow_congestion
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
@@ -58,11 +201,14 @@ global_route -congestion_iterations 50 -congestion_report_file $build/9_eco_cong
 # Repair slew, capacitance and hold on the new route's wires
 # The load bus's flops drove up to 676 fF against 600 once extracted, since
 # nothing repaired the routed wires' loads. The new route's estimate is what
-# the detailed route will follow. Every net is routed again after it,
-# because the incremental route stopped with GRT-0232 here.
+# the detailed route will follow. With a margin of 15%, sign-off still found
+# 683 fF on the load bus, so the margin is 30%. The hold margin of 0.05 ns
+# left -0.084 ns at a scan input once extracted, so it is 0.1 ns. Every net
+# is routed again after it, because the incremental route stopped with
+# GRT-0232 here.
 estimate_parasitics -global_routing
-repair_design -cap_margin 15 -slew_margin 15
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+repair_design -cap_margin 30 -slew_margin 15
+repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $build/9_eco_congestion_repair.rpt \
     -allow_congestion

@@ -1,7 +1,7 @@
 # Top global route
 
 source flow/top/load.tcl
-read_db $build/6_cts.odb
+read_db $build/6_shift.odb
 set ::clock_tree_built 1
 read_top_sdc $::env(FLOW_SDC)
 source flow/rc.tcl

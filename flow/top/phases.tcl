@@ -69,6 +69,24 @@ proc partition_tree_delay {view} {
     return [lindex [lsort -real $delays] end]
 }
 
+# Return the middle of a partition view's rising clock tree paths, in ns
+# The partition's flops and SRAMs lie between its min and max clock tree
+# paths. The top's own flops are balanced to the middle of that range, so that
+# the spread over every sink is the partition's own spread and no more. The
+# flops are rising-edge, so the rising paths are read.
+proc partition_tree_center {view} {
+    set input [open $view]
+    set text [read $input]
+    close $input
+    foreach kind {min max} {
+        set pattern {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+        if {![regexp $kind$pattern $text -> path($kind)]} {
+            error "no rising ${kind}_clock_tree_path in $view"
+        }
+    }
+    return [expr {($path(min) + $path(max)) / 2.0}]
+}
+
 # Print the late clock arrival at each clock root's flops and at the
 # partitions' flops and SRAMs, whose view adds its own clock tree path
 proc report_insertion {stage tree_delay} {

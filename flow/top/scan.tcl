@@ -8,6 +8,23 @@ source flow/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
+# Return the flop whose D input a synchronizer's first stage drives, or ""
+proc second_stage {inst} {
+    if {![string match *stage1* [$inst getName]]} {
+        return ""
+    }
+    set found ""
+    foreach pin [[[$inst findITerm Q] getNet] getITerms] {
+        if {[[$pin getMTerm] getName] eq "D" && [[$pin getInst] findITerm SCD] ne "NULL"} {
+            lappend found [$pin getInst]
+        }
+    }
+    if {[llength $found] != 1} {
+        error "scan: [$inst getName] drives [llength $found] flops' D inputs, not one"
+    }
+    return [lindex $found 0]
+}
+
 # Collect the scan flops of each phase by their clock gate or mux
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} continue
@@ -30,7 +47,28 @@ for {set phase 0} {$phase < 4} {incr phase} {
     } elseif {[llength $names] == 1} {
         set flops [lsort -integer -index 1 $roots([lindex $names 0])]
         set half [expr {[llength $flops] / 2}]
-        set chains($phase) [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]]
+        set west [lrange $flops 0 [expr {$half - 1}]]
+        set east [lrange $flops $half end]
+        # A synchronizer's two stages stay in one chain
+        foreach entry $west {
+            set second [second_stage [lindex $entry 0]]
+            if {$second eq ""} continue
+            set at [lsearch -exact -index 0 $east $second]
+            if {$at >= 0} {
+                lappend west [lindex $east $at]
+                set east [lreplace $east $at $at]
+            }
+        }
+        foreach entry $east {
+            set second [second_stage [lindex $entry 0]]
+            if {$second eq ""} continue
+            set at [lsearch -exact -index 0 $west $second]
+            if {$at >= 0} {
+                lappend east [lindex $west $at]
+                set west [lreplace $west $at $at]
+            }
+        }
+        set chains($phase) [list $west $east]
     } else {
         error "scan: phase $phase has [llength $names] clock roots: $names"
     }
@@ -49,6 +87,22 @@ proc order_chain {flops} {
         lappend order {*}[lsort -integer $direction -index 2 $group]
         incr column
     }
+    # Put each synchronizer's second stage right after its first, so that
+    # the first stage's output reaches no flop but the second, in the chain
+    # as in function. With the chain's next flop on it, the crossing check
+    # found a first stage feeding two flops.
+    foreach entry $order {
+        set second [second_stage [lindex $entry 0]]
+        if {$second eq ""} continue
+        set at [lsearch -exact -index 0 $order $second]
+        if {$at < 0} {
+            error "scan: [[lindex $entry 0] getName] has its second stage [$second getName] in another chain"
+        }
+        set moved [lindex $order $at]
+        set order [lreplace $order $at $at]
+        set first [lsearch -exact -index 0 $order [lindex $entry 0]]
+        set order [linsert $order [expr {$first + 1}] $moved]
+    }
     # Keep a synchronizer's first stage off the chain's end, because its
     # output would then reach scan_out straight from a crossing.
     set last [lindex $order end]
@@ -57,6 +111,7 @@ proc order_chain {flops} {
     }
     return $order
 }
+
 
 # Return the cell that drives a port
 proc scan_out_driver {port} {

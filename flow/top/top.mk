@@ -34,7 +34,7 @@ TOP_ENV := PLATFORM_DIR=$(TOP_PLATFORM) \
            TMPDIR=/tmp
 TOP_OPENROAD := openroad -no_init -exit -threads $(TOP_THREADS)
 
-.PHONY: top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-eco top-final top-gds top-handoff top-report top-picture top-early
+.PHONY: top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-shift top-grt top-route top-eco top-final top-gds top-handoff top-report top-picture top-early
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-views: $(TOP_VIEWS)/ebc_partition_slow.lib
@@ -43,6 +43,7 @@ top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-place: $(TOP_BUILD)/4_place.odb
 top-scan: $(TOP_BUILD)/5_scan.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
+top-shift: $(TOP_BUILD)/6_shift.odb
 top-grt: $(TOP_BUILD)/7_grt.odb
 top-route: $(TOP_BUILD)/8_route.odb
 top-eco: $(TOP_BUILD)/9_eco.odb
@@ -84,7 +85,7 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/top/ebc
 define top_stage
 	@echo "== $(1) started $$(date +%T)"
 	@start=$$(date +%s); \
-	$(TOP_ENV) $(TOP_OPENROAD) flow/top/$(2) > $(TOP_BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	$(TOP_ENV) $(3) $(TOP_OPENROAD) flow/top/$(2) > $(TOP_BUILD)/logs/$(1).log 2>&1; status=$$?; \
 	echo "== $(1) ended with status $$status after $$(( $$(date +%s) - start )) s"; \
 	[ $$status -eq 0 ] || tail -20 $(TOP_BUILD)/logs/$(1).log; \
 	exit $$status
@@ -104,8 +105,15 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_scan.odb flow/top/cts.tcl flow/top/load.t
 	$(call top_stage,6_cts,cts.tcl)
 	@grep "^cts:" $(TOP_BUILD)/logs/6_cts.log
 
+# Repair setup and hold under the shift mode's constraints
+$(TOP_BUILD)/6_shift.odb: $(TOP_BUILD)/6_cts.odb flow/top/shift_repair.tcl flow/top/load.tcl flow/top/ebc_top.shift.sdc flow/top/ebc_top.scan.sdc flow/top/ebc_top.common.sdc
+	rm -f $@ $(TOP_BUILD)/6_shift_setup.odb
+	$(call top_stage,6_shift_setup,shift_repair.tcl,SHIFT_CORNER=slow)
+	$(call top_stage,6_shift_hold,shift_repair.tcl,SHIFT_CORNER=fast)
+	@grep -h "^shift:" $(TOP_BUILD)/logs/6_shift_setup.log $(TOP_BUILD)/logs/6_shift_hold.log
+
 # Protect the partitions' pins, route globally, repair and fill
-$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_cts.odb flow/top/grt.tcl flow/top/load.tcl $(TOP_SDC)
+$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_shift.odb flow/top/grt.tcl flow/top/load.tcl $(TOP_SDC)
 	rm -f $@
 	$(call top_stage,7_grt,grt.tcl)
 	@grep "^grt:" $(TOP_BUILD)/logs/7_grt.log
