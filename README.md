@@ -27,6 +27,13 @@ the top are open rows. Both levels' figures are recorded in
 `runs/signoff.csv`. Flat timing and insertion and skew, two of the project's
 own checks, failed; the other five passed.
 
+The top's flow changed after that run (commit `f0b62b5`, `runs/top_route_4.rst`):
+its clock is balanced to the partitions' flops again on the extraction, and
+shift mode gets its own repair. A partial sign-off run on that flow's top
+met every hold and shift setup and the clock slew, and the project's skew
+check passed at 0.730 ns, but it has had no whole sign-off run, DRC and LVS
+included, so the table below and `signoff/pending` still give `signoff_1`.
+
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
 | Setup, partition, slow corner | 0 ns | +0.012 ns, routed and extracted | partition sign-off | met |
@@ -109,7 +116,7 @@ Stages, each writing a database under `build/`:
     make part-synth part-floorplan part-pdn part-place part-scan part-cts \
          part-grt part-route part-eco part-final part-gds part-views   # partition
     make top-synth top-views top-floorplan top-pdn top-place top-scan \
-         top-cts top-grt top-route top-eco top-final top-gds top-handoff   # top
+         top-cts top-shift top-grt top-route top-eco top-final top-gds top-handoff   # top
     make top-report part-picture top-picture
 
 `make signoff` rebuilds every level from a clean checkout, runs
