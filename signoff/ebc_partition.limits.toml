@@ -24,3 +24,7 @@ period_ns = 8.68               # 115.2 MHz
 name = ["*"]
 modes = ["func", "bist", "shift"]
 uncertainty_ns = [0.05, 0.26]
+
+[[goal]]
+figure = "die_area_um2"
+max = 2356000                  # the outline frozen with the RTL, 1,941.60 x 1,213.38 um (1.6:1 at 52% of the placed estimate)

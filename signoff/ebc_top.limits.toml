@@ -88,3 +88,7 @@ max = 12                       # voxel to blocked bit without bank conflicts
 [[goal]]
 figure = "bench_bist_cycles"
 max = 10000                    # march BIST on all 20 SRAMs
+
+[[goal]]
+figure = "die_area_um2"
+max = 10470000                 # the outline frozen with the RTL, 3,923.04 x 2,668.68 um (four partitions, spine and channel)
