@@ -34,6 +34,63 @@ TOP_ENV := PLATFORM_DIR=$(TOP_PLATFORM) \
            TMPDIR=/tmp
 TOP_OPENROAD := openroad -no_init -exit -threads $(TOP_THREADS)
 
+# Each stage keeps a digest of what it reads, and reruns only when the
+# contents change, whatever the files' dates. A stage's digest takes in the
+# digest of the stage before it.
+define top_digest
+	@mkdir -p $(@D)
+	@cat $(1) | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+TOP_SDC := flow/top/ebc_top.flow.sdc flow/top/ebc_top.common.sdc
+TOP_LOAD := flow/top/load.tcl flow/top/phases.tcl flow/rc.tcl $(TOP_SDC)
+
+.PHONY: top-force
+top-force:
+
+$(TOP_BUILD)/1_synth.digest: top-force
+	$(call top_digest,$(sort $(wildcard rtl/*.v rtl/*.vh)) flow/top/config.mk flow/top/ebc_top.func.sdc)
+
+$(TOP_BUILD)/views.digest: top-force
+	$(call top_digest,$(TOP_PARTITION_DB) $(TOP_PARTITION_SDC) flow/top/views.tcl)
+
+$(TOP_BUILD)/2_floorplan.digest: top-force $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/ebc_partition_slow.lib
+	$(call top_digest,$(TOP_BUILD)/1_synth.digest $(TOP_BUILD)/views.digest flow/top/floorplan.tcl flow/top/phases.tcl)
+
+$(TOP_BUILD)/3_pdn.digest: top-force $(TOP_BUILD)/2_floorplan.odb
+	$(call top_digest,$(TOP_BUILD)/2_floorplan.digest flow/top/pdn.tcl)
+
+$(TOP_BUILD)/4_place.digest: top-force $(TOP_BUILD)/3_pdn.odb
+	$(call top_digest,$(TOP_BUILD)/3_pdn.digest flow/top/place.tcl $(TOP_SDC) flow/top/ebc_top.scan.sdc)
+
+$(TOP_BUILD)/5_scan.digest: top-force $(TOP_BUILD)/4_place.odb
+	$(call top_digest,$(TOP_BUILD)/4_place.digest flow/top/scan.tcl $(TOP_LOAD))
+
+$(TOP_BUILD)/6_cts.digest: top-force $(TOP_BUILD)/5_scan.odb
+	$(call top_digest,$(TOP_BUILD)/5_scan.digest flow/top/cts.tcl $(TOP_LOAD))
+
+$(TOP_BUILD)/6_shift.digest: top-force $(TOP_BUILD)/6_cts.odb
+	$(call top_digest,$(TOP_BUILD)/6_cts.digest flow/top/shift_repair.tcl $(TOP_LOAD) flow/top/ebc_top.shift.sdc flow/top/ebc_top.scan.sdc)
+
+$(TOP_BUILD)/7_grt.digest: top-force $(TOP_BUILD)/6_shift.odb
+	$(call top_digest,$(TOP_BUILD)/6_shift.digest flow/top/grt.tcl $(TOP_LOAD))
+
+$(TOP_BUILD)/8_route.digest: top-force $(TOP_BUILD)/7_grt.odb
+	$(call top_digest,$(TOP_BUILD)/7_grt.digest flow/top/route.tcl $(TOP_LOAD))
+
+$(TOP_BUILD)/9_eco.digest: top-force $(TOP_BUILD)/8_route.odb
+	$(call top_digest,$(TOP_BUILD)/8_route.digest flow/top/eco.tcl flow/partition/extract.tcl $(TOP_LOAD))
+
+$(TOP_BUILD)/6_final.digest: top-force $(TOP_BUILD)/9_eco.odb
+	$(call top_digest,$(TOP_BUILD)/9_eco.digest flow/top/final.tcl $(TOP_LOAD))
+
+$(TOP_BUILD)/gds.digest: top-force $(TOP_BUILD)/6_final.odb
+	$(call top_digest,$(TOP_BUILD)/6_final.digest $(TOP_PARTITION_GDS) $(TOP_VIEWS)/ebc_partition.lef)
+
+$(TOP_BUILD)/handoff.digest: top-force $(TOP_BUILD)/6_final.odb
+	$(call top_digest,$(TOP_BUILD)/6_final.digest flow/top/handoff.tcl $(sort $(wildcard flow/top/ebc_top.*.sdc)))
+
 .PHONY: top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-shift top-grt top-route top-eco top-final top-gds top-handoff top-report top-picture top-early
 
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -52,7 +109,8 @@ top-gds: $(TOP_BUILD)/6_final.gds
 top-handoff: $(TOP_HANDOFF)/ebc_top_fast.lib
 
 # Synthesize the top with the partition as a black box
-$(TOP_BUILD)/1_synth.v: $(wildcard rtl/*.v rtl/*.vh) flow/top/config.mk flow/top/ebc_top.func.sdc
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.digest
+	rm -rf $(TOP_BUILD)/orfs
 	mkdir -p $(TOP_BUILD)/logs
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	    WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs NUM_CORES=$(TOP_THREADS) \
@@ -61,7 +119,7 @@ $(TOP_BUILD)/1_synth.v: $(wildcard rtl/*.v rtl/*.vh) flow/top/config.mk flow/top
 	@grep -A3 "Chip area" $(TOP_BUILD)/orfs/reports/ihp-sg13g2/ebc_top/base/synth_stat.txt
 
 # Write the partition's views from its placed database, one session a corner
-$(TOP_VIEWS)/ebc_partition_slow.lib: $(TOP_PARTITION_DB) $(TOP_PARTITION_SDC) flow/top/views.tcl
+$(TOP_VIEWS)/ebc_partition_slow.lib: $(TOP_BUILD)/views.digest
 	mkdir -p $(TOP_BUILD)/logs
 	for corner in slow typ fast; do \
 	    $(TOP_ENV) PARTITION_ODB=$(TOP_PARTITION_DB) PARTITION_SDC=$(TOP_PARTITION_SDC) VIEW_CORNER=$$corner \
@@ -69,15 +127,15 @@ $(TOP_VIEWS)/ebc_partition_slow.lib: $(TOP_PARTITION_DB) $(TOP_PARTITION_SDC) fl
 	    tail -1 $(TOP_BUILD)/logs/views_$$corner.log; \
 	done
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/ebc_partition_slow.lib flow/top/floorplan.tcl flow/top/phases.tcl
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.digest
 	$(TOP_ENV) $(TOP_OPENROAD) flow/top/floorplan.tcl > $(TOP_BUILD)/logs/2_floorplan.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/2_floorplan.log; exit 1)
 	@grep "^floorplan:" $(TOP_BUILD)/logs/2_floorplan.log
 
-$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.digest
 	$(TOP_ENV) $(TOP_OPENROAD) flow/top/pdn.tcl > $(TOP_BUILD)/logs/3_pdn.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/3_pdn.log; exit 1)
 	@grep "^pdn:\|PSM-0040\|PDN-" $(TOP_BUILD)/logs/3_pdn.log
 
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/top/ebc_top.flow.sdc flow/top/ebc_top.common.sdc flow/top/ebc_top.scan.sdc
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.digest
 	$(TOP_ENV) $(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/logs/4_place.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/4_place.log; exit 1)
 	@grep "^worst slack\|^tns" $(TOP_BUILD)/logs/4_place.log | tail -2
 
@@ -91,47 +149,45 @@ define top_stage
 	exit $$status
 endef
 
-TOP_SDC := flow/top/ebc_top.flow.sdc flow/top/ebc_top.common.sdc
-
 # Stitch the top's eight chains by placement
-$(TOP_BUILD)/5_scan.odb: $(TOP_BUILD)/4_place.odb flow/top/scan.tcl flow/top/load.tcl flow/top/phases.tcl $(TOP_SDC)
+$(TOP_BUILD)/5_scan.odb: $(TOP_BUILD)/5_scan.digest
 	rm -f $@
 	$(call top_stage,5_scan,scan.tcl)
 	@grep "^scan:" $(TOP_BUILD)/logs/5_scan.log
 
 # Build the clock tree and repair setup and hold
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_scan.odb flow/top/cts.tcl flow/top/load.tcl $(TOP_SDC)
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.digest
 	rm -f $@
 	$(call top_stage,6_cts,cts.tcl)
 	@grep "^cts:" $(TOP_BUILD)/logs/6_cts.log
 
 # Repair setup and hold under the shift mode's constraints
-$(TOP_BUILD)/6_shift.odb: $(TOP_BUILD)/6_cts.odb flow/top/shift_repair.tcl flow/top/load.tcl flow/top/ebc_top.shift.sdc flow/top/ebc_top.scan.sdc flow/top/ebc_top.common.sdc
+$(TOP_BUILD)/6_shift.odb: $(TOP_BUILD)/6_shift.digest
 	rm -f $@ $(TOP_BUILD)/6_shift_setup.odb
 	$(call top_stage,6_shift_setup,shift_repair.tcl,SHIFT_CORNER=slow)
 	$(call top_stage,6_shift_hold,shift_repair.tcl,SHIFT_CORNER=fast)
 	@grep -h "^shift:" $(TOP_BUILD)/logs/6_shift_setup.log $(TOP_BUILD)/logs/6_shift_hold.log
 
 # Protect the partitions' pins, route globally, repair and fill
-$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/6_shift.odb flow/top/grt.tcl flow/top/load.tcl $(TOP_SDC)
+$(TOP_BUILD)/7_grt.odb: $(TOP_BUILD)/7_grt.digest
 	rm -f $@
 	$(call top_stage,7_grt,grt.tcl)
 	@grep "^grt:" $(TOP_BUILD)/logs/7_grt.log
 
 # Route in detail
-$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_grt.odb flow/top/route.tcl flow/top/load.tcl
+$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/8_route.digest
 	rm -f $@
 	$(call top_stage,8_route,route.tcl)
 	@grep "^route:" $(TOP_BUILD)/logs/8_route.log
 
 # Repair setup and hold on the extracted wires and route again
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/top/eco.tcl flow/top/load.tcl flow/partition/extract.tcl $(TOP_SDC)
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco.digest
 	rm -f $@
 	$(call top_stage,9_eco,eco.tcl)
 	@grep "^eco:" $(TOP_BUILD)/logs/9_eco.log
 
 # Write the routed database, DEF and netlist, and extract
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/9_eco.odb flow/top/final.tcl flow/top/load.tcl $(TOP_SDC)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.digest
 	rm -f $@
 	$(call top_stage,6_final,final.tcl)
 	@grep "^final:" $(TOP_BUILD)/logs/6_final.log
@@ -140,7 +196,7 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/9_eco.odb flow/top/final.tcl flow/top/loa
 # The technology file's LEF paths count from the DEF's folder, so it is
 # written beside the DEF. A missing partition GDS stops the stage.
 TOP_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(abspath $(TOP_PARTITION_GDS))
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.digest
 	rm -f $@
 	test -s $(TOP_PARTITION_GDS)
 	cp $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_BUILD)/klayout_tech.lef
@@ -162,7 +218,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(abspath $(TOP_PARTITION_GDS
 	@echo "== 6_gds wrote $@"
 
 # Write the top's hand-off views, one session a corner
-$(TOP_HANDOFF)/ebc_top_fast.lib: $(TOP_BUILD)/6_final.odb flow/top/handoff.tcl flow/top/ebc_top.func.sdc flow/top/ebc_top.common.sdc
+$(TOP_HANDOFF)/ebc_top_fast.lib: $(TOP_BUILD)/handoff.digest
 	mkdir -p $(TOP_HANDOFF)
 	for corner in slow typ fast; do \
 	    $(TOP_ENV) VIEW_CORNER=$$corner $(TOP_OPENROAD) flow/top/handoff.tcl > $(TOP_BUILD)/logs/handoff_$$corner.log 2>&1 \
