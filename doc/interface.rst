@@ -37,21 +37,21 @@ Port               Dir    Width   Clock       Description
 ``dma_data``       in     64      core_clk    load beat, see `DMA records`_
 ``dma_last``       in     1       core_clk    last beat of a record
 ``axi_awvalid``    in     1       cfg_clk     AXI4-Lite write address channel
-``axi_awready``    out    1       cfg_clk
+``axi_awready``    out    1       cfg_clk     (registered)
 ``axi_awaddr``     in     12      cfg_clk
 ``axi_wvalid``     in     1       cfg_clk     AXI4-Lite write data channel
-``axi_wready``     out    1       cfg_clk
+``axi_wready``     out    1       cfg_clk     (registered)
 ``axi_wdata``      in     32      cfg_clk
 ``axi_wstrb``      in     4       cfg_clk
-``axi_bvalid``     out    1       cfg_clk     AXI4-Lite write response channel
+``axi_bvalid``     out    1       cfg_clk     AXI4-Lite write response channel (registered)
 ``axi_bready``     in     1       cfg_clk
 ``axi_bresp``      out    2       cfg_clk     always OKAY (``2'b00``)
 ``axi_arvalid``    in     1       cfg_clk     AXI4-Lite read address channel
-``axi_arready``    out    1       cfg_clk
+``axi_arready``    out    1       cfg_clk     (registered)
 ``axi_araddr``     in     12      cfg_clk
-``axi_rvalid``     out    1       cfg_clk     AXI4-Lite read data channel
+``axi_rvalid``     out    1       cfg_clk     AXI4-Lite read data channel (registered)
 ``axi_rready``     in     1       cfg_clk
-``axi_rdata``      out    32      cfg_clk
+``axi_rdata``      out    32      cfg_clk     (registered)
 ``axi_rresp``      out    2       cfg_clk     always OKAY (``2'b00``)
 ``tck``            in     1       ..          10 MHz test clock, asynchronous
 ``tms``            in     1       tck         sampled on the rising edge
@@ -330,11 +330,39 @@ Register map
 
 The AXI4-Lite slave runs on ``cfg_clk``. Addresses are byte addresses of
 32-bit registers, and bits 1:0 of an address are ignored. An address that no
-register uses reads 0 and ignores writes. Every response is OKAY. The slave
-accepts a write when both ``axi_awvalid`` and ``axi_wvalid`` are high and no
-write response is pending, and raises ``axi_bvalid`` on the next edge. It
-accepts a read when no read data is pending, and raises ``axi_rvalid`` with
-the data on the next edge. ``axi_wstrb`` selects the bytes written.
+register uses reads 0 and ignores writes. Every response is OKAY.
+``axi_wstrb`` selects the bytes written.
+
+Every output of the slave comes from a register, so no input reaches an
+output within a cycle. Each ready waits for its valid, and the edges below
+are ``cfg_clk`` edges:
+
+=======  ==========================================  ==========================================
+Edge     Write channel                               Read channel
+=======  ==========================================  ==========================================
+``e``    sees ``axi_awvalid`` and ``axi_wvalid``     sees ``axi_arvalid`` high with no read
+         both high with no write response pending,   data pending, or with the pending data
+         or with the pending one being taken, and    being taken, and raises ``axi_arready``
+         raises ``axi_awready`` and ``axi_wready``
+``e+1``  accepts address and data together, writes   accepts the read, drops ``axi_arready`` and
+         the register, drops both readies and        raises ``axi_rvalid`` with the data
+         raises ``axi_bvalid``
+``e+2``  drops ``axi_bvalid`` if ``axi_bready`` is   drops ``axi_rvalid`` if ``axi_rready`` is
+         high, and may raise the readies for the     high, and may raise ``axi_arready`` for
+         next write                                  the next read
+=======  ==========================================  ==========================================
+
+A master that holds its valid and ``axi_bready`` or ``axi_rready`` high
+therefore gets one write and one read every two ``cfg_clk`` cycles, and the
+two channels run independently. The readies never rise without their valids,
+and ``axi_awready`` and ``axi_wready`` are always equal, so a write address
+alone or write data alone is never accepted.
+
+The read data comes from a copy of the addressed register that the core
+takes at the ``core_clk`` edge between ``e`` and ``e+1``. A read accepted at
+``cfg_clk`` edge ``e+1`` therefore returns the register's value at the
+``core_clk`` edge before ``e+1``. This holds for the AXI domain's own
+``CTRL`` as well.
 
 =======  ================  ======  ================================================================
 Offset   Name              Access  Fields
@@ -384,9 +412,14 @@ AXI clearing a status flag as the core sets it       the set wins and the flag s
 ``count_clear`` while a counter increments           the clear lasts two core cycles (one ``cfg_clk``
                                                      cycle) and wins, so events in those cycles are
                                                      not counted
-AXI reading a counter as it changes                  the read returns the value at the ``cfg_clk`` edge
-                                                     that raises ``axi_rvalid``
-write and read on the AXI slave together             independent; each channel answers in order
+AXI reading a counter as it changes                  the read returns the value at the ``core_clk`` edge
+                                                     before the ``cfg_clk`` edge that raises
+                                                     ``axi_rvalid``
+write and read on the AXI slave together             independent, and each channel answers in order.
+                                                     A read accepted at the edge that accepts a write,
+                                                     or at the next edge, may return the register as
+                                                     it was before the write. A read issued after the
+                                                     write response returns it as the write left it
 BIST start while a frame is open, a drain runs,      refused: the TAP and ``BIST`` read done and refused,
 load mode is set or a BIST runs                      and no SRAM is touched
 ===================================================  ====================================================
@@ -506,10 +539,11 @@ reset ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid`` are 0. The first transfer after a reset may come in the first
 cycle after the port's ready rises.
 
-The AXI slave keeps working while only the core is in reset. A read whose data
-is sampled at a ``cfg_clk`` edge after core edge ``a + 1`` returns the core's
-reset values (counters, status flags and ``BIST`` read 0), and one sampled
-earlier returns the values before the reset. The core samples the AXI domain's
+The AXI slave keeps working while only the core is in reset. A read accepted
+at a ``cfg_clk`` edge after core edge ``a + 2`` returns the core's reset values
+(counters, status flags and ``BIST`` read 0), and one accepted earlier returns
+the values before the reset, because its data is copied at the core edge
+before the one that accepts it. The core samples the AXI domain's
 reset at every ``core_clk`` edge. It sets ``STATUS.cfg_reset_seen`` at each
 edge outside core reset from the ``core_clk`` edge after ``cfg_clk`` edge
 ``a + 1`` of ``cfg_rst_n`` to the one that coincides with ``cfg_clk`` edge

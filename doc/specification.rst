@@ -258,10 +258,21 @@ asserted as well as released through a synchronizer on their own clock, so a
 register of either domain changes only just after an edge of its own clock,
 and a reset of one domain alone never changes a register that the other
 domain is sampling. The timing of these paths includes the arcs from a
-register's clear pin to its output. Counters live in the core domain and are read across this
-path, because a ``cfg_clk`` register would miss every other one-cycle pulse.
+register's clear pin to its output. Counters live in the core domain, because a
+``cfg_clk`` register would miss every other one-cycle pulse.
 The ``tck`` domain meets the core only through the BIST start synchronizer
 and the static BIST result.
+
+The AXI slave reads the core through a copy register on ``core_clk`` that has
+no reset. The slave hands the read address to the core one ``cfg_clk`` cycle
+before it accepts the read, the copy takes the addressed register at the core
+edge in between, and the read data register takes the copy. A core reset is
+then a path inside the core, from the synchronizer through a clear pin to the
+copy, and never reaches a ``cfg_clk`` register through a clear pin. The
+address register has no reset either, so the AXI reset reaches core
+registers through clear pins only at ``CTRL`` and the counter and W1C clear
+pulses. A read returns the core's values one core cycle older than a direct
+read would.
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
@@ -535,3 +546,10 @@ scan enable, phase   core      8.68 ns     3.47 ns       4.95 ns
 
 ``tdo`` changes on the falling edge of ``tck``, so it has half a period to
 reach its output delay. Hold is checked with a minimum outside delay of zero.
+
+Every input is budgeted to a register and every output from one, so no input
+may reach an output through logic alone, where the two outside delays would
+add up within one period. The AXI4-Lite readies and responses come from
+registers for this reason, and each ready waits for its valid.
+``make check-port-paths`` traces every output of the synthesized top back to
+its registers and fails on any input port that it reaches.

@@ -119,6 +119,8 @@ module ebc_top (
     wire [31:0]  hits;
     wire [31:0]  stalls;
     wire [31:0]  frame_cycles;
+    wire [9:0]   read_select;
+    wire [31:0]  read_value;
 
     // assert and release the core and AXI resets on their own clocks
     ebc_reset_sync u_core_reset (
@@ -279,7 +281,7 @@ module ebc_top (
         .result_fail(bist_fail)
     );
 
-    // group 3: loader and, behind the clock mux, the AXI slave
+    // group 3: loader, AXI read copy and, behind the clock mux, the AXI slave
     ebc_top_loader u_loader (
         .clk(group_clock[3]),
         .rst_n(core_reset_n),
@@ -300,9 +302,25 @@ module ebc_top (
     wire [31:0] status_word = {21'd0, cfg_reset_seen, load_error, proto_error, 2'd0, bist_busy, load_active, run_active, index_valid, frame_open, idle};
     wire [31:0] bist_word = {9'd0, bist_refused, bist_pass, bist_done, bist_fail};
 
-    ebc_top_axi #(
+    // copy the register that the AXI slave reads into a core register
+    ebc_top_read_copy #(
         .EDGES(EDGES)
-    ) u_axi (
+    ) u_read_copy (
+        .clk(group_clock[3]),
+        .read_select(read_select),
+        .ctrl_run_en(ctrl_run_en),
+        .ctrl_load_mode(ctrl_load_mode),
+        .status_word(status_word),
+        .frames(frames),
+        .voxels(voxels),
+        .hits(hits),
+        .stalls(stalls),
+        .frame_cycles(frame_cycles),
+        .bist_word(bist_word),
+        .read_value(read_value)
+    );
+
+    ebc_top_axi u_axi (
         .clk(cfg_clock),
         .rst_n(cfg_reset_n),
         .axi_awvalid(axi_awvalid),
@@ -322,13 +340,8 @@ module ebc_top (
         .axi_rready(axi_rready),
         .axi_rdata(axi_rdata),
         .axi_rresp(axi_rresp),
-        .status_word(status_word),
-        .frames(frames),
-        .voxels(voxels),
-        .hits(hits),
-        .stalls(stalls),
-        .frame_cycles(frame_cycles),
-        .bist_word(bist_word),
+        .read_select(read_select),
+        .read_value(read_value),
         .ctrl_run_en(ctrl_run_en),
         .ctrl_load_mode(ctrl_load_mode),
         .count_clear(count_clear),

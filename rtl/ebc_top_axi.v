@@ -1,8 +1,6 @@
 // AXI4-Lite register slave
 
-module ebc_top_axi #(
-    parameter EDGES = 1024
-) (
+module ebc_top_axi (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        axi_awvalid,
@@ -16,53 +14,40 @@ module ebc_top_axi #(
     input  wire        axi_bready,
     output wire [1:0]  axi_bresp,
     input  wire        axi_arvalid,
-    output wire        axi_arready,
+    output reg         axi_arready,
     input  wire [11:0] axi_araddr,
     output reg         axi_rvalid,
     input  wire        axi_rready,
     output reg  [31:0] axi_rdata,
     output wire [1:0]  axi_rresp,
-    input  wire [31:0] status_word,
-    input  wire [31:0] frames,
-    input  wire [31:0] voxels,
-    input  wire [31:0] hits,
-    input  wire [31:0] stalls,
-    input  wire [31:0] frame_cycles,
-    input  wire [31:0] bist_word,
+    output reg  [9:0]  read_select,
+    input  wire [31:0] read_value,
     output reg         ctrl_run_en,
     output reg         ctrl_load_mode,
     output reg         count_clear,
     output reg  [2:0]  status_clear
 );
 
-    localparam [9:0] ADDR_ID = 10'h000;
     localparam [9:0] ADDR_CTRL = 10'h001;
     localparam [9:0] ADDR_STATUS = 10'h002;
-    localparam [9:0] ADDR_FRAMES = 10'h004;
-    localparam [9:0] ADDR_VOXELS = 10'h005;
-    localparam [9:0] ADDR_HITS = 10'h006;
-    localparam [9:0] ADDR_STALLS = 10'h007;
-    localparam [9:0] ADDR_FRAME_CYCLES = 10'h008;
-    localparam [9:0] ADDR_BIST = 10'h009;
-    localparam [10:0] EDGE_COUNT = EDGES;
 
-    reg enabled;
+    reg write_ready;
 
-    // open the channels one cycle after reset
+    // raise both write readies once both valids are seen and the response slot is free
+    // The readies come from one register, so that address and data are always taken on one edge.
+    wire write_open = axi_awvalid & axi_wvalid & ~write_ready & (~axi_bvalid | axi_bready);
+    wire write_accept = write_ready & axi_awvalid & axi_wvalid;
+    assign axi_awready = write_ready;
+    assign axi_wready = write_ready;
+    assign axi_bresp = 2'b00;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            enabled <= 1'b0;
+            write_ready <= 1'b0;
         end else begin
-            enabled <= 1'b1;
+            write_ready <= write_open;
         end
     end
-
-    // take address and data together while no response is pending
-    // Both readies depend on both valids, so neither channel completes alone.
-    wire write_accept = enabled & axi_awvalid & axi_wvalid & ~axi_bvalid;
-    assign axi_awready = write_accept;
-    assign axi_wready = write_accept;
-    assign axi_bresp = 2'b00;
 
     wire ctrl_write = write_accept & (axi_awaddr[11:2] == ADDR_CTRL) & axi_wstrb[0];
     wire status_write = write_accept & (axi_awaddr[11:2] == ADDR_STATUS) & axi_wstrb[1];
@@ -99,26 +84,26 @@ module ebc_top_axi #(
         end
     end
 
-    // read core values straight over the timed synchronous path
-    assign axi_arready = enabled & ~axi_rvalid;
+    // raise the read ready once a valid is seen and the data slot is free
+    wire read_open = axi_arvalid & ~axi_arready & (~axi_rvalid | axi_rready);
+    wire read_accept = axi_arready & axi_arvalid;
     assign axi_rresp = 2'b00;
-    wire read_accept = axi_arvalid & axi_arready;
 
-    reg [31:0] read_value;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            axi_arready <= 1'b0;
+        end else begin
+            axi_arready <= read_open;
+        end
+    end
 
-    always @(*) begin
-        case (axi_araddr[11:2])
-            ADDR_ID: read_value = {16'hEBC0, 5'd0, EDGE_COUNT};
-            ADDR_CTRL: read_value = {30'd0, ctrl_load_mode, ctrl_run_en};
-            ADDR_STATUS: read_value = status_word;
-            ADDR_FRAMES: read_value = frames;
-            ADDR_VOXELS: read_value = voxels;
-            ADDR_HITS: read_value = hits;
-            ADDR_STALLS: read_value = stalls;
-            ADDR_FRAME_CYCLES: read_value = frame_cycles;
-            ADDR_BIST: read_value = bist_word;
-            default: read_value = 32'd0;
-        endcase
+    // hand the address to the core's read copy a cycle ahead of the accept
+    // The select has no reset, so that no clear of this domain reaches the
+    // core's copy register. It is read only after it has been loaded.
+    always @(posedge clk) begin
+        if (read_open) begin
+            read_select <= axi_araddr[11:2];
+        end
     end
 
     always @(posedge clk or negedge rst_n) begin
