@@ -47,7 +47,7 @@ ci:
 # miss. The partition's run comes first, since the top's levels check reads it.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := part-check scan-flush four-state-reset check-flat-timing check-insertion-skew \
-              check-hold-buffer-area check-ir-shift
+              check-hold-buffer-area check-ir-shift check-port-paths
 SIGNOFF_STEPS := part-views part-signoff top-gds top-handoff top-signoff $(OWN_CHECKS)
 signoff:
 	@passed=0; failed=0; failures=""; \
@@ -65,6 +65,12 @@ part-signoff:
 
 top-signoff:
 	$(SIGNOFF) run signoff/ebc_top.toml $(SIGNOFF_ARGS)
+
+# Input-to-output paths through logic only, on the top's synthesized netlist
+.PHONY: check-port-paths
+PORT_PATHS_NETLIST ?= build/top_flow/1_synth.v
+check-port-paths: $(PORT_PATHS_NETLIST)
+	scripts/checks/port_paths.sh $(PORT_PATHS_NETLIST)
 
 clean:
 	rm -rf build/*
