@@ -3,7 +3,8 @@ Own checks
 
 The ``signoff`` command judges each level on its own. Four targets of the
 specification need the two levels together, or a workload that the sign-off
-configurations do not run, and the project checks them with its own scripts:
+configurations do not run, and a fifth is a rule of the top's ports. The
+project checks them with its own scripts:
 
 =========================  ===========================================  ==============================
 Target                     Limit                                        Make target
@@ -13,9 +14,11 @@ insertion delay and skew   5.1 ns and 0.8 ns (*Specification*, Clock    ``make c
                            tree budget)
 hold buffer area           under 10% of the cell area                   ``make check-hold-buffer-area``
 static IR drop in shift    each level's ``ir_drop_pct``                 ``make check-ir-shift``
+port-to-port paths         no input reaches an output through logic     ``make check-port-paths``
+                           only
 =========================  ===========================================  ==============================
 
-``make checks`` runs all four, and ``make signoff`` runs them after the
+``make checks`` runs the first four, and ``make signoff`` runs them after the
 sign-off runs of both levels. Each check prints its progress and ends with
 one line, ``NAME: PASS`` or ``NAME: FAIL`` and the reason, and exits non-zero
 when it fails. A missing input, a tool error or crash, a time-out, a name in
@@ -100,6 +103,21 @@ Note that the SDC's port budgets count from the mean clock arrival of every
 register that the timer sees. Flat, that includes the partitions' registers,
 so the reference pin of a port can differ from the one that the top's own
 sign-off picks.
+
+Port-to-port paths
+------------------
+
+Every port of the top is timed against a budget outside the chip, so an
+input that reaches an output through logic alone would spend both budgets in
+one cycle. ``scripts/checks/port_paths.sh`` loads the top's synthesized
+netlist (``build/top_flow/1_synth.v``) in ``sta`` with the slow corner's
+cells and the partition's slow view, traces the fan-in of every output and
+fails on each input port it reaches, printing the pairs. A cell that links as
+a black box fails the check, since its arcs would be missing. On the netlist
+of the RTL before the AXI4-Lite readies were registered it fails with four
+pairs (``axi_awvalid`` and ``axi_wvalid`` to ``axi_awready`` and
+``axi_wready``). It is not run by ``make checks``, because it needs only the
+synthesized netlist, but ``make signoff`` runs it.
 
 Insertion delay and skew
 ------------------------
