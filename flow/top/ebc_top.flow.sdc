@@ -28,3 +28,10 @@ set_input_delay {*}$core -max 3.472 $scan_inputs
 set_input_delay {*}$core -min 0.0 $scan_inputs
 set_output_delay {*}$core -max 3.472 [get_ports {scan_out[*] scan_phase[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*] scan_phase[*]}]
+
+# Hold margin at the core_clk inputs
+# The flat timing check counts these budgets from the mean clock arrival of
+# every register, the partitions' included, which lies up to 0.35 ns before
+# the top's own mean at the slow corner. The flow's repair therefore sees each
+# core_clk input 0.35 ns early.
+set_input_delay {*}$core -min -0.35 [get_ports {vox_valid vox_data[*] blk_ready dma_valid dma_data[*] dma_last test_mode scan_en scan_in[*]}]
