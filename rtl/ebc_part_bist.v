@@ -29,17 +29,21 @@ module ebc_part_bist (
             sram_bist_en <= 1'b0;
             sram_bist_valid <= 1'b0;
             sram_bist_write <= 1'b0;
-            sram_bist_addr <= 9'd0;
-            background <= 2'd0;
             mode_before <= 1'b0;
         end else begin
             sram_bist_en <= bist_mode;
             sram_bist_valid <= bist_valid;
             sram_bist_write <= bist_write;
-            sram_bist_addr <= bist_addr;
-            background <= bist_data;
             mode_before <= sram_bist_en;
         end
+    end
+
+    // Leave the row and background without a reset, as the load port's row
+    // and word. Every access and compare that they feed is gated by
+    // sram_bist_valid and sram_bist_en.
+    always @(posedge clk) begin
+        sram_bist_addr <= bist_addr;
+        background <= bist_data;
     end
 
     // clear the fail flags as BIST mode rises

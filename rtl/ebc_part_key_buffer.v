@@ -32,14 +32,17 @@ module ebc_part_key_buffer (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             port_valid <= 1'b0;
-            port_key <= 18'd0;
             end_mark <= 1'b0;
         end else begin
             port_valid <= key_valid;
-            port_key <= key_data;
             end_mark <= key_end;
         end
     end
+
+    // Leave the key without a reset. It selects the seed and forms the hash
+    // SRAM address, and port_valid alone decides whether it is used.
+    always @(posedge clk)
+        port_key <= key_data;
 
     // hold the seed table in flops
     genvar index;

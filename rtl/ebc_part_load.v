@@ -22,14 +22,18 @@ module ebc_part_load (
         if (!rst_n) begin
             write_valid <= 1'b0;
             write_memory <= 3'd0;
-            write_addr <= 9'd0;
-            write_data <= 64'd0;
         end else begin
             write_valid <= ld_valid;
             write_memory <= ld_mem;
-            write_addr <= ld_addr;
-            write_data <= ld_data;
         end
+    end
+
+    // Leave the row and word without a reset. They reach only SRAM and seed
+    // table inputs that write_valid gates, and a clear would be a path from
+    // the reset tree into the SRAM pins.
+    always @(posedge clk) begin
+        write_addr <= ld_addr;
+        write_data <= ld_data;
     end
 
     // decode the target memory
