@@ -263,6 +263,49 @@ path, because a ``cfg_clk`` register would miss every other one-cycle pulse.
 The ``tck`` domain meets the core only through the BIST start synchronizer
 and the static BIST result.
 
+Partition resets
+~~~~~~~~~~~~~~~~
+
+A partition's ``rst_n`` is the top's core reset, and it clears every
+register that holds state or control: valid bits, the registers behind the
+SRAM enables and write strobes, pointers, counters, list contexts and their
+ages, the seed table, the key buffer's entries, the bank address registers,
+the set-port registers, the vector and the BIST fail flags.
+
+Because the clear-to-output arcs are timed, a clear that reaches an SRAM
+input through logic is a data path that starts at the far end of the reset
+tree. The registers below only carry data from a port into an SRAM, so they
+have no reset:
+
+=====================================  ======  =====================================  ========================================
+Register                               Bits    Carries                                Used only with
+=====================================  ======  =====================================  ========================================
+``u_key_buffer.port_key``              18      key, to the seed select and bucket     ``port_valid``
+``u_load.write_addr``                  9       load row, to SRAMs and seed table      the write strobes of ``write_valid``
+``u_load.write_data``                  64      load word, to SRAMs and seed table     the write strobes of ``write_valid``
+``u_bist.sram_bist_addr``              9       BIST row and checkerboard phase        ``sram_bist_valid``, ``sram_bist_en``
+``u_bist.background``                  2       BIST background                        ``sram_bist_valid``, ``sram_bist_en``
+=====================================  ======  =====================================  ========================================
+
+Each of them loads its port at every edge, and the clock runs through every
+reset, so it is known after the first edge of a reset. Until then, and while
+it still holds a value from before the reset, the cleared register in the
+last column keeps it unused. An access is therefore stopped through its
+enable, and an unknown or stale value never reaches an SRAM enable, a
+control register or an output.
+
+Registers that control logic loads keep their reset even where they carry
+data, namely the key buffer's entries, the seed table and the bank address
+registers. Without it, the clear paths of that control logic would end at
+their inputs, and those paths are as long as or longer than the ones that
+their own clears start. The seed table must also return to 0, as
+*Interfaces and registers*, section "Resets", states. Some clear paths
+into the hash SRAM remain: from the hash probe's valid bits and the list
+contexts through the probe admission into the enable, and from the key
+buffer's read pointer and occupancy through the issue multiplexer into the
+address. These are control paths, so the reset tree must be fast enough to
+meet them.
+
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
 
