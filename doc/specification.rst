@@ -266,11 +266,11 @@ and the static BIST result.
 Partition resets
 ~~~~~~~~~~~~~~~~
 
-A partition's ``rst_n`` is the top's core reset, and it clears every
-register that holds state or control: valid bits, the registers behind the
-SRAM enables and write strobes, pointers, counters, list contexts and their
-ages, the seed table, the key buffer's entries, the bank address registers,
-the set-port registers, the vector and the BIST fail flags.
+A partition's ``rst_n`` is the top's core reset. It clears every register
+of the partition but the five in the table below, and so every register
+that holds state or control: valid bits, the registers behind the SRAM
+enables and write strobes, pointers, counters, list contexts and their ages,
+the seed table, the set-port registers, the vector and the BIST fail flags.
 
 Because the clear-to-output arcs are timed, a clear that reaches an SRAM
 input through logic is a data path that starts at the far end of the reset
