@@ -36,6 +36,18 @@ module ebc_partition #(
     // scan chains are stitched after synthesis
     assign scan_out = 16'd0;
 
+    // register the core reset once
+    // Drive every clear from this flop, so that the clear paths start at the
+    // partition's own clock. Test mode passes rst_n straight through, as at
+    // the top's synchronizers, because the partition's clock stops between shifts.
+    reg  reset_stage;
+    wire local_reset_n;
+
+    always @(posedge clk)
+        reset_stage <= rst_n;
+
+    assign local_reset_n = test_mode ? rst_n : reset_stage;
+
     // load port
     wire        write_hash;
     wire [3:0]  write_bank;
@@ -45,7 +57,7 @@ module ebc_partition #(
 
     ebc_part_load u_load (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(local_reset_n),
         .ld_valid(ld_valid),
         .ld_mem(ld_mem),
         .ld_addr(ld_addr),
@@ -69,7 +81,7 @@ module ebc_partition #(
 
     ebc_part_bist u_bist (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(local_reset_n),
         .bist_mode(bist_mode),
         .bist_valid(bist_valid),
         .bist_write(bist_write),
@@ -95,7 +107,7 @@ module ebc_partition #(
 
     ebc_part_key_buffer u_key_buffer (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(local_reset_n),
         .key_valid(key_valid),
         .key_data(key_data),
         .key_end(key_end),
@@ -126,7 +138,7 @@ module ebc_partition #(
 
     ebc_part_hash_probe u_hash_probe (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(local_reset_n),
         .issue_valid(issue_valid),
         .issue_tag(issue_tag),
         .issue_bucket(issue_bucket),
@@ -161,7 +173,7 @@ module ebc_partition #(
 
     ebc_part_read_port u_hash_read (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(local_reset_n),
         .sram_data(hash_rdata),
         .compare_valid(compare_valid),
         .compare_pattern(compare_pattern),
@@ -180,7 +192,7 @@ module ebc_partition #(
 
     ebc_part_list_fetch u_list_fetch (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(local_reset_n),
         .list_valid(list_valid),
         .list_pointer(list_pointer),
         .list_last(list_last),
@@ -223,7 +235,7 @@ module ebc_partition #(
 
     ebc_part_read_port u_bank_read0 (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(local_reset_n),
         .sram_data(bank_rdata0),
         .compare_valid(compare_valid),
         .compare_pattern(compare_pattern),
@@ -248,7 +260,7 @@ module ebc_partition #(
 
     ebc_part_read_port u_bank_read1 (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(local_reset_n),
         .sram_data(bank_rdata1),
         .compare_valid(compare_valid),
         .compare_pattern(compare_pattern),
@@ -273,7 +285,7 @@ module ebc_partition #(
 
     ebc_part_read_port u_bank_read2 (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(local_reset_n),
         .sram_data(bank_rdata2),
         .compare_valid(compare_valid),
         .compare_pattern(compare_pattern),
@@ -298,7 +310,7 @@ module ebc_partition #(
 
     ebc_part_read_port u_bank_read3 (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(local_reset_n),
         .sram_data(bank_rdata3),
         .compare_valid(compare_valid),
         .compare_pattern(compare_pattern),
@@ -318,7 +330,7 @@ module ebc_partition #(
         .EDGES(EDGES)
     ) u_scatter (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(local_reset_n),
         .bank_landing(bank_landing),
         .bank_word({bank_word3[62:0], bank_word2[62:0], bank_word1[62:0], bank_word0[62:0]}),
         .set_valid(set_valid),
@@ -334,7 +346,7 @@ module ebc_partition #(
         .EDGES(EDGES)
     ) u_vector (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(local_reset_n),
         .set_valid(set_valid),
         .set_row(set_row),
         .rd_en(rd_en),
