@@ -168,7 +168,7 @@ shift mode.
 Port              Dir    Width   Description
 ================  =====  ======  =====================================================
 ``clk``           in     1       clock
-``rst_n``         in     1       core reset, asserted and released synchronously to ``clk`` by the top
+``rst_n``         in     1       core reset, synchronous to ``clk`` and followed one edge later (see "Resets")
 ``key_valid``     in     1       a key for this partition
 ``key_data``      in     18      the key
 ``key_end``       in     1       frame end: no later key belongs to the frame
@@ -477,10 +477,12 @@ Resets
 
 ``rst_n`` and ``cfg_rst_n`` are asserted and released synchronously. Each is
 sampled on its own clock (``core_clk`` and ``cfg_clk``) by a two-stage
-synchronizer without an asynchronous clear, whose output clears the
-domain's registers. A register therefore changes only just after an edge of
-its own clock, in reset as in operation, and a reset of one domain alone never
-changes a register while the other domain samples it. The clock must run
+synchronizer without an asynchronous clear, whose output clears the top's
+registers of the domain. Each partition registers the core reset once more
+on its ``clk``, and that copy clears the partition's registers. A register
+therefore changes only just after an edge of its own clock, in reset as in
+operation, and a reset of one domain alone never changes a register while the
+other domain samples it. The clock must run
 while the reset is low, since a reset that no edge samples has no effect.
 ``trst_n`` is asserted asynchronously, as IEEE 1149.1 requires, and released
 through a two-stage synchronizer on ``tck``. The TAP reaches the core only
@@ -496,10 +498,23 @@ may be sampled at that edge or at the next one.
 Edge                                   Domain
 =====================================  ============================================================
 up to ``a + 1``                        works normally, and its ports can still accept a transfer
-just after ``a + 1``                   every register of the domain is cleared
+just after ``a + 1``                   the top's registers of the domain are cleared
+just after ``a + 2``                   in a core reset, the partitions' registers are cleared, all
+                                       but their port data registers, which have no reset
+                                       (*Specification*, section "Partition resets")
 ``a + 2`` to ``b + 2``                 no port of the domain accepts a transfer
-just after ``b + 1``                   the reset is released, and registers load again at ``b + 2``
+just after ``b + 1``                   the top's registers are released and load again at ``b + 2``
+just after ``b + 2``                   in a core reset, the partitions' registers are released and
+                                       load again at ``b + 3``
 =====================================  ============================================================
+
+At a partition's own ports, the registers are cleared just after the first
+``clk`` edge that samples ``rst_n`` low and released just after the first
+that samples it high. Inputs at every edge from the first of these to the
+second are lost, and the first transfer into a partition may come at the
+next edge. The top keeps every partition input idle until then, because its
+own registers first load at the edge where the partitions first sample
+``rst_n`` high.
 
 In core reset ``vox_ready``, ``dma_ready`` and ``blk_valid`` are 0, and in AXI
 reset ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
@@ -540,8 +555,8 @@ clock even when its first edge falls inside the synchronizer's setup window,
 so the domain is cleared. The BIST result crosses to ``tck`` as static data,
 so a BIST_STATUS capture within two ``tck`` cycles after the core enters reset
 may give, bit by bit, the result from before the reset or 0. In test mode the
-reset synchronizers are bypassed, so the reset ports act directly and
-asynchronously.
+reset synchronizers and the partitions' reset stages are bypassed, so the
+reset ports act directly and asynchronously.
 
 Scan
 ----

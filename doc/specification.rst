@@ -266,16 +266,61 @@ and the static BIST result.
 Partition resets
 ~~~~~~~~~~~~~~~~
 
-A partition's ``rst_n`` is the top's core reset. It clears every register
-of the partition but the five in the table below, and so every register
-that holds state or control: valid bits, the registers behind the SRAM
-enables and write strobes, pointers, counters, list contexts and their ages,
-the seed table, the set-port registers, the vector and the BIST fail flags.
+A partition registers its ``rst_n`` once on ``clk``, in a flop without a
+reset of its own (``reset_stage``), and that flop drives every clear pin of
+the partition. In test mode ``rst_n`` bypasses the flop and goes straight to
+the clears, as at the top's synchronizers, so that the tester drives them
+while the partition's clock is stopped between shifts.
 
-Because the clear-to-output arcs are timed, a clear that reaches an SRAM
-input through logic is a data path that starts at the far end of the reset
-tree. The registers below only carry data from a port into an SRAM, so they
-have no reset:
+The stage is there for timing. The clear-to-output arcs are timed, and a
+clear that reaches an SRAM input through logic is a data path. Fed straight
+from the port, such a path starts at the top's synchronizer, which is clocked
+at the insertion delay of the top's tree, and then crosses the top's
+test-mode multiplexer, the spine's buffers, the partition's port and the
+partition's own fanout tree before logic begins. That leaves too little of
+the 8.68 ns period for the logic into the SRAM's enable and address. From the
+local stage the path starts at a partition clock pin, clocked with the SRAMs
+it ends at, and only the partition's own tree lies ahead of the logic. The
+wire from the top becomes an ordinary input of the partition with the 40%
+port budget, and it ends at one D pin.
+
+The partition enters and leaves reset one ``clk`` edge after the top. With ``a`` and ``b`` the core edges of *Interfaces and
+registers*, section "Resets", the top's registers are cleared just after
+``a + 1`` and load again at ``b + 2``, and the partition's are cleared just
+after ``a + 2`` and load again at ``b + 3``. At edge ``b + 2`` the partition
+still ignores its inputs. The top sends nothing in that cycle, because every
+input that it drives into a partition comes from a register that the core
+reset clears, or is 0 while those registers hold their reset values
+(``key_valid`` and ``key_end`` are decoded from the input buffer's head).
+The first key, load word, read or BIST access can therefore reach a partition
+at edge ``b + 3`` at the earliest, and in practice much later:
+
+=============  ===================================================================
+Transfer       Earliest after a core reset
+=============  ===================================================================
+key            after a complete load session, since ``index_valid`` is cleared
+load word      after ``dma_ready`` rises at ``b + 2``, a null record and a header
+read           in the drain after a frame end, which also needs a loaded index
+BIST access    after a new TAP request crosses the two-stage start synchronizer
+=============  ===================================================================
+
+No change of the top is needed. On assertion the partition works one edge
+longer than the top. At edge ``a + 2`` it loads its registers once more,
+from inputs that the top has already cleared, and its SRAMs carry out any
+access that its registers held from edge ``a + 1``, such as a load write.
+What it drives at that edge falls on top registers that are in reset. The
+stage copies ``rst_n`` edge for edge, so the partition is held in reset for
+as many edges as the top, and one edge is all that it needs.
+
+The local reset clears every register of the partition but the stage itself
+and the five in the table below, and so every register that holds state or
+control: valid bits,
+the registers behind the SRAM enables and write strobes, pointers, counters,
+list contexts and their ages, the seed table, the set-port registers, the
+vector and the BIST fail flags.
+
+The registers below only carry data from a port into an SRAM, so they
+have no reset, and no clear path runs through them:
 
 =====================================  ======  =====================================  ========================================
 Register                               Bits    Carries                                Used only with
@@ -303,8 +348,8 @@ their own clears start. The seed table must also return to 0, as
 into the hash SRAM remain: from the hash probe's valid bits and the list
 contexts through the probe admission into the enable, and from the key
 buffer's read pointer and occupancy through the issue multiplexer into the
-address. These are control paths, so the reset tree must be fast enough to
-meet them.
+address. These are control paths. They start at the local stage, so the
+partition's reset tree and that logic must fit in one period.
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
