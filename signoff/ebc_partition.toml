@@ -44,11 +44,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops in the floorplan stage, and the chains are stitched after placement; the scan outputs are tied low until then"
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition has no clock gate or test mux, and its reset comes from the top's synchronizer, which test_mode bypasses at the top; the port is kept as the interface gives it"
-
 # The kit's extra rules take over an hour on a block of this size, and a
 # release of over 10,000 cells leaves them out as well
 [decks]
