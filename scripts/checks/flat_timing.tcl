@@ -9,10 +9,13 @@ set report $::env(CHECK_REPORT)
 # registers they clear feed the other domain, so those arcs are data paths.
 # This build of sta ignores a plain set of sta_preset_clr_arcs_enabled, so the
 # command behind the variable is called and its state read back. The clear
-# pins are collected first, while the search still stops at them.
+# pins are collected first, while the search still stops at them. Each
+# partition registers the core reset once more in its own reset stage, which
+# clears the partition's registers.
 set reset_outputs {}
-foreach sync {u_core_reset u_cfg_reset u_tap_reset} port {rst_n cfg_rst_n trst_n} {
-    set sources [concat [get_pins $sync.stage2*/Q] [get_ports $port]]
+foreach sync {u_core_reset u_cfg_reset u_tap_reset u_part*/reset_stage} port {rst_n cfg_rst_n trst_n rst_n} {
+    set stage [expr {[string match *reset_stage $sync] ? "$sync*/Q" : "$sync.stage2*/Q"}]
+    set sources [concat [get_pins $stage] [get_ports $port]]
     set clears [get_pins -quiet [get_fanout -from $sources -endpoints_only -flat] -filter "lib_pin_name == RESET_B || lib_pin_name == rst_n"]
     if {[llength $clears] == 0} { error "no register is cleared from $sync" }
     set cleared [get_cells -of_objects $clears]
