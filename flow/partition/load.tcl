@@ -39,4 +39,22 @@ proc read_partition_sdc {file} {
     if {[llength $misses]} {
         error "$file names [llength $misses] objects that do not exist"
     }
+    time_reset_clears
+}
+
+# Time the clear arcs of the reset stage
+# The core reset is asserted on a clock edge, so a clear that reaches an SRAM
+# pin through logic is a data path, which the flat timing check times. Repair
+# sees it here too. Paths that end at a register cleared by the same stage are
+# left out, as in that check, because the register is held in reset until the
+# release.
+proc time_reset_clears {} {
+    set clears [get_pins -quiet [get_fanout -from [get_pins reset_stage*/Q] -endpoints_only -flat] -filter "lib_pin_name == RESET_B"]
+    if {[llength $clears] == 0} { error "no register is cleared from reset_stage" }
+    set cleared [get_cells -of_objects $clears]
+    set inputs [get_pins -of_objects $cleared -filter "direction == input && lib_pin_name != RESET_B && lib_pin_name != CLK"]
+    set_false_path -through $clears -to $inputs
+    sta::set_preset_clr_arcs_enabled 1
+    if {![sta::preset_clr_arcs_enabled]} { error "the clear-to-output arcs could not be enabled" }
+    puts "reset_stage clears [llength $clears] registers, clear arcs timed"
 }
