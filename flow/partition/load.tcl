@@ -54,6 +54,12 @@ proc time_reset_clears {} {
     set cleared [get_cells -of_objects $clears]
     set inputs [get_pins -of_objects $cleared -filter "direction == input && lib_pin_name != RESET_B && lib_pin_name != CLK"]
     set_false_path -through $clears -to $inputs
+
+    # Leave out the test bypass of the reset stage
+    # Test mode passes rst_n straight to the clears, and the tester holds it
+    # released through shift and capture. test_mode itself is set before a
+    # test and held, and the sign-off sessions hold it low.
+    set_false_path -from [get_ports {rst_n test_mode}] -through $clears
     sta::set_preset_clr_arcs_enabled 1
     if {![sta::preset_clr_arcs_enabled]} { error "the clear-to-output arcs could not be enabled" }
     puts "reset_stage clears [llength $clears] registers, clear arcs timed"

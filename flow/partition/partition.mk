@@ -56,7 +56,7 @@ $(PART_BUILD)/3_pdn.digest: part-force $(PART_BUILD)/2_floorplan.odb
 	$(call part_digest,$(PART_BUILD)/2_floorplan.digest $(PART_FLOW)/load.tcl $(PART_FLOW)/pdn.tcl)
 
 $(PART_BUILD)/4_place.digest: part-force $(PART_BUILD)/3_pdn.odb
-	$(call part_digest,$(PART_BUILD)/3_pdn.digest $(PART_FLOW)/load.tcl flow/rc.tcl $(PART_FLOW)/place.tcl $(PART_FLOW)/checks.tcl $(PART_SDC))
+	$(call part_digest,$(PART_BUILD)/3_pdn.digest $(PART_FLOW)/load.tcl flow/rc.tcl $(PART_FLOW)/place.tcl $(PART_FLOW)/reset_tree.tcl $(PART_FLOW)/checks.tcl $(PART_SDC))
 
 $(PART_BUILD)/5_scan.digest: part-force $(PART_BUILD)/4_place.odb
 	$(call part_digest,$(PART_BUILD)/4_place.digest $(PART_FLOW)/load.tcl flow/rc.tcl $(PART_FLOW)/scan.tcl)

@@ -10,6 +10,10 @@ set_routing_layers -signal Metal2-Metal5
 # Spread the cells
 global_placement -density 0.60 -timing_driven -routability_driven -skip_io
 
+# Build the reset stage's tree on the placed clears
+source flow/partition/reset_tree.tcl
+build_reset_tree
+
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
