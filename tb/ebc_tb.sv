@@ -3294,10 +3294,10 @@ module ebc_tb;
                      window, expected));
   endtask
 
-  task automatic test_scan_capture();
+  // Where the top has no chains, STALLS counts the edges of its own clock group.
+  task automatic scan_capture_counter();
     logic [31:0] stalls_before;
     logic [31:0] stalls_after;
-    start_run();
     load_own_index(24, 4);
 
     // hold a drain so that vox_ready stays low
@@ -3335,6 +3335,238 @@ module ebc_tb;
     wait_drains(4000);
     run_frames(1, 20);
     note("the drain held through test mode matches, and a frame after it");
+  endtask
+
+  // The top's own chains at scan_out[7:0], chains 2q and 2q + 1 on phase q, exist only in the stitched
+  // netlist. Filled with alternating bits, a chain toggles its scan_out at each of its shifts. After a
+  // capture or a reset its contents are unknown, so its toggles are judged again only after 260 shifts,
+  // more than the 256 flops that a chain may hold. At every other edge but the capture wrap it must hold.
+  localparam int CHAIN_FILL = 260;
+
+  bit         chain_watch = 1'b0;
+  bit         chain_shifting = 1'b0;
+  bit         chain_capture_due = 1'b0;
+  bit         chain_edge_scan_en = 1'b0;
+  bit         chain_edge_test_mode = 1'b0;
+  logic [1:0] chain_cycle_phase = '0;
+  logic [7:0] chain_last_out = '0;
+  int         chain_fill [8];
+  int         chain_toggles [8];
+  int         chain_mark [8];
+  int         chain_errors = 0;
+
+  // Every edge against the phase gate table of the interface specification, judged a quarter period
+  // after it so that the counts are complete before the tasks read them at the falling edge. The edge
+  // ends the cycle whose scan_phase was seen at the last evaluation.
+  always @(posedge core_clk) begin
+    bit new_shifting;
+    chain_edge_scan_en = scan_en;
+    chain_edge_test_mode = test_mode;
+    #(period_ns / 4.0);
+    for (int chain = 0; chain < 8; chain++) begin
+      bit shift;
+      bit capture;
+      bit toggled;
+      shift = chain_shifting && chain_cycle_phase == 2'(chain / 2);
+      capture = chain_capture_due && chain_cycle_phase == 2'd3;
+      toggled = scan_out[chain] !== chain_last_out[chain];
+      if (chain_watch) begin
+        if (toggled)
+          chain_toggles[chain]++;
+        if (capture) begin
+          chain_fill[chain] = 0;
+        end else if (shift) begin
+          if (chain_fill[chain] >= CHAIN_FILL && !toggled)
+            chain_fail($sformatf("chain %0d held scan_out at its shift %0d after a full load", chain, chain_fill[chain] + 1));
+          chain_fill[chain]++;
+          scan_in[chain] = ~scan_in[chain];
+        end else if (toggled) begin
+          chain_fail($sformatf("chain %0d (phase %0d) changed scan_out at the edge ending a cycle of phase %0d, which neither shifts it nor captures",
+                               chain, chain / 2, chain_cycle_phase));
+        end
+      end
+    end
+    chain_last_out = scan_out[7:0];
+
+    // scan_en sampled at the wrap
+    if (core_in_reset) begin
+      chain_shifting = 1'b0;
+      chain_capture_due = 1'b0;
+    end else if (chain_cycle_phase == 2'd3) begin
+      new_shifting = chain_edge_test_mode && chain_edge_scan_en;
+      chain_capture_due = chain_shifting && !new_shifting;
+      chain_shifting = new_shifting;
+    end
+    if (chain_watch && scan_phase !== chain_cycle_phase + 2'd1)
+      fail($sformatf("scan_phase went from %0d to %0d in test mode", chain_cycle_phase, scan_phase));
+    chain_cycle_phase = scan_phase;
+  end
+
+  function automatic void chain_fail(string message);
+    chain_errors++;
+    if (chain_errors <= 8)
+      fail(message);
+  endfunction
+
+  function automatic void mark_toggles();
+    for (int chain = 0; chain < 8; chain++)
+      chain_mark[chain] = chain_toggles[chain];
+  endfunction
+
+  // toggles of every chain since the last mark, judged only where every chain was full
+  function automatic void expect_toggles(string window, int expected, bit judged);
+    string counts;
+    counts = "";
+    for (int chain = 0; chain < 8; chain++) begin
+      int seen;
+      seen = chain_toggles[chain] - chain_mark[chain];
+      counts = {counts, $sformatf(" %0d", seen)};
+      if (judged && seen != expected)
+        fail($sformatf("%s: chain %0d toggled %0d times, expected %0d", window, chain, seen, expected));
+    end
+    if (judged)
+      note($sformatf("%s: scan_out[7:0] toggles%s, %0d each expected", window, counts, expected));
+    else
+      note($sformatf("%s: scan_out[7:0] toggles%s, not judged", window, counts));
+    mark_toggles();
+  endfunction
+
+  // One load of fill + L shifts and its capture, entered just after its wrap W0 and left just after
+  // W(fill + L + 1). scan_en falls in the given phase of the last shift period. With unload set it rises
+  // again before the capture wrap, which is then also the W0 of the next load.
+  task automatic chain_load(int fill, int shifts, int drop_phase, bit unload, string what);
+    bit full;
+    for (int period = 0; period < fill; period++)
+      wait_phase(2'd0);
+    mark_toggles();
+    full = 1'b1;
+    for (int chain = 0; chain < 8; chain++)
+      if (chain_fill[chain] < CHAIN_FILL)
+        full = 1'b0;
+    for (int period = 1; period < shifts; period++)
+      wait_phase(2'd0);
+    if (drop_phase > 0)
+      wait_phase(2'(drop_phase));
+    scan_en = 1'b0;
+    wait_phase(2'd0);
+    expect_toggles($sformatf("%s, its last %0d shifts", what, shifts), shifts, full);
+    if (unload) begin
+      wait_phase(2'd1);
+      scan_en = 1'b1;
+    end
+    wait_phase(2'd3);
+    expect_toggles($sformatf("%s, the three edges after its last shift", what), 0, 1'b1);
+    wait_phase(2'd0);
+    expect_toggles($sformatf("%s, the capture wrap", what), 0, 1'b0);
+  endtask
+
+  // a test mode session on the chains: a full load ending in L judged shifts, then a second load at once or after idle wraps
+  task automatic chain_window(int shifts, int drop_phase, int low_periods, int second_shifts, bit unload, string what);
+    wait_phase(2'd0);
+    scan_en = 1'b1;
+    wait_phase(2'd0);
+    expect_toggles($sformatf("%s, idle wraps before it", what), 0, 1'b1);
+    chain_load(CHAIN_FILL, shifts, drop_phase, unload && second_shifts > 0, what);
+
+    if (second_shifts > 0) begin
+      if (!unload) begin
+        for (int period = 0; period < low_periods; period++)
+          wait_phase(2'd0);
+        wait_phase(2'd1);
+        scan_en = 1'b1;
+        wait_phase(2'd0);
+        expect_toggles($sformatf("%s, idle wraps to the second load", what), 0, 1'b1);
+      end
+      chain_load(0, second_shifts, 1, 1'b0, {what, ", second load"});
+    end
+
+    // held after the capture while scan_en stays low
+    for (int period = 0; period < low_periods; period++)
+      wait_phase(2'd0);
+    wait_phase(2'd2);
+    expect_toggles($sformatf("%s, scan_en low after the capture", what), 0, 1'b1);
+  endtask
+
+  // test mode entered as the tester does, with rst_n pulsed while test_mode is high
+  task automatic enter_test_mode();
+    @(negedge core_clk);
+    judge = 1'b0;
+    scan_in = '0;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    core_cycles(2);
+    rst_n = 1'b0;
+    core_cycles(4);
+    rst_n = 1'b1;
+    core_cycles(8);
+    for (int chain = 0; chain < 8; chain++)
+      chain_fill[chain] = 0;
+    mark_toggles();
+    chain_watch = 1'b1;
+  endtask
+
+  // The shifts leave the stitched netlist in an arbitrary state, so rst_n clears it while test mode
+  // still passes the port straight to the clear pins, before any output is judged again.
+  task automatic leave_test_mode();
+    chain_watch = 1'b0;
+    @(negedge core_clk);
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    core_cycles(2);
+    test_mode = 1'b0;
+    core_cycles(4);
+    reset_all(1'b0);
+    core_cycles(8);
+    read_id();
+  endtask
+
+  task automatic test_scan_capture();
+    int filled_toggles;
+    start_run();
+
+    // 250 shifts of alternating bits show whether the top's chains exist
+    enter_test_mode();
+    wait_phase(2'd0);
+    scan_en = 1'b1;
+    wait_phase(2'd0);
+    for (int period = 0; period < 250; period++)
+      wait_phase(2'd0);
+    filled_toggles = 0;
+    for (int chain = 0; chain < 8; chain++)
+      filled_toggles += chain_toggles[chain];
+    if (filled_toggles == 0) begin
+      note("scan_out[7:0] never toggled in 250 shifts, so the top has no chains; counting the STALLS counter's clock group instead");
+      leave_test_mode();
+      scan_capture_counter();
+      return;
+    end
+
+    // the top's chains, a pair on each phase
+    note($sformatf("scan_out[7:0] toggled %0d times in 250 shifts, so the top has chains; judging them edge by edge", filled_toggles));
+    chain_load(CHAIN_FILL - 250, 4, 1, 1'b0, "4 shifts after a full load, scan_en dropped in phase 1");
+    for (int period = 0; period < 2; period++)
+      wait_phase(2'd0);
+    wait_phase(2'd2);
+    expect_toggles("4 shifts after a full load, scan_en low after the capture", 0, 1'b1);
+    chain_window(5, 0, 3, 0, 1'b0, "5 shifts, scan_en dropped in phase 0");
+    chain_window(5, 2, 1, 0, 1'b0, "5 shifts, scan_en dropped in phase 2");
+    chain_window(6, 3, 2, 0, 1'b0, "6 shifts, scan_en dropped in phase 3 before the wrap");
+    chain_window(1, 1, 1, 0, 1'b0, "1 shift");
+    chain_window(3, 1, 2, 2, 1'b0, "3 shifts and idle wraps");
+    chain_window(3, 0, 1, 2, 1'b1, "3 shifts and an unload");
+
+    // scan_en high and low again between two wraps is never sampled
+    for (int period = 0; period < 3; period++) begin
+      wait_phase(2'd1);
+      scan_en = 1'b1;
+      wait_phase(2'd2);
+      scan_en = 1'b0;
+    end
+    wait_phase(2'd2);
+    expect_toggles("scan_en high only in phases 1 and 2 of three periods", 0, 1'b1);
+    note("not judged on the chains: the capture pulse itself, since what a flop captures is not known here");
+    leave_test_mode();
+    expect_reg(REG_STATUS, 32'h0000_033F, 32'h0000_0001, "STATUS after leaving test mode");
   endtask
 
   // Resets of one domain alone, a tenth of a nanosecond before an edge of the other domain's clock.
