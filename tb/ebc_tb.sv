@@ -3564,6 +3564,8 @@ module ebc_tb;
     end
     wait_phase(2'd2);
     expect_toggles("scan_en high only in phases 1 and 2 of three periods", 0, 1'b1);
+    if (chain_errors > 8)
+      fail($sformatf("%0d wrong chain edges in all", chain_errors));
     note("not judged on the chains: the capture pulse itself, since what a flop captures is not known here");
     leave_test_mode();
     expect_reg(REG_STATUS, 32'h0000_033F, 32'h0000_0001, "STATUS after leaving test mode");
