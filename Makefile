@@ -5,7 +5,7 @@ export TMPDIR ?= /tmp
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci bench mutants bist-faults early signoff part-signoff top-signoff clean
+.PHONY: all ci bench mutants probe-runs bist-faults early signoff part-signoff top-signoff clean
 
 all: part-place top-place
 
@@ -22,6 +22,10 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/ebc_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/mutants
 
+# Bench runs with the clock and reset probes bound into the RTL
+probe-runs:
+	sh tb/checks/probe_runs.sh
+
 # Memory BIST fault injection
 bist-faults:
 	sh scripts/bist_faults.sh
@@ -30,7 +34,7 @@ bist-faults:
 early: part-early top-early
 
 # Continuous integration: every step runs, the summary counts them
-CI_STEPS := cases-check model-test mutants bist-faults part-place part-check part-early top-early
+CI_STEPS := cases-check model-test mutants probe-runs bist-faults part-place part-check part-early top-early
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
