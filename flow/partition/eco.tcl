@@ -1,7 +1,6 @@
 # Partition repair on the routed wires
 
 source flow/partition/load.tcl
-source flow/partition/extract.tcl
 read_db $build/8_route.odb
 set ::clock_tree_built 1
 read_partition_sdc flow/partition/ebc_partition.func.sdc
@@ -9,26 +8,54 @@ source flow/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
-# Time the routed wires as sign-off does
-extract_corners $build/9_eco_before
+# Read the routed wires' parasitics
+# eco_extract.tcl extracts them in a session of its own. Extraction rewrites
+# each net's wire in place, and the detailed router cannot read back such a
+# wire where it turns into the zero-extension end at an SRAM pin or a port
+# (DRT-1010), so this session never extracts.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/8_route.$corner.spef
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/9_eco_before_electrical.rpt
+check_antennas -report_file $build/9_eco_antenna_before.rpt
 
-# Record every cell's master and place
+# Record every cell's master
+remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set before [$inst getName] [[$inst getMaster] getName]
 }
-
-# Repair on the extracted wires
-# repair_design is not run here. A buffer that it adds drives a new net
-# without parasitics, and such nets reached 2.8 ns of slew at the SRAMs'
-# inputs once routed.
-remove_fillers
 global_route -start_incremental
+
+# Buffer each input port that reaches logic directly
+# The scan inputs were stitched after the ports were buffered, and the
+# repairs since may have taken a port buffer out, so every input is checked.
+set port_buffers 0
+foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set direct 0
+    foreach load [$net getITerms] {
+        if {![regexp {^sg13g2_(buf|dlygate)} [[[$load getInst] getMaster] getName]]} {
+            set direct 1
+        }
+    }
+    if {!$direct} continue
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {[$box yMin] / double($units) - 6.0}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list $x $y] \
+        -buffer_name input_eco
+    puts "eco: buffered input [$term getName]"
+    incr port_buffers
+}
+puts "eco: buffered $port_buffers inputs at their ports"
 
 # Buffer the SRAMs' slow inputs at their pins
 # The write data and BIST buses run from the loader to all five SRAMs, and
@@ -37,16 +64,21 @@ global_route -start_incremental
 # to 1.03 ns at the slow corner. A buffer just outside the pin edge leaves the
 # long wire on a buffer's input, whose limit is 2.51 ns, and a short net to
 # the SRAM that a new route does not change.
+# The clock pins are left to the tree. A buffer at bank 1's clock pin made its
+# clock 0.21 ns later at the fast corner than the flops' (0.97 against 0.77 ns),
+# and hold repair in this session could not see it, because the new net has no
+# parasitics.
 set slow_pins [dict create]
 foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"] {
+    set name [get_full_name $pin]
+    regexp {^(.*)/([^/]+)$} $name -> macro_name pin_name
+    set net [[[$block findInst $macro_name] findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew > 0.4} {
-        set name [get_full_name $pin]
-        regexp {^(.*)/([^/]+)$} $name -> macro_name pin_name
         dict set slow_pins $name [list $macro_name $pin_name $pin]
     }
 }
-set units [$block getDbUnitsPerMicron]
 set buffered 0
 foreach {key names} $slow_pins {
     lassign $names macro_name pin_name sta_pin
@@ -61,60 +93,132 @@ foreach {key names} $slow_pins {
 }
 puts "eco: buffered $buffered SRAM inputs over 0.4 ns of slew"
 
-# Repair setup and hold
-repair_timing -setup -skip_last_gasp -repair_tns 100
-# The hold margin covers the change that routing every net again brings: with
-# 0.05 ns, hold at the SRAMs' data inputs read -0.10 ns after the new route.
-repair_timing -hold -hold_margin 0.15
-detailed_placement
+# Size up the drivers of the other slew and capacitance misses
+# A larger driver keeps the routed wire as it is.
+tee -quiet -variable electrical {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
+set sized {}
+foreach {line pin_name} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $electrical] {
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal]} continue
+        set driver [$pin getInst]
+        if {[$driver getName] in $sized} continue
+        if {![regexp {^(sg13g2_\w+)_(\d+)$} [[$driver getMaster] getName] -> base size]} continue
+        foreach larger {2 4 8 16} {
+            set master [[ord::get_db] findMaster ${base}_$larger]
+            if {$larger > $size && $master ne "NULL"} {
+                puts "eco: [$driver getName] from ${base}_$size to ${base}_$larger for $pin_name"
+                $driver swapMaster $master
+                lappend sized [$driver getName]
+                break
+            }
+        }
+    }
+}
+puts "eco: sized up [llength $sized] drivers"
 
-# Count the cells that the repair added, resized or moved
-set changed 0
+# Repair setup by sizing only
+# A buffer that repair adds drives a new net that has no parasitics, which
+# hides its wire until sign-off, so setup is repaired by sizing and pin swaps.
+repair_timing -setup -sequence "sizeup,swap" -skip_last_gasp -repair_tns 100
+
+# Delay each hold endpoint beside its pin
+# repair_timing -hold puts its buffer at the driver, which leaves the long
+# routed wire on a delay cell's output and times it with no parasitics (hold
+# buffers driving 364 fF at sign-off). A delay cell beside the endpoint drives
+# a net of a few microns instead, and the long wire keeps its extraction.
+set hold_margin 0.1
+set hold_added 0
+for {set round 1} {$round <= 3} {incr round} {
+    set endpoints {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                          -group_path_count 10000 -endpoint_path_count 1] {
+        set pin [get_property $path_end endpoint]
+        lappend endpoints [list $pin [get_full_name $pin] [get_property $path_end slack]]
+    }
+    set inserted 0
+    foreach endpoint $endpoints {
+        lassign $endpoint pin pin_name slack
+        if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name] || $term_name eq "RESET_B"} {
+            puts [format "eco: hold at %s left, %.3f ns" $pin_name $slack]
+            continue
+        }
+        set missing [expr {$hold_margin - $slack}]
+        if {$missing < 0.08} {
+            set cell sg13g2_dlygate4sd1_1
+        } elseif {$missing < 0.16} {
+            set cell sg13g2_dlygate4sd2_1
+        } else {
+            set cell sg13g2_dlygate4sd3_1
+        }
+        set inst [$block findInst $inst_name]
+        lassign [[$inst findITerm $term_name] getAvgXY] found x y
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 6 * $units : [$box yMin] - 6 * $units}]
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pin \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name hold
+        incr inserted
+    }
+    puts "eco: hold round $round added $inserted delay cells"
+    incr hold_added $inserted
+    if {!$inserted} break
+}
+puts "eco: $hold_added delay cells for hold"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Legalize the new and resized cells only
+# Every other cell is held, so that no routed wire loses its pin.
+set changed_insts {}
+set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-        incr changed
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed_insts $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
     }
 }
-puts "eco: $changed cells added, resized or moved"
-global_route -end_incremental
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
-# Route every signal net again
-# Rerouting only the changed nets stopped the router on wires that it had
-# drawn to the SRAMs' off-grid pins (DRT-1010) and on pins of unchanged cells
-# beside moved ones (DRT-1231), so every signal wire is rebuilt from a fresh
-# global route.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+# Take the wires off every net of a changed cell
+set rerouted 0
+foreach inst $changed_insts {
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
     }
 }
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 50 -congestion_report_file $build/9_eco_congestion.rpt -verbose
-repair_antennas -iterations 5 -ratio_margin 10
+puts "eco: [llength $changed_insts] cells added or resized, wires taken off $rerouted nets"
+global_route -end_incremental -congestion_report_file $build/9_eco_congestion.rpt
 
-# Fill the rows again and route
+# Fill the rows again and route the changed nets
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-check_placement -verbose
-set_thread_count 6
 detailed_route -output_drc $build/9_eco_drc.rpt -verbose 1
 
-# Repair the antennas that the detailed route left, and route again
-# The global route's repair sees only its own guides, so a few long nets
-# break the rule once routed in detail.
-check_antennas -report_file $build/9_eco_antenna_first.rpt
-remove_fillers
-set repaired [repair_antennas -iterations 3 -ratio_margin 10]
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-if {$repaired} {
+# Put a diode beside each gate that still breaks the antenna rule
+# Each round adds diodes only, so the other nets keep their wires.
+for {set round 1} {$round <= 3} {incr round} {
+    check_antennas -report_file $build/9_eco_antenna_$round.rpt
+    if {[ant::antenna_violation_count] == 0} break
+    remove_fillers
+    repair_antennas -iterations 1 -ratio_margin 20
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
     detailed_route -output_drc $build/9_eco_drc.rpt -verbose 1
 }
 check_antennas -report_file $build/9_eco_antenna.rpt

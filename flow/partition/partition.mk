@@ -70,8 +70,11 @@ $(PART_BUILD)/7_grt.digest: part-force $(PART_BUILD)/6_cts.odb
 $(PART_BUILD)/8_route.digest: part-force $(PART_BUILD)/7_grt.odb
 	$(call part_digest,$(PART_BUILD)/7_grt.digest $(PART_FLOW)/load.tcl $(PART_FLOW)/route.tcl)
 
-$(PART_BUILD)/9_eco.digest: part-force $(PART_BUILD)/8_route.odb
-	$(call part_digest,$(PART_BUILD)/8_route.digest $(PART_FLOW)/load.tcl flow/rc.tcl $(PART_FLOW)/extract.tcl $(PART_FLOW)/eco.tcl)
+$(PART_BUILD)/8_extract.digest: part-force $(PART_BUILD)/8_route.odb
+	$(call part_digest,$(PART_BUILD)/8_route.digest $(PART_FLOW)/load.tcl $(PART_FLOW)/extract.tcl $(PART_FLOW)/eco_extract.tcl)
+
+$(PART_BUILD)/9_eco.digest: part-force $(PART_BUILD)/8_route.slow.spef
+	$(call part_digest,$(PART_BUILD)/8_extract.digest $(PART_FLOW)/load.tcl flow/rc.tcl $(PART_FLOW)/eco.tcl)
 
 $(PART_BUILD)/6_final.digest: part-force $(PART_BUILD)/9_eco.odb
 	$(call part_digest,$(PART_BUILD)/9_eco.digest $(PART_FLOW)/load.tcl $(PART_FLOW)/extract.tcl $(PART_FLOW)/final.tcl)
@@ -113,6 +116,11 @@ $(PART_BUILD)/7_grt.odb: $(PART_BUILD)/7_grt.digest
 $(PART_BUILD)/8_route.odb: $(PART_BUILD)/8_route.digest
 	rm -f $@
 	$(call part_stage,8_route,openroad -no_init -exit -threads $(PART_ROUTE_THREADS) $(PART_FLOW)/route.tcl)
+
+# Extract the routed wires in a session of their own, for the repair stage
+$(PART_BUILD)/8_route.slow.spef: $(PART_BUILD)/8_extract.digest
+	rm -f $@
+	$(call part_stage,8_extract,$(PART_OPENROAD) $(PART_FLOW)/eco_extract.tcl)
 
 $(PART_BUILD)/9_eco.odb: $(PART_BUILD)/9_eco.digest
 	rm -f $@
