@@ -75,6 +75,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $chain_file
 
+# Buffer each scan input at its port
+# The other inputs were buffered in placement, before the chains reached these
+# ports. The buffers are not set dont_touch, because hold repair in the tree
+# stage then stops on the port nets (RSZ-3009). The repair stage buffers any
+# input that has lost its buffer by then.
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set term [$block findBTerm "scan_in\[$chain\]"]
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {[$box yMin] / double($units) - 6.0}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [[$term getNet] getName] -location [list $x $y] \
+        -buffer_name scan_in_buffer
+    set buffer [[lindex [[$term getNet] getITerms] 0] getInst]
+    puts "scan: [$term getName] buffered by [$buffer getName]"
+}
+
 # Buffer the new scan wires
 estimate_parasitics -placement
 repair_design
