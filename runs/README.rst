@@ -44,6 +44,7 @@ Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overf
 ``signoff_1`` (partition)  make signoff    +0.012    0.000      -0.004     0            0      OPEN, 25 passed
 ``signoff_1`` (top)        make signoff    -0.309    -0.536     -0.090     0            0      FAIL on a stale row only
 ``top_route_4``            partial run     -0.004    -0.004     met        0            8      router count; skew 0.730 ns
+``part_route_5``           partial run     +0.215    0.000      +0.062     --           0      1,260,897 um2, 54%
 =========================  ==============  ========  =========  =========  ===========  =====  ======================
 
 Areas of the partition include its five SRAMs (750,512 um2). The top's area
