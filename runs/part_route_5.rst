@@ -34,7 +34,7 @@ The router's wire reader in this OpenROAD release (26Q2) does not end a path
 segment at a turn whose next point carries an extension, so it pairs the start
 of the Metal2 jog with the end of the vertical wire and reports the pair as
 diagonal. Two trial sessions on ``8_route.odb`` showed it: with extraction
-first, the router's first iteration stopped on 13 nets with DRT-1010 (net27
+first, the router's first iteration stopped with DRT-1010 on 20 nets (net27
 the first); without it, the same route ran past half of its first iteration
 with no error. The cause is in OpenROAD, not in the pin access, the port
 wires or the guides.
@@ -118,8 +118,8 @@ on its pending row, which now has nothing under it::
 
 The least hold is now on the ``key_data[17]`` input at the fast corner. The
 least hold at an SRAM pin in sign-off's report is 0.098 ns (bank 2), and the
-largest load is 291 fF on ``u_bank_sram0/hold5593``, a hold buffer from the
-tree stage, under the 300 fF limit. Routing passed with no open, short or
+largest load is 291 fF on ``u_bank_sram0/hold5593``, a hold buffer placed
+before routing, under the 300 fF limit. Routing passed with no open, short or
 rule violation.
 
 Results
