@@ -246,9 +246,16 @@ foreach name $clock_ports {
 # or nearest the channel when it joins only the top's cells. Placed in name
 # order, partition 0's scan outputs reached ports over partition 1, and their
 # wires ran east along the south edge (1,580 overflows at global route).
+# These ports also keep 300 um from the south channel. Repair put buffers
+# of ports within about 200 um of it into the channel's rows, and such a net
+# has to reach the channel through the spine. With 100 um, the repair
+# stage's last route ran scan_in[2] and scan_in[3] across partitions 1 and 0
+# instead (18 shorts). Buffers of four ports 300 to 380 um away still landed
+# in the channel, and their nets were routed through the spine.
+set south_clearance 300.0
 set channel_x [expr {$part_w + $channel / 2.0}]
-set free_tracks [concat [clear_tracks 20.0 [expr {$part_w - $channel_clearance}]] \
-                        [clear_tracks [expr {$east_x + $channel_clearance}] [expr {$die_w - 20.0}]]]
+set free_tracks [concat [clear_tracks 20.0 [expr {$part_w - $south_clearance}]] \
+                        [clear_tracks [expr {$east_x + $south_clearance}] [expr {$die_w - 20.0}]]]
 set wanted {}
 foreach name [concat $tap_ports $scan_ports] {
     set total 0.0
@@ -289,6 +296,61 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "floorplan: [llength [$block getBTerms]] ports placed"
+
+# Block TopMetal1 over the partitions except for the port tracks
+# Each north or south port's wire runs straight over a partition in a slot
+# of its own. Between the slots and the partition's supply straps the layer
+# is obstructed, so that neither router can step a wire sideways across the
+# straps or another port's wire. The straps themselves are partition pins,
+# which both routers see. A slot spans the port's whole gcell column and at
+# least the spacing beside its wire: slots one wire wide left the global
+# router no track in the column, and 6,503 Metal5 overflows sent the ports
+# sideways over the partitions.
+set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+set slot_half [expr {round(($tm1_width / 2.0 + $tm1_spacing) * $dbu)}]
+set column [expr {round($gcell * $dbu)}]
+set margin [expr {round(0.1 * $dbu)}]
+set slot_count 0
+set obstruction_count 0
+foreach name $partitions {
+    set box [[$block findInst $name] getBBox]
+    set open {}
+    foreach strap $straps {
+        lassign $strap x0 x1
+        set x0 [expr {round($x0 * $dbu)}]
+        set x1 [expr {round($x1 * $dbu)}]
+        if {$x1 > [$box xMin] && $x0 < [$box xMax]} { lappend open [list $x0 $x1] }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach shape [$pin getBoxes] {
+                if {[$shape getTechLayer] ne $top_metal1} continue
+                set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                    set left [expr {($x / $column) * $column}]
+                    lappend open [list [expr {min($left - $margin, $x - $slot_half)}] \
+                                       [expr {max($left + $column + $margin, $x + $slot_half)}]]
+                    incr slot_count
+                }
+            }
+        }
+    }
+    set x [$box xMin]
+    foreach span [lsort -integer -index 0 $open] {
+        lassign $span x0 x1
+        if {$x0 > $x} {
+            odb::dbObstruction_create $block $top_metal1 $x [$box yMin] $x0 [$box yMax]
+            incr obstruction_count
+        }
+        set x [expr {max($x, $x1)}]
+    }
+    if {$x < [$box xMax]} {
+        odb::dbObstruction_create $block $top_metal1 $x [$box yMin] [$box xMax] [$box yMax]
+        incr obstruction_count
+    }
+}
+puts "floorplan: $slot_count TopMetal1 port slots, $obstruction_count TopMetal1 obstructions over the partitions"
 
 # Replace the phase flops by scan flops
 # Only the flops behind the four group gates and the AXI domain are replaced,

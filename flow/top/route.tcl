@@ -2,7 +2,6 @@
 
 source flow/top/load.tcl
 read_db $build/7_grt.odb
-set_thread_count 8
 
 # Route
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
