@@ -568,9 +568,12 @@ area                                       9.53 mm2
 =============  ==========================  ==========
 
 The north and south ports are 1,170 um from the spine. Their wires run on
-TopMetal1 over the partitions, through the gaps between the partitions'
-TopMetal1 straps. The top routes signals up to TopMetal1, and TopMetal2
-carries power only. The pin sides of the top are listed in *Integration
+TopMetal1 over the partitions, each in a slot of its own between the
+partitions' TopMetal1 straps, one global-route cell (7.2 um) wide. The top
+blocks TopMetal1 over every partition outside these slots, so that no router
+can move a wire sideways across the partition's straps or the other ports'
+wires. South ports keep 300 um from the channel between the partitions. The
+top routes signals up to TopMetal1, and TopMetal2 carries power only. The pin sides of the top are listed in *Integration
 notes*, section "Pin sides".
 
 Power
@@ -578,7 +581,10 @@ Power
 
 TopMetal2 horizontal straps at the top join the partitions' TopMetal1 pins
 and the spine's grid, and the chip's TopMetal2 straps drop onto them at six
-taps per rail.
+taps per rail. The spine's TopMetal1 straps continue every partition strap,
+so they come in two sets on the partitions' 120 um pitch, one from the west
+partitions and one from the east partitions, which start 1,981.44 um over.
+A narrow pair 30 um east of each strap feeds the spine's rows between them.
 
 The static drop is limited to 2% per rail at 1.25 times the power of the
 sustained workload, and at 1.25 times the power of all chains shifting
