@@ -222,6 +222,32 @@ before these fixes (commit ``cbd272b``) and pass after them, as
        kinds on even and odd bits, above and below, on even and odd rows:
        31 of 31 are caught, where four escaped before. The bench prints
        ``FIGURE bist_cycles`` (9,755 at the ports).
+   * - R16
+     - high
+     - With the clear-to-output arcs timed, the core reset's assertion
+       reached the hash SRAM's address pins through the partitions' cleared
+       key registers: flat setup -6.350 ns in func at the slow corner on
+       5,211 endpoints (``signoff_1``). The path spent 6.6 ns of the period
+       in the reset wiring, from the top's synchronizer through the spine to
+       each partition's clear pins, before any logic.
+     - Registers that only carry port data into an SRAM have no reset, since
+       each access is stopped by its reset enable. Each partition registers
+       ``rst_n`` once in its own reset stage, which drives every clear pin,
+       with the test bypass of the top's synchronizers. The partition flow
+       builds the stage's tree by placement and times the clear arcs in
+       every repair.
+     - ``make check-flat-timing``; the probes of ``make probe-runs`` hold the
+       reset pulse length that its clear-path exception rests on.
+   * - R17
+     - medium
+     - ``axi_awvalid`` reached ``axi_wready`` through logic only, so one path
+       spent both sides' 7.8 ns port budgets in a ``cfg_clk`` period (output
+       setup -0.004 ns in ``top_route_4``).
+     - The AXI4-Lite readies and responses come from registers, and the slave
+       reads the core through an unreset copy on ``core_clk``, so no clear
+       path crosses into ``cfg_clk``.
+     - ``make check-port-paths`` (fails on the earlier RTL with four pairs),
+       bench run ``+test=axi`` and sign-off's output setup.
 
 These budgets were also recomputed and found sound: the eight-entry credit
 loop against a round trip of about five cycles, the drain of 48 and 64 beats
