@@ -10,6 +10,20 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# Find an instance by the timer's name
+# The database keeps the netlist's escapes, as in read_data\[20\], where the
+# timer's names have none.
+proc find_db_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [regsub -all {[][]} $name {\\&}]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name in the database"
+    }
+    return $inst
+}
+
 # Read the routed wires' parasitics
 # eco_extract.tcl extracts them in a session of its own. Extraction rewrites
 # each net's wire in place, and the detailed router cannot read back such a
@@ -72,7 +86,7 @@ set slow_pins [dict create]
 foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"] {
     set name [get_full_name $pin]
     regexp {^(.*)/([^/]+)$} $name -> macro_name pin_name
-    set net [[[$block findInst $macro_name] findITerm $pin_name] getNet]
+    set net [[[find_db_inst $macro_name] findITerm $pin_name] getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew > 0.4} {
@@ -82,7 +96,7 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "di
 set buffered 0
 foreach {key names} $slow_pins {
     lassign $names macro_name pin_name sta_pin
-    set macro [$block findInst $macro_name]
+    set macro [find_db_inst $macro_name]
     set pin [$macro findITerm $pin_name]
     lassign [$pin getAvgXY] found x y
     set box [$macro getBBox]
@@ -99,7 +113,7 @@ tee -quiet -variable electrical {report_check_types -max_slew -max_capacitance -
 set sized {}
 foreach {line pin_name} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $electrical] {
     regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
-    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    set net [[[find_db_inst $inst_name] findITerm $term_name] getNet]
     foreach pin [$net getITerms] {
         if {![$pin isOutputSignal]} continue
         set driver [$pin getInst]
@@ -152,7 +166,7 @@ for {set round 1} {$round <= 3} {incr round} {
         } else {
             set cell sg13g2_dlygate4sd3_1
         }
-        set inst [$block findInst $inst_name]
+        set inst [find_db_inst $inst_name]
         lassign [[$inst findITerm $term_name] getAvgXY] found x y
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
