@@ -162,12 +162,32 @@ for the same stage of ``part_route_4``, at 1,257,582 um2 against 1,257,499.
 The repair stage still buffers any input that reaches logic directly, so a
 port whose buffer a later repair takes out gets one again there.
 
+The same trial was then routed (``route.tcl`` at 5 threads), extracted and
+repaired. Before the repair its extraction read +0.163 ns of setup and
+-0.155 ns of hold. The repair first stopped on a flop named
+``u_bank_read3/read_data[20]$_DFF_PN0_``, whose database name keeps the
+netlist's escapes (``read_data\[20\]``). The stage now looks each instance
+up under both names. Run again, it found every scan input buffered, added 82
+SRAM input buffers and 114 delay cells and sized that flop (197 cells, 140
+nets). Its incremental route did not converge. After 64 iterations 20
+violations were left, all Metal5 shorts of one net against the supply
+straps::
+
+    violation type: Short
+        srcs: net:VSS net:net5631
+        bbox = (1770.6400, 464.2600) - (1770.8400, 466.0600) on Layer Metal5
+
+The first antenna round then found 54 nets. The run was stopped there, so
+this database has no final extraction or sign-off run. The repair has no step
+yet that takes the wires off a net that the route leaves shorted and routes
+it again, so this stays open.
+
 What was not run
 ----------------
 
-The repair runs used the existing routed database, so the new scan stage was
-taken to global routing only, not through detailed routing, repair and
-sign-off. The sign-off run
-covered lock, design, placement, parasitics, slack, electrical, antenna and
-routing only. DRC, LVS, the function groups and the power and drop checks
-were not run on this database.
+The signed database (``eco_2``) keeps the scan stage of ``part_route_4``, and
+the new scan stage has been taken through routing only in the trial above,
+whose repair did not route clean. The sign-off run covered lock, design,
+placement, parasitics, slack, electrical, antenna and routing only. DRC, LVS,
+the function groups and the power and drop checks were not run on either
+database.
