@@ -94,12 +94,13 @@ foreach {key names} $slow_pins {
 puts "eco: buffered $buffered SRAM inputs over 0.4 ns of slew"
 
 # Size up the drivers of the other slew and capacitance misses
-# A larger driver keeps the routed wire as it is.
+# A larger driver keeps the routed wire as it is. The database keeps the
+# brackets of bus names escaped, so names from the timer are escaped first.
 tee -quiet -variable electrical {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
 set sized {}
 foreach {line pin_name} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $electrical] {
     regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
-    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    set net [[[$block findInst [string map {[ \\[ ] \\]} $inst_name]] findITerm $term_name] getNet]
     foreach pin [$net getITerms] {
         if {![$pin isOutputSignal]} continue
         set driver [$pin getInst]
@@ -152,7 +153,7 @@ for {set round 1} {$round <= 3} {incr round} {
         } else {
             set cell sg13g2_dlygate4sd3_1
         }
-        set inst [$block findInst $inst_name]
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
         lassign [[$inst findITerm $term_name] getAvgXY] found x y
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
