@@ -8,22 +8,37 @@ source flow/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
-# Return the flop whose D input a synchronizer's first stage drives, or ""
-proc second_stage {inst} {
-    if {![string match *stage1* [$inst getName]]} {
-        return ""
+# Take the synchronizers' stages off the scan flops
+# The floorplan stage made every phase flop a scan flop, so the stages of
+# u_bist.u_start_sync and u_cfg_reset came with a scan mux on the shift
+# enable, and the crossing check reads that mux as logic between the two
+# stages. Each stage is made again as a plain flop under its own name, at the
+# same place, and stays off the chains. The other synchronizers are on the
+# free core_clk or on tck and were never replaced.
+set plain_master [[ord::get_db] findMaster sg13g2_dfrbpq_1]
+set unscanned {}
+foreach inst [$block getInsts] {
+    if {![regexp {\.stage[12]\$} [$inst getName]] || [$inst findITerm SCD] eq "NULL"} continue
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set nets {}
+    foreach pin {D CLK RESET_B Q} {
+        lappend nets $pin [[$inst findITerm $pin] getNet]
     }
-    set found ""
-    foreach pin [[[$inst findITerm Q] getNet] getITerms] {
-        if {[[$pin getMTerm] getName] eq "D" && [[$pin getInst] findITerm SCD] ne "NULL"} {
-            lappend found [$pin getInst]
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $plain_master $name]
+    $flop setOrient $orient
+    $flop setLocation {*}$location
+    $flop setPlacementStatus PLACED
+    foreach {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$flop findITerm $pin] connect $net
         }
     }
-    if {[llength $found] != 1} {
-        error "scan: [$inst getName] drives [llength $found] flops' D inputs, not one"
-    }
-    return [lindex $found 0]
+    lappend unscanned $name
 }
+puts "scan: [llength $unscanned] synchronizer stages made plain flops: [join $unscanned {, }]"
 
 # Collect the scan flops of each phase by their clock gate or mux
 foreach inst [$block getInsts] {
@@ -49,25 +64,6 @@ for {set phase 0} {$phase < 4} {incr phase} {
         set half [expr {[llength $flops] / 2}]
         set west [lrange $flops 0 [expr {$half - 1}]]
         set east [lrange $flops $half end]
-        # A synchronizer's two stages stay in one chain
-        foreach entry $west {
-            set second [second_stage [lindex $entry 0]]
-            if {$second eq ""} continue
-            set at [lsearch -exact -index 0 $east $second]
-            if {$at >= 0} {
-                lappend west [lindex $east $at]
-                set east [lreplace $east $at $at]
-            }
-        }
-        foreach entry $east {
-            set second [second_stage [lindex $entry 0]]
-            if {$second eq ""} continue
-            set at [lsearch -exact -index 0 $west $second]
-            if {$at >= 0} {
-                lappend east [lindex $west $at]
-                set west [lreplace $west $at $at]
-            }
-        }
         set chains($phase) [list $west $east]
     } else {
         error "scan: phase $phase has [llength $names] clock roots: $names"
@@ -87,31 +83,20 @@ proc order_chain {flops} {
         lappend order {*}[lsort -integer $direction -index 2 $group]
         incr column
     }
-    # Put each synchronizer's second stage right after its first, so that
-    # the first stage's output reaches no flop but the second, in the chain
-    # as in function. With the chain's next flop on it, the crossing check
-    # found a first stage feeding two flops.
-    foreach entry $order {
-        set second [second_stage [lindex $entry 0]]
-        if {$second eq ""} continue
-        set at [lsearch -exact -index 0 $order $second]
-        if {$at < 0} {
-            error "scan: [[lindex $entry 0] getName] has its second stage [$second getName] in another chain"
-        }
-        set moved [lindex $order $at]
-        set order [lreplace $order $at $at]
-        set first [lsearch -exact -index 0 $order [lindex $entry 0]]
-        set order [linsert $order [expr {$first + 1}] $moved]
-    }
-    # Keep a synchronizer's first stage off the chain's end, because its
-    # output would then reach scan_out straight from a crossing.
-    set last [lindex $order end]
-    if {[string match *stage1* [[lindex $last 0] getName]]} {
-        set order [linsert [lrange $order 0 end-1] end-1 $last]
-    }
     return $order
 }
 
+# Return the net that a chain starts from: the output of the scan_in port's
+# edge buffer, so that the chain keeps the buffer that placement put under
+# the port
+proc scan_in_net {port} {
+    set net [$port getNet]
+    set loads [lmap pin [$net getITerms] {$pin getInst}]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+        error "scan: [$port getName] reaches [llength $loads] cells, not one edge buffer"
+    }
+    return [[[lindex $loads 0] findITerm X] getNet]
+}
 
 # Return the cell that drives a port
 proc scan_out_driver {port} {
@@ -134,7 +119,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {[llength $members] > 256} {
         error "scan: chain $chain holds [llength $members] flops, over 256"
     }
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous [scan_in_net [$block findBTerm "scan_in\[$chain\]"]]
     foreach entry $members {
         set data [[lindex $entry 0] findITerm SCD]
         $data disconnect
@@ -142,9 +127,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set previous [[[lindex $entry 0] findITerm Q] getNet]
     }
     set last [lindex $members end 0]
-    if {[string match *stage1* [$last getName]]} {
-        error "scan: chain $chain ends on the synchronizer stage [$last getName]"
-    }
 
     set port [$block findBTerm "scan_out\[$chain\]"]
     set driver [scan_out_driver $port]
