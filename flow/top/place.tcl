@@ -66,13 +66,17 @@ foreach part [$block getInsts] {
 }
 puts "place: $port_buffers buffers at partition pins on port nets"
 
-# Buffer each north and south port at the spine edge below it
-# The port's wire then runs straight over the partition to a buffer at the
-# same x, and only the buffer's side of the net turns along the spine. The
-# clock ports are left to the tree, which built no tree below a buffer here
-# (tck's 62 flops hung on one buffer).
+# Buffer every port at the spine's edge
+# A north or south port's wire runs straight over the partition to a buffer
+# at the same x, and only the buffer's side of the net turns along the spine.
+# A west or east port gets its buffer at the die's edge beside it, and an
+# output there is buffered alone, so that the flop behind it keeps its own
+# loads (the output queue reads blk_data back). The clock ports are left to
+# the tree, which built no tree below a buffer here (tck's 62 flops hung on
+# one buffer).
 set spine_low 0
 set spine_high [$block getDieArea]
+set die_right [$spine_high xMax]
 set spine_high [$spine_high yMax]
 foreach box $partition_boxes {
     lassign $box x0 y0 x1 y1
@@ -83,12 +87,26 @@ foreach box $partition_boxes {
     }
 }
 set edge_buffers 0
+set side_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$net getSigType] ne "SIGNAL"} continue
-    set box [$bterm getBBox]
-    if {[$box yMin] > $spine_low && [$box yMax] < $spine_high} continue
     if {[$bterm getName] in {core_clk cfg_clk tck}} continue
+    set box [$bterm getBBox]
+    if {[$box yMin] > $spine_low && [$box yMax] < $spine_high} {
+        if {![llength [$net getITerms]]} continue
+        set x [expr {[$box xMin] == 0 ? 4.0 : $die_right / double($dbu) - 8.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_ports [$bterm getName]] \
+                -location [list $x $y] -buffer_name side_buffer$side_buffers
+        } else {
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+                -location [list $x $y] -buffer_name side_buffer$side_buffers
+        }
+        incr side_buffers
+        continue
+    }
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {[$box yMin] < $spine_low ? $spine_low / double($dbu) + 4.0 : $spine_high / double($dbu) - 8.0}]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
@@ -96,6 +114,51 @@ foreach bterm [$block getBTerms] {
     incr edge_buffers
 }
 puts "place: $edge_buffers north and south ports buffered at the spine edge"
+puts "place: $side_buffers west and east ports buffered at the die edge"
+
+# Build a tree for each bus that a flop broadcasts to the four partitions
+# The load, BIST, key and readout address buses run from one flop along the
+# spine to pins of the same x on the north and south partition of each side.
+# repair_design sized these flops up to the 600 fF limit of sg13g2_sdfrbpq_2
+# on the estimate and left them there, and the extraction then read up to
+# 673 fF. Each bit gets an sg13g2_buf_4 in the middle of the spine at each
+# side's pin pair, and an sg13g2_buf_8 beside the flop that drives the two,
+# so that the flop sees only its own short wire.
+set spine_middle [expr {($spine_low + $spine_high) / 2.0 / $dbu}]
+set bus_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set sides [dict create]
+    set driver ""
+    set others 0
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isOutputSignal]} {
+            set driver $inst
+        } elseif {[[$inst getMaster] getName] eq "ebc_partition"} {
+            set side [expr {[$inst getName] in {u_part0 u_part2} ? "west" : "east"}]
+            dict lappend sides $side [list [$inst getName]/[[$pin getMTerm] getName] [lindex [$pin getAvgXY] 1]]
+        } else {
+            incr others
+        }
+    }
+    if {$driver eq "" || [$driver findITerm CLK] eq "NULL" || $others > 2} continue
+    if {[dict size $sides] != 2 || [llength [dict get $sides west]] != 2 || [llength [dict get $sides east]] != 2} continue
+
+    set base [string trim [regsub -all {[^A-Za-z0-9]+} [$net getName] _] _]
+    set branch_inputs {}
+    dict for {side pins} $sides {
+        set x [expr {([lindex $pins 0 1] + [lindex $pins 1 1]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [lmap pin $pins {lindex $pin 0}]] \
+            -location [list $x $spine_middle] -buffer_name ${base}_$side
+        lappend branch_inputs [get_pins ${base}_$side*/A]
+    }
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $branch_inputs \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${base}_root
+    incr bus_nets
+}
+puts "place: $bus_nets broadcast bus bits buffered at the driver and at each side"
 
 # Buffer the spine's long wires and fix slew and capacitance
 set_max_fanout 8 [current_design]
