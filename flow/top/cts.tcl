@@ -88,21 +88,32 @@ foreach inst [$block getInsts] {
         set spine_low [expr {max($spine_low, [$box yMax])}]
     }
 }
-set tck_box [[$block findBTerm tck] getBBox]
-foreach load [[[$block findBTerm tck] getNet] getITerms] {
-    set root [$load getInst]
-    if {[string match sg13g2_buf_* [[$root getMaster] getName]]} {
-        $root setLocation [expr {([$tck_box xMin] + [$tck_box xMax]) / 2}] [expr {$spine_low + 4 * $dbu}]
-        puts "cts: moved [$root getName] under the tck port"
+proc hang_under_tck_port {spine_low} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set tck_box [[$block findBTerm tck] getBBox]
+    foreach load [[[$block findBTerm tck] getNet] getITerms] {
+        set root [$load getInst]
+        if {[string match sg13g2_buf_* [[$root getMaster] getName]]} {
+            $root setLocation [expr {([$tck_box xMin] + [$tck_box xMax]) / 2}] [expr {$spine_low + 4 * $dbu}]
+            puts "cts: moved [$root getName] under the tck port"
+        }
     }
+    detailed_placement
 }
-detailed_placement
+hang_under_tck_port $spine_low
 
 # Propagate the clocks through the new tree
 set ::clock_tree_built 1
 read_top_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_clock_nets
+
+# Move the repair's wire buffer on tck's port under the port too
+# repair_clock_nets split the port's long wire with a buffer in the south
+# channel, and the wire then ran sideways over partition 1 on TopMetal1 into
+# the partition's supply straps.
+hang_under_tck_port $spine_low
 estimate_parasitics -placement
 report_insertion "cts: built" $tree_delay
 

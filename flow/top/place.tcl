@@ -116,6 +116,24 @@ foreach bterm [$block getBTerms] {
 puts "place: $edge_buffers north and south ports buffered at the spine edge"
 puts "place: $side_buffers west and east ports buffered at the die edge"
 
+# Keep the repairs off each port's own wire
+# Hold repair in the later stages put delay cells on the wire from a south
+# port to its edge buffer (scan_in[2], scan_in[7]). The nearest rows were in
+# the south channel, so the wire ran sideways over a partition on TopMetal1
+# and shorted to its straps and to other ports' wires, and the edge buffer
+# was no longer next to the port. A port's net that reaches only its buffer
+# is set dont_touch, so that repair works behind the buffer. The shift stage
+# releases them, because antenna repair cannot join a diode to such a net.
+set held_wires 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    if {![string match sg13g2_buf_* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} continue
+    set_dont_touch [get_nets [$net getName]]
+    incr held_wires
+}
+puts "place: $held_wires port wires held from repair"
+
 # Build a tree for each bus that a flop broadcasts to the four partitions
 # The load, BIST, key and readout address buses run from one flop along the
 # spine to pins of the same x on the north and south partition of each side.

@@ -103,6 +103,19 @@ if {$shift_corner eq "slow"} {
     write_db $build/6_shift_setup.odb
 } else {
     report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $build/6_shift_hold.rpt
+
+    # Release the port wires that placement held from repair
+    # The global route stage joins antenna diodes to them, and a dont_touch
+    # net refuses a new pin (ODB-0373).
+    set released 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            incr released
+        }
+    }
+    puts "shift: released $released port wires"
     write_db $build/6_shift.odb
 }
 report_design_area
