@@ -53,6 +53,21 @@ proc unbuffer {inst} {
     odb::dbNet_destroy $out
 }
 
+# Return each port's own wire: a port's net that reaches one buffer or delay
+# cell beside the antenna diodes
+proc port_wires {} {
+    set wires {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set cells [lsearch -all -inline -not -glob [lmap pin [$net getITerms] {[[$pin getInst] getMaster] getName}] sg13g2_antenna*]
+        if {[llength $cells] == 1 && [regexp {^sg13g2_(buf|dlygate)} [lindex $cells 0]]} {
+            lappend wires [$net getName]
+        }
+    }
+    return $wires
+}
+
 # Balance the clock branches again on the extracted wires
 # The clock tree stage balances on the placement estimate, which sign-off's
 # extraction then moved by up to 0.4 ns a branch: the top's flop groups came
@@ -159,6 +174,63 @@ foreach branch $branches {
     }
     puts [format "eco: branch %-12s %+d delay buffers, %+.3f ns left" $name $change $gap]
 }
+
+# Move delay cells off the ports' own wires
+# Hold repair in the global route stage put delay cells on the wires from
+# scan_in[2], scan_in[3] and scan_in[5] to their edge buffers, in the south
+# channel's rows, with the wires' diodes beside them. Each such string is
+# moved behind its edge buffer, and the cells and diodes are placed beside
+# the buffer, so that the port's wire runs straight to the spine again.
+proc off_wire_cells {net} {
+    set cells {}
+    set diodes {}
+    foreach pin [$net getITerms] {
+        if {[string match sg13g2_antenna* [[[$pin getInst] getMaster] getName]]} {
+            lappend diodes [$pin getInst]
+        } elseif {![$pin isOutputSignal]} {
+            lappend cells [$pin getInst]
+        }
+    }
+    return [list $cells $diodes]
+}
+set moved_strings 0
+foreach bterm [$block getBTerms] {
+    set port_net [$bterm getNet]
+    if {[$port_net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+    lassign [off_wire_cells $port_net] cells diodes
+    if {[llength $cells] != 1 || ![string match sg13g2_dlygate* [[[lindex $cells 0] getMaster] getName]]} continue
+    set string {}
+    set cell [lindex $cells 0]
+    while {[string match sg13g2_dlygate* [[$cell getMaster] getName]]} {
+        lappend string $cell
+        set cells [lindex [off_wire_cells [[$cell findITerm X] getNet]] 0]
+        if {[llength $cells] != 1} break
+        set cell [lindex $cells 0]
+    }
+    if {![string match sg13g2_buf_* [[$cell getMaster] getName]] || [llength $cells] != 1} {
+        puts "eco: [$bterm getName] keeps its delay cells, no single edge buffer behind them"
+        continue
+    }
+    set edge_buffer $cell
+    set last [lindex $string end]
+    set middle_net [[$last findITerm X] getNet]
+    set load_net [[$edge_buffer findITerm X] getNet]
+    [$edge_buffer findITerm A] disconnect
+    [$edge_buffer findITerm X] disconnect
+    [$last findITerm X] disconnect
+    [$last findITerm X] connect $load_net
+    [[lindex $string 0] findITerm A] disconnect
+    [[lindex $string 0] findITerm A] connect $middle_net
+    [$edge_buffer findITerm X] connect $middle_net
+    [$edge_buffer findITerm A] connect $port_net
+    lassign [$edge_buffer getLocation] x y
+    foreach inst [concat $string $diodes] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    puts "eco: moved [llength $string] delay cells and [llength $diodes] diodes of [$bterm getName] behind [$edge_buffer getName]"
+    incr moved_strings
+}
 detailed_placement
 
 # Repair setup and hold on the extracted wires
@@ -168,6 +240,15 @@ detailed_placement
 # The repair needs the incremental global route (without it repair_timing
 # crashed), but every net is routed again below, so a stop of its last step
 # with GRT-0232 is only reported.
+# Hold each port's own wire out of the repairs
+# Hold repair here put a delay cell on the wire from scan_in[7] to its edge
+# buffer, in the south channel's rows, and the rerouted wire ran sideways over
+# partition 0 on TopMetal1 into its straps and five port wires. The wires are
+# released again ahead of antenna repair, which cannot join a diode to a
+# dont_touch net (ODB-0373).
+set port_wires [port_wires]
+set_dont_touch [get_nets $port_wires]
+puts "eco: [llength $port_wires] port wires held from repair"
 global_route -start_incremental -allow_congestion
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
@@ -217,7 +298,6 @@ global_route -congestion_iterations 50 -congestion_report_file $build/9_eco_cong
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-set_thread_count 8
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 detailed_route -output_drc $build/9_eco_drc.rpt -droute_end_iter 40 -verbose 1
 
@@ -226,6 +306,7 @@ check_antennas -report_file $build/9_eco_antenna_first.rpt
 # Diodes only: a jumper climbs one layer, and above TopMetal1 the global
 # router has no capacity, so each repair with jumpers stopped with GRT-0232
 # and left the nets it had ripped up without a route (71 unrouted nets).
+unset_dont_touch [get_nets $port_wires]
 remove_fillers
 set repaired [repair_antennas -diode_only -allow_congestion -iterations 3 -ratio_margin 10]
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
