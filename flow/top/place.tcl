@@ -141,7 +141,11 @@ puts "place: $held_wires port wires held from repair"
 # on the estimate and left them there, and the extraction then read up to
 # 673 fF. Each bit gets an sg13g2_buf_4 in the middle of the spine at each
 # side's pin pair, and an sg13g2_buf_8 beside the flop that drives the two,
-# so that the flop sees only its own short wire.
+# so that the flop sees only its own short wire. The trunk to a branch buffer
+# runs up to 1.5 mm on Metal3, which broke the antenna rule at three branch
+# buffers after the last route (ratios 234 to 304 against 200), so each
+# branch buffer gets a diode at its input.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set spine_middle [expr {($spine_low + $spine_high) / 2.0 / $dbu}]
 set bus_nets 0
 foreach net [$block getNets] {
@@ -174,9 +178,16 @@ foreach net [$block getNets] {
     lassign [$driver getLocation] x y
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $branch_inputs \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${base}_root
+    foreach pin $branch_inputs {
+        set buffer [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set diode [odb::dbInst_create $block $diode_master [$buffer getName]_diode]
+        $diode setLocation {*}[$buffer getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect [[$buffer findITerm A] getNet]
+    }
     incr bus_nets
 }
-puts "place: $bus_nets broadcast bus bits buffered at the driver and at each side"
+puts "place: $bus_nets broadcast bus bits buffered at the driver and at each side, with a diode at each side"
 
 # Buffer the spine's long wires and fix slew and capacitance
 set_max_fanout 8 [current_design]
