@@ -44,7 +44,7 @@ Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overf
 ``signoff_1`` (partition)  make signoff    +0.012    0.000      -0.004     0            0      OPEN, 25 passed
 ``signoff_1`` (top)        make signoff    -0.309    -0.536     -0.090     0            0      FAIL on a stale row only
 ``top_route_4``            partial run     -0.004    -0.004     met        0            8      router count; skew 0.730 ns
-``top_route_6``            partial run     +0.031    0.000      +0.026     0            0      133,946 um2; skew 0.721 ns
+``top_route_6``            partial run     +0.031    0.000      +0.026     0            0      133,952 um2; skew 0.721 ns
 =========================  ==============  ========  =========  =========  ===========  =====  ======================
 
 Areas of the partition include its five SRAMs (750,512 um2). The top's area

@@ -59,8 +59,9 @@ Changes
   stopped the first attempt).
 - ``eco.tcl``: delay cells that hold repair put on a port's own wire are
   moved behind the edge buffer, and the wires are held through the ECO's
-  repairs and released before its antenna repair. Its detailed route takes
-  the flow's four threads in place of eight.
+  repairs and released before its antenna repair, which runs a second round
+  with its own detailed route when the first inserted diodes (from the fourth
+  run). Its detailed route takes the flow's four threads in place of eight.
 
 Runs
 ----
@@ -93,7 +94,7 @@ of the new trunk nets over the rule::
 
     net708 on Metal3 at ld_data_1_west707/A (ratio 303.93, at most 200.00)
 
-Third run (sign-off ``build/signoff/top_f``, with the antenna group): a
+Third run (sign-off ``build/signoff/top_f3``, with the antenna group): a
 diode at each branch buffer. Every item of the groups above passed, and the
 antenna group found one trunk over the rule, where the router joined the
 diode to the trunk above Metal3, so the Metal3 run still reaches the gate
@@ -101,8 +102,17 @@ alone::
 
     net729 on Metal3 at ld_data_26_east727/A (ratio 411.23, at most 200.00)
 
-The project's insertion and skew check ran on this run's extraction, with
-the partition's extraction from a sign-off run of its parasitics group
+Fourth run (sign-off ``build/signoff/top_f``, with the antenna group): the
+ECO stage alone again, with a second round of antenna repair and detailed
+route. The router ended with 0 violations and every item of the nine groups
+passed::
+
+    PASS  antenna      1 of 1 items passed, 22 s
+    PASS  clocks       42 of 42 items passed, 135 s
+
+The project's insertion and skew check ran on the third and fourth runs'
+extractions, with the partition's extraction from a sign-off run of its
+parasitics group
 (``build/signoff/part_f``, on the partition flow's database of
 ``part_route_4``)::
 
@@ -110,8 +120,11 @@ the partition's extraction from a sign-off run of its parasitics group
     shift  slow  shift_clk0    3824      5          4.122    0.655      yes
     insertion_skew: PASS
 
-The second and third runs' stages ran on four cores (``taskset``), because
-``route.tcl`` still asks for eight threads.
+The fourth run's figures are those of the third, except cell area (133,952
+um2), hold in func and bist (0.031 ns) and the antenna group (pass), and the
+check gave the same skew and insertion. The second to fourth runs' stages
+ran on four cores (``taskset``), because ``route.tcl`` still asks for eight
+threads.
 
 Results
 -------
@@ -135,7 +148,7 @@ Clock slew, typical             141.8 ps                124.6 ps                
 Skew, core_clk (own check)      0.730 ns                not run                 not run                 0.721 ns
 Insertion, core_clk             4.108 ns                not run                 not run                 4.122 ns
 Cell area of the top            130,252 um2             133,146 um2             132,698 um2             133,946 um2
-Antenna group                   pass                    not run                 3 nets                  1 net
+Antenna group                   pass                    not run                 3 nets                  1 net (0 after the ECO's second round)
 ==============================  ======================  ======================  ======================  ======================
 
 The groups that failed in the first and second runs failed only on their
@@ -144,9 +157,7 @@ under the pending row ebc_top:crossings: remove the row``, and alike for
 slack, electrical and, from the second run, routing). Those rows are not
 changed here, so ``signoff/pending`` still describes ``top_route_4``.
 
-Left open: the one antenna trunk of the third run. A second round of
-antenna repair and detailed route in the ECO, or a diode joined to the trunk
-on Metal3, would be the next step. The global route stage still puts hold
+Left open: the global route stage still puts hold
 cells on port wires (the ECO moves them), because the wires must be free
 there for its antenna repair. DRC, LVS, IR, power and the gate-level bench
 were not run on these databases.

@@ -306,12 +306,16 @@ check_antennas -report_file $build/9_eco_antenna_first.rpt
 # Diodes only: a jumper climbs one layer, and above TopMetal1 the global
 # router has no capacity, so each repair with jumpers stopped with GRT-0232
 # and left the nets it had ripped up without a route (71 unrouted nets).
+# A second round is run because the first round's route broke the rule
+# again on a broadcast bus trunk (ratio 411 on Metal3).
 unset_dont_touch [get_nets $port_wires]
-remove_fillers
-set repaired [repair_antennas -diode_only -allow_congestion -iterations 3 -ratio_margin 10]
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-if {$repaired} {
+for {set round 1} {$round <= 2} {incr round} {
+    remove_fillers
+    set repaired [repair_antennas -diode_only -allow_congestion -iterations 3 -ratio_margin 10]
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    if {!$repaired} break
+    puts "eco: antenna repair round $round"
     detailed_route -output_drc $build/9_eco_drc.rpt -droute_end_iter 40 -verbose 1
 }
 check_antennas -report_file $build/9_eco_antenna.rpt
