@@ -29,9 +29,11 @@ set_input_delay {*}$core -min 0.0 $scan_inputs
 set_output_delay {*}$core -max 3.472 [get_ports {scan_out[*] scan_phase[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*] scan_phase[*]}]
 
-# Hold margin at the core_clk inputs
+# Hold margin at the DMA inputs
 # The flat timing check counts these budgets from the mean clock arrival of
 # every register, the partitions' included, which lies up to 0.35 ns before
-# the top's own mean at the slow corner. The flow's repair therefore sees each
-# core_clk input 0.35 ns early.
-set_input_delay {*}$core -min -0.35 [get_ports {vox_valid vox_data[*] blk_ready dma_valid dma_data[*] dma_last test_mode scan_en scan_in[*]}]
+# the top's own mean at the slow corner, and the DMA inputs missed hold there
+# by up to 0.182 ns. The flow's repair sees them 0.25 ns early. The other
+# inputs are left at the budget, since a margin on the voxel inputs drew
+# delay cells into their logic and cost 0.78 ns of setup.
+set_input_delay {*}$core -min -0.25 [get_ports {dma_valid dma_data[*] dma_last}]
