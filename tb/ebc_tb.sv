@@ -2749,6 +2749,11 @@ module ebc_tb;
     if ($isunknown(scan_out))
       fail($sformatf("scan_out unknown after the shift: %018h", scan_out));
     note("shift done, scan_out known");
+
+    // ignore readout beats until the reset
+    // The chains left arbitrary data in every flop, the readout's valid among
+    // them, and the core runs on it for the cycles before the reset.
+    judge = 1'b0;
     test_mode = 1'b0;
     core_cycles(2);
     reset_all(1'b0);
