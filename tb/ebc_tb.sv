@@ -2750,10 +2750,14 @@ module ebc_tb;
       fail($sformatf("scan_out unknown after the shift: %018h", scan_out));
     note("shift done, scan_out known");
 
-    // ignore readout beats until the reset
+    // hold the resets across the exit from test mode
     // The chains left arbitrary data in every flop, the readout's valid among
-    // them, and the core runs on it for the cycles before the reset.
-    judge = 1'b0;
+    // them. Test mode passes the reset ports to the clears, so the core is
+    // cleared before it runs on that data, and the synchronizers then take
+    // the resets over.
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_cycles(2);
     test_mode = 1'b0;
     core_cycles(2);
     reset_all(1'b0);
