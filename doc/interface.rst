@@ -647,6 +647,13 @@ A tester applies a pattern as follows:
 A pattern of ``L`` shifts and its capture therefore takes ``4 * (L + 1)`` core
 cycles.
 
+To end a test, drive ``rst_n`` and ``cfg_rst_n`` low while ``test_mode`` is
+still high, hold them for at least two core cycles, then drive ``test_mode``
+low and apply the functional reset. The chains leave arbitrary values in every
+flop, and the synchronizers take two edges to assert, so a core that left test
+mode with its resets released would run on those values first (the readout
+can send a beat).
+
 ===================  ======================================================
 Scan port bits       Chain
 ===================  ======================================================
