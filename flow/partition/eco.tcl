@@ -57,6 +57,55 @@ foreach term [$block getBTerms] {
 }
 puts "eco: buffered $port_buffers inputs at their ports"
 
+# Buffer each output port that shares its net with logic
+# A chain's scan_out joins its last flop's output net in the scan stage, so
+# the port meets the logic that the same flop drives.
+set output_buffers 0
+foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "OUTPUT"} continue
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set pins [$net getITerms]
+    if {[llength $pins] == 1 && [regexp {^sg13g2_buf} [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {[$box yMin] / double($units) - 6.0}]
+    set port [get_ports -quiet [string map {\\ {}} [$term getName]]]
+    if {[llength $port] != 1} { error "eco: no single port [$term getName]" }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $port \
+        -location [list $x $y] -buffer_name output_eco
+    puts "eco: buffered output [$term getName]"
+    incr output_buffers
+}
+puts "eco: buffered $output_buffers outputs at their ports"
+
+# Buffer the register clock pins that the tree reaches with a slow edge
+# The tree can hang a flop on an upper level's net hundreds of microns away
+# (u_bank_read1/read_data[58] at 0.47 ns of slew at the slow corner, 369 ps
+# at the typical one against 150 ps). A buffer beside the pins takes the
+# long wire on its input. 0.18 ns at the slow corner is about 150 ps at the
+# typical corner.
+set clock_sinks [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > 0.18} {
+        dict lappend clock_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+dict for {net_name pins} $clock_sinks {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins $pins \
+        -location [list [expr {$x / $count / $units}] [expr {$y / $count / $units + 4.0}]] -buffer_name clock_eco
+    puts "eco: buffered [llength $pins] clock pins on $net_name"
+}
+
 # Buffer the SRAMs' slow inputs at their pins
 # The write data and BIST buses run from the loader to all five SRAMs, and
 # their routed wires came out longer than any estimate, with up to 0.78 ns of
