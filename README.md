@@ -8,52 +8,45 @@ seeded two-way hash table, four list banks and a blocked-edge vector in
 flops. At the end of a frame the top drains the four vectors to the
 graph-search block. The top also holds the DMA loader, the AXI4-Lite
 registers, the memory BIST controller, the IEEE 1149.1 TAP and the shift
-clock gates for scan. The design is not signed off.
+clock gates for scan. The partition is signed off; the top is not.
 
 ![Routed top: four partitions around the spine, north and south port wires on TopMetal1 over the partitions, TopMetal2 supply straps across the die](runs/pictures/ebc_top_route.png)
 
 ## Targets and results
 
-The figures are from one `make signoff SIGNOFF_ARGS="--record -j 12"` run,
-end to end, on the RTL of commit `eda9a3f` (the review changes R10 to R15)
-and the flow of commit `6f6f98f`, started at commit `fd958cd` on the routed
-and streamed databases of both levels (`runs/signoff_1.rst`). It ran every
-step and ended `signoff: 9 passed, 3 failed`. The partition's run ended
-SIGNOFF OPEN with 25 checks passed. The top's run ended SIGNOFF FAIL with 20
-passed: every one of its DRC decks passed, the kit's extra rules included
-(4 h 24 min of the run), and the only failure is the stale pending row that
-had been written for that group while it had no result. The other misses of
-the top are open rows. Both levels' figures are recorded in
-`runs/signoff.csv`. Flat timing and insertion and skew, two of the project's
-own checks, failed; the other five passed.
-
-The top's flow changed after that run (commit `f0b62b5`, `runs/top_route_4.rst`):
-its clock is balanced to the partitions' flops again on the extraction, and
-shift mode gets its own repair. A partial sign-off run on that flow's top
-met every hold and shift setup and the clock slew, and the project's skew
-check passed at 0.730 ns, but it has had no whole sign-off run, DRC and LVS
-included, so the table below and `signoff/pending` still give `signoff_1`.
+The figures are from `closure_1b` (`runs/closure_1.rst`), both levels built
+again from synthesis with the reset, port, grid and repair fixes of that
+record. The partition had a whole sign-off run, which ended SIGNOFF PASS with
+29 checks, and its figures are recorded in `runs/signoff.csv`. The top had a
+sign-off run of every group but DRC: 27 passed, and routing and electrical
+failed on the items below. The top's DRC, whose extra decks take over four
+hours on one core each, was last run on the earlier `top_route_4` layout, in
+the whole run `signoff_2` (`runs/signoff_2.rst`). The project's own checks
+ran on `closure_1b`: all passed but flat timing.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| Setup, partition, slow corner | 0 ns | +0.012 ns, routed and extracted | partition sign-off | met |
-| Hold, partition, every corner and mode | 0 ns | -0.004 ns fast, one endpoint at an SRAM data input | partition sign-off | open |
-| Setup, top, every mode | 0 ns | +0.063 ns in func and bist at the slow corner; -0.309 ns in shift (3 endpoints from the shift enable register to the partition gates) | top sign-off | open |
-| Hold, top, every corner and mode | 0 ns | -0.084 ns fast in func and bist (a scan input), -0.090 ns output hold in shift | top sign-off | open |
-| Flat timing across the hierarchy | 0 ns | -6.350 ns setup in func (clear-to-output arcs into the hash SRAMs' address pins), -0.605 ns hold (a scan input) | `make check-flat-timing` | open |
-| DRC, LVS, partition | no marker | 0, clean | partition sign-off | met (main rules; the kit's extra rules are left out in a block of over 10,000 cells) |
-| Antenna, partition | no net over the limit | one net at ratio 295 against 200 | partition sign-off | open |
-| DRC, LVS, antenna, top | no marker | DRC 0 markers on every deck, the extra rules included; LVS one short (the eight TopMetal1 shorts of `scan_in[2]`, which the router's own check finds); antenna 0 | top sign-off | DRC met; LVS and routing open |
+| Setup, partition, slow corner | 0 ns | +0.216 ns, routed and extracted | partition sign-off | met |
+| Hold, partition, every corner and mode | 0 ns | +0.084 ns | partition sign-off | met |
+| Setup, top, every mode | 0 ns | +0.363 ns | top sign-off | met |
+| Hold, top, every corner and mode | 0 ns | +0.084 ns | top sign-off | met |
+| Flat timing across the hierarchy | 0 ns | -2.401 ns setup in func and bist (clear paths from the partitions' reset stages into the top's output queue); hold met | `make check-flat-timing` | open |
+| DRC, LVS, antenna, partition | no marker | clean | partition sign-off | met (main rules; the kit's extra rules are left out in a block of over 10,000 cells) |
+| LVS, antenna, top | no marker | clean | top sign-off | met |
+| DRC, top | no marker | not run on `closure_1b`; 0 on every deck of `signoff_2`, the extra rules included | top sign-off | not run on this layout |
+| Routing, top | no marker | two TopMetal1 spacing markers at `tck`'s slot | top sign-off | open |
+| Slew and capacitance, top | the Liberty limits | four pins over slew, 2.687 ns against 2.507 ns; capacitance met | top sign-off | open |
 | Frame of 4,000 voxels | under 4,200 cycles | 4,063 cycles | `+test=workload` | met on RTL and both netlists |
 | Voxel-to-bit latency | 12 cycles | 12 cycles | `+test=latency` | met on RTL and both netlists |
-| March BIST, 20 SRAMs | 10,000 cycles on the routed netlist | 9,755 cycles at the ports, on the RTL and on the top's routed netlist | `+test=bist`, and the top's sign-off (`gatesim`) | met |
-| Partition outline and utilization | 1.6:1, 52% | 1,941.60 x 1,213.38 um, 51% placed, 54% routed | `make part-check`, partition sign-off | met at placement |
-| Insertion delay, core_clk | 5.1 ns | 4.681 ns at the slow corner, flat, to every flop and SRAM clock pin | `make check-insertion-skew` | met |
-| Skew, core and each shift phase | 0.8 ns | 1.376 ns on core_clk; shift phases 0.742, 0.926, 0.754 and 1.299 ns | `make check-insertion-skew` | open |
-| Static IR drop, per level share | 1.0% partition, 0.6% top | partition 0.12% (1.5 mV at 46.4 mW); top VSS 0.97% (11.6 mV), VDD within | sign-off of each level | open at the top |
-| Static IR drop in shift | same shares | 0.032% partition, 0.535% top | `make check-ir-shift` | met |
-| Hold buffers | 10% of cell area | 1.58% of the chip's cell area (2,076 hold buffers), 1.91% of the top's | `make check-hold-buffer-area` | met |
-| Cells a partition | 17,500 estimate, 35,000 limit | 26,786 synthesized at 768 edges | partition sign-off | within the limit |
+| March BIST, 20 SRAMs | 10,000 cycles on the routed netlist | 9,753 cycles at the ports | `+test=bist`, and the top's sign-off (`gatesim`) | met |
+| Partition outline and utilization | 1.6:1, 52% | 1,941.60 x 1,213.38 um, 53.5% routed | `make part-check`, partition sign-off | met |
+| Insertion delay, core_clk | 5.1 ns | 4.028 ns at the slow corner, flat | `make check-insertion-skew` | met |
+| Skew, core and each shift phase | 0.8 ns | 0.682 ns on core_clk; shift phases 0.516, 0.484, 0.484 and 0.666 ns | `make check-insertion-skew` | met |
+| Static IR drop, per level share | 1.0% partition, 0.6% top | partition 0.11% (1.3 mV); top 0.33% (3.9 mV) | sign-off of each level | met |
+| Static IR drop in shift | same shares | see `runs/closure_1.rst` | `make check-ir-shift` | see the record |
+| Hold buffers | 10% of cell area | 1.37% of the chip's cell area (1,845 hold buffers), 2.91% of the top's | `make check-hold-buffer-area` | met |
+| Port-to-port paths | none | none | `make check-port-paths` | met |
+| Cells a partition | 17,500 estimate, 35,000 limit | 26,677 synthesized at 768 edges | partition sign-off | within the limit |
 | Key capacity a partition | stated | 480 keys clustered, 810 random (20 of 20 trials) | `model/capacity.py` | stated |
 
 Every miss stands in `signoff/pending` with its figure. The design is not
@@ -62,8 +55,11 @@ signed off.
 ## RTL freeze
 
 The RTL was frozen at commit `9f6b29d`. The review changes R10 to R15
-(`doc/design_review.rst`) came after it, each commit naming its row, and the
-last of them is commit `eda9a3f`. The outlines, as placed and routed, are:
+(`doc/design_review.rst`) came after it, each commit naming its row, and so
+did R16 and R17: the partition's port data registers without reset and its
+local reset stage (flat timing), and the registered AXI4-Lite readies
+(port-to-port paths). Each of these commits names the report line it fixes.
+The outlines, as placed and routed, are:
 
 | Level | Die width | Die height |
 |---|---|---|
@@ -85,12 +81,10 @@ the extraction, GDS and hand-off views, a whole sign-off run of each level,
 and the project's own checks (`doc/checks.rst`, `tb/README.rst`), each with
 a bad-input target that fails it.
 
-Open, each with its figure in `signoff/pending`: at the partition, one
-antenna, one hold endpoint, four overloaded drivers and three scan inputs
-without a port buffer; at the top, eight shorts of one scan input, the load
-bus's drivers over their capacitance, a few slack misses in shift, clock slew
-at nine pins, the VSS drop, two synchronizers that feed a scan chain and a
-bench test that holds only on the RTL.
+Open, each with its figure in `signoff/pending`: at the top, four pins over
+their slew limit, two TopMetal1 spacing markers at `tck`'s port slot, and
+the flat timing check's clear paths from the partitions' reset stages into
+the top's output queue. The top's DRC was not run on the latest layout.
 
 ## Building and testing
 
@@ -105,7 +99,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It regenerates the model's cases and compares them, runs the model's tests,
 runs `signoff run signoff/ebc_top.toml --only lock,design,bench,mutants,coverage`,
-runs the BIST fault testbench, takes the partition through global placement
+runs the bench again with the clock and reset probes bound into the RTL
+(`tb/checks/probe_runs.sh`), runs the BIST fault testbench, takes the partition through global placement
 with its own checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), holds the placed partition to the floorplan
 targets, and runs `signoff run --early` at both levels. It ends with a line
@@ -122,8 +117,8 @@ Stages, each writing a database under `build/`:
 `make signoff` rebuilds every level from a clean checkout, runs
 `signoff run` on the partition and then the top, and runs the project's own
 checks: the floorplan check, the scan flush and four-state reset
-simulations, flat timing, insertion and skew, hold-buffer area and the
-shift-mode IR drop. It takes hours and ends with `signoff: N passed, N
+simulations, flat timing, insertion and skew, hold-buffer area, the
+shift-mode IR drop and the port-to-port path check. It takes hours and ends with `signoff: N passed, N
 failed`. The partition's hand-off views (GDS, LEF, Liberty for each corner,
 netlist, SDC, pin order) are in `build/part_flow/views/`, and the top's in
 `build/top_flow/handoff/` (`make top-handoff`).
@@ -138,6 +133,6 @@ again from the committed files.
 - `doc/interface.rst`: every port, format and register, with the outcome
   wherever requests meet.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/design_review.rst`: findings R1 to R15 and the runs that cover them.
+- `doc/design_review.rst`: findings R1 to R17 and the runs that cover them.
 - `runs/README.rst`: the table of runs and a record of each.
 - `tb/README.rst`: the testbench runs.
