@@ -103,5 +103,27 @@ Left open
   the spine's narrow supply pair.
 - The top's DRC was not run on ``closure_1b``; its last DRC result is that
   of ``signoff_2`` on the ``top_route_4`` layout.
-- The own checks' results are given in ``README.md`` with the run that made
-  them.
+
+Own checks on ``closure_1b``
+----------------------------
+
+=====================  ========================================================  ======
+Check                  Figure                                                    Result
+=====================  ========================================================  ======
+flat timing            setup -2.401 ns in func and bist (503 endpoints), hold met  FAIL
+insertion and skew     4.028 ns insertion, 0.682 ns skew on core_clk               PASS
+hold buffer area       1.37% of the chip's cell area, 2.91% of the top's           PASS
+IR drop in shift       0.042% partition, 0.192% top                                PASS
+port-to-port paths     none                                                        PASS
+floorplan, scan flush  as before                                                   PASS
+four-state reset       RTL and both netlists                                       PASS
+=====================  ========================================================  ======
+
+The flat check's worst path starts at ``u_part2/reset_stage``, runs through
+the partition's reset tree to ``u_vector/rd_valid`` and leaves the partition
+into the top's output queue, through the slow ``_5423_`` of the electrical
+row (2.16 ns). The capturing registers are cleared by the top's core reset
+one edge before the partition's stage asserts, and held until their release,
+so these are clear paths inside one reset domain that the check leaves out
+only when both ends share one reset source. No exception was added for them
+here; they stand open in ``signoff/pending``.

@@ -43,7 +43,7 @@ ran on `closure_1b`: all passed but flat timing.
 | Insertion delay, core_clk | 5.1 ns | 4.028 ns at the slow corner, flat | `make check-insertion-skew` | met |
 | Skew, core and each shift phase | 0.8 ns | 0.682 ns on core_clk; shift phases 0.516, 0.484, 0.484 and 0.666 ns | `make check-insertion-skew` | met |
 | Static IR drop, per level share | 1.0% partition, 0.6% top | partition 0.11% (1.3 mV); top 0.33% (3.9 mV) | sign-off of each level | met |
-| Static IR drop in shift | same shares | see `runs/closure_1.rst` | `make check-ir-shift` | see the record |
+| Static IR drop in shift | same shares | 0.042% partition, 0.192% top | `make check-ir-shift` | met |
 | Hold buffers | 10% of cell area | 1.37% of the chip's cell area (1,845 hold buffers), 2.91% of the top's | `make check-hold-buffer-area` | met |
 | Port-to-port paths | none | none | `make check-port-paths` | met |
 | Cells a partition | 17,500 estimate, 35,000 limit | 26,677 synthesized at 768 edges | partition sign-off | within the limit |
