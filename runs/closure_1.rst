@@ -107,9 +107,9 @@ Left open
 Own checks on ``closure_1b``
 ----------------------------
 
-=====================  ========================================================  ======
-Check                  Figure                                                    Result
-=====================  ========================================================  ======
+=====================  ==========================================================  ======
+Check                  Figure                                                      Result
+=====================  ==========================================================  ======
 flat timing            setup -2.401 ns in func and bist (503 endpoints), hold met  FAIL
 insertion and skew     4.028 ns insertion, 0.682 ns skew on core_clk               PASS
 hold buffer area       1.37% of the chip's cell area, 2.91% of the top's           PASS
@@ -117,7 +117,7 @@ IR drop in shift       0.042% partition, 0.192% top                             
 port-to-port paths     none                                                        PASS
 floorplan, scan flush  as before                                                   PASS
 four-state reset       RTL and both netlists                                       PASS
-=====================  ========================================================  ======
+=====================  ==========================================================  ======
 
 The flat check's worst path starts at ``u_part2/reset_stage``, runs through
 the partition's reset tree to ``u_vector/rd_valid`` and leaves the partition
