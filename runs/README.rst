@@ -47,6 +47,7 @@ Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overf
 ``part_route_5``           partial run     +0.215    0.000      +0.062     --           0      1,260,897 um2, 54%
 ``top_route_5``            partial run     -0.323    -0.383     +0.029     0            0      131,411 um2; IR 0.11%
 ``top_route_6``            partial run     +0.031    0.000      +0.026     0            0      133,952 um2; skew 0.721 ns
+``signoff_2`` (top)        make signoff    -0.004    -0.004     +0.006     0            8      DRC still running
 ``closure_1a``             sign-off runs   -0.848    --         +0.043     0            2      partition FAIL (2 items)
 ``closure_1b`` (part)      sign-off run    +0.216    0.000      +0.084     0            0      PASS, 29 checks
 ``closure_1b`` (top)       partial run     +0.363    0.000      +0.084     0            2      no DRC; skew 0.682 ns
