@@ -88,16 +88,26 @@ module ebc_part_vector #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rd_data <= 64'd0;
-            rd_valid <= 1'b0;
             clear_pending <= 1'b0;
             clear_addr <= 4'd0;
+        end else begin
+            clear_pending <= rd_en;
+            clear_addr <= rd_addr;
+        end
+    end
+
+    // Clear the read port on the clock edge
+    // The read port drives the top's readout within one cycle. Cleared through
+    // the reset tree, it changed 2.2 ns after the edge and missed flat timing
+    // into the top's output queue, so its clear is synchronous.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rd_data <= 64'd0;
+            rd_valid <= 1'b0;
         end else begin
             rd_valid <= rd_en;
             if (rd_en)
                 rd_data <= repeat_read ? word_value[rd_addr] & ~rd_data : word_value[rd_addr];
-            clear_pending <= rd_en;
-            clear_addr <= rd_addr;
         end
     end
 
