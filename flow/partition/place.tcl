@@ -16,7 +16,12 @@ build_reset_tree
 
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+buffer_ports -inputs
+
+# Drive each output from an sg13g2_buf_8
+# Every output runs into a wire along the top's spine. The default buffer
+# (sg13g2_buf_1) took 0.67 ns to drive rd_valid's 88 fF at the top.
+buffer_ports -outputs -buffer_cell sg13g2_buf_8
 repair_design
 
 # Repair setup on the placed wires
