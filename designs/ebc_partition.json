@@ -41,7 +41,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,contexts",
       "+test=bist",
       "+test=load",
       "+test=load_change",

@@ -19,7 +19,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency,bist_restart +limit_us=3000", "+test=bist,scan_capture", "+test=load,null_record",
+    "plusargs": ["+test=workload", "+test=latency,bist_restart,contexts +limit_us=3000", "+test=bist,scan_capture", "+test=load,null_record",
                  "+test=load_change", "+test=capacity,fold,long_list",
                  "+test=marks", "+test=axi", "+test=reset_core", "+test=reset_cfg,reset_cross", "+test=reset_all",
                  "+test=shift"]

@@ -214,6 +214,8 @@ module ebc_tb;
   longint  fr_key_edge = 0;
   bit      fr_has_key = 1'b0;
   bit      fr_in_scope = 1'b1;
+  int      fr_keys = 0;
+  int      fr_last_set = 0;
   bit      exp_proto_error = 1'b0;
   longint  exp_voxels = 0;
   longint  exp_hits = 0;
@@ -232,6 +234,8 @@ module ebc_tb;
     longint end_edge;
     bit     in_scope;
     bit     has_key;
+    int     keys;
+    int     last_set;
   } frame_info_t;
   frame_info_t frame_q [$];
   logic [64:0] exp_blk [$];
@@ -245,6 +249,8 @@ module ebc_tb;
   longint cur_rise_edge = -1;
   longint last_latency = 0;
   bit     last_frame_in_scope = 1'b0;
+  int     last_frame_keys = 0;
+  int     last_frame_last_set = 0;
   bit     last_latency_valid = 1'b0;
   bit     blk_valid_prev = 1'b0;
   bit     blk_hold = 1'b0;
@@ -340,7 +346,9 @@ module ebc_tb;
   endfunction
 
   // list of one key in one partition; returns 1 on a hit
-  function automatic bit probe_part(int part, logic [17:0] key, output bit in_scope);
+  // last_set is the edge at which a lone list inside the scope sets its last bit: the four banks read it at once,
+  // the first bits are set at edge 8 and each group's two set ports take two IDs an edge. It is 0 without IDs.
+  function automatic bit probe_part(int part, logic [17:0] key, output bit in_scope, output int last_set);
     logic [8:0]  bucket;
     logic [63:0] word;
     logic [31:0] way;
@@ -348,7 +356,9 @@ module ebc_tb;
     int          pointer;
     int          count;
     int          group_ids [4];
+    int          most_ids;
     in_scope = 1'b1;
+    last_set = 0;
     bucket = fold(key, sh_seed[part][key[17:12]]);
     if (!sh_hash_ok[part][bucket]) begin
       unknown_probe = 1'b1;
@@ -395,20 +405,30 @@ module ebc_tb;
           sh_vec[part][id] = 1'b1;
       end
     end
-    for (int g = 0; g < 4; g++)
+    most_ids = 0;
+    for (int g = 0; g < 4; g++) begin
       if (group_ids[g] > 10)
         in_scope = 1'b0;
+      if (group_ids[g] > most_ids)
+        most_ids = group_ids[g];
+    end
+    if (most_ids > 0)
+      last_set = 7 + (most_ids + 1) / 2;
     return 1'b1;
   endfunction
 
   function automatic void probe_key(logic [17:0] key);
     bit scope;
+    int last_set;
     for (int p = 0; p < 4; p++) begin
-      if (probe_part(p, key, scope))
+      if (probe_part(p, key, scope, last_set))
         exp_hits++;
       if (!scope)
         fr_in_scope = 1'b0;
+      if (last_set > fr_last_set)
+        fr_last_set = last_set;
     end
+    fr_keys++;
     exp_voxels++;
     keys_probed_total++;
     if (track_probed)
@@ -431,6 +451,8 @@ module ebc_tb;
     info.end_edge = end_edge;
     info.in_scope = fr_in_scope;
     info.has_key = fr_has_key;
+    info.keys = fr_keys;
+    info.last_set = fr_last_set;
     frame_q.push_back(info);
     fr_open = 1'b0;
     ready_low_active = 1'b1;
@@ -450,6 +472,8 @@ module ebc_tb;
         fr_first_edge = edge_number;
         fr_has_key = 1'b0;
         fr_in_scope = 1'b1;
+        fr_keys = 0;
+        fr_last_set = 0;
       end
     end
     if (!beat[29]) begin
@@ -623,6 +647,8 @@ module ebc_tb;
         info = frame_q.pop_front();
         last_frame_first_edge = info.first_edge;
         last_frame_in_scope = info.in_scope;
+        last_frame_keys = info.keys;
+        last_frame_last_set = info.last_set;
         last_latency_valid = 1'b0;
         if (info.has_key && cur_rise_edge >= 0) begin
           last_latency = cur_rise_edge - info.key_edge - 5;
@@ -1802,6 +1828,7 @@ module ebc_tb;
     longint worst;
     int worst_frame;
     int outside_count;
+    int exact_count;
     string dir;
     start_run();
     open_case("latency");
@@ -1815,6 +1842,7 @@ module ebc_tb;
     worst = -1;
     worst_frame = -1;
     outside_count = 0;
+    exact_count = 0;
     frame = 0;
     for (int i = 0; i < int'(case_counts[1]); i++) begin
       longint drained_before;
@@ -1844,6 +1872,17 @@ module ebc_tb;
           end
           if (last_latency > 12)
             fail($sformatf("frame %0d inside the scope took %0d cycles, the bound is 12", frame, last_latency));
+
+          // A lone list inside the scope is read by the four banks at once, so its last bit is set at an exact edge.
+          if (last_frame_keys == 1 && last_frame_last_set > 0) begin
+            exact_count++;
+            if (last_latency != last_frame_last_set)
+              fail($sformatf("frame %0d: its lone list sets its last bit at edge %0d, expected %0d (first bits at edge 8, two IDs of a group an edge)",
+                             frame, last_latency, last_frame_last_set));
+            if (last_latency != longint'(case_frames[frame][15:8]))
+              fail($sformatf("frame %0d: its lone list sets its last bit at edge %0d, frames.hex gives %0d",
+                             frame, last_latency, case_frames[frame][15:8]));
+          end
         end else begin
           outside_count++;
           $display("latency of frame %0d outside the scope: %0d cycles (model estimate %0d)",
@@ -1859,6 +1898,9 @@ module ebc_tb;
       fail("no frame inside the latency scope");
     if (outside_count == 0)
       fail("no frame outside the latency scope");
+    if (exact_count == 0)
+      fail("no lone list inside the latency scope");
+    note($sformatf("%0d lone lists inside the scope set their last bit at the expected edge", exact_count));
     $display("FIGURE latency_cycles %0d", worst);
     note($sformatf("worst frame inside the scope: %0d", worst_frame));
   endtask
@@ -3801,6 +3843,134 @@ module ebc_tb;
     return count;
   endfunction
 
+  // a key whose tag is in no way of its bucket in any partition of the generated index
+  function automatic bit misses_everywhere(logic [17:0] key);
+    for (int p = 0; p < 4; p++) begin
+      logic [63:0] word;
+      word = gen_hash[p][fold(key, gen_seed[p][key[17:12]])];
+      if ((word[0] && word[9:1] == key[17:9]) || (word[32] && word[41:33] == key[17:9]))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Lists that the banks read whole in their first cycle, behind lists queued on another bank. Such a list
+  // takes no list context, so it must hold back later keys no more than a miss does.
+  task automatic test_contexts();
+    logic [17:0] keys [$];
+    logic [17:0] miss_keys [$];
+    int lists;
+    int mismatches;
+    start_run();
+
+    // For each bank b: 12 lists of 5 words from bank b + 2, whose fifth words queue on that bank, 16 lists of
+    // one word on bank b and a last list of one word on bank b + 1, in every partition. Each word holds one ID,
+    // in the group of its bank.
+    for (int p = 0; p < 4; p++) begin
+      for (int t = 0; t < 64; t++)
+        gen_seed[p][t] = 9'($urandom);
+      for (int r = 0; r < 512; r++) begin
+        gen_hash[p][r] = '0;
+        for (int b = 0; b < 4; b++)
+          gen_bank[p][b][r] = '0;
+      end
+      for (int b = 0; b < 4; b++)
+        gen_rows[p][b] = 200;
+      gen_words[p] = 800;
+    end
+    lists = 0;
+    while (lists < 4 * 29) begin
+      logic [17:0] key;
+      bit room;
+      int bank;
+      int index;
+      int pointer;
+      int words;
+      key = 18'($urandom);
+      room = !(key inside {keys});
+      for (int p = 0; p < 4; p++)
+        if (gen_hash[p][fold(key, gen_seed[p][key[17:12]])][32])
+          room = 1'b0;
+      if (!room)
+        continue;
+      bank = lists / 29;
+      index = lists % 29;
+      if (index < 12) begin
+        pointer = 128 * bank + 8 * index + (bank + 2) % 4;
+        words = 5;
+      end else if (index < 28) begin
+        pointer = 512 + 64 * bank + 4 * (index - 12) + bank;
+        words = 1;
+      end else begin
+        pointer = 768 + 4 * bank + (bank + 1) % 4;
+        words = 1;
+      end
+      keys.push_back(key);
+      for (int p = 0; p < 4; p++) begin
+        logic [8:0] bucket;
+        bucket = fold(key, gen_seed[p][key[17:12]]);
+        for (int i = 0; i < words; i++)
+          gen_bank[p][(pointer + i) % 4][(pointer + i) / 4] = {1'b0, 3'd1, 50'd0, 10'(4 * ((5 * lists + i) % 192) + (pointer + i) % 4)};
+        gen_hash[p][bucket][32 * gen_hash[p][bucket][0] +: 32] = {3'd0, 8'(words - 1), 11'(pointer), key[17:9], 1'b1};
+      end
+      lists++;
+    end
+    while (miss_keys.size() < 16) begin
+      logic [17:0] key;
+      key = 18'($urandom);
+      if (misses_everywhere(key) && !(key inside {miss_keys}))
+        miss_keys.push_back(key);
+    end
+    own_keys = keys;
+    push_sync();
+    push_index();
+    load_queued(1'b1);
+    wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run enable");
+
+    // each bank's frame with its short lists, then with misses in their place
+    mismatches = 0;
+    track_key_cycles = 1'b1;
+    for (int bank = 0; bank < 4; bank++) begin
+      longint accepted [2][$];
+      longint drain [2];
+      longint stalls [2];
+      for (int f = 0; f < 2; f++) begin
+        key_cycles.delete();
+        stall_count = 0;
+        stall_count_en = 1'b1;
+        for (int i = 0; i < 29; i++) begin
+          logic [17:0] key;
+          key = (f == 1 && i >= 12 && i < 28) ? miss_keys[i - 12] : keys[29 * bank + i];
+          vox_q.push_back({i == 28, i == 0, 1'b0, 11'd0, key});
+        end
+        wait_vox_done(1000);
+        wait_drains(4000);
+        stall_count_en = 1'b0;
+        core_cycles(8);
+        if (key_cycles.size() != 29 || !last_latency_valid) begin
+          fail($sformatf("bank %0d: %0d keys accepted, or no drain timing", bank, key_cycles.size()));
+          track_key_cycles = 1'b0;
+          return;
+        end
+        accepted[f] = key_cycles;
+        drain[f] = last_latency + 5 + key_cycles[28] - key_cycles[0];
+        stalls[f] = stall_count;
+      end
+      note($sformatf("bank %0d: last key accepted %0d and %0d edges after the first, drain %0d and %0d edges after it, %0d and %0d stall cycles, with short lists and with misses",
+                     bank, accepted[0][28] - accepted[0][0], accepted[1][28] - accepted[1][0], drain[0], drain[1], stalls[0], stalls[1]));
+      for (int i = 1; i < 29; i++)
+        if (accepted[0][i] - accepted[0][0] != accepted[1][i] - accepted[1][0]) begin
+          fail($sformatf("bank %0d: key %0d accepted %0d edges after the first behind short lists, %0d behind misses",
+                         bank, i, accepted[0][i] - accepted[0][0], accepted[1][i] - accepted[1][0]));
+          break;
+        end
+      if (drain[0] != drain[1])
+        fail($sformatf("bank %0d: drain %0d edges after the first key with short lists, %0d with misses",
+                       bank, drain[0], drain[1]));
+    end
+    track_key_cycles = 1'b0;
+  endtask
+
   task automatic test_axi();
     logic [31:0] data;
     logic [31:0] first;
@@ -4058,7 +4228,7 @@ module ebc_tb;
   // A run may name several tests, separated by commas, which run in turn from a reset of every domain.
   string test_list = "workload";
   int test_numbers [$];
-  string known_tests [18] = '{"workload", "latency", "bist", "load", "load_change", "capacity", "marks", "axi", "reset_core", "reset_cfg", "reset_all", "shift", "null_record", "fold", "long_list", "scan_capture", "reset_cross", "bist_restart"};
+  string known_tests [19] = '{"workload", "latency", "bist", "load", "load_change", "capacity", "marks", "axi", "reset_core", "reset_cfg", "reset_all", "shift", "null_record", "fold", "long_list", "scan_capture", "reset_cross", "bist_restart", "contexts"};
   int test_number = -1;
   string test_queue [$];
   bit test_started = 1'b0;
@@ -4234,6 +4404,13 @@ module ebc_tb;
   always begin
     wait (test_started && test_number == 17);
     test_bist_restart();
+    test_finished = 1'b1;
+    wait (!test_started);
+  end
+
+  always begin
+    wait (test_started && test_number == 18);
+    test_contexts();
     test_finished = 1'b1;
     wait (!test_started);
   end
