@@ -1900,7 +1900,7 @@ module ebc_tb;
       fail("no frame outside the latency scope");
     if (exact_count == 0)
       fail("no lone list inside the latency scope");
-    note($sformatf("%0d lone lists inside the scope set their last bit at the expected edge", exact_count));
+    note($sformatf("%0d lone lists inside the scope checked against their exact last edge", exact_count));
     $display("FIGURE latency_cycles %0d", worst);
     note($sformatf("worst frame inside the scope: %0d", worst_frame));
   endtask
