@@ -189,6 +189,10 @@ foreach net [$block getNets] {
 }
 puts "place: $bus_nets broadcast bus bits buffered at the driver and at each side, with a diode at each side"
 
+# Build the reset trees
+source [file join [file dirname [info script]] reset_tree.tcl]
+build_reset_trees
+
 # Buffer the spine's long wires and fix slew and capacitance
 set_max_fanout 8 [current_design]
 repair_design
