@@ -37,3 +37,10 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*] scan_phase[*]}]
 # inputs are left at the budget, since a margin on the voxel inputs drew
 # delay cells into their logic and cost 0.78 ns of setup.
 set_input_delay {*}$core -min -0.25 [get_ports {dma_valid dma_data[*] dma_last}]
+
+# Transition limit for repair
+# The readout's AND-OR gates (sg13g2_a22oi_1) drove wires of up to 1 mm
+# along the spine, within the kit's 2.5 ns limit on the estimate but over it
+# once extracted, and 2 ns slower than a buffered wire. A flow limit of 1 ns
+# makes repair buffer such wires at every stage.
+set_max_transition 1.0 [current_design]
