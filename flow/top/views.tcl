@@ -104,6 +104,49 @@ if {$corner eq "slow"} {
     set clipped [regsub -all {RECT  0 -[0-9.]+ ([0-9.]+) [0-9.]+ ;} $text "RECT  0 0 \\1 $size_y ;" text]
     puts "views: clipped $clipped obstructions to $size_x x $size_y um"
 
+    # Add the supply shapes that reach past the outline
+    # The partition's edge rails and the via stacks that join them to its
+    # straps end up to 0.31 um past its north and south edges. Clipped away,
+    # they let a top Metal5 wire run 0.01 um from one. Each such shape goes
+    # back as an obstruction of its own layers above Metal1, where the edge
+    # rail is the spine's first rail, of the same net.
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set outline [$block getDieArea]
+    set overhangs [dict create]
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box xMin] >= [$outline xMin] && [$box yMin] >= [$outline yMin] &&
+                    [$box xMax] <= [$outline xMax] && [$box yMax] <= [$outline yMax]} continue
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    set layers [list [$via getBottomLayer] [$via getTopLayer]]
+                } else {
+                    set layers [list [$box getTechLayer]]
+                }
+                foreach layer $layers {
+                    set name [$layer getName]
+                    if {$name ni {Metal2 Metal3 Metal4 Metal5}} continue
+                    dict lappend overhangs $name [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+                        [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}] \
+                        [expr {double([$box xMax]) / $units}] [expr {double([$box yMax]) / $units}]]
+                }
+            }
+        }
+    }
+    set lines {}
+    dict for {name rects} $overhangs {
+        lappend lines "    LAYER $name ;" {*}[lsort -unique $rects]
+    }
+    if {[llength $lines]} {
+        set count [regsub {\n(\s*)OBS\s*\n} $text "\n\\1OBS\n[join $lines \n]\n" text]
+        if {$count != 1} {
+            error "expected one OBS section in the partition abstract, found $count"
+        }
+    }
+    puts "views: [expr {[llength $lines] - [dict size $overhangs]}] supply shapes past the outline kept as obstructions"
+
     set output [open $views/ebc_partition.lef w]
     puts -nonewline $output $text
     close $output
