@@ -5,7 +5,7 @@ TOP_ORFS := $(TOP_BUILD)/orfs/results/ihp-sg13g2/ebc_top/base
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_HANDOFF := $(TOP_BUILD)/handoff
 TOP_PARTITION_SDC := flow/partition/ebc_partition.func.sdc
-TOP_THREADS := 4
+TOP_THREADS := 6
 
 # The views come from the routed partition, and from its placed database
 # until that exists. Another stage can be named on the command line. The path
@@ -62,7 +62,7 @@ $(TOP_BUILD)/3_pdn.digest: top-force $(TOP_BUILD)/2_floorplan.odb
 	$(call top_digest,$(TOP_BUILD)/2_floorplan.digest flow/top/pdn.tcl)
 
 $(TOP_BUILD)/4_place.digest: top-force $(TOP_BUILD)/3_pdn.odb
-	$(call top_digest,$(TOP_BUILD)/3_pdn.digest flow/top/place.tcl $(TOP_SDC) flow/top/ebc_top.scan.sdc)
+	$(call top_digest,$(TOP_BUILD)/3_pdn.digest flow/top/place.tcl flow/top/reset_tree.tcl $(TOP_SDC) flow/top/ebc_top.scan.sdc)
 
 $(TOP_BUILD)/5_scan.digest: top-force $(TOP_BUILD)/4_place.odb
 	$(call top_digest,$(TOP_BUILD)/4_place.digest flow/top/scan.tcl $(TOP_LOAD))
@@ -82,8 +82,14 @@ $(TOP_BUILD)/8_route.digest: top-force $(TOP_BUILD)/7_grt.odb
 $(TOP_BUILD)/9_eco.digest: top-force $(TOP_BUILD)/8_route.odb
 	$(call top_digest,$(TOP_BUILD)/8_route.digest flow/top/eco.tcl flow/partition/extract.tcl $(TOP_LOAD))
 
-$(TOP_BUILD)/6_final.digest: top-force $(TOP_BUILD)/9_eco.odb
-	$(call top_digest,$(TOP_BUILD)/9_eco.digest flow/top/final.tcl $(TOP_LOAD))
+$(TOP_BUILD)/9_extract.digest: top-force $(TOP_BUILD)/9_eco.odb
+	$(call top_digest,$(TOP_BUILD)/9_eco.digest flow/top/eco_extract.tcl flow/partition/extract.tcl $(TOP_LOAD))
+
+$(TOP_BUILD)/9_size.digest: top-force $(TOP_BUILD)/9_eco.slow.spef
+	$(call top_digest,$(TOP_BUILD)/9_extract.digest flow/top/eco_size.tcl $(TOP_LOAD))
+
+$(TOP_BUILD)/6_final.digest: top-force $(TOP_BUILD)/9_size.odb
+	$(call top_digest,$(TOP_BUILD)/9_size.digest flow/top/final.tcl $(TOP_LOAD))
 
 $(TOP_BUILD)/gds.digest: top-force $(TOP_BUILD)/6_final.odb
 	$(call top_digest,$(TOP_BUILD)/6_final.digest $(TOP_PARTITION_GDS) $(TOP_VIEWS)/ebc_partition.lef)
@@ -91,7 +97,7 @@ $(TOP_BUILD)/gds.digest: top-force $(TOP_BUILD)/6_final.odb
 $(TOP_BUILD)/handoff.digest: top-force $(TOP_BUILD)/6_final.odb
 	$(call top_digest,$(TOP_BUILD)/6_final.digest flow/top/handoff.tcl $(sort $(wildcard flow/top/ebc_top.*.sdc)))
 
-.PHONY: top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-shift top-grt top-route top-eco top-final top-gds top-handoff top-report top-picture top-early
+.PHONY: top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-shift top-grt top-route top-eco top-size top-final top-gds top-handoff top-report top-picture top-early
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-views: $(TOP_VIEWS)/ebc_partition_slow.lib
@@ -104,6 +110,7 @@ top-shift: $(TOP_BUILD)/6_shift.odb
 top-grt: $(TOP_BUILD)/7_grt.odb
 top-route: $(TOP_BUILD)/8_route.odb
 top-eco: $(TOP_BUILD)/9_eco.odb
+top-size: $(TOP_BUILD)/9_size.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 top-handoff: $(TOP_HANDOFF)/ebc_top_fast.lib
@@ -185,6 +192,16 @@ $(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/9_eco.digest
 	rm -f $@
 	$(call top_stage,9_eco,eco.tcl)
 	@grep "^eco:" $(TOP_BUILD)/logs/9_eco.log
+
+# Extract the repaired wires in a session of their own, then size on them
+$(TOP_BUILD)/9_eco.slow.spef: $(TOP_BUILD)/9_extract.digest
+	rm -f $@
+	$(call top_stage,9_extract,eco_extract.tcl)
+
+$(TOP_BUILD)/9_size.odb: $(TOP_BUILD)/9_size.digest
+	rm -f $@
+	$(call top_stage,9_size,eco_size.tcl)
+	@grep "^eco_size:\|^worst\|^tns" $(TOP_BUILD)/logs/9_size.log
 
 # Write the routed database, DEF and netlist, and extract
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.digest

@@ -111,7 +111,7 @@ Stages, each writing a database under `build/`:
     make part-synth part-floorplan part-pdn part-place part-scan part-cts \
          part-grt part-route part-eco part-final part-gds part-views   # partition
     make top-synth top-views top-floorplan top-pdn top-place top-scan \
-         top-cts top-shift top-grt top-route top-eco top-final top-gds top-handoff   # top
+         top-cts top-shift top-grt top-route top-eco top-size top-final top-gds top-handoff   # top
     make top-report part-picture top-picture
 
 `make signoff` rebuilds every level from a clean checkout, runs
