@@ -145,30 +145,6 @@ foreach name $partitions {
     }
 }
 
-# Keep the top's wires off the partitions' rail ends
-# The partition's edge rails and their via stacks under its straps end up to
-# 0.31 um past its north and south edges, which the clipped abstract leaves
-# out, and a top Metal5 wire ran 0.01 um from one. Metal5 is blocked 0.8 um
-# past every edge of a partition, and Metal2 to Metal4 over each strap's ends.
-set rail_margin [expr {round(0.8 * $dbu)}]
-set strap_layers [lmap name {Metal2 Metal3 Metal4} {[ord::get_db_tech] findLayer $name}]
-foreach name $partitions {
-    set box [[$block findInst $name] getBBox]
-    odb::dbObstruction_create $block $metal5 [expr {[$box xMin] - $rail_margin}] [expr {max(0, [$box yMin] - $rail_margin)}] \
-        [expr {[$box xMax] + $rail_margin}] [expr {[$box yMax] + $rail_margin}]
-    foreach strap $straps {
-        set x0 [expr {round([lindex $strap 0] * $dbu) - $rail_margin}]
-        set x1 [expr {round([lindex $strap 1] * $dbu) + $rail_margin}]
-        if {$x1 <= [$box xMin] || $x0 >= [$box xMax]} continue
-        foreach layer $strap_layers {
-            foreach y [list [$box yMin] [$box yMax]] {
-                if {$y == 0} continue
-                odb::dbObstruction_create $block $layer $x0 [expr {$y - $rail_margin}] $x1 [expr {$y + $rail_margin}]
-            }
-        }
-    }
-}
-
 # Add the spine's narrow supply straps, 30 um east of each partition strap
 # A port on such a strap's column had to step aside where its wire left the
 # partition's slot into the spine, and tck's step broke the TopMetal1 spacing
