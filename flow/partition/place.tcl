@@ -18,10 +18,10 @@ build_reset_tree
 estimate_parasitics -placement
 buffer_ports -inputs
 
-# Drive each output from an sg13g2_buf_8
+# Drive each output from an sg13g2_buf_4
 # Every output runs into a wire along the top's spine. The default buffer
 # (sg13g2_buf_1) took 0.67 ns to drive rd_valid's 88 fF at the top.
-buffer_ports -outputs -buffer_cell sg13g2_buf_8
+buffer_ports -outputs -buffer_cell sg13g2_buf_4
 repair_design
 
 # Repair setup on the placed wires
