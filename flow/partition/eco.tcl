@@ -30,6 +30,8 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
+source flow/partition/sram_guard.tcl
+set sram_obstructions [close_srams_to_global_route]
 global_route -start_incremental
 
 # Buffer each input port that reaches logic directly
@@ -254,6 +256,7 @@ foreach inst $changed_insts {
 }
 puts "eco: [llength $changed_insts] cells added or resized, wires taken off $rerouted nets"
 global_route -end_incremental -congestion_report_file $build/9_eco_congestion.rpt
+open_srams $sram_obstructions
 
 # Fill the rows again and route the changed nets
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}

@@ -16,6 +16,18 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# Close Metal2 to Metal4 over the SRAMs to the global router
+# The global router counts the SRAMs' upright Metal4 supply pins as free
+# tracks, and guided a repair net straight across bank 3 there. The detailed
+# router could only cross on Metal5, against its direction and through the
+# macro grid's straps, and left 40 shorts to VDD and VSS. Obstructions away
+# from the pin edges keep the guides off the SRAMs, and they are removed
+# before the database is written, so that the detailed router and the checks
+# see the SRAMs' own shapes only.
+source flow/partition/sram_guard.tcl
+set sram_obstructions [close_srams_to_global_route]
+puts "grt: [llength $sram_obstructions] obstructions over the SRAMs for the global router"
+
 # Route
 global_route -congestion_iterations 50 -congestion_report_file $build/7_grt_congestion.rpt \
     -allow_congestion -verbose
@@ -49,6 +61,9 @@ report_worst_slack -min -digits 3
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} -digits 3 > $build/7_grt_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $build/7_grt_hold.rpt
 report_design_area
+
+# Take the global router's obstructions off
+open_srams $sram_obstructions
 
 write_db $build/7_grt.odb
 puts "grt: wrote $build/7_grt.odb"

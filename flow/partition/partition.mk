@@ -65,7 +65,7 @@ $(PART_BUILD)/6_cts.digest: part-force $(PART_BUILD)/5_scan.odb
 	$(call part_digest,$(PART_BUILD)/5_scan.digest $(PART_FLOW)/load.tcl flow/rc.tcl $(PART_FLOW)/cts.tcl)
 
 $(PART_BUILD)/7_grt.digest: part-force $(PART_BUILD)/6_cts.odb
-	$(call part_digest,$(PART_BUILD)/6_cts.digest $(PART_FLOW)/load.tcl flow/rc.tcl $(PART_FLOW)/grt.tcl)
+	$(call part_digest,$(PART_BUILD)/6_cts.digest $(PART_FLOW)/load.tcl flow/rc.tcl $(PART_FLOW)/grt.tcl $(PART_FLOW)/sram_guard.tcl)
 
 $(PART_BUILD)/8_route.digest: part-force $(PART_BUILD)/7_grt.odb
 	$(call part_digest,$(PART_BUILD)/7_grt.digest $(PART_FLOW)/load.tcl $(PART_FLOW)/route.tcl)
@@ -74,7 +74,7 @@ $(PART_BUILD)/8_extract.digest: part-force $(PART_BUILD)/8_route.odb
 	$(call part_digest,$(PART_BUILD)/8_route.digest $(PART_FLOW)/load.tcl $(PART_FLOW)/extract.tcl $(PART_FLOW)/eco_extract.tcl)
 
 $(PART_BUILD)/9_eco.digest: part-force $(PART_BUILD)/8_route.slow.spef
-	$(call part_digest,$(PART_BUILD)/8_extract.digest $(PART_FLOW)/load.tcl flow/rc.tcl $(PART_FLOW)/eco.tcl)
+	$(call part_digest,$(PART_BUILD)/8_extract.digest $(PART_FLOW)/load.tcl flow/rc.tcl $(PART_FLOW)/eco.tcl $(PART_FLOW)/sram_guard.tcl)
 
 $(PART_BUILD)/6_final.digest: part-force $(PART_BUILD)/9_eco.odb
 	$(call part_digest,$(PART_BUILD)/9_eco.digest $(PART_FLOW)/load.tcl $(PART_FLOW)/extract.tcl $(PART_FLOW)/final.tcl)
