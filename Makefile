@@ -76,5 +76,10 @@ PORT_PATHS_NETLIST ?= build/top_flow/1_synth.v
 check-port-paths: $(PORT_PATHS_NETLIST)
 	scripts/checks/port_paths.sh $(PORT_PATHS_NETLIST)
 
+# Hand-off views of both levels from the routed databases, and their checks
+.PHONY: handoff
+handoff:
+	scripts/handoff/handoff.sh
+
 clean:
 	rm -rf build/*

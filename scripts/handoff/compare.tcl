@@ -1,0 +1,135 @@
+# Port timing of the routed top, flat or from its timing view
+
+set kind $::env(COMPARE_KIND)
+set corner $::env(COMPARE_CORNER)
+set handoff $::env(HANDOFF_DIR)
+set out $::env(COMPARE_OUT)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set top $handoff/ebc_top
+set part $handoff/ebc_partition
+
+proc require {path} {
+    if {![file readable $path] || [file size $path] == 0} { error "missing input $path" }
+    return $path
+}
+
+# Read the corner's cells
+set kit_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+read_liberty [require $platform/lib/sg13g2_stdcell_$kit_corner.lib]
+
+if {$kind eq "flat"} {
+    # Link the top over the partition's netlist
+    read_liberty [require $platform/lib/${sram}_$sram_corner.lib]
+    read_verilog [require $part/ebc_partition.v]
+    read_verilog [require $top/ebc_top.v]
+    link_design ebc_top
+    set copies [lsort [lmap cell [get_cells -filter "ref_name == ebc_partition" *] {get_full_name $cell}]]
+    if {[llength $copies] != 4} { error "the top holds [llength $copies] copies of ebc_partition, not 4" }
+
+    # Read the parasitics of the top and of every copy
+    read_spef [require $top/ebc_top.$corner.spef]
+    foreach copy $copies {
+        read_spef -path $copy [require $part/ebc_partition.$corner.spef]
+    }
+} else {
+    # Wrap the top's view in a module with the same ports
+    # The ports are copied from the module header of the hand-off netlist.
+    read_liberty [require $top/ebc_top_func_$corner.lib]
+    set input [open [require $top/ebc_top.v]]
+    set header ""
+    set declarations {}
+    while {[gets $input line] >= 0} {
+        if {$header eq "" && ![string match "module ebc_top *" $line]} continue
+        append header $line
+        if {[regexp {^\s*(input|output|inout)\s} $line]} {
+            lappend declarations [string trim $line]
+        } elseif {[llength $declarations]} {
+            break
+        }
+    }
+    close $input
+    if {![regexp {module ebc_top\s*\(([^;]*)\);} $header -> names]} {
+        error "no module header in $top/ebc_top.v"
+    }
+    set names [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $names]
+    set wrapper [open $out/ebc_top_wrapper.v w]
+    puts $wrapper "module ebc_top_wrapper ([join $names {, }]);"
+    foreach declaration $declarations {
+        puts $wrapper "  $declaration"
+    }
+    puts $wrapper "  ebc_top u_ebc ([join [lmap name $names {format ".%s(%s)" $name $name}] {, }]);"
+    puts $wrapper "endmodule"
+    close $wrapper
+    read_verilog $out/ebc_top_wrapper.v
+    link_design ebc_top_wrapper
+}
+puts "compare: $kind $corner: linked"
+
+# Constrain the functional mode against the clock edges at the ports
+# The sign-off SDC counts port budgets from a register's clock arrival, which
+# the view has no register for, so both sides here count from the port.
+create_clock -name core_clk -period 8.68 [get_ports core_clk]
+create_clock -name cfg_clk -period 17.36 [get_ports cfg_clk]
+create_clock -name tck -period 100.0 [get_ports tck]
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_case_analysis 0 [get_ports test_mode]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port groups: clock, budget, inputs, outputs
+set groups {
+    voxel        core_clk 3.1   {vox_valid vox_data[*]}           {vox_ready}
+    blocked_edge core_clk 3.5   {blk_ready}                       {blk_valid blk_data[*] blk_last}
+    dma          core_clk 4.7   {dma_valid dma_data[*] dma_last}  {dma_ready}
+    axi          cfg_clk  7.8   {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}
+                                {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}
+    tap          tck      40.0  {tms tdi}                         {tdo}
+    scan         core_clk 3.472 {scan_en scan_in[*]}              {scan_out[*] scan_phase[*]}
+}
+foreach {group clock budget inputs outputs} $groups {
+    set_input_delay -clock $clock -max $budget [get_ports $inputs]
+    set_input_delay -clock $clock -min 0.0 [get_ports $inputs]
+    set_output_delay -clock $clock -max $budget [get_ports $outputs]
+    set_output_delay -clock $clock -min 0.0 [get_ports $outputs]
+}
+if {$kind eq "flat"} {
+    # Read the parasitics again, after the loads are set
+    read_spef [require $top/ebc_top.$corner.spef]
+    foreach copy $copies {
+        read_spef -path $copy [require $part/ebc_partition.$corner.spef]
+    }
+}
+
+# Print the worst slack of each group, without and with the derates
+proc worst {args} {
+    set slack ""
+    foreach path [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set value [sta::time_sta_ui [$path slack]]
+        if {$slack eq "" || $value < $slack} { set slack $value }
+    }
+    return [expr {$slack eq "" ? "none" : [format %.4f $slack]}]
+}
+foreach derate {none ocv} {
+    if {$derate eq "ocv"} {
+        set_timing_derate -early 0.95
+        set_timing_derate -late 1.05
+    }
+    foreach {group clock budget inputs outputs} $groups {
+        foreach {direction ports option} [list in $inputs -from out $outputs -to] {
+            foreach {side delay} {setup max hold min} {
+                puts "RESULT $kind $corner $derate $group $direction $side [worst $option [get_ports $ports] -path_delay $delay]"
+            }
+        }
+    }
+}
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
+# Measure the insertion delay in the flat session
+if {$kind eq "flat"} {
+    source [file join [file dirname [info script]] insertion.tcl]
+}

@@ -1,0 +1,266 @@
+#!/bin/bash
+# Hand-off views of both levels
+
+set -u
+out=${HANDOFF_DIR:-build/handoff}
+part_build=${HANDOFF_PART_BUILD:-build/part_flow}
+top_build=${HANDOFF_TOP_BUILD:-build/top_flow}
+jobs=${HANDOFF_JOBS:-4}
+limit=${HANDOFF_TIMEOUT:-3600}
+margin=${HANDOFF_MARGIN_NS:-0.10}
+corners="slow typ fast"
+modes="func bist shift"
+
+fail() {
+    echo "handoff: FAIL $*"
+    exit 1
+}
+
+# Check the tools and the inputs
+for tool in openroad sta md5sum; do
+    command -v $tool > /dev/null || fail "$tool is not on PATH"
+done
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+for file in $part_build/6_final.odb $part_build/6_final.gds $top_build/6_final.odb $top_build/6_final.gds; do
+    [ -s "$file" ] || fail "missing input $file"
+done
+for corner in $corners; do
+    [ -s $part_build/6_final.$corner.spef ] || fail "missing input $part_build/6_final.$corner.spef"
+done
+echo "handoff: partition from $part_build/6_final.odb, top from $top_build/6_final.odb"
+
+# Start afresh
+rm -rf "$out"
+mkdir -p "$out/ebc_partition/logs" "$out/ebc_top/logs" "$out/compare"
+sessions=""
+
+# Run a session in the background, a few at a time
+# Each leaves its log and exit status, and a time-out reads as 124.
+start() {
+    local log=$1
+    shift
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+        wait -n
+    done
+    echo "handoff: $(basename "$log" .log) started $(date +%T)"
+    sessions="$sessions $log"
+    (
+        timeout "$limit" env TMPDIR=/tmp "$@" > "$log" 2>&1
+        echo $? > "${log%.log}.status"
+        echo "handoff: $(basename "$log" .log) ended with status $(cat "${log%.log}.status") $(date +%T)"
+    ) &
+}
+
+# Refuse a session that crashed, timed out, erred or missed a name
+check_sessions() {
+    local problems=""
+    for log in $sessions; do
+        local name
+        name=$(basename "$log" .log)
+        local status
+        status=$(cat "${log%.log}.status" 2>/dev/null || echo none)
+        if [ "$status" = 124 ]; then
+            problems="$problems; $name timed out after $limit s"
+        elif [ "$status" != 0 ]; then
+            problems="$problems; $name ended with status $status"
+            tail -5 "$log" | sed 's/^/  /'
+        fi
+        if grep -q '^Error\|^\[ERROR' "$log"; then
+            problems="$problems; $name: $(grep -m1 '^Error\|^\[ERROR' "$log")"
+        fi
+        if grep -q 'not found\|no match\|does not exist' "$log"; then
+            problems="$problems; $name: $(grep -m1 'not found\|no match\|does not exist' "$log")"
+        fi
+    done
+    [ -z "$problems" ] || fail "${problems#; }"
+    sessions=""
+}
+
+# Copy the layouts and the partition's extraction
+cp $part_build/6_final.gds $out/ebc_partition/ebc_partition.gds || fail "could not copy the partition's GDS"
+cp $top_build/6_final.gds $out/ebc_top/ebc_top.gds || fail "could not copy the top's GDS"
+for corner in $corners; do
+    cp $part_build/6_final.$corner.spef $out/ebc_partition/ebc_partition.$corner.spef || fail "could not copy $corner SPEF"
+done
+
+# Write the partition's views
+# The free views, with the test ports left free, are those that the top's
+# views are built on.
+openroad="openroad -no_init -exit -threads 1"
+part_env="HANDOFF_LEVEL=ebc_partition HANDOFF_OUT=$out/ebc_partition HANDOFF_ODB=$part_build/6_final.odb"
+for corner in $corners; do
+    start $out/ebc_partition/logs/view_free_$corner.log $part_env HANDOFF_FREE=1 HANDOFF_MODE=func HANDOFF_CORNER=$corner \
+        HANDOFF_SPEF=$out/ebc_partition/ebc_partition.$corner.spef $openroad flow/handoff/view.tcl
+done
+for mode in $modes; do
+    start $out/ebc_partition/logs/constraints_$mode.log $part_env HANDOFF_MODE=$mode HANDOFF_CORNER=slow \
+        HANDOFF_SPEF=$out/ebc_partition/ebc_partition.slow.spef $openroad flow/handoff/constraints.tcl
+done
+for mode in $modes; do
+    for corner in $corners; do
+        start $out/ebc_partition/logs/view_${mode}_$corner.log $part_env HANDOFF_MODE=$mode HANDOFF_CORNER=$corner \
+            HANDOFF_SPEF=$out/ebc_partition/ebc_partition.$corner.spef $openroad flow/handoff/view.tcl
+    done
+done
+wait
+check_sessions
+
+# Extract the top
+partition_views=$out/ebc_partition/work
+top_env="HANDOFF_LEVEL=ebc_top HANDOFF_OUT=$out/ebc_top HANDOFF_ODB=$top_build/6_final.odb HANDOFF_PARTITION_VIEWS=$partition_views"
+start $out/ebc_top/logs/extract.log $top_env $openroad flow/handoff/extract.tcl
+wait
+check_sessions
+
+# Write the top's views
+for mode in $modes; do
+    start $out/ebc_top/logs/constraints_$mode.log $top_env HANDOFF_MODE=$mode HANDOFF_CORNER=slow \
+        HANDOFF_SPEF=$out/ebc_top/ebc_top.slow.spef $openroad flow/handoff/constraints.tcl
+done
+for mode in $modes; do
+    for corner in $corners; do
+        start $out/ebc_top/logs/view_${mode}_$corner.log $top_env HANDOFF_MODE=$mode HANDOFF_CORNER=$corner \
+            HANDOFF_SPEF=$out/ebc_top/ebc_top.$corner.spef $openroad flow/handoff/view.tcl
+    done
+done
+wait
+check_sessions
+
+# Check that every view is there
+missing=""
+for level in ebc_partition ebc_top; do
+    for name in $level.gds $level.lef $level.v ${level}_pg.v ${level}_pins.tsv; do
+        [ -s $out/$level/$name ] || missing="$missing $level/$name"
+    done
+    for corner in $corners; do
+        [ -s $out/$level/$level.$corner.spef ] || missing="$missing $level/$level.$corner.spef"
+    done
+    for mode in $modes; do
+        [ -s $out/$level/${level}_$mode.sdc ] || missing="$missing $level/${level}_$mode.sdc"
+        for corner in $corners; do
+            [ -s $out/$level/${level}_${mode}_$corner.lib ] || missing="$missing $level/${level}_${mode}_$corner.lib"
+        done
+    done
+done
+[ -z "$missing" ] || fail "views not written:$missing"
+
+# Count each view's arcs
+# A view without setup arcs or without clock-to-output arcs was written
+# without its clocks.
+table=$out/compare/arcs.txt
+printf "%-28s %6s %6s %6s %6s\n" view setup hold clk_out tree > $table
+for level in ebc_partition ebc_top; do
+    for mode in $modes; do
+        for corner in $corners; do
+            lib=$out/$level/${level}_${mode}_$corner.lib
+            setup=$(grep -c 'timing_type : setup_' $lib)
+            hold=$(grep -c 'timing_type : hold_' $lib)
+            clocked=$(grep -c 'timing_type : \(rising\|falling\)_edge' $lib)
+            tree=$(grep -c 'timing_type : max_clock_tree_path' $lib)
+            printf "%-28s %6d %6d %6d %6d\n" $(basename $lib .lib) $setup $hold $clocked $tree >> $table
+            [ "$setup" -gt 0 ] && [ "$hold" -gt 0 ] && [ "$clocked" -gt 0 ] || missing="$missing $(basename $lib)"
+        done
+    done
+done
+cat $table
+[ -z "$missing" ] || fail "views without setup, hold or clock-to-output arcs:$missing"
+
+# Read each SDC back, and time the top flat and from its view
+sta="sta -no_init -exit -threads 1"
+for level in ebc_partition ebc_top; do
+    for mode in $modes; do
+        start $out/$level/logs/readback_$mode.log HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_OUT=$out/$level \
+            HANDOFF_PARTITION_VIEWS=$partition_views $sta scripts/handoff/readback.tcl
+    done
+done
+for kind in flat view; do
+    for corner in slow fast; do
+        start $out/compare/${kind}_$corner.log COMPARE_KIND=$kind COMPARE_CORNER=$corner HANDOFF_DIR=$out \
+            COMPARE_OUT=$out/compare $sta scripts/handoff/compare.tcl
+    done
+done
+wait
+check_sessions
+
+# Hold the read-back slack to the sign-off SDC's
+problems=""
+for level in ebc_partition ebc_top; do
+    for mode in $modes; do
+        for side in setup hold; do
+            want=$(awk -v side=$side '$1 == "RESULT" && $4 == side { print $5 }' $out/$level/logs/constraints_$mode.log)
+            got=$(awk -v side=$side '$1 == "RESULT" && $4 == side { print $5 }' $out/$level/logs/readback_$mode.log)
+            [ -n "$want" ] && [ -n "$got" ] || { problems="$problems; $level $mode $side printed no slack"; continue; }
+            echo "handoff: $level $mode $side slack $want ns with the sign-off SDC, $got ns with the hand-off SDC"
+            awk -v a="$want" -v b="$got" 'BEGIN { exit !((a - b) ^ 2 > 0.0005 ^ 2) }' &&
+                problems="$problems; $level $mode $side differs"
+        done
+    done
+done
+[ -z "$problems" ] || fail "${problems#; }"
+
+# Compare the view with flat timing, group by group
+# The margin binds the inputs without derates, which is what the view models.
+table=$out/compare/ports.txt
+printf "%-6s %-5s %-13s %-4s %-6s %9s %9s %9s\n" corner derate group dir check flat_ns view_ns diff_ns > $table
+awk '$1 == "RESULT" { print $3, $4, $5, $6, $7, $2, $8 }' $out/compare/flat_*.log $out/compare/view_*.log |
+    sort -k1,5 -k6,6 |
+    awk -v margin=$margin -v table=$table '
+        { key = $1 " " $2 " " $3 " " $4 " " $5; value[key, $6] = $7; keys[key] = 1 }
+        END {
+            bad = 0
+            for (key in keys) {
+                split(key, part, " ")
+                flat = value[key, "flat"]; view = value[key, "view"]
+                if (flat == "" || view == "") { print "no figure for " key; bad = 1; continue }
+                if (flat == "none" || view == "none") {
+                    diff = (flat == view) ? "-" : "missing"
+                    if (flat != view) { print "a path on one side only: " key; bad = 1 }
+                } else {
+                    diff = sprintf("%+.4f", view - flat)
+                    if (part[2] == "none" && part[4] == "in" && (view - flat > margin || flat - view > margin)) {
+                        print "beyond the margin: " key " flat " flat " view " view; bad = 1
+                    }
+                }
+                printf "%-6s %-5s %-13s %-4s %-6s %9s %9s %9s\n", part[1], part[2], part[3], part[4], part[5], flat, view, diff > table ".rows"
+            }
+            exit bad
+        }' > $out/compare/problems.txt
+compared=$?
+sort $table.rows >> $table && rm $table.rows
+cat $table
+
+# Tabulate the insertion delay of core_clk, flat and in the views
+# A view gives its clock port's earliest and latest insertion as the rising
+# values of its min and max clock_tree_path arcs.
+table=$out/compare/insertion.txt
+printf "%-6s %-36s %8s %8s %8s\n" corner sinks clocked first_ns last_ns > $table
+awk '$1 == "INSERTION" { printf "%-6s %-36s %8d %8.3f %8.3f\n", $2, "flat " $3, $7, $9, $11 }' \
+    $out/compare/flat_slow.log $out/compare/flat_fast.log >> $table
+for corner in slow fast; do
+    for view in ebc_top/ebc_top_func_$corner.lib:core_clk ebc_partition/ebc_partition_func_$corner.lib:clk; do
+        lib=$out/${view%%:*}
+        pin=${view##*:}
+        awk -v pin="pin(\"$pin\")" -v corner=$corner -v name="$(basename $lib .lib) $pin" '
+            index($0, pin) { inside = 1 }
+            inside && /timing_sense : positive_unate/ { sense = 1 }
+            inside && sense && /timing_type : min_clock_tree_path/ { side = "min" }
+            inside && sense && /timing_type : max_clock_tree_path/ { side = "max" }
+            inside && side != "" && /values/ { gsub(/[^0-9.]/, "", $0); value[side] = $0; side = ""; sense = 0 }
+            inside && /^    }/ { inside = 0 }
+            END {
+                if (value["min"] == "" || value["max"] == "") exit 1
+                printf "%-6s %-36s %8s %8.3f %8.3f\n", corner, "view " name, "-", value["min"], value["max"]
+            }' $lib >> $table || fail "$lib has no clock tree arcs on $pin"
+    done
+done
+cat $table
+
+# List what was written, with digests
+( cd $out && find ebc_partition ebc_top -maxdepth 1 -type f | sort | xargs md5sum ) > $out/manifest.md5 ||
+    fail "could not list the views"
+echo "handoff: $(wc -l < $out/manifest.md5) files in $out"
+if [ $compared -ne 0 ]; then
+    cat $out/compare/problems.txt
+    fail "the top's view and flat timing differ beyond ${margin} ns"
+fi
+echo "handoff: PASS"
