@@ -210,3 +210,41 @@ Target                            Bad input                                    E
 
 The two flat tests run only ``func`` at the slow corner, which is enough to
 see the failure. The bad inputs are written under ``build/checks/faults``.
+
+Hand-off views
+--------------
+
+``make handoff`` (``scripts/handoff/handoff.sh``) writes the views that
+*Integration notes* lists, and checks them before it ends with
+``handoff: PASS``. It runs OpenROAD and OpenSTA sessions of one thread each,
+four at a time (``HANDOFF_JOBS``), each with a time-out of an hour. It fails,
+and prints the reason after ``handoff: FAIL``, on any of the following:
+
+- a missing or empty input: either level's routed database or GDS, or the
+  partition's SPEF at any corner
+- a session that ends with an error, crashes or times out, or that prints a
+  name in the constraints or parasitics that matches nothing
+- a view that was not written, or a Liberty view without setup, hold or
+  clock-to-output arcs
+- a hand-off SDC whose worst setup or hold slack, read back in OpenSTA on the
+  hand-off netlist and slow SPEF without the sign-off helper, differs by more
+  than 0.5 ps from the sign-off SDC's in the session that wrote it
+- a path group of the top's ``func`` view that has a path on one side only,
+  or whose port-to-register slack without derates differs from flat timing by
+  more than 0.10 ns (``HANDOFF_MARGIN_NS``), at the slow or fast corner
+
+The comparison with flat timing and the insertion delay tables are written to
+``build/handoff/compare``. Their method and figures are in *Integration
+notes*. A SPEF of the right design but of another corner is not detected, and
+the sessions do not count nets left without parasitics.
+
+The script was seen to fail on three bad inputs, each in its own folder
+under ``build/handoff_faults`` (run ``handoff_1``):
+
+=================================================  ==========================================================
+Bad input                                          Failure
+=================================================  ==========================================================
+the partition's fast SPEF missing                  ``missing input .../6_final.fast.spef`` before any session
+the top's SPEF given as the partition's slow SPEF  every slow partition session, ``net _0000_ not found``
+a margin of 0.01 ns (``HANDOFF_MARGIN_NS=0.01``)   the groups beyond it, listed after the tables
+=================================================  ==========================================================

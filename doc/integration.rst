@@ -12,23 +12,166 @@ the sizes, floorplan and budgets in *Specification*.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout, for the top and for the
-partition.
+``make handoff`` writes every view of both levels into
+``build/handoff/ebc_partition`` and ``build/handoff/ebc_top``. It reads the
+routed databases of the flow (``build/part_flow/6_final.odb`` and
+``build/top_flow/6_final.odb``) with their GDS and the partition's extraction,
+and reruns no flow stage. ``build/handoff/manifest.md5`` lists what it wrote.
+For a level ``LEVEL``, a corner ``CORNER`` (``slow``, ``typ``, ``fast``) and a
+mode ``MODE`` (``func``, ``bist``, ``shift``), the files are:
 
-==============  ==============================================================
-View            Contents
-==============  ==============================================================
-GDS             the routed layout, with the partitions in place
-LEF             the abstract, with the pins, supply taps and obstructions
-Liberty         timing models at the slow, typical and fast corners
-netlist         the routed Verilog netlist
-SPEF            extracted parasitics of the routed layout
-SDC             one constraint file for each mode (``func``, ``bist``, ``shift``)
-pin order       the pin sides and order used by the floorplan
-==============  ==============================================================
+=========  ============================  =============================================================
+View       File                          Contents
+=========  ============================  =============================================================
+GDS        ``LEVEL.gds``                 the flow's filled layout, the top's with its four partitions
+LEF        ``LEVEL.lef``                 the abstract: signal pins with their layer and shape, the
+                                         supply pins, and one obstruction over the outline on each
+                                         layer that the level uses
+netlist    ``LEVEL.v``, ``LEVEL_pg.v``   the routed netlist without and with supply connections
+SPEF       ``LEVEL.CORNER.spef``         the routed wires, extracted with the kit's rules and scaled
+                                         by 1.12, 1.0 and 0.88 as in the flow
+SDC        ``LEVEL_MODE.sdc``            the sign-off constraints of the mode in one file
+Liberty    ``LEVEL_MODE_CORNER.lib``     the timing view of one mode at one corner
+pin order  ``LEVEL_pins.tsv``            name, side, layer, x and y in um, direction and clock of
+                                         each signal port, side by side
+=========  ============================  =============================================================
 
-The BIST and shift-mode simulation results of the routed netlist are handed
-over with the views.
+The partition's abstract is the plain one. The copy that the top's flow
+places leaves out the TopMetal1 and Metal5 obstructions and clips the rest
+to the outline, because the top's floorplan blocks Metal5 over the
+partitions by its own obstruction. Over ``ebc_top`` you may route only
+where its LEF leaves a layer free.
+
+Each SDC holds the files that the sign-off mode sources, in line, so it needs
+nothing else. Port budgets count from the clock arrival at one register of the
+clock, the one nearest the mean arrival of its registers. The file names that
+register for each clock in a short procedure, ``at_mean_arrival``, at its top.
+The file also sets ``clock_tree_built``, since the clocks are propagated in
+the routed block, and ``SIGNOFF_MODE``, which makes the partition's SDC hold
+its test ports by case analysis. Read on the hand-off netlist and slow SPEF,
+each file gives the same worst setup and hold slack as the sign-off SDC.
+
+Each Liberty view is written by ``write_timing_model`` in a session that has
+one corner loaded. With several corners loaded, every view gets the slow
+corner's clock-to-output. The views are written without the SDC's driving
+cell on any input, clocks included. The tool keeps a port's driver, so each
+arc would carry the driver's delay into the port's wire, and your own driver
+is counted again when you time the block. ``VDD`` and ``VSS`` are power and
+ground pins. The ``bist`` views have the same arcs as the ``func`` views, because BIST
+mode is constrained as functional operation. In the ``shift`` views of the top, every
+arc is given against ``core_clk``. The phase clocks are generated inside the
+block, which a view can't express, so you time a scan port against the
+``core_clk`` edge that its phase passes (see "Test mode and scan"). The
+partition's views hold its test ports as sign-off does in each mode. The top's
+views are built on partition views that leave them free, as the top's flow
+and sign-off do.
+
+The views carry no on-chip variation, because ``write_timing_model`` sets
+the derates aside, and no clock uncertainty. The next section gives what
+that costs at the top's ports.
+
+In the pin order, the clock is the one that the port's delay names in
+functional mode, and a clock port gives its own clock. ``rst_n`` and
+``cfg_rst_n`` have none, because only their wire delay is bounded. The scan
+chain ports are timed against their shift phase in shift mode.
+
+Liberty view against flat timing
+--------------------------------
+
+The top's ``func`` views were compared with flat timing of the routed top at
+the slow and fast corners, in ``handoff_1``. The flat side reads the top's
+netlist and SPEF with the partition's netlist and SPEF under each of the four
+copies. The view side reads the view in a wrapper with the same ports. Both
+sides get the same constraints: the three clocks on their ports, propagated,
+the uncertainties of the specification, the ``sg13g2_buf_4`` driver and
+20 fF load, and the interface budgets of the specification counted from the
+clock edge at the port. The view has no registers to count from, so the
+absolute slacks differ from sign-off's, and hold shows the clock insertion
+as negative slack. Only the difference between the two sides matters.
+
+Without derates, which is what the view models, the worst port-to-register
+slack of each group is, in ns:
+
+=============  =====  =========  =========  =========  =========
+Inputs         Check  Slow flat  Slow view  Fast flat  Fast view
+=============  =====  =========  =========  =========  =========
+voxel          setup  4.522      4.495      5.117      5.112
+voxel          hold   -2.351     -2.324     -1.014     -1.008
+blocked-edge   setup  4.598      4.572      4.915      4.911
+blocked-edge   hold   -2.251     -2.222     -0.988     -0.983
+DMA            setup  4.731      4.804      4.142      4.167
+DMA            hold   -1.566     -1.625     -0.649     -0.663
+AXI4-Lite      setup  9.022      9.108      9.396      9.425
+AXI4-Lite      hold   -2.708     -2.743     -1.183     -1.195
+TAP            setup  58.761     58.767     59.435     59.437
+TAP            hold   -0.137     -0.112     -0.120     -0.111
+scan           setup  5.789      5.865      5.401      5.425
+scan           hold   -2.436     -2.481     -1.098     -1.111
+=============  =====  =========  =========  =========  =========
+
+Every figure of the view is within 0.10 ns of the flat one, which is the
+margin that ``make handoff`` holds them to. The largest difference is
+0.086 ns, on the AXI4-Lite inputs at the slow corner. The view reads hold up
+to 0.030 ns too well at the slow corner (blocked-edge) and 0.009 ns at the
+fast corner (TAP). The differences come from the ideal edges at the view's
+ports: a scalar view has no input slew, so it can't follow the edge that your
+driver gives. Keep 0.03 ns of hold margin at the block's inputs when you time
+it by the view.
+
+At the outputs, the view gives every register-to-port path launched in the
+top 0.05 ns less delay at the slow corner (up to 0.10 ns on the AXI4-Lite and
+TAP outputs) and 0.012 to 0.028 ns less at the fast corner. Hold at your
+side therefore reads slightly worse than flat, and setup slightly better.
+The ``scan_out`` bits whose last flop is inside a partition read 0.90 ns too
+early at the slow corner and 0.30 ns at the fast corner, because the
+partition's view sees its clock with an ideal edge. These ports are only
+timed in scan shift, at a period of 34.72 ns.
+
+With the 5% derates of sign-off on both sides, the check arcs of the view
+are not derated, while the flat paths are. The view then reads input setup up
+to 0.41 ns too well at the slow corner (AXI4-Lite) and 0.15 ns at the fast
+corner, and input hold up to 0.24 ns too well at the slow corner (voxel and
+blocked-edge) and 0.095 ns at the fast corner. The output arcs are derated
+like cell delays, and stay within the figures above. If you time the block
+by its view under on-chip variation, keep these margins at its inputs, or
+time the block flat from its netlist and SPEF.
+
+Insertion delay
+---------------
+
+The insertion delay of ``core_clk`` from the port to each kind of sink was
+measured flat, without derates, in ``handoff_1``. A partition's clock input
+is read at the first cells on its ``clk`` net inside. Figures are in ns.
+
+=========================  ======  =========  =========  =========  =========
+Sinks                      Count   Slow       Slow       Fast       Fast
+                                   first      last       first      last
+=========================  ======  =========  =========  =========  =========
+top's flops                759     3.170      3.440      1.256      1.463
+partitions' clock inputs   8       1.660      1.754      0.712      0.756
+partitions' flops          14,488  3.451      4.294      1.490      1.922
+SRAM clock pins            20      3.446      3.733      1.484      1.632
+=========================  ======  =========  =========  =========  =========
+
+The views give these figures as the clock tree arcs of their clock port:
+
+==============================  =========  =========  =========  =========
+View                            Slow min   Slow max   Fast min   Fast max
+==============================  =========  =========  =========  =========
+``ebc_top``, ``core_clk``       3.058      1.618      1.220      0.704
+``ebc_partition``, ``clk``      1.533      2.026      0.679      0.948
+==============================  =========  =========  =========  =========
+
+The top's view is wrong for the latest sinks. Its maximum is the arrival at
+the partitions' clock pins, so it leaves out the tree inside the partitions,
+and it is lower than its own minimum. The latest flop is in a partition, at
+4.294 ns at the slow corner, within the specification's 5.1 ns. Balance
+your trees to the flat figures, 3.17 to 4.29 ns at the slow corner and 1.26
+to 1.92 ns at the fast corner, and not to the view's arcs. From its clock
+input to its sinks, the partition's view gives 0.26 to 0.51 ns less than flat
+at the slow corner and 0.10 to 0.22 ns less at the fast corner, because it
+was written with an ideal edge at ``clk``, while the top's tree delivers a
+slower edge there.
 
 Clocks
 ------
@@ -48,8 +191,9 @@ slack. The clock ports are at the middle of the south edge.
 
 The insertion delay from the ``core_clk`` port to every flop and SRAM clock
 pin inside the block is at most 5.1 ns. You balance the voxelizer and
-graph-search clock trees to the block's insertion delay given in its Liberty
-model, because the voxel and blocked-edge ports are timed against them.
+graph-search clock trees to the block's insertion delay given in section
+"Insertion delay", because the voxel and blocked-edge ports are timed against
+them.
 
 In scan shift you drive ``core_clk`` as usual, and the block makes its own
 shift clocks from it. ``cfg_clk`` is not used in test mode.

@@ -51,6 +51,7 @@ Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overf
 ``closure_1a``             sign-off runs   -0.848    --         +0.043     0            2      partition FAIL (2 items)
 ``closure_1b`` (part)      sign-off run    +0.216    0.000      +0.084     0            0      PASS, 29 checks
 ``closure_1b`` (top)       partial run     +0.363    0.000      +0.084     0            2      no DRC; skew 0.682 ns
+``handoff_1``              hand-off views  +0.329    --         +0.347     --           --     top at slow, flow SPEF
 =========================  ==============  ========  =========  =========  ===========  =====  ======================
 
 Areas of the partition include its five SRAMs (750,512 um2). The top's area

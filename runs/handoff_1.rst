@@ -1,0 +1,114 @@
+handoff_1: the hand-off views of both levels
+============================================
+
+One ``make handoff`` on the routed databases of ``closure_1b``
+(``build/part_flow/6_final.odb``, md5 ``80918ab404e8...``, and
+``build/top_flow/6_final.odb``, md5 ``181c1fa1022c...``), with their GDS and
+the partition's extraction of the final stage. No flow stage was run again.
+It wrote 40 files into ``build/handoff``: for each level the GDS, the LEF
+abstract, the netlist with and without supplies, SPEF at the slow, typical
+and fast corners, an SDC for each of ``func``, ``bist`` and ``shift``, a
+Liberty view for each mode and corner, and the pin order. The top's SPEF
+was extracted in the run, with the flow's rules and spread. The run ended
+``handoff: PASS`` after about four minutes on four threads.
+
+What it showed
+--------------
+
+Every hand-off SDC, read back on the hand-off netlist and slow SPEF, gave the
+slack of the sign-off SDC that it came from::
+
+    handoff: ebc_partition shift setup slack 15.7503 ns with the sign-off SDC, 15.7503 ns with the hand-off SDC
+    handoff: ebc_top func setup slack 0.3293 ns with the sign-off SDC, 0.3293 ns with the hand-off SDC
+    handoff: ebc_top shift hold slack 0.3465 ns with the sign-off SDC, 0.3465 ns with the hand-off SDC
+
+The first build wrote the views as the flow's ``part-views`` and
+``top-handoff`` do, with the SDC's driving cell taken off the clock ports
+only. Against flat timing, the top's view then read input setup up to
+0.30 ns too badly and input hold up to 0.28 ns too well at the slow corner,
+most on the north and TAP ports. ``write_timing_model`` sets the port delays,
+loads and derates aside but keeps the drivers, so every input arc carried
+the ``sg13g2_buf_4`` delay into the port's wire, and the wrapper's own driver
+counted it again. Two more trials of the ``func`` views at both corners, on
+partition views without drivers, gave the choice below. The views are now
+written with no driving cell on any input. The flow's own partition views,
+which the top's sign-off reads, still carry drivers on their data inputs.
+
+=========================================  ==================  ==================  ==================
+Drivers in the view sessions               Slow, input setup   Slow, input hold    Fast, input
+                                           (view - flat)       (view - flat)       setup and hold
+=========================================  ==================  ==================  ==================
+on data inputs, not clocks (first build)   -0.062 to -0.300    +0.062 to +0.277    not run
+on every input                             -0.118 to +0.049    -0.050 to +0.098    within 0.038
+on clock ports only                        +0.084 to +0.248    -0.197 to -0.082    within 0.079
+none (``make handoff``)                    -0.027 to +0.086    -0.058 to +0.030    within 0.029
+=========================================  ==================  ==================  ==================
+
+The two trial rows leave out the TAP group. With drivers on the clocks, every
+register-to-port arc read 0.06 ns late at the slow corner, against 0.05 ns
+early without them.
+
+The final comparison, ``build/handoff/compare/ports.txt``, gives the worst
+slack of each port group flat and from the view, at both corners, with and
+without the 5% derates. Its table is in *Integration notes*, section
+"Liberty view against flat timing". Some lines::
+
+    slow   none  axi           in   setup     9.0223    9.1079   +0.0856
+    slow   none  blocked_edge  in   hold     -2.2512   -2.2216   +0.0296
+    slow   none  scan          out  setup    -1.7083   -0.8042   +0.9041
+    slow   ocv   axi           in   setup     8.6868    9.0921   +0.4053
+
+Without derates, every port-to-register figure is within the 0.10 ns margin.
+Three findings stand beside it. The views carry no on-chip variation, so
+under the sign-off derates the view reads input setup up to 0.41 ns and
+input hold up to 0.24 ns too well at the slow corner. ``scan_out`` bits whose
+last flop is in a partition read 0.90 ns early, because the partition's view
+sees its clock with an ideal edge. And the top's view gives ``core_clk`` a
+``max_clock_tree_path`` of 1.618 ns at the slow corner, under its own minimum
+of 3.058 ns: it ends at the partitions' clock pins and leaves out their
+trees, while the latest flop is at 4.294 ns flat.
+
+========================  =========  =========  =========  =========
+``core_clk`` insertion    Slow       Slow       Fast       Fast
+(ns, flat, no derates)    first      last       first      last
+========================  =========  =========  =========  =========
+top's flops               3.170      3.440      1.256      1.463
+partitions' clock inputs  1.660      1.754      0.712      0.756
+partitions' flops         3.451      4.294      1.490      1.922
+SRAM clock pins           3.446      3.733      1.484      1.632
+========================  =========  =========  =========  =========
+
+The latest sink, 4.294 ns, is above the 4.028 ns that
+``make check-insertion-skew`` gave on ``closure_1b``. That check reads
+sign-off's extraction, and this one the flow's, at 1.12 times the nominal
+rules. The two were not reconciled here.
+
+Bad inputs
+----------
+
+Each of three bad inputs, in its own folder under ``build/handoff_faults``,
+made the script fail::
+
+    handoff: FAIL missing input build/handoff_faults/inputs/missing/6_final.fast.spef
+    handoff: FAIL view_free_slow: [WARNING STA-1650] .../ebc_partition.slow.spef line 243562, net _0000_ not found.; ...
+    handoff: FAIL the top's view and flat timing differ beyond 0.01 ns
+
+The second gave the top's SPEF as the partition's slow one (2,087 names not
+found in one session), and the third set ``HANDOFF_MARGIN_NS=0.01``, which
+17 groups exceeded.
+
+Not done
+--------
+
+- The views were not read by any tool other than OpenROAD and OpenSTA, and
+  the GDS and LEF were copied and written, not checked against each other.
+- Only the top's ``func`` views were compared with flat timing. The ``shift``
+  views, whose scan arcs count from ``core_clk``, and the partition's own
+  views were not.
+- A SPEF of the right design but the wrong corner passes, and the sessions
+  do not count nets left without parasitics.
+- The flow's ``part-views`` and ``top-handoff`` targets, which ``make
+  signoff`` still runs, keep their drivers on data inputs, and ``top-handoff``
+  reads the top's nominal SPEF at every corner. The top's sign-off reads the
+  flow's partition views, so its hold at the partition inputs may read too
+  well by the driver's delay. Flat timing is the check that covers it.
