@@ -33,10 +33,9 @@ if {![dict size $references]} { error "the $mode constraints name no budget cloc
 # The sign-off helper is replaced by a procedure that returns the same
 # reference pin, found on this layout, so the file needs nothing else.
 set lines {}
-lappend lines "# $level, $mode mode" ""
-lappend lines "# The block is routed, so its clocks are propagated. The partition's test"
-lappend lines "# ports are held by case analysis in the mode's sessions."
-lappend lines "set ::clock_tree_built 1" "set ::env(SIGNOFF_MODE) $mode" ""
+lappend lines "# $level, $mode mode"
+lappend lines "# Written by make handoff from $sdc_dir/$level.$mode.sdc and the files that it sources" ""
+lappend lines "# Settings that the constraints read" "set ::clock_tree_built 1" "set ::env(SIGNOFF_MODE) $mode" ""
 lappend lines "# Reference registers of the port budgets"
 lappend lines "# Each port delay counts from the clock arrival at the register nearest the"
 lappend lines "# mean arrival of its clock in the routed layout."
