@@ -24,9 +24,6 @@ done
 for file in $part_build/6_final.odb $part_build/6_final.gds $top_build/6_final.odb $top_build/6_final.gds; do
     [ -s "$file" ] || fail "missing input $file"
 done
-for corner in $corners; do
-    [ -s $part_build/6_final.$corner.spef ] || fail "missing input $part_build/6_final.$corner.spef"
-done
 echo "handoff: partition from $part_build/6_final.odb, top from $top_build/6_final.odb"
 
 # Start afresh
@@ -76,18 +73,28 @@ check_sessions() {
     sessions=""
 }
 
-# Copy the layouts and the partition's extraction
+# Copy the layouts
 cp $part_build/6_final.gds $out/ebc_partition/ebc_partition.gds || fail "could not copy the partition's GDS"
 cp $top_build/6_final.gds $out/ebc_top/ebc_top.gds || fail "could not copy the top's GDS"
+
+# Extract both levels at each corner
+openroad="openroad -no_init -exit -threads 1"
+part_env="HANDOFF_LEVEL=ebc_partition HANDOFF_OUT=$out/ebc_partition HANDOFF_ODB=$part_build/6_final.odb"
+partition_views=$out/ebc_partition/work
+top_env="HANDOFF_LEVEL=ebc_top HANDOFF_OUT=$out/ebc_top HANDOFF_ODB=$top_build/6_final.odb HANDOFF_PARTITION_VIEWS=$partition_views"
 for corner in $corners; do
-    cp $part_build/6_final.$corner.spef $out/ebc_partition/ebc_partition.$corner.spef || fail "could not copy $corner SPEF"
+    start $out/ebc_partition/logs/extract_$corner.log $part_env HANDOFF_CORNER=$corner $openroad flow/handoff/extract.tcl
+    start $out/ebc_top/logs/extract_$corner.log $top_env HANDOFF_CORNER=$corner $openroad flow/handoff/extract.tcl
+done
+wait
+check_sessions
+for level in ebc_partition ebc_top; do
+    scripts/handoff/spef_spread.sh $out/$level/$level || fail "the $level extraction is not spread as the flow's"
 done
 
 # Write the partition's views
 # The free views, with the test ports left free, are those that the top's
 # views are built on.
-openroad="openroad -no_init -exit -threads 1"
-part_env="HANDOFF_LEVEL=ebc_partition HANDOFF_OUT=$out/ebc_partition HANDOFF_ODB=$part_build/6_final.odb"
 for corner in $corners; do
     start $out/ebc_partition/logs/view_free_$corner.log $part_env HANDOFF_FREE=1 HANDOFF_MODE=func HANDOFF_CORNER=$corner \
         HANDOFF_SPEF=$out/ebc_partition/ebc_partition.$corner.spef $openroad flow/handoff/view.tcl
@@ -102,13 +109,6 @@ for mode in $modes; do
             HANDOFF_SPEF=$out/ebc_partition/ebc_partition.$corner.spef $openroad flow/handoff/view.tcl
     done
 done
-wait
-check_sessions
-
-# Extract the top
-partition_views=$out/ebc_partition/work
-top_env="HANDOFF_LEVEL=ebc_top HANDOFF_OUT=$out/ebc_top HANDOFF_ODB=$top_build/6_final.odb HANDOFF_PARTITION_VIEWS=$partition_views"
-start $out/ebc_top/logs/extract.log $top_env $openroad flow/handoff/extract.tcl
 wait
 check_sessions
 
