@@ -14,6 +14,7 @@ read_sdc_text $text $out/work/${level}_$mode.signoff.sdc
 # The SDC's arrival queries keep each net's reduced model from before its
 # loads were set.
 read_spef $::env(HANDOFF_SPEF)
+check_parasitics
 
 # Print the slack that the read-back of the written SDC must repeat
 foreach side {max min} label {setup hold} {

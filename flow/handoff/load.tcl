@@ -7,6 +7,8 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 file mkdir $out/work
 
+source flow/handoff/parasitics.tcl
+
 proc require {path} {
     if {![file readable $path] || [file size $path] == 0} { error "missing input $path" }
     return $path
@@ -65,3 +67,4 @@ proc read_sdc_text {text file} {
         error "$file names [llength $misses] objects that do not exist"
     }
 }
+

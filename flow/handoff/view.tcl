@@ -43,6 +43,7 @@ foreach clock [all_clocks] {
 
 # Read the extracted wires
 read_spef [require $::env(HANDOFF_SPEF)]
+check_parasitics
 
 # Leave the source latency out of the model
 set_clock_latency -source 0 [all_clocks]

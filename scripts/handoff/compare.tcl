@@ -8,6 +8,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set top $handoff/ebc_top
 set part $handoff/ebc_partition
+source flow/handoff/parasitics.tcl
 
 proc require {path} {
     if {![file readable $path] || [file size $path] == 0} { error "missing input $path" }
@@ -102,6 +103,7 @@ if {$kind eq "flat"} {
     foreach copy $copies {
         read_spef -path $copy [require $part/ebc_partition.$corner.spef]
     }
+    check_parasitics
 }
 
 # Print the worst slack of each group, without and with the derates

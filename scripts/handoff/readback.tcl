@@ -4,6 +4,7 @@ set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set out $::env(HANDOFF_OUT)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source flow/handoff/parasitics.tcl
 
 proc require {path} {
     if {![file readable $path] || [file size $path] == 0} { error "missing input $path" }
@@ -30,6 +31,7 @@ if {[regexp -line {^.*(not found|no match|does not exist).*$} $messages line]} {
     error "${level}_$mode.sdc: $line"
 }
 read_spef $out/$level.slow.spef
+check_parasitics
 
 # Print the slack for the driver to hold against the sign-off SDC's
 foreach side {max min} label {setup hold} {
