@@ -220,10 +220,13 @@ Hand-off views
 four at a time (``HANDOFF_JOBS``), each with a time-out of an hour. It fails,
 and prints the reason after ``handoff: FAIL``, on any of the following:
 
-- a missing or empty input: either level's routed database or GDS, or the
-  partition's SPEF at any corner
-- a session that ends with an error, crashes or times out, or that prints a
-  name in the constraints or parasitics that matches nothing
+- a missing or empty input: either level's routed database or GDS
+- a session that ends with an error, crashes or times out, that prints a
+  name in the constraints or parasitics that matches nothing, or that finds a
+  net with an input load but no parasitics
+- an extraction whose total capacitance at the slow and fast corners is not
+  1.12 and 0.88 times the typical one, within 0.1%
+  (``scripts/handoff/spef_spread.sh``)
 - a view that was not written, or a Liberty view without setup, hold or
   clock-to-output arcs
 - a hand-off SDC whose worst setup or hold slack, read back in OpenSTA on the
@@ -235,16 +238,21 @@ and prints the reason after ``handoff: FAIL``, on any of the following:
 
 The comparison with flat timing and the insertion delay tables are written to
 ``build/handoff/compare``. Their method and figures are in *Integration
-notes*. A SPEF of the right design but of another corner is not detected, and
-the sessions do not count nets left without parasitics.
+notes*. The spread check finds corners that are swapped or scaled wrongly,
+but not an extraction that is wrong at every corner alike.
 
-The script was seen to fail on three bad inputs, each in its own folder
-under ``build/handoff_faults`` (run ``handoff_1``):
+The script and its parts were seen to fail on five bad inputs (run
+``handoff_1``). The runs of the script wrote to their own folders under
+``build/handoff_faults``.
 
-=================================================  ==========================================================
-Bad input                                          Failure
-=================================================  ==========================================================
-the partition's fast SPEF missing                  ``missing input .../6_final.fast.spef`` before any session
-the top's SPEF given as the partition's slow SPEF  every slow partition session, ``net _0000_ not found``
-a margin of 0.01 ns (``HANDOFF_MARGIN_NS=0.01``)   the groups beyond it, listed after the tables
-=================================================  ==========================================================
+==================================================  ===========================================================
+Bad input                                           Failure
+==================================================  ===========================================================
+the partition's GDS missing                         ``missing input .../6_final.gds`` before any session
+the top's database given as the partition's         every partition session, as the constraints name a
+                                                    clock port that does not exist
+the flow's own SPEF, given to ``spef_spread.sh``    slow/typ 1.2544 and fast/typ 0.9856
+the top's slow SPEF cut before its 3,000th net,     ``2612 loaded nets have no parasitics``
+read by the top's ``func`` view session
+a margin of 0.01 ns (``HANDOFF_MARGIN_NS=0.01``)    the groups beyond it, listed after the tables
+==================================================  ===========================================================

@@ -3,17 +3,37 @@ handoff_1: the hand-off views of both levels
 
 One ``make handoff`` on the routed databases of ``closure_1b``
 (``build/part_flow/6_final.odb``, md5 ``80918ab404e8...``, and
-``build/top_flow/6_final.odb``, md5 ``181c1fa1022c...``), with their GDS and
-the partition's extraction of the final stage. No flow stage was run again.
-It wrote 40 files into ``build/handoff``: for each level the GDS, the LEF
-abstract, the netlist with and without supplies, SPEF at the slow, typical
-and fast corners, an SDC for each of ``func``, ``bist`` and ``shift``, a
-Liberty view for each mode and corner, and the pin order. The top's SPEF
-was extracted in the run, with the flow's rules and spread. The run ended
-``handoff: PASS`` after about four minutes on four threads.
+``build/top_flow/6_final.odb``, md5 ``181c1fa1022c...``) and their GDS. No
+flow stage was run again. It wrote 40 files into ``build/handoff``: for each
+level the GDS, the LEF abstract, the netlist with and without supplies, SPEF
+at the slow, typical and fast corners, an SDC for each of ``func``, ``bist``
+and ``shift``, a Liberty view for each mode and corner, and the pin order.
+Both levels were extracted in the run, one corner a session, with the
+flow's rules and spread. The last run ended ``handoff: PASS`` after about
+four minutes on four threads.
 
 What it showed
 --------------
+
+The first builds took the partition's SPEF from the flow's final stage and
+extracted the top with the flow's procedure, which extracts the three
+corners in one session. A check of the spread between the corners showed the
+typical corner light::
+
+    spef_spread: build/part_flow/6_final total capacitance slow 431.996956, typ 344.385326, fast 339.426192
+    spef_spread: slow/typ 1.2544, fast/typ 0.9856
+
+``adjust_rc`` scales by the ratio of its factor to that of its previous
+call, and a new extraction does not reset it. The typical corner, extracted
+after the slow one, thus came out at 1/1.12 of nominal, 10.7% light, while
+the slow and fast corners are right. ``make handoff`` now extracts each
+corner in a session of its own, and checks the spread. Its slow and fast
+SPEF of the partition have the flow's totals, and its typical one carries
+385.712 pF against the flow's 344.385 pF. The flow's ``6_final.typ.spef`` and
+``8_route.typ.spef`` of the partition and the top's ``9_eco_before.typ.spef``
+have the same fault, and the partition's typical view that the top's flow
+and sign-off read is built on the first. The flow's extraction procedure was
+not changed in this run.
 
 Every hand-off SDC, read back on the hand-off netlist and slow SPEF, gave the
 slack of the sign-off SDC that it came from::
@@ -79,23 +99,31 @@ SRAM clock pins           3.446      3.733      1.484      1.632
 ========================  =========  =========  =========  =========
 
 The latest sink, 4.294 ns, is above the 4.028 ns that
-``make check-insertion-skew`` gave on ``closure_1b``. That check reads
-sign-off's extraction, and this one the flow's, at 1.12 times the nominal
-rules. The two were not reconciled here.
+``make check-insertion-skew`` gave on ``closure_1b``. That check reads the
+SPEF files of the sign-off runs, and this one the flow's extraction at
+1.12 times the nominal rules. The sign-off runs' files in this build folder
+carry the nominal total capacitance at every corner (385.712 pF for the
+partition, 251.094 pF for the top), so the project's flat checks see nominal
+wires at the slow corner. Whether that explains the whole difference was not
+looked into.
 
 Bad inputs
 ----------
 
-Each of three bad inputs, in its own folder under ``build/handoff_faults``,
-made the script fail::
+Each of five bad inputs made the script or one of its parts fail. The runs
+of the script wrote to their own folders under ``build/handoff_faults``::
 
-    handoff: FAIL missing input build/handoff_faults/inputs/missing/6_final.fast.spef
-    handoff: FAIL view_free_slow: [WARNING STA-1650] .../ebc_partition.slow.spef line 243562, net _0000_ not found.; ...
+    handoff: FAIL missing input build/handoff_faults/inputs/missing/6_final.gds
+    handoff: FAIL view_free_slow ended with status 1; view_free_slow: Error: ebc_partition_free_slow.sdc, 38 core_clk is a virtual clock and reaches no register; ...
+    spef_spread: FAIL build/part_flow/6_final is not spread 1.12 and 0.88 about its typical corner
+    Error: view.tcl, 46 2612 loaded nets have no parasitics, the first at axi_araddr[0]
     handoff: FAIL the top's view and flat timing differ beyond 0.01 ns
 
-The second gave the top's SPEF as the partition's slow one (2,087 names not
-found in one session), and the third set ``HANDOFF_MARGIN_NS=0.01``, which
-17 groups exceeded.
+The first left out the partition's GDS, and the second gave the top's
+database as the partition's. The third ran the spread check on the flow's
+own SPEF files. The fourth ran the top's ``func`` view session at the slow
+corner on its SPEF cut before the 3,000th net. The fifth set
+``HANDOFF_MARGIN_NS=0.01``, which 17 groups exceeded.
 
 Not done
 --------
@@ -105,10 +133,11 @@ Not done
 - Only the top's ``func`` views were compared with flat timing. The ``shift``
   views, whose scan arcs count from ``core_clk``, and the partition's own
   views were not.
-- A SPEF of the right design but the wrong corner passes, and the sessions
-  do not count nets left without parasitics.
+- The spread check finds corners that are swapped or scaled wrongly, but
+  not an extraction that is wrong at every corner alike.
 - The flow's ``part-views`` and ``top-handoff`` targets, which ``make
-  signoff`` still runs, keep their drivers on data inputs, and ``top-handoff``
-  reads the top's nominal SPEF at every corner. The top's sign-off reads the
-  flow's partition views, so its hold at the partition inputs may read too
-  well by the driver's delay. Flat timing is the check that covers it.
+  signoff`` still runs, keep their drivers on data inputs, ``top-handoff``
+  reads the top's nominal SPEF at every corner, and both read or write the
+  light typical SPEF. The top's sign-off reads the flow's partition views,
+  so its hold at the partition inputs may read too well by the driver's
+  delay. Flat timing is the check that covers it.
