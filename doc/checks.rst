@@ -232,9 +232,11 @@ and prints the reason after ``handoff: FAIL``, on any of the following:
 - a hand-off SDC whose worst setup or hold slack, read back in OpenSTA on the
   hand-off netlist and slow SPEF without the sign-off helper, differs by more
   than 0.5 ps from the sign-off SDC's in the session that wrote it
-- a path group of the top's ``func`` view that has a path on one side only,
-  or whose port-to-register slack without derates differs from flat timing by
-  more than 0.10 ns (``HANDOFF_MARGIN_NS``), at the slow or fast corner
+- a comparison session that prints fewer figures than the others, or a path
+  group of the top's ``func`` or ``shift`` view that has a path on one side
+  only, or whose port-to-register slack without derates differs from flat
+  timing by more than 0.10 ns (``HANDOFF_MARGIN_NS``), at the slow or fast
+  corner
 
 The comparison with flat timing and the insertion delay tables are written to
 ``build/handoff/compare``. Their method and figures are in *Integration

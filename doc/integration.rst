@@ -15,8 +15,7 @@ Hand-off views
 ``make handoff`` writes every view of both levels into
 ``build/handoff/ebc_partition`` and ``build/handoff/ebc_top``. It reads the
 routed databases of the flow (``build/part_flow/6_final.odb`` and
-``build/top_flow/6_final.odb``) with their GDS and the partition's extraction,
-and reruns no flow stage. ``build/handoff/manifest.md5`` lists what it wrote.
+``build/top_flow/6_final.odb``) with their GDS, and reruns no flow stage. ``build/handoff/manifest.md5`` lists what it wrote.
 For a level ``LEVEL``, a corner ``CORNER`` (``slow``, ``typ``, ``fast``) and a
 mode ``MODE`` (``func``, ``bist``, ``shift``), the files are:
 
@@ -29,7 +28,7 @@ LEF        ``LEVEL.lef``                 the abstract: signal pins with their la
                                          layer that the level uses
 netlist    ``LEVEL.v``, ``LEVEL_pg.v``   the routed netlist without and with supply connections
 SPEF       ``LEVEL.CORNER.spef``         the routed wires, extracted with the kit's rules and scaled
-                                         by 1.12, 1.0 and 0.88 as in the flow
+                                         by 1.12, 1.0 and 0.88 as in the flow, one corner a session
 SDC        ``LEVEL_MODE.sdc``            the sign-off constraints of the mode in one file
 Liberty    ``LEVEL_MODE_CORNER.lib``     the timing view of one mode at one corner
 pin order  ``LEVEL_pins.tsv``            name, side, layer, x and y in um, direction and clock of
@@ -78,10 +77,10 @@ chain ports are timed against their shift phase in shift mode.
 Liberty view against flat timing
 --------------------------------
 
-The top's ``func`` views were compared with flat timing of the routed top at
-the slow and fast corners, in ``handoff_1``. The flat side reads the top's
-netlist and SPEF with the partition's netlist and SPEF under each of the four
-copies. The view side reads the view in a wrapper with the same ports. Both
+The top's ``func`` and ``shift`` views were compared with flat timing of the
+routed top at the slow and fast corners, in ``handoff_1``. The flat side
+reads the top's netlist and SPEF with the partition's netlist and SPEF under
+each of the four copies. The view side reads the view in a wrapper with the same ports. Both
 sides get the same constraints: the three clocks on their ports, propagated,
 the uncertainties of the specification, the ``sg13g2_buf_4`` driver and
 20 fF load, and the interface budgets of the specification counted from the
@@ -90,7 +89,7 @@ absolute slacks differ from sign-off's, and hold shows the clock insertion
 as negative slack. Only the difference between the two sides matters.
 
 Without derates, which is what the view models, the worst port-to-register
-slack of each group is, in ns:
+slack of each group in functional mode is, in ns:
 
 =============  =====  =========  =========  =========  =========
 Inputs         Check  Slow flat  Slow view  Fast flat  Fast view
@@ -118,14 +117,22 @@ ports: a scalar view has no input slew, so it can't follow the edge that your
 driver gives. Keep 0.03 ns of hold margin at the block's inputs when you time
 it by the view.
 
+The ``shift`` views were compared in the same way, with ``test_mode`` high
+and no phase clocks on either side, so that ``core_clk`` reaches the chains
+through the phase gates as in the view. Their inputs are within 0.097 ns of
+flat (AXI4-Lite setup at the slow corner), and they read hold no more than
+0.030 ns too well.
+
 At the outputs, the view gives every register-to-port path launched in the
 top 0.05 ns less delay at the slow corner (up to 0.10 ns on the AXI4-Lite and
 TAP outputs) and 0.012 to 0.028 ns less at the fast corner. Hold at your
 side therefore reads slightly worse than flat, and setup slightly better.
 The ``scan_out`` bits whose last flop is inside a partition read 0.90 ns too
 early at the slow corner and 0.30 ns at the fast corner, because the
-partition's view sees its clock with an ideal edge. These ports are only
-timed in scan shift, at a period of 34.72 ns.
+partition's view sees its clock with an ideal edge. Scan is idle in
+functional mode, and in shift these ports have 13.89 ns of the 34.72 ns
+period outside the block, but you should not close them on the view's
+figure alone.
 
 With the 5% derates of sign-off on both sides, the check arcs of the view
 are not derated, while the flat paths are. The view then reads input setup up

@@ -9,8 +9,8 @@ level the GDS, the LEF abstract, the netlist with and without supplies, SPEF
 at the slow, typical and fast corners, an SDC for each of ``func``, ``bist``
 and ``shift``, a Liberty view for each mode and corner, and the pin order.
 Both levels were extracted in the run, one corner a session, with the
-flow's rules and spread. The last run ended ``handoff: PASS`` after about
-four minutes on four threads.
+flow's rules and spread. The last run ended ``handoff: PASS`` after four
+and a half minutes on four threads.
 
 What it showed
 --------------
@@ -69,16 +69,19 @@ register-to-port arc read 0.06 ns late at the slow corner, against 0.05 ns
 early without them.
 
 The final comparison, ``build/handoff/compare/ports.txt``, gives the worst
-slack of each port group flat and from the view, at both corners, with and
-without the 5% derates. Its table is in *Integration notes*, section
+slack of each port group flat and from the view, in ``func`` and ``shift``,
+at both corners, with and without the 5% derates. Its table is in *Integration notes*, section
 "Liberty view against flat timing". Some lines::
 
-    slow   none  axi           in   setup     9.0223    9.1079   +0.0856
-    slow   none  blocked_edge  in   hold     -2.2512   -2.2216   +0.0296
-    slow   none  scan          out  setup    -1.7083   -0.8042   +0.9041
-    slow   ocv   axi           in   setup     8.6868    9.0921   +0.4053
+    slow   func  none  axi           in   setup     9.0223    9.1079   +0.0856
+    slow   func  none  blocked_edge  in   hold     -2.2512   -2.2216   +0.0296
+    slow   func  none  scan          out  setup    -1.7083   -0.8042   +0.9041
+    slow   func  ocv   axi           in   setup     8.6868    9.0921   +0.4053
+    slow   shift none  axi           in   setup     0.2905    0.3872   +0.0967
 
-Without derates, every port-to-register figure is within the 0.10 ns margin.
+Without derates, every port-to-register figure is within the 0.10 ns margin,
+in ``func`` and in ``shift``, where the AXI4-Lite inputs came closest at
+0.097 ns.
 Three findings stand beside it. The views carry no on-chip variation, so
 under the sign-off derates the view reads input setup up to 0.41 ns and
 input hold up to 0.24 ns too well at the slow corner. ``scan_out`` bits whose
@@ -130,9 +133,11 @@ Not done
 
 - The views were not read by any tool other than OpenROAD and OpenSTA, and
   the GDS and LEF were copied and written, not checked against each other.
-- Only the top's ``func`` views were compared with flat timing. The ``shift``
-  views, whose scan arcs count from ``core_clk``, and the partition's own
-  views were not.
+- The top's ``func`` and ``shift`` views were compared with flat timing, the
+  ``shift`` views with ``core_clk`` through the phase gates on both sides, so
+  the phase clocks' own edges were not checked against the view. The
+  ``bist`` views, equal to the ``func`` ones, and the partition's own views
+  were not compared.
 - The spread check finds corners that are swapped or scaled wrongly, but
   not an extraction that is wrong at every corner alike.
 - The flow's ``part-views`` and ``top-handoff`` targets, which ``make

@@ -2,6 +2,7 @@
 
 set kind $::env(COMPARE_KIND)
 set corner $::env(COMPARE_CORNER)
+set mode $::env(COMPARE_MODE)
 set handoff $::env(HANDOFF_DIR)
 set out $::env(COMPARE_OUT)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -37,7 +38,7 @@ if {$kind eq "flat"} {
 } else {
     # Wrap the top's view in a module with the same ports
     # The ports are copied from the module header of the hand-off netlist.
-    read_liberty [require $top/ebc_top_func_$corner.lib]
+    read_liberty [require $top/ebc_top_${mode}_$corner.lib]
     set input [open [require $top/ebc_top.v]]
     set header ""
     set declarations {}
@@ -66,18 +67,20 @@ if {$kind eq "flat"} {
     read_verilog $out/ebc_top_wrapper.v
     link_design ebc_top_wrapper
 }
-puts "compare: $kind $corner: linked"
+puts "compare: $kind $mode $corner: linked"
 
-# Constrain the functional mode against the clock edges at the ports
+# Constrain the mode against the clock edges at the ports
 # The sign-off SDC counts port budgets from a register's clock arrival, which
-# the view has no register for, so both sides here count from the port.
+# the view has no register for, so both sides here count from the port. In
+# shift mode the phase clocks are left out on both sides, as in the view, so
+# core_clk reaches the chains through the phase gates.
 create_clock -name core_clk -period 8.68 [get_ports core_clk]
 create_clock -name cfg_clk -period 17.36 [get_ports cfg_clk]
 create_clock -name tck -period 100.0 [get_ports tck]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
@@ -123,7 +126,7 @@ foreach derate {none ocv} {
     foreach {group clock budget inputs outputs} $groups {
         foreach {direction ports option} [list in $inputs -from out $outputs -to] {
             foreach {side delay} {setup max hold min} {
-                puts "RESULT $kind $corner $derate $group $direction $side [worst $option [get_ports $ports] -path_delay $delay]"
+                puts "RESULT $kind $corner $mode $derate $group $direction $side [worst $option [get_ports $ports] -path_delay $delay]"
             }
         }
     }
@@ -131,7 +134,7 @@ foreach derate {none ocv} {
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
-# Measure the insertion delay in the flat session
-if {$kind eq "flat"} {
+# Measure the insertion delay in the flat functional session
+if {$kind eq "flat" && $mode eq "func"} {
     source [file join [file dirname [info script]] insertion.tcl]
 }

@@ -173,14 +173,21 @@ for level in ebc_partition ebc_top; do
             HANDOFF_PARTITION_VIEWS=$partition_views $sta scripts/handoff/readback.tcl
     done
 done
-for kind in flat view; do
-    for corner in slow fast; do
-        start $out/compare/${kind}_$corner.log COMPARE_KIND=$kind COMPARE_CORNER=$corner HANDOFF_DIR=$out \
-            COMPARE_OUT=$out/compare $sta scripts/handoff/compare.tcl
+for mode in func shift; do
+    for kind in flat view; do
+        for corner in slow fast; do
+            start $out/compare/${kind}_${mode}_$corner.log COMPARE_KIND=$kind COMPARE_CORNER=$corner COMPARE_MODE=$mode \
+                HANDOFF_DIR=$out COMPARE_OUT=$out/compare $sta scripts/handoff/compare.tcl
+        done
     done
 done
 wait
 check_sessions
+
+# Refuse a comparison session that printed fewer figures than the others
+counts=$(for log in $out/compare/flat_*.log $out/compare/view_*.log; do grep -c '^RESULT' $log; done | sort -u)
+[ "$(echo "$counts" | wc -l)" = 1 ] && [ "$counts" -gt 0 ] ||
+    fail "the comparison sessions printed different numbers of figures:" $counts
 
 # Hold the read-back slack to the sign-off SDC's
 problems=""
@@ -198,14 +205,13 @@ for level in ebc_partition ebc_top; do
 done
 [ -z "$problems" ] || fail "${problems#; }"
 
-# Compare the view with flat timing, group by group
-# The margin binds the inputs without derates, which is what the view models.
+# Compare the views with flat timing, group by group
+# The margin binds the inputs without derates, which is what a view models.
 table=$out/compare/ports.txt
-printf "%-6s %-5s %-13s %-4s %-6s %9s %9s %9s\n" corner derate group dir check flat_ns view_ns diff_ns > $table
-awk '$1 == "RESULT" { print $3, $4, $5, $6, $7, $2, $8 }' $out/compare/flat_*.log $out/compare/view_*.log |
-    sort -k1,5 -k6,6 |
+printf "%-6s %-5s %-5s %-13s %-4s %-6s %9s %9s %9s\n" corner mode derate group dir check flat_ns view_ns diff_ns > $table
+awk '$1 == "RESULT" { print $3, $4, $5, $6, $7, $8, $2, $9 }' $out/compare/flat_*.log $out/compare/view_*.log |
     awk -v margin=$margin -v table=$table '
-        { key = $1 " " $2 " " $3 " " $4 " " $5; value[key, $6] = $7; keys[key] = 1 }
+        { key = $1 " " $2 " " $3 " " $4 " " $5 " " $6; value[key, $7] = $8; keys[key] = 1 }
         END {
             bad = 0
             for (key in keys) {
@@ -217,11 +223,11 @@ awk '$1 == "RESULT" { print $3, $4, $5, $6, $7, $2, $8 }' $out/compare/flat_*.lo
                     if (flat != view) { print "a path on one side only: " key; bad = 1 }
                 } else {
                     diff = sprintf("%+.4f", view - flat)
-                    if (part[2] == "none" && part[4] == "in" && (view - flat > margin || flat - view > margin)) {
+                    if (part[3] == "none" && part[5] == "in" && (view - flat > margin || flat - view > margin)) {
                         print "beyond the margin: " key " flat " flat " view " view; bad = 1
                     }
                 }
-                printf "%-6s %-5s %-13s %-4s %-6s %9s %9s %9s\n", part[1], part[2], part[3], part[4], part[5], flat, view, diff > table ".rows"
+                printf "%-6s %-5s %-5s %-13s %-4s %-6s %9s %9s %9s\n", part[1], part[2], part[3], part[4], part[5], part[6], flat, view, diff > table ".rows"
             }
             exit bad
         }' > $out/compare/problems.txt
@@ -235,7 +241,7 @@ cat $table
 table=$out/compare/insertion.txt
 printf "%-6s %-36s %8s %8s %8s\n" corner sinks clocked first_ns last_ns > $table
 awk '$1 == "INSERTION" { printf "%-6s %-36s %8d %8.3f %8.3f\n", $2, "flat " $3, $7, $9, $11 }' \
-    $out/compare/flat_slow.log $out/compare/flat_fast.log >> $table
+    $out/compare/flat_func_slow.log $out/compare/flat_func_fast.log >> $table
 for corner in slow fast; do
     for view in ebc_top/ebc_top_func_$corner.lib:core_clk ebc_partition/ebc_partition_func_$corner.lib:clk; do
         lib=$out/${view%%:*}
