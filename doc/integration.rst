@@ -169,9 +169,10 @@ View                            Slow min   Slow max   Fast min   Fast max
 ``ebc_partition``, ``clk``      1.533      2.026      0.679      0.948
 ==============================  =========  =========  =========  =========
 
-The top's view is wrong for the latest sinks. Its maximum is the arrival at
-the partitions' clock pins, so it leaves out the tree inside the partitions,
-and it is lower than its own minimum. The latest flop is in a partition, at
+The top's view is wrong for the latest sinks. Its maximum, 1.618 ns at the
+slow corner, is lower than its own minimum and close to the arrival at the
+partitions' clock inputs, so it appears to leave out the trees inside the
+partitions. The latest flop is in a partition, at
 4.294 ns at the slow corner, within the specification's 5.1 ns. Balance
 your trees to the flat figures, 3.17 to 4.29 ns at the slow corner and 1.26
 to 1.92 ns at the fast corner, and not to the view's arcs. From its clock

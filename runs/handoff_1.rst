@@ -88,8 +88,8 @@ input hold up to 0.24 ns too well at the slow corner. ``scan_out`` bits whose
 last flop is in a partition read 0.90 ns early, because the partition's view
 sees its clock with an ideal edge. And the top's view gives ``core_clk`` a
 ``max_clock_tree_path`` of 1.618 ns at the slow corner, under its own minimum
-of 3.058 ns: it ends at the partitions' clock pins and leaves out their
-trees, while the latest flop is at 4.294 ns flat.
+of 3.058 ns and close to the partitions' clock inputs (1.660 ns flat), so it
+appears to leave out their trees, while the latest flop is at 4.294 ns flat.
 
 ========================  =========  =========  =========  =========
 ``core_clk`` insertion    Slow       Slow       Fast       Fast
@@ -126,7 +126,8 @@ The first left out the partition's GDS, and the second gave the top's
 database as the partition's. The third ran the spread check on the flow's
 own SPEF files. The fourth ran the top's ``func`` view session at the slow
 corner on its SPEF cut before the 3,000th net. The fifth set
-``HANDOFF_MARGIN_NS=0.01``, which 17 groups exceeded.
+``HANDOFF_MARGIN_NS=0.01``, which 34 groups of the ``func`` and ``shift``
+views exceeded.
 
 Not done
 --------
