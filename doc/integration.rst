@@ -127,16 +127,14 @@ At the outputs, the view gives every register-to-port path launched in the
 top 0.05 ns less delay at the slow corner (up to 0.10 ns on the AXI4-Lite and
 TAP outputs) and 0.012 to 0.028 ns less at the fast corner. Hold at your
 side therefore reads slightly worse than flat, and setup slightly better.
-The ``scan_out`` bits whose last flop is inside a partition read 0.90 ns too
-early at the slow corner and 0.30 ns at the fast corner, because the
-partition's view sees its clock with an ideal edge. Scan is idle in
-functional mode, and in shift these ports have 13.89 ns of the 34.72 ns
-period outside the block, but you should not close them on the view's
-figure alone.
+The ``scan_out`` bits whose last flop is inside a partition read up to
+0.15 ns too early at the slow corner and 0.05 ns at the fast corner, since
+their paths also pass through the partition's view, which sees its own
+ports with ideal edges.
 
 With the 5% derates of sign-off on both sides, the check arcs of the view
 are not derated, while the flat paths are. The view then reads input setup up
-to 0.41 ns too well at the slow corner (AXI4-Lite) and 0.15 ns at the fast
+to 0.42 ns too well at the slow corner (AXI4-Lite) and 0.15 ns at the fast
 corner, and input hold up to 0.24 ns too well at the slow corner (voxel and
 blocked-edge) and 0.095 ns at the fast corner. The output arcs are derated
 like cell delays, and stay within the figures above. If you time the block
@@ -156,8 +154,8 @@ Sinks                      Count   Slow       Slow       Fast       Fast
 =========================  ======  =========  =========  =========  =========
 top's flops                759     3.170      3.440      1.256      1.463
 partitions' clock inputs   8       1.660      1.754      0.712      0.756
-partitions' flops          14,488  3.451      4.294      1.490      1.922
-SRAM clock pins            20      3.446      3.733      1.484      1.632
+partitions' flops          14,488  3.266      3.857      1.427      1.729
+SRAM clock pins            20      3.264      3.460      1.418      1.515
 =========================  ======  =========  =========  =========  =========
 
 The views give these figures as the clock tree arcs of their clock port:
@@ -172,14 +170,13 @@ View                            Slow min   Slow max   Fast min   Fast max
 The top's view is wrong for the latest sinks. Its maximum, 1.618 ns at the
 slow corner, is lower than its own minimum and close to the arrival at the
 partitions' clock inputs, so it appears to leave out the trees inside the
-partitions. The latest flop is in a partition, at
-4.294 ns at the slow corner, within the specification's 5.1 ns. Balance
-your trees to the flat figures, 3.17 to 4.29 ns at the slow corner and 1.26
-to 1.92 ns at the fast corner, and not to the view's arcs. From its clock
-input to its sinks, the partition's view gives 0.26 to 0.51 ns less than flat
-at the slow corner and 0.10 to 0.22 ns less at the fast corner, because it
-was written with an ideal edge at ``clk``, while the top's tree delivers a
-slower edge there.
+partitions. The latest flop is in a partition, at 3.857 ns at the slow
+corner, within the specification's 5.1 ns. Balance your trees to the flat
+figures, 3.17 to 3.86 ns at the slow corner and 1.26 to 1.73 ns at the fast
+corner, and not to the view's arcs. From its clock input to its sinks, the
+partition's view gives 0.07 to 0.08 ns less than flat at the slow corner and
+0.025 to 0.036 ns less at the fast corner. It was written with an ideal edge
+at ``clk``, which is the likely cause.
 
 Clocks
 ------

@@ -75,21 +75,19 @@ at both corners, with and without the 5% derates. Its table is in *Integration n
 
     slow   func  none  axi           in   setup     9.0223    9.1079   +0.0856
     slow   func  none  blocked_edge  in   hold     -2.2512   -2.2216   +0.0296
-    slow   func  none  scan          out  setup    -1.7083   -0.8042   +0.9041
+    slow   func  none  scan          out  setup    -0.9506   -0.8042   +0.1464
     slow   func  ocv   axi           in   setup     8.6868    9.0921   +0.4053
     slow   shift none  axi           in   setup     0.2905    0.3872   +0.0967
 
 Without derates, every port-to-register figure is within the 0.10 ns margin,
 in ``func`` and in ``shift``, where the AXI4-Lite inputs came closest at
-0.097 ns.
-Three findings stand beside it. The views carry no on-chip variation, so
-under the sign-off derates the view reads input setup up to 0.41 ns and
-input hold up to 0.24 ns too well at the slow corner. ``scan_out`` bits whose
-last flop is in a partition read 0.90 ns early, because the partition's view
-sees its clock with an ideal edge. And the top's view gives ``core_clk`` a
-``max_clock_tree_path`` of 1.618 ns at the slow corner, under its own minimum
-of 3.058 ns and close to the partitions' clock inputs (1.660 ns flat), so it
-appears to leave out their trees, while the latest flop is at 4.294 ns flat.
+0.097 ns. Two findings stand beside it. The views carry no on-chip
+variation, so under the sign-off derates the view reads input setup up to
+0.42 ns and input hold up to 0.24 ns too well at the slow corner. And the
+top's view gives ``core_clk`` a ``max_clock_tree_path`` of 1.618 ns at the
+slow corner, under its own minimum of 3.058 ns and close to the partitions'
+clock inputs (1.660 ns flat), so it appears to leave out their trees, while
+the latest flop is at 3.857 ns flat.
 
 ========================  =========  =========  =========  =========
 ``core_clk`` insertion    Slow       Slow       Fast       Fast
@@ -97,18 +95,42 @@ appears to leave out their trees, while the latest flop is at 4.294 ns flat.
 ========================  =========  =========  =========  =========
 top's flops               3.170      3.440      1.256      1.463
 partitions' clock inputs  1.660      1.754      0.712      0.756
-partitions' flops         3.451      4.294      1.490      1.922
-SRAM clock pins           3.446      3.733      1.484      1.632
+partitions' flops         3.266      3.857      1.427      1.729
+SRAM clock pins           3.264      3.460      1.418      1.515
 ========================  =========  =========  =========  =========
 
-The latest sink, 4.294 ns, is above the 4.028 ns that
-``make check-insertion-skew`` gave on ``closure_1b``. That check reads the
-SPEF files of the sign-off runs, and this one the flow's extraction at
-1.12 times the nominal rules. The sign-off runs' files in this build folder
-carry the nominal total capacitance at every corner (385.712 pF for the
-partition, 251.094 pF for the top), so the project's flat checks see nominal
-wires at the slow corner. Whether that explains the whole difference was not
-looked into.
+Flat timing read twice
+----------------------
+
+The first flat sessions read the parasitics before the constraints and
+again after them, as the project's flat checks do. A second
+``read_spef -path`` of the partition's SPEF adds to each copy's loads in
+``sta``: the net driven by ``u_part3/clkbuf_1_1_0_clk_regs`` then showed
+0.102 pF in the path report, where ``report_net`` gives 0.059 pF with
+0.043 pF of wire. The top's own nets did not change. Read once, after the
+constraints, the partitions' figures fell:
+
+=================================================  ============  ==========
+Figure, slow corner                                Read twice    Read once
+=================================================  ============  ==========
+latest partition flop, ``core_clk`` insertion      4.294 ns      3.857 ns
+latest SRAM clock pin                              3.733 ns      3.460 ns
+``scan_out`` setup, flat (view -0.804 ns)          -1.708 ns     -0.951 ns
+partition's view against flat, clock input to      0.26 to       0.07 to
+its sinks                                          0.51 ns       0.08 ns
+=================================================  ============  ==========
+
+The flat check of ``make check-flat-timing`` and ``make
+check-insertion-skew`` (``scripts/checks/flat_load.tcl``) reads every
+copy's SPEF with ``read_spef -path`` before and after the SDC in the same
+way, so its partition paths may carry their wire loads twice. Its
+``closure_1b`` figures, -2.401 ns of flat setup on paths from the
+partitions' reset stages and 4.028 ns of insertion, were not run again
+here. That check reads the sign-off runs' SPEF files, which in this build
+folder carry the nominal total capacitance at every corner (385.712 pF for
+the partition, 251.094 pF for the top), while the figures above rest on the
+flow's extraction at 1.12 times nominal. Neither difference was looked into
+further.
 
 Bad inputs
 ----------

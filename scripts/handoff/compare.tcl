@@ -30,11 +30,6 @@ if {$kind eq "flat"} {
     set copies [lsort [lmap cell [get_cells -filter "ref_name == ebc_partition" *] {get_full_name $cell}]]
     if {[llength $copies] != 4} { error "the top holds [llength $copies] copies of ebc_partition, not 4" }
 
-    # Read the parasitics of the top and of every copy
-    read_spef [require $top/ebc_top.$corner.spef]
-    foreach copy $copies {
-        read_spef -path $copy [require $part/ebc_partition.$corner.spef]
-    }
 } else {
     # Wrap the top's view in a module with the same ports
     # The ports are copied from the module header of the hand-off netlist.
@@ -100,8 +95,12 @@ foreach {group clock budget inputs outputs} $groups {
     set_output_delay -clock $clock -max $budget [get_ports $outputs]
     set_output_delay -clock $clock -min 0.0 [get_ports $outputs]
 }
+
+# Read the parasitics of the top and of every copy, once
+# A second read_spef -path of the partition's SPEF adds to the copy's loads:
+# the net of u_part3/clkbuf_1_1_0_clk_regs then drove 0.102 pF, its 0.043 pF
+# of wire twice, and the latest partition flop moved from 3.86 to 4.29 ns.
 if {$kind eq "flat"} {
-    # Read the parasitics again, after the loads are set
     read_spef [require $top/ebc_top.$corner.spef]
     foreach copy $copies {
         read_spef -path $copy [require $part/ebc_partition.$corner.spef]
