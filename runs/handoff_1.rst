@@ -70,8 +70,8 @@ early without them.
 
 The final comparison, ``build/handoff/compare/ports.txt``, gives the worst
 slack of each port group flat and from the view, in ``func`` and ``shift``,
-at both corners, with and without the 5% derates. Its table is in *Integration notes*, section
-"Liberty view against flat timing". Some lines::
+at both corners, with and without the 5% derates. Its table is in
+*Integration notes*, section "Liberty view against flat timing". Some lines::
 
     slow   func  none  axi           in   setup     9.0223    9.1079   +0.0856
     slow   func  none  blocked_edge  in   hold     -2.2512   -2.2216   +0.0296
@@ -120,17 +120,23 @@ partition's view against flat, clock input to      0.26 to       0.07 to
 its sinks                                          0.51 ns       0.08 ns
 =================================================  ============  ==========
 
-The flat check of ``make check-flat-timing`` and ``make
-check-insertion-skew`` (``scripts/checks/flat_load.tcl``) reads every
+The project's flat checks (``scripts/checks/flat_load.tcl``) read every
 copy's SPEF with ``read_spef -path`` before and after the SDC in the same
-way, so its partition paths may carry their wire loads twice. Its
-``closure_1b`` figures, -2.401 ns of flat setup on paths from the
-partitions' reset stages and 4.028 ns of insertion, were not run again
-here. That check reads the sign-off runs' SPEF files, which in this build
-folder carry the nominal total capacitance at every corner (385.712 pF for
-the partition, 251.094 pF for the top), while the figures above rest on the
-flow's extraction at 1.12 times nominal. Neither difference was looked into
-further.
+way. The check was run here on the sign-off runs' files, ``func`` at the
+slow corner only, as it stands and with its second read limited to the
+top's SPEF (a copy outside the project, in ``build/handoff_flatcheck``)::
+
+    as it stands:       RESULT func slow setup wns -2.4010 tns -428.2740 violations 503
+    top read again:     RESULT func slow setup wns -2.4046 tns -389.1704 violations 434
+
+The second variant left 314 nets without parasitics, so it is no fix, but
+the worst path moved by 4 ps only: the double read does not explain the
+check's miss, while its total negative slack and its insertion figure
+(4.028 ns on ``closure_1b``, not run again) may be inflated. The sign-off
+runs' SPEF files that the check reads carry the nominal total capacitance
+at every corner (385.712 pF for the partition, 251.094 pF for the top),
+while the figures above rest on the flow's extraction at 1.12 times
+nominal. Neither was looked into further.
 
 Bad inputs
 ----------
@@ -159,7 +165,7 @@ Not done
 - The top's ``func`` and ``shift`` views were compared with flat timing, the
   ``shift`` views with ``core_clk`` through the phase gates on both sides, so
   the phase clocks' own edges were not checked against the view. The
-  ``bist`` views, equal to the ``func`` ones, and the partition's own views
+  ``bist`` views, with the same arcs as the ``func`` ones, and the partition's own views
   were not compared.
 - The spread check finds corners that are swapped or scaled wrongly, but
   not an extraction that is wrong at every corner alike.
