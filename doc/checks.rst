@@ -210,3 +210,51 @@ Target                            Bad input                                    E
 
 The two flat tests run only ``func`` at the slow corner, which is enough to
 see the failure. The bad inputs are written under ``build/checks/faults``.
+
+Hand-off views
+--------------
+
+``make handoff`` (``scripts/handoff/handoff.sh``) writes the views that
+*Integration notes* lists, and checks them before it ends with
+``handoff: PASS``. It runs OpenROAD and OpenSTA sessions of one thread each,
+four at a time (``HANDOFF_JOBS``), each with a time-out of an hour. It fails,
+and prints the reason after ``handoff: FAIL``, on any of the following:
+
+- a missing or empty input: either level's routed database or GDS
+- a session that ends with an error, crashes or times out, that prints a
+  name in the constraints or parasitics that matches nothing, or that finds a
+  net with an input load but no parasitics
+- an extraction whose total capacitance at the slow and fast corners is not
+  1.12 and 0.88 times the typical one, within 0.1%
+  (``scripts/handoff/spef_spread.sh``)
+- a view that was not written, or a Liberty view without setup, hold or
+  clock-to-output arcs
+- a hand-off SDC whose worst setup or hold slack, read back in OpenSTA on the
+  hand-off netlist and slow SPEF without the sign-off helper, differs by more
+  than 0.5 ps from the sign-off SDC's in the session that wrote it
+- a comparison session that prints fewer figures than the others, or a path
+  group of the top's ``func`` or ``shift`` view that has a path on one side
+  only, or whose port-to-register slack without derates differs from flat
+  timing by more than 0.10 ns (``HANDOFF_MARGIN_NS``), at the slow or fast
+  corner
+
+The comparison with flat timing and the insertion delay tables are written to
+``build/handoff/compare``. Their method and figures are in *Integration
+notes*. The spread check finds corners that are swapped or scaled wrongly,
+but not an extraction that is wrong at every corner alike.
+
+The script and its parts were seen to fail on five bad inputs (run
+``handoff_1``). The runs of the script wrote to their own folders under
+``build/handoff_faults``.
+
+==================================================  ===========================================================
+Bad input                                           Failure
+==================================================  ===========================================================
+the partition's GDS missing                         ``missing input .../6_final.gds`` before any session
+the top's database given as the partition's         every partition session, as the constraints name a
+                                                    clock port that does not exist
+the flow's own SPEF, given to ``spef_spread.sh``    slow/typ 1.2544 and fast/typ 0.9856
+the top's slow SPEF cut before its 3,000th net,     ``2612 loaded nets have no parasitics``
+read by the top's ``func`` view session
+a margin of 0.01 ns (``HANDOFF_MARGIN_NS=0.01``)    the groups beyond it, listed after the tables
+==================================================  ===========================================================
