@@ -28,3 +28,14 @@ four-state-reset-rtl:
 # Passes only if the check fails on RTL with two resets dropped
 four-state-reset-bad:
 	scripts/checks/reset_four_state_bad.sh
+
+# Hand-off simulations: memory BIST on the routed netlists
+.PHONY: bist-handoff bist-handoff-bad
+
+# BIST through the TAP on RTL and on both routed netlists, then one fault of each class
+bist-handoff:
+	scripts/sim/bist_handoff.sh $(PART_NETLIST) $(TOP_NETLIST) rtl routed faults
+
+# Passes only if the routed BIST fails on one planted stuck-at cell, naming its SRAM alone
+bist-handoff-bad:
+	scripts/sim/bist_handoff_bad.sh $(PART_NETLIST) $(TOP_NETLIST)
