@@ -210,3 +210,130 @@ Target                            Bad input                                    E
 
 The two flat tests run only ``func`` at the slow corner, which is enough to
 see the failure. The bad inputs are written under ``build/checks/faults``.
+
+Hand-off simulations
+--------------------
+
+Chip integration receives the memory BIST and shift-mode simulation results
+with the views. Three targets make them from the sign-off runs' netlists
+(``PART_NETLIST`` and ``TOP_NETLIST``, by default each level's
+``layout/final.v``), and ``make handoff-sims`` runs all three. Each script
+prints its progress, ends with ``NAME: PASS`` or ``NAME: FAIL`` and the
+reason, and exits non-zero when it fails. A missing tool, netlist, database
+or SDF, a failed build, a time-out, a simulation that ends without its verdict
+line and an unknown run name are failures. The outputs are under
+``build/sim``.
+
+Memory BIST
+^^^^^^^^^^^
+
+``make bist-handoff`` runs ``tb/handoff/bist_handoff_tb.sv`` three ways: on
+the RTL, on the routed netlists with the kit's SRAM model, and on the routed
+netlists with the fault-injecting SRAM model of ``tb/models``. The routed
+runs link the top's netlist over the partition's, so all four copies of the
+partition are its routed netlist. They are zero-delay Verilator builds with
+cell models that Yosys writes from the kit's Liberty functions, as in the
+scan flush. The testbench works at the ports as a tester would:
+
+#. It resets every domain, reads IDCODE and checks over AXI4-Lite that
+   ``STATUS.idle`` is set and ``STATUS.load_active`` clear.
+#. It loads ``BIST_START``, shifts a 1 and passes Update-DR, and notes the
+   core cycle of the falling ``tck`` edge that leaves Update-DR.
+#. It reads ``BIST_STATUS``, which must be 0 while the march runs.
+#. It polls the ``BIST`` register until done and takes the cycles from
+   Update-DR to the read that shows done. More than 10,000 fails.
+#. It reads ``BIST_STATUS`` until done and prints each SRAM's flag (bit
+   ``5p + m`` of the fail flags: partition ``p``, memory ``m``, 0 for the
+   hash SRAM and 1 to 4 for banks 0 to 3). ``BIST_STATUS`` and the ``BIST``
+   register must agree, the start must not read refused, and the pass bit
+   and every flag must be as expected (all clear unless ``+expect_flag``
+   names one).
+
+It also counts, at each partition's pins, the cycles with ``bist_mode`` high
+and the march operations (``bist_valid``) and writes, and fails unless each
+partition receives the 9,728 operations of the march. The fault runs plant
+one fault of each class in a different SRAM and expect that SRAM's flag alone:
+stuck-at 0 and 1, transition up and down, inversion coupling between rows,
+two addresses on one row, and a fall of one bit that forces its neighbour to
+0. The full fault list of the BIST fault testbench (``make bist-faults``)
+runs on the RTL only.
+
+Scan patterns
+^^^^^^^^^^^^^
+
+``make shift-sdf`` writes the SDF of the flat layout in ``shift`` at the slow
+and fast corners (``build/sim/sdf/shift_slow.sdf`` and ``shift_fast.sdf``).
+It uses the sessions of the flat timing check, with the same netlists,
+parasitics and constraints, and calls OpenSTA's ``write_sdf`` in each. Cell
+and wire delays are written as triples of minimum, typical and maximum, since
+Icarus takes no value from a triple whose typical value is empty, and Icarus
+simulates the typical one.
+
+``make scan-pattern`` then runs ``tb/handoff/scan_pattern_tb.sv`` on the top,
+whose 72 chains include the 64 of the four partition copies:
+
+#. It traces every chain of each routed database (``final.odb``) from its
+   ``scan_in`` port through buffers and delay cells to its ``scan_out`` port
+   and writes each chain's length and first and last flop. Every scan flop
+   must be in a chain.
+#. It runs the tester's sequence zero-delay in Verilator: ``test_mode`` high,
+   ``rst_n`` and ``cfg_rst_n`` low for four cycles, two wraps with
+   ``scan_en`` low, then three shift periods of 256 shifts with ``scan_en``
+   changed only in cycles with ``scan_phase`` at 0, and one capture after
+   each of the first two. The responses of both loads are unloaded while the
+   next load shifts in.
+#. It runs the same sequence in Icarus with the kit's cell and SRAM models
+   and each corner's SDF, the two corners side by side.
+
+Each chain's ``scan_in`` bit changes at the falling edge after its shift, and
+its ``scan_out`` is strobed 0.68 ns before the fourth core edge after its
+shift. That edge is the earliest at which the chain can be clocked again.
+``scan_phase`` is strobed in every cycle and must count up by one from 0.
+In each run, the shortest length from 1 to 248 that returns all three loads
+bit for bit is the chain's length, and it must equal the traced length, so
+an unknown bit in a load fails. A response bit is counted as captured when
+it differs from what the load left in its flop, and a run in which no bit
+differs fails, because then no capture took place. In Icarus a response bit
+is unknown where the capture takes state that no load sets, such as the
+SRAMs' unwritten contents. Such bits are counted and left out of the
+comparison, and so are the unknown bits that the first load unloads from the
+state after reset. Every known response bit must equal the zero-delay run's.
+
+Icarus needs the SDF rewritten, which ``scripts/sim/sdf_for_icarus.py`` does
+for each run:
+
+* Each wire's delay is added to the arc of the cell that drives it, using
+  the mean over the wire's loads. A run with Icarus's own wire delays
+  (``-ginterconnect``) had not finished after 27 minutes, when it was
+  stopped, and Icarus cannot place a wire delay whose driver and load lie on
+  different sides of a partition's boundary (1,284 wires at each corner).
+  The script prints the widest spread between the loads of one driver,
+  which is the error of this step, and the wire delays from input ports,
+  which are left out.
+* The SRAM cells are left out, because Icarus cannot annotate a path to one
+  bit of a bus, and a parse error there ends the annotation of the rest of
+  the file. The SRAM model keeps its own clock-to-output delay of 1.0 ns.
+* Timing checks are left out, since Icarus does not run them, and so is the
+  header's voltage, process and temperature.
+* Icarus splits an instance name at an escaped dot, so the dots inside
+  escaped names read ``/``, in the SDF and in copies of both netlists. The
+  script checks that no two names of a netlist become one.
+
+Any line that Icarus then refuses fails the run. Annotating the 130,000
+cells takes Icarus about ten minutes, and the two corners run side by side.
+For a shorter run, ``scripts/sim/scan_pattern.sh PART TOP zero`` traces the
+chains and runs the zero-delay sequence alone, in about four minutes, most
+of it Verilator's build.
+
+Bad inputs
+^^^^^^^^^^
+
+==========================  ==========================================  ===================================
+Target                      Bad input                                   Expected failure
+==========================  ==========================================  ===================================
+``bist-handoff-bad``        bit 5 of row 17 stuck at 0 in bank SRAM 1   that SRAM's flag (12) alone, on the
+                            of ``u_part2``, on the routed netlists      routed run as handed over
+``scan-pattern-bad``        one leaf clock buffer of ``u_part1``        the fast run, in chains of
+                            (``clkbuf_leaf_100_clk_regs``) given 6 ns   partition 1 (port bits 24 to 39)
+                            in the fast corner's SDF                    and no others
+==========================  ==========================================  ===================================

@@ -29,8 +29,10 @@ four-state-reset-rtl:
 four-state-reset-bad:
 	scripts/checks/reset_four_state_bad.sh
 
-# Hand-off simulations: memory BIST on the routed netlists
-.PHONY: bist-handoff bist-handoff-bad
+# Hand-off simulations: memory BIST and scan patterns on the routed netlists
+.PHONY: handoff-sims bist-handoff bist-handoff-bad shift-sdf scan-pattern scan-pattern-bad
+
+handoff-sims: bist-handoff shift-sdf scan-pattern
 
 # BIST through the TAP on RTL and on both routed netlists, then one fault of each class
 bist-handoff:
@@ -39,3 +41,15 @@ bist-handoff:
 # Passes only if the routed BIST fails on one planted stuck-at cell, naming its SRAM alone
 bist-handoff-bad:
 	scripts/sim/bist_handoff_bad.sh $(PART_NETLIST) $(TOP_NETLIST)
+
+# SDF of the flat layout in shift mode at the slow and fast corners
+shift-sdf:
+	scripts/sim/shift_sdf.sh
+
+# Two loads, captures and unloads on every chain, zero-delay and with each corner's SDF
+scan-pattern:
+	scripts/sim/scan_pattern.sh $(PART_NETLIST) $(TOP_NETLIST) zero slow fast
+
+# Passes only if the fast run fails in partition 1 with one of its clock buffers made slow
+scan-pattern-bad:
+	scripts/sim/scan_pattern_bad.sh $(PART_NETLIST) $(TOP_NETLIST)
