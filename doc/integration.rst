@@ -301,3 +301,41 @@ To run the memory BIST:
 #. Load the index again before you enable frames.
 
 The same result can be read over AXI in the ``BIST`` register.
+
+Simulation results
+------------------
+
+The memory BIST and shift-mode results below come from the routed netlists
+of both levels as handed over (``closure_1b``), with the partition's netlist
+under each of the top's four instances. The run records ``bist_results_1``
+and ``shift_results_1`` give the commands, the tools' lines and what was not
+run, and *Own checks*, section "Hand-off simulations", describes the checks.
+
+=====================================  ==============================================  =====================
+Result                                 Figure                                          Record
+=====================================  ==============================================  =====================
+March BIST through the TAP             9,754 cycles from Update-DR of BIST_START to    ``bist_results_1``
+                                       done, against 10,000; 9,740 cycles with
+                                       ``bist_mode`` high at every partition
+SRAM pass flags                        20 of 20 pass, on RTL and on the routed         ``bist_results_1``
+                                       netlists
+BIST fault runs, RTL                   29 of 30 planted faults caught, the one         ``bist_results_1``
+                                       escape a listed one (bits of one word that
+                                       are not neighbours)
+BIST fault runs, routed                7 of 7, one of each class                       ``bist_results_1``
+Scan chains                            72 chains, 15,291 flops, longest 227, every     ``shift_results_1``
+                                       scan flop in a chain
+Scan flush                             every chain returns its data at its own phase   ``shift_results_1``
+Load, capture and unload               two loads of 256 shifts, responses equal to     ``shift_results_1``
+                                       the zero-delay run at the slow and fast
+                                       corners' delays
+Shift-mode timing, sign-off            hold +0.084 ns (both levels, fast corner);      ``shift_results_1``
+                                       setup +0.582 ns at the top, slow corner
+=====================================  ==============================================  =====================
+
+Every run is a simulation of the netlists, without silicon. The BIST runs are
+zero-delay, so the timing of the BIST paths rests on sign-off's ``bist``
+mode. In the shift runs with delays, Icarus used each corner's typical
+values, with every wire's delay added to its driver, and no timing checks.
+The SRAMs kept their model's own delay, and the 2,548 response bits that
+depend on the SRAMs' unwritten contents were left out of the comparison.

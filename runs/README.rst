@@ -51,6 +51,8 @@ Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overf
 ``closure_1a``             sign-off runs   -0.848    --         +0.043     0            2      partition FAIL (2 items)
 ``closure_1b`` (part)      sign-off run    +0.216    0.000      +0.084     0            0      PASS, 29 checks
 ``closure_1b`` (top)       partial run     +0.363    0.000      +0.084     0            2      no DRC; skew 0.682 ns
+``bist_results_1``         simulation      --        --         --         --           --     BIST 9,754 cycles, 20 pass
+``shift_results_1``        simulation      --        --         --         --           --     72 chains, SDF runs match
 =========================  ==============  ========  =========  =========  ===========  =====  ======================
 
 Areas of the partition include its five SRAMs (750,512 um2). The top's area
