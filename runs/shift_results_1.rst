@@ -61,9 +61,9 @@ part 15 p      217     ``u_load/write_data[51]``                   ``u_load/writ
 Top chain ``c`` is on port bit ``c``. Partition chain ``c`` of ``u_partP`` is
 on port bit ``8 + 16P + c`` and shifts on phase ``P``. The flop names are the
 netlists' without their ``$_DFF`` suffixes. The top's chains hold 803 flops,
-43 more than the table of *Integration notes*, section "Test mode and
-scan", which was counted on the scan stage of ``top_route_6``: chain 6 has 208 flops where that table has
-176, and chain 7 has 52 where it has 41.
+43 more than the table of *Integration notes*, section "Test mode and scan",
+which was counted on the scan stage of ``top_route_6``: chain 6 has 208
+flops where that table has 176, and chain 7 has 52 where it has 41.
 
 Tester's sequence
 -----------------
@@ -111,7 +111,7 @@ Simulator                           Verilator       Icarus          Icarus
 Chains, each length as traced       72 of 72        72 of 72        72 of 72
 Loads returned bit for bit          3 of 3          3 of 3          3 of 3
 Captures                            2               2               2
-``scan_phase`` strobes off count    0               0               0
+Cycles with ``scan_phase`` wrong     none            none            none
 Known response bits                 30,582          28,034          28,034
 Known response bits unlike the      3,415           2,106           2,106
 load (captured)
@@ -127,7 +127,8 @@ has written after reset, and the state that flows from them. Verilator,
 which has two states, reads those bits as 0. The same 2,548 bits are unknown
 at both corners, and they are the only response bits left out of the
 comparison. The 437 unknown bits of the reset state are what the first load
-unloads from flops without a reset. The lines of the slow run::
+unloads from flops that the reset does not clear. The lines of the slow
+run::
 
     scan: slow: scan: capture 1 at the edge ending core cycle 1039
     scan: slow: scan: capture 2 at the edge ending core cycle 2067
@@ -142,6 +143,7 @@ unloads from flops without a reset. The lines of the slow run::
 What the SDF runs include
 -------------------------
 
+Verilator reads no SDF, so the runs with delays are Icarus runs.
 ``make shift-sdf`` ran the flat timing check's sessions in ``shift`` at the
 slow and fast corners (1 min 44 s for both, side by side) and wrote the
 delays of all 129,566 cells with ``write_sdf``. Icarus needed the file
@@ -175,11 +177,11 @@ Three trials came first and failed, and decided the rewriting:
   and load lie on different sides of a partition's boundary (1,284 at each
   corner) were refused, with about 1,000 lines of ``Could not find
   intermodpath``, and the slow run had not finished after 27 minutes, when
-  it was stopped. A later trial
-  without wire delays also showed that a parse error at the SRAM's paths to
-  single bits of ``A_DOUT`` (``Invalid/malformed IOPATH``) ends the
-  annotation of the whole file after that point, which is why the SRAM cells
-  are left out and any refused line now fails the run.
+  it was stopped. A later trial without wire delays also showed that a
+  parse error at the SRAM's paths to single bits of ``A_DOUT``
+  (``Invalid/malformed IOPATH``) ends the annotation of the whole file after
+  that point, which is why the SRAM cells are left out and any refused line
+  now fails the run.
 
 The first full run with the rewritten SDF, at both corners, had every
 chain pass its loads, but failed on 2,985 unknown strobes: the 2,548 response
