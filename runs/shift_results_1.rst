@@ -29,34 +29,34 @@ its ``scan_out`` port. Every scan flop is in a chain: 803 of 803 in the top
 and 3,622 of 3,622 in the partition, 15,291 in all. The simulated length of
 each of the 72 chains equals the traced one.
 
-======  =====  ======  ==========================================  ==========================================
-Chain   Phase  Flops   First flop (after ``scan_in``)              Last flop (before ``scan_out``)
-======  =====  ======  ==========================================  ==========================================
-top 0   0      99      ``u_output_queue.slot2_data[30]``           ``u_output_queue.slot1_data[54]``
-top 1   0      99      ``u_output_queue.slot1_data[9]``            ``u_output_queue.slot0_data[51]``
-top 2   1      98      ``u_counters.frame_timer[2]``               ``u_counters.frame_cycles[14]``
-top 3   1      98      ``u_counters.frame_timer[17]``              ``u_counters.count_clear_seen``
-top 4   2      74      ``u_input.tail_key[1]``                     ``u_core_control.load_error_seen``
-top 5   2      75      ``u_bist.result_fail[0]``                   ``u_readout.fetched[3]``
-top 6   3      208     ``u_loader.beat_data[3]``                   ``u_read_copy.read_value[27]``
-top 7   3      52      ``u_axi.read_select[2]``                    ``u_axi.write_ready``
-part 0  p      227     ``u_hash_read/read_data[9]``                ``u_hash_read/read_data[24]``
-part 1  p      227     ``u_hash_read/read_data[31]``               ``u_hash_read/read_data[34]``
-part 2  p      227     ``u_hash_read/read_data[36]``               ``u_hash_read/read_data[44]``
-part 3  p      227     ``u_hash_read/read_data[46]``               ``u_hash_read/read_data[51]``
-part 4  p      227     ``u_load/write_data[32]``                   ``u_hash_read/read_data[63]``
-part 5  p      227     ``u_hash_read/read_data[61]``               ``u_bist/sram_bist_addr[8]``
-part 6  p      227     ``u_key_buffer/g_entry[6].value[24]``       ``u_key_buffer/port_key[16]``
-part 7  p      227     ``u_key_buffer/g_seed[3].value[1]``         ``u_key_buffer/g_seed[3].value[7]``
-part 8  p      227     ``u_key_buffer/g_seed[18].value[5]``        ``u_key_buffer/g_seed[20].value[7]``
-part 9  p      227     ``u_key_buffer/g_seed[23].value[3]``        ``u_key_buffer/g_seed[23].value[7]``
-part 10 p      227     ``u_key_buffer/g_seed[23].value[1]``        ``u_key_buffer/g_seed[20].value[1]``
-part 11 p      227     ``u_key_buffer/g_seed[5].value[1]``         ``u_key_buffer/g_seed[23].value[0]``
-part 12 p      227     ``u_key_buffer/g_seed[12].value[7]``        ``u_key_buffer/g_seed[30].value[0]``
-part 13 p      227     ``u_key_buffer/g_seed[7].value[1]``         ``u_key_buffer/g_seed[7].value[6]``
-part 14 p      227     ``reset_stage``                             ``u_load/write_data[28]``
-part 15 p      217     ``u_load/write_data[51]``                   ``u_load/write_data[59]``
-======  =====  ======  ==========================================  ==========================================
+=======  =====  ======  ==========================================  ==========================================
+Chain    Phase  Flops   First flop (after ``scan_in``)              Last flop (before ``scan_out``)
+=======  =====  ======  ==========================================  ==========================================
+top 0    0      99      ``u_output_queue.slot2_data[30]``           ``u_output_queue.slot1_data[54]``
+top 1    0      99      ``u_output_queue.slot1_data[9]``            ``u_output_queue.slot0_data[51]``
+top 2    1      98      ``u_counters.frame_timer[2]``               ``u_counters.frame_cycles[14]``
+top 3    1      98      ``u_counters.frame_timer[17]``              ``u_counters.count_clear_seen``
+top 4    2      74      ``u_input.tail_key[1]``                     ``u_core_control.load_error_seen``
+top 5    2      75      ``u_bist.result_fail[0]``                   ``u_readout.fetched[3]``
+top 6    3      208     ``u_loader.beat_data[3]``                   ``u_read_copy.read_value[27]``
+top 7    3      52      ``u_axi.read_select[2]``                    ``u_axi.write_ready``
+part 0   p      227     ``u_hash_read/read_data[9]``                ``u_hash_read/read_data[24]``
+part 1   p      227     ``u_hash_read/read_data[31]``               ``u_hash_read/read_data[34]``
+part 2   p      227     ``u_hash_read/read_data[36]``               ``u_hash_read/read_data[44]``
+part 3   p      227     ``u_hash_read/read_data[46]``               ``u_hash_read/read_data[51]``
+part 4   p      227     ``u_load/write_data[32]``                   ``u_hash_read/read_data[63]``
+part 5   p      227     ``u_hash_read/read_data[61]``               ``u_bist/sram_bist_addr[8]``
+part 6   p      227     ``u_key_buffer/g_entry[6].value[24]``       ``u_key_buffer/port_key[16]``
+part 7   p      227     ``u_key_buffer/g_seed[3].value[1]``         ``u_key_buffer/g_seed[3].value[7]``
+part 8   p      227     ``u_key_buffer/g_seed[18].value[5]``        ``u_key_buffer/g_seed[20].value[7]``
+part 9   p      227     ``u_key_buffer/g_seed[23].value[3]``        ``u_key_buffer/g_seed[23].value[7]``
+part 10  p      227     ``u_key_buffer/g_seed[23].value[1]``        ``u_key_buffer/g_seed[20].value[1]``
+part 11  p      227     ``u_key_buffer/g_seed[5].value[1]``         ``u_key_buffer/g_seed[23].value[0]``
+part 12  p      227     ``u_key_buffer/g_seed[12].value[7]``        ``u_key_buffer/g_seed[30].value[0]``
+part 13  p      227     ``u_key_buffer/g_seed[7].value[1]``         ``u_key_buffer/g_seed[7].value[6]``
+part 14  p      227     ``reset_stage``                             ``u_load/write_data[28]``
+part 15  p      217     ``u_load/write_data[51]``                   ``u_load/write_data[59]``
+=======  =====  ======  ==========================================  ==========================================
 
 Top chain ``c`` is on port bit ``c``. Partition chain ``c`` of ``u_partP`` is
 on port bit ``8 + 16P + c`` and shifts on phase ``P``. The flop names are the
