@@ -26,7 +26,7 @@ Clean runs
 
 Every run is a zero-delay Verilator build, the routed ones with cell models
 from the kit's Liberty functions and the kit's SRAM model. The routed build
-took 213 s and the run about a second. The lines that matter, from the
+took 200 s and the run about a second. The lines that matter, from the
 routed run::
 
     bist: routed: bist: IDCODE 1ebc0001
@@ -81,7 +81,7 @@ Two sets of fault runs use the fault-injecting SRAM model of ``tb/models``.
 ``make bist-faults`` runs the full list of the BIST fault testbench on the RTL
 (31 runs, 29 s with the build). ``make bist-handoff`` runs one fault of each
 class on the routed netlists with the hand-off testbench (7 runs after a
-208 s build). Every caught fault raised its own SRAM's flag and no other, and
+190 s build). Every caught fault raised its own SRAM's flag and no other, and
 every run took 9,756 cycles (fault testbench) or 9,754 (hand-off testbench).
 
 ==============================  ==================================  ===========  ===========
