@@ -337,5 +337,6 @@ Every run is a simulation of the netlists, without silicon. The BIST runs are
 zero-delay, so the timing of the BIST paths rests on sign-off's ``bist``
 mode. In the shift runs with delays, Icarus used each corner's typical
 values, with every wire's delay added to its driver, and no timing checks.
-The SRAMs kept their model's own delay, and the 2,548 response bits that
-depend on the SRAMs' unwritten contents were left out of the comparison.
+The SRAMs kept their model's own delay of 1.0 ns, and the 2,548 response
+bits that depend on the SRAMs' unwritten contents were left out of the
+comparison.

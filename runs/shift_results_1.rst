@@ -102,7 +102,8 @@ partition's clock pin pulsed at its own phase and at the capture alone::
     scan: top: top chains hold 803 flops
     scan_flush: PASS
 
-The load, capture and unload (``make scan-pattern``):
+The load, capture and unload (``make scan-pattern``, run last after the
+trials below, with the bad-input run beside it):
 
 ==================================  ==============  ==============  ==============
 Figure                              zero-delay      slow SDF        fast SDF
@@ -118,7 +119,7 @@ load (captured)
 Unknown response bits               --              2,548           2,548
 Unknown bits of the reset state     --              437             437
 Known bits unlike zero-delay        --              0               0
-Build; annotation and run           152 s; 1 s      23 s; 877 s     21 s; 938 s
+Build; annotation and run           209 s; 1 s      24 s; 1,131 s   21 s; 1,163 s
 ==================================  ==============  ==============  ==============
 
 A response bit is unknown in Icarus, which has four states, where the
@@ -135,7 +136,7 @@ run::
     scan: slow: scan: 15291 flops in 72 chains, longest 227, 2106 known response bits differ from the load
     scan: slow: scan: 2548 response bits unknown, 437 unknown bits unloaded from the state after reset
     scan: slow: SCAN PASS
-    scan: slow: annotated and ran in 877 s
+    scan: slow: annotated and ran in 1131 s
     scan: slow: 28034 known response bits compared with the zero-delay run, 2548 unknown bits left out
     scan: slow: every known response bit of both loads equals the zero-delay run's
     scan_pattern: PASS
@@ -182,6 +183,16 @@ Three trials came first and failed, and decided the rewriting:
   (``Invalid/malformed IOPATH``) ends the annotation of the whole file after
   that point, which is why the SRAM cells are left out and any refused line
   now fails the run.
+
+A later trial gave each SRAM one arc for its whole output bus, with the
+delay of its slowest bit (about 6.6 ns at the slow corner and 2.4 ns at the
+fast one, where the model has 1.0 ns). Icarus refused it in 16 of the 20
+SRAMs at each corner::
+
+    SDF ERROR: build/sim/scan/slow/shift_slow.sdf:101717: Unable to match ModPath A_CLK -> A_DOUT in scan_pattern_tb.dut.u_part0...
+
+so the SRAM cells stay out of the SDF and the runs below keep the model's
+delay.
 
 The first full run with the rewritten SDF, at both corners, had every
 chain pass its loads, but failed on 2,985 unknown strobes: the 2,548 response
@@ -240,9 +251,10 @@ What was not run
   value, never as an unknown. Each corner ran at the typical value of its
   triples, the minimum and maximum left out.
 * The wire delays are folded into their drivers, with the errors given above,
-  and the SRAMs keep their model's clock-to-output delay of 1.0 ns, so the
-  capture of SRAM outputs is not timed as laid out. The shift paths, which
-  are flop to flop, do not pass through an SRAM.
+  and the SRAMs keep their model's clock-to-output delay of 1.0 ns, against
+  about 6.6 ns (slow) and 2.4 ns (fast) as laid out, so the capture of SRAM
+  outputs is not timed as laid out. Sign-off's timing covers those paths.
+  The shift paths, which are flop to flop, do not pass through an SRAM.
 * The two loads are pseudo-random patterns, not test patterns from a fault
   model, and the responses are judged only against the zero-delay
   simulation of the same netlists, not against the RTL. What each flop
