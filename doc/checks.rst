@@ -258,6 +258,7 @@ the top's slow SPEF cut before its 3,000th net,     ``2612 loaded nets have no p
 read by the top's ``func`` view session
 a margin of 0.01 ns (``HANDOFF_MARGIN_NS=0.01``)    the groups beyond it, listed after the tables
 ==================================================  ===========================================================
+
 Hand-off simulations
 --------------------
 
