@@ -147,12 +147,7 @@ puts "eco: buffered $buffered SRAM inputs over 0.4 ns of slew"
 # Size up the drivers of the other slew and capacitance misses
 # A larger driver keeps the routed wire as it is. The database keeps the
 # brackets of bus names escaped, so names from the timer are escaped first.
-# Loads within 15% of the 300 fF limit are sized too, because the route of
-# this stage can lengthen a net: a flop's net that rose to 330 fF here, around
-# bank 3, failed sign-off.
-set_max_capacitance 0.255 [current_design]
 tee -quiet -variable electrical {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
-set_max_capacitance 1000 [current_design]
 set sized {}
 foreach {line pin_name} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $electrical] {
     regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
