@@ -248,6 +248,24 @@ before these fixes (commit ``cbd272b``) and pass after them, as
        path crosses into ``cfg_clk``.
      - ``make check-port-paths`` (fails on the earlier RTL with four pairs),
        bench run ``+test=axi`` and sign-off's output setup.
+   * - R18
+     - high
+     - After R16, flat setup still missed by -2.401 ns in func at the slow
+       corner (``closure_1b``, 503 endpoints): the partition's reset stage
+       cleared its read port (``rd_valid``, ``rd_data``) 2.2 ns after the
+       edge through its reset tree, and the read port drives the top's
+       readout into the output queue within one cycle. The top's core reset
+       reached ``dma_ready`` through ``sg13g2_buf_1`` chains 5.5 ns deep.
+     - The read port is cleared synchronously, one edge later, while the
+       top's output queue is already in reset, so no clear arc leaves a
+       partition through it. The top's reset trees are built by placement
+       with at most eight loads a buffer (2.2 ns from the synchronizer to
+       the clears). Flat setup then read -1.526 ns on 29 endpoints
+       (``closure_2``), through the hit flag (``st_hit``), which is still
+       cleared through the tree and is open.
+     - ``make check-flat-timing``; bench runs ``+test=reset_core`` and
+       ``+test=reset_all``, and ``make four-state-reset`` on the RTL and both
+       netlists.
 
 These budgets were also recomputed and found sound: the eight-entry credit
 loop against a round trip of about five cycles, the drain of 48 and 64 beats

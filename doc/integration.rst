@@ -411,20 +411,20 @@ the chains as well. A scan multiplexer between a first and a second stage
 would put the scan enable into the crossing, so nothing but a wire joins
 them. Scan can neither load nor observe these four flops, and their faults
 count as not covered by scan. The top's flops are accounted for as follows
-(scan stage of the top flow, as built for ``top_route_6``):
+(scan stage of the top flow, as built for ``closure_2``):
 
 =====================================================================  =====  =========
 Flops                                                                  Count  Clock
 =====================================================================  =====  =========
-in the eight chains (99, 99, 98, 98, 74, 75, 176, 41)                  760    phases
+in the eight chains (99, 99, 98, 98, 74, 75, 208, 52)                  803    phases
 TAP, its reset synchronizer and the BIST done synchronizer             62     ``tck``
 phase counter, shift enable, capture flag and core reset synchronizer  6      core_clk
 BIST start synchronizer (``u_bist.u_start_sync``)                      2      phase 2
 AXI reset synchronizer (``u_cfg_reset``)                               2      phase 3
-total                                                                  832
+total                                                                  875
 =====================================================================  =====  =========
 
-The chains thus hold 760 of the 764 flops on the phase clocks, 99.5%.
+The chains thus hold 803 of the 807 flops on the phase clocks, 99.5%.
 
 BIST through the TAP
 --------------------

@@ -54,6 +54,8 @@ Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overf
 ``handoff_1``              hand-off views  +0.329    --         +0.347     --           --     top at slow, flow SPEF
 ``bist_results_1``         simulation      --        --         --         --           --     BIST 9,754 cycles, 20 pass
 ``shift_results_1``        simulation      --        --         --         --           --     72 chains, SDF runs match
+``closure_2`` (part)       sign-off run    +0.233    0.000      +0.076     0            0      OPEN, 1 capacitance pin
+``closure_2`` (top)        partial run     +0.211    0.000      +0.062     0            0      DRC 2 decks not ended
 =========================  ==============  ========  =========  =========  ===========  =====  ======================
 
 Areas of the partition include its five SRAMs (750,512 um2). The top's area

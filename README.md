@@ -14,38 +14,38 @@ clock gates for scan. The partition is signed off; the top is not.
 
 ## Targets and results
 
-The figures are from `closure_1b` (`runs/closure_1.rst`), both levels built
-again from synthesis with the reset, port, grid and repair fixes of that
-record. The partition had a whole sign-off run, which ended SIGNOFF PASS with
-29 checks, and its figures are recorded in `runs/signoff.csv`. The top had a
-sign-off run of every group but DRC: 27 passed, and routing and electrical
-failed on the items below. The top's DRC, whose extra decks take over four
-hours on one core each, was last run on the earlier `top_route_4` layout, in
-the whole run `signoff_2` (`runs/signoff_2.rst`). The project's own checks
-ran on `closure_1b`: all passed but flat timing.
+The figures are from `closure_2` (`runs/closure_2.rst`), both levels built
+again with the reset tree, read port, SRAM guard and sizing fixes of that
+record. The partition had a whole sign-off run, which ended SIGNOFF OPEN with
+29 checks passed and one capacitance pin open. The top had a sign-off run of
+every group but DRC and the RTL-only groups, and its DRC ran on the same GDS
+in a run of its own: the main decks and five of the seven extra decks found no
+marker, and the two longest decks had not ended. `runs/signoff.csv` still
+holds the whole run of the partition of `closure_1b`, the last one recorded.
+The project's own checks ran on `closure_2`: all that ended passed but flat
+timing.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| Setup, partition, slow corner | 0 ns | +0.216 ns, routed and extracted | partition sign-off | met |
-| Hold, partition, every corner and mode | 0 ns | +0.084 ns | partition sign-off | met |
-| Setup, top, every mode | 0 ns | +0.363 ns | top sign-off | met |
-| Hold, top, every corner and mode | 0 ns | +0.084 ns | top sign-off | met |
-| Flat timing across the hierarchy | 0 ns | -2.401 ns setup in func and bist (clear paths from the partitions' reset stages into the top's output queue); hold met | `make check-flat-timing` | open |
+| Setup, partition, slow corner | 0 ns | +0.233 ns, routed and extracted | partition sign-off | met |
+| Hold, partition, every corner and mode | 0 ns | +0.076 ns | partition sign-off | met |
+| Capacitance, partition | the Liberty limits | one flop output at 330 fF against 300 | partition sign-off | open |
+| Setup, top, every mode | 0 ns | +0.211 ns | top sign-off | met |
+| Hold, top, every corner and mode | 0 ns | +0.062 ns | top sign-off | met |
+| Flat timing across the hierarchy | 0 ns | -1.526 ns setup in func and bist on 29 endpoints (clear paths from a partition's reset stage through `st_hit` into the top's hit counters); hold met | `make check-flat-timing` | open |
 | DRC, LVS, antenna, partition | no marker | clean | partition sign-off | met (main rules; the kit's extra rules are left out in a block of over 10,000 cells) |
-| LVS, antenna, top | no marker | clean | top sign-off | met |
-| DRC, top | no marker | not run on `closure_1b`; 0 on every deck of `signoff_2`, the extra rules included | top sign-off | not run on this layout |
-| Routing, top | no marker | two TopMetal1 spacing markers at `tck`'s slot | top sign-off | open |
-| Slew and capacitance, top | the Liberty limits | four pins over slew, 2.687 ns against 2.507 ns; capacitance met | top sign-off | open |
+| LVS, antenna, routing, slew, top | no marker, the Liberty limits | clean, met | top sign-off | met |
+| DRC, top | no marker | 0 on the main decks and five extra decks; the general and latch-up extra decks not ended | `top_drc_2a` | not complete on this layout |
 | Frame of 4,000 voxels | under 4,200 cycles | 4,063 cycles | `+test=workload` | met on RTL and both netlists |
 | Voxel-to-bit latency | 12 cycles | 12 cycles | `+test=latency` | met on RTL and both netlists |
 | March BIST, 20 SRAMs | 10,000 cycles on the routed netlist | 9,753 cycles at the ports | `+test=bist`, and the top's sign-off (`gatesim`) | met |
 | Partition outline and utilization | 1.6:1, 52% | 1,941.60 x 1,213.38 um, 53.5% routed | `make part-check`, partition sign-off | met |
-| Insertion delay, core_clk | 5.1 ns | 4.028 ns at the slow corner, flat | `make check-insertion-skew` | met |
-| Skew, core and each shift phase | 0.8 ns | 0.682 ns on core_clk; shift phases 0.516, 0.484, 0.484 and 0.666 ns | `make check-insertion-skew` | met |
-| Static IR drop, per level share | 1.0% partition, 0.6% top | partition 0.11% (1.3 mV); top 0.33% (3.9 mV) | sign-off of each level | met |
-| Static IR drop in shift | same shares | 0.042% partition, 0.192% top | `make check-ir-shift` | met |
-| Hold buffers | 10% of cell area | 1.37% of the chip's cell area (1,845 hold buffers), 2.91% of the top's | `make check-hold-buffer-area` | met |
-| Port-to-port paths | none | none | `make check-port-paths` | met |
+| Insertion delay, core_clk | 5.1 ns | 4.243 ns at the slow corner, flat | `make check-insertion-skew` | met |
+| Skew, core and each shift phase | 0.8 ns | 0.771 ns on core_clk; 0.714 ns on each shift phase | `make check-insertion-skew` | met |
+| Static IR drop, per level share | 1.0% partition, 0.6% top | partition 0.18% (2.2 mV); top 0.34% (4.0 mV) | sign-off of each level | met |
+| Static IR drop in shift | same shares | 0.042% partition, 0.192% top (`closure_1b`) | `make check-ir-shift` | met on `closure_1b` |
+| Hold buffers | 10% of cell area | 1.25% of the chip's cell area (1,711 hold buffers), 2.30% of the top's | `make check-hold-buffer-area` | met |
+| Port-to-port paths | none | none (`closure_1b`) | `make check-port-paths` | met on `closure_1b` |
 | Cells a partition | 17,500 estimate, 35,000 limit | 26,677 synthesized at 768 edges | partition sign-off | within the limit |
 | Key capacity a partition | stated | 480 keys clustered, 810 random (20 of 20 trials) | `model/capacity.py` | stated |
 
@@ -56,9 +56,10 @@ signed off.
 
 The RTL was frozen at commit `9f6b29d`. The review changes R10 to R15
 (`doc/design_review.rst`) came after it, each commit naming its row, and so
-did R16 and R17: the partition's port data registers without reset and its
-local reset stage (flat timing), and the registered AXI4-Lite readies
-(port-to-port paths). Each of these commits names the report line it fixes.
+did R16 to R18: the partition's port data registers without reset and its
+local reset stage (flat timing), the registered AXI4-Lite readies
+(port-to-port paths), and the partition's synchronous read port clear (flat
+timing). Each of these commits names the report line it fixes.
 The outlines, as placed and routed, are:
 
 | Level | Die width | Die height |
@@ -81,10 +82,11 @@ the extraction, GDS and hand-off views, a whole sign-off run of each level,
 and the project's own checks (`doc/checks.rst`, `tb/README.rst`), each with
 a bad-input target that fails it.
 
-Open, each with its figure in `signoff/pending`: at the top, four pins over
-their slew limit, two TopMetal1 spacing markers at `tck`'s port slot, and
-the flat timing check's clear paths from the partitions' reset stages into
-the top's output queue. The top's DRC was not run on the latest layout.
+Open, each with its figure in `signoff/pending`: the flat timing check's
+clear paths from a partition's reset stage through its hit flag into the
+top's hit counters, and one partition flop output over its capacitance limit.
+The top's DRC has not ended its two longest decks on the latest layout. The
+flow's typical-corner extraction was corrected after `closure_2`.
 
 ## Building and testing
 
