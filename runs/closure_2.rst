@@ -145,11 +145,9 @@ insertion and skew     4.243 ns insertion, 0.771 ns skew on core_clk (slow)     
 hold buffer area       1.25% of the chip's cell area, 2.30% of the top's           PASS
 floorplan, scan flush  16 chains a partition, longest 227; flush of both levels    PASS
 four-state reset       RTL and both netlists                                       PASS
+IR drop in shift       0.052% partition, 0.214% top                                PASS
+port-to-port paths     none                                                        PASS
 =====================  ==========================================================  ======
-
-IR drop in shift and the port-to-port check were still running when this
-table was written; their results are in the closing lines of the record of
-the next run.
 
 The flat check's worst path is now the partition's hit flag
 (``u_hash_probe.hit``, port ``st_hit``), cleared through the reset tree

@@ -22,8 +22,7 @@ every group but DRC and the RTL-only groups, and its DRC ran on the same GDS
 in a run of its own: the main decks and five of the seven extra decks found no
 marker, and the two longest decks had not ended. `runs/signoff.csv` still
 holds the whole run of the partition of `closure_1b`, the last one recorded.
-The project's own checks ran on `closure_2`: all that ended passed but flat
-timing.
+The project's own checks ran on `closure_2`: all passed but flat timing.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
@@ -43,9 +42,9 @@ timing.
 | Insertion delay, core_clk | 5.1 ns | 4.243 ns at the slow corner, flat | `make check-insertion-skew` | met |
 | Skew, core and each shift phase | 0.8 ns | 0.771 ns on core_clk; 0.714 ns on each shift phase | `make check-insertion-skew` | met |
 | Static IR drop, per level share | 1.0% partition, 0.6% top | partition 0.18% (2.2 mV); top 0.34% (4.0 mV) | sign-off of each level | met |
-| Static IR drop in shift | same shares | 0.042% partition, 0.192% top (`closure_1b`) | `make check-ir-shift` | met on `closure_1b` |
+| Static IR drop in shift | same shares | 0.052% partition, 0.214% top | `make check-ir-shift` | met |
 | Hold buffers | 10% of cell area | 1.25% of the chip's cell area (1,711 hold buffers), 2.30% of the top's | `make check-hold-buffer-area` | met |
-| Port-to-port paths | none | none (`closure_1b`) | `make check-port-paths` | met on `closure_1b` |
+| Port-to-port paths | none | none | `make check-port-paths` | met |
 | Cells a partition | 17,500 estimate, 35,000 limit | 26,677 synthesized at 768 edges | partition sign-off | within the limit |
 | Key capacity a partition | stated | 480 keys clustered, 810 random (20 of 20 trials) | `model/capacity.py` | stated |
 
