@@ -69,17 +69,24 @@ at x = 2,281.46 um, on the column of a narrow VDD strap of the spine
 partition's slot, right at the slot's edge. The floorplan now treats the
 narrow straps like the partitions' straps when it picks port tracks.
 
-The top's DRC of ``closure_1b`` (``top_drc_1b``, every deck but the two long
-ones) found, besides those two, ``M5.b`` and ``M5.e`` at x = 1,167 to 1,173
-um, y = 1,213.7 um: a top Metal5 wire 0.01 um from the via stack that joins a
-partition's edge rail to its strap, which ends 0.31 um past the outline. The
-abstract had clipped it away. It also found 16 ``M2.d`` and one ``M3.d``
-(minimum area) markers 3.5 um inside the partitions' spine edges. These are
-not in the layout. Sign-off's ``checked.gds`` holds only the shapes of an own
-macro that lie wholly within 3.5 um of its outline, so a wire near that line
-was kept without its via pads. In the streamed top GDS the same metal has the
-pads and meets the rule (about 0.145 um2 with the pad, against 0.135 um2 without).
-No such marker came up on ``closure_2``.
+The top's DRC of ``closure_1b`` (``top_drc_1b``, 17,480 s, every deck)
+failed on three rules only::
+
+    fail rule/M5.b: 1 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 μm.' at (1170.00, 1213.70) in ebc_top
+    fail rule/M5.e: 1 of '5.17. M5.e Min. space of Metal5 lines if, ...' at (1170.00, 1213.70) in ebc_top
+    fail rule/TM1.b: 2 of '5.22. TM1.b: Min. TopMetal1 space or notch: 1.64 μm.' at (2280.17, 1214.92) in ebc_top
+
+``TM1.b`` is the pair at ``tck``. ``M5.b`` and ``M5.e`` are a top Metal5 wire
+0.01 um from the via stack that joins a partition's edge rail to its strap,
+which ends 0.31 um past the outline, where the abstract had clipped it away.
+The general extra deck and the latch-up deck found nothing on that layout.
+The extra deck's report also holds 16 ``M2.d`` and one ``M3.d`` (minimum
+area) markers 3.5 um inside the partitions' spine edges, which sign-off did
+not count. They are not in the layout: sign-off's ``checked.gds`` holds only
+the shapes of an own macro that lie wholly within 3.5 um of its outline, so a
+wire near that line was kept without its via pads. In the streamed top GDS
+the same metal meets the rule with its pads (about 0.145 um2, against 0.135
+um2 without). No such marker came up on ``closure_2``.
 
 The first partition route of ``closure_2`` stopped at 20, then 40, shorts of
 one repair net (``net5937``) to VDD and VSS on Metal5 over bank 3, after 64
@@ -132,7 +139,7 @@ moment. With the rows updated, a run of levels alone reads OPEN.
 the top's GDS with the partitions merged: no marker. The extra deck with the
 general rules (``extra0``) and the latch-up deck (``extra4``) take 2.4 and
 over 4 hours on one core each and had not ended when this record was
-written.
+written. On ``closure_1b`` both found nothing.
 
 Own checks on ``closure_2``
 ---------------------------
