@@ -534,7 +534,7 @@ up to ``a + 1``                        works normally, and its ports can still a
 just after ``a + 1``                   the top's registers of the domain are cleared
 just after ``a + 2``                   in a core reset, the partitions' registers are cleared, all
                                        but their port data registers, which have no reset,
-                                       and their read port registers, cleared at ``a + 3``
+                                       and their read port registers and hit flag, cleared at ``a + 3``
                                        (*Specification*, section "Partition resets")
 ``a + 2`` to ``b + 2``                 no port of the domain accepts a transfer
 just after ``b + 1``                   the top's registers are released and load again at ``b + 2``

@@ -351,13 +351,16 @@ enable, and an unknown or stale value never reaches an SRAM enable, a
 control register or an output.
 
 The read port's registers (``u_vector.rd_data`` and ``u_vector.rd_valid``)
-are cleared synchronously, at the first ``clk`` edge that sees the local reset
-asserted (edge ``a + 3``), and are released with the others. They drive the
-top's readout and output queue within one cycle. Cleared through the reset
-tree, they changed 2.2 ns after the edge, and the flat timing check missed by
-2.4 ns into the output queue (``closure_1b``). A synchronous clear changes them
-on the clock edge only. The top's output queue is in reset from edge
-``a + 1``, so the later clear is not seen at the ports.
+and the hit flag (``u_hash_probe.hit``, port ``st_hit``) are cleared
+synchronously, at the first ``clk`` edge that sees the local reset asserted
+(edge ``a + 3``), and are released with the others. The read port drives the
+top's readout and output queue within one cycle, and the hit flag the top's
+hit counters. Cleared through the reset tree, the read port changed 2.2 ns
+after the edge, and the flat timing check missed by 2.4 ns into the output
+queue (``closure_1b``); the hit flag changed 3.4 ns after the edge and missed
+by 1.5 ns into the counters (``closure_2``). A synchronous clear changes them
+on the clock edge only. The top's output queue and counters are in reset from
+edge ``a + 1``, so the later clear is not seen at the ports.
 
 Registers that control logic loads keep their reset even where they carry
 data, namely the key buffer's entries, the seed table and the bank address

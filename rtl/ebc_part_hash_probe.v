@@ -57,7 +57,11 @@ module ebc_part_hash_probe (
     assign list_pointer = hit0 ? way0[20:10] : way1[20:10];
     assign list_last = hit0 ? way0[28:21] : way1[28:21];
 
-    always @(posedge clk or negedge rst_n) begin
+    // Clear the hit flag on the clock edge
+    // The flag drives the top's hit counters within one cycle. Cleared through
+    // the reset tree, it changed 3.4 ns after the edge and missed flat timing
+    // into the counters, so its clear is synchronous, like the read port's.
+    always @(posedge clk) begin
         if (!rst_n)
             hit <= 1'b0;
         else

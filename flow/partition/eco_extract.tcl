@@ -2,12 +2,17 @@
 
 source flow/partition/load.tcl
 source flow/partition/extract.tcl
-read_db $build/8_route.odb
+# The stage to extract is 8_route unless EXTRACT_STAGE names another.
+set stage 8_route
+if {[info exists ::env(EXTRACT_STAGE)]} {
+    set stage $::env(EXTRACT_STAGE)
+}
+read_db $build/$stage.odb
 
-# Extract the routed wires for the repair stage
+# Extract the routed wires for a repair stage
 # This runs in a session of its own and writes no database. The extractor
 # rewrites each net's wire in place, and the detailed router then misreads a
 # rewritten wire that turns into a zero-extension end at an SRAM pin or a port
-# (DRT-1010), so the repair stage reads these files and never extracts.
-extract_corners $build/8_route
-puts "eco_extract: wrote $build/8_route.slow.spef"
+# (DRT-1010), so the repair stages read these files and never extracts.
+extract_corners $build/$stage
+puts "eco_extract: wrote $build/$stage.slow.spef"

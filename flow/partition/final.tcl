@@ -2,7 +2,7 @@
 
 source flow/partition/load.tcl
 source flow/partition/extract.tcl
-read_db $build/9_eco.odb
+read_db $build/9_fix.odb
 set ::clock_tree_built 1
 read_partition_sdc flow/partition/ebc_partition.func.sdc
 

@@ -9,7 +9,7 @@ PART_RTL       = rtl/ebc_defines.vh rtl/ebc_partition.v rtl/ebc_sram_512x64.v \
                  $(sort $(wildcard rtl/ebc_part_*.v))
 PART_SDC       = $(wildcard $(PART_FLOW)/*.sdc)
 
-.PHONY: part-synth part-floorplan part-pdn part-place part-scan part-cts part-grt part-route part-eco part-final part-gds part-views part-early part-check part-faults part-picture part-congestion part-ir part-clean
+.PHONY: part-synth part-floorplan part-pdn part-place part-scan part-cts part-grt part-route part-eco part-fix part-final part-gds part-views part-early part-check part-faults part-picture part-congestion part-ir part-clean
 
 part-synth: $(PART_BUILD)/1_synth.v
 part-floorplan: $(PART_BUILD)/2_floorplan.odb
@@ -20,6 +20,7 @@ part-cts: $(PART_BUILD)/6_cts.odb
 part-grt: $(PART_BUILD)/7_grt.odb
 part-route: $(PART_BUILD)/8_route.odb
 part-eco: $(PART_BUILD)/9_eco.odb
+part-fix: $(PART_BUILD)/9_fix.odb
 part-final: $(PART_BUILD)/6_final.odb
 part-gds: $(PART_BUILD)/6_final.gds
 part-views: $(PART_BUILD)/views/ebc_partition_fast.lib
@@ -76,8 +77,14 @@ $(PART_BUILD)/8_extract.digest: part-force $(PART_BUILD)/8_route.odb
 $(PART_BUILD)/9_eco.digest: part-force $(PART_BUILD)/8_route.slow.spef
 	$(call part_digest,$(PART_BUILD)/8_extract.digest $(PART_FLOW)/load.tcl flow/rc.tcl $(PART_FLOW)/eco.tcl $(PART_FLOW)/sram_guard.tcl)
 
-$(PART_BUILD)/6_final.digest: part-force $(PART_BUILD)/9_eco.odb
-	$(call part_digest,$(PART_BUILD)/9_eco.digest $(PART_FLOW)/load.tcl $(PART_FLOW)/extract.tcl $(PART_FLOW)/final.tcl)
+$(PART_BUILD)/9_extract.digest: part-force $(PART_BUILD)/9_eco.odb
+	$(call part_digest,$(PART_BUILD)/9_eco.digest $(PART_FLOW)/load.tcl $(PART_FLOW)/extract.tcl $(PART_FLOW)/eco_extract.tcl)
+
+$(PART_BUILD)/9_fix.digest: part-force $(PART_BUILD)/9_eco.slow.spef
+	$(call part_digest,$(PART_BUILD)/9_extract.digest $(PART_FLOW)/load.tcl flow/rc.tcl $(PART_FLOW)/eco_fix.tcl $(PART_FLOW)/sram_guard.tcl)
+
+$(PART_BUILD)/6_final.digest: part-force $(PART_BUILD)/9_fix.odb
+	$(call part_digest,$(PART_BUILD)/9_fix.digest $(PART_FLOW)/load.tcl $(PART_FLOW)/extract.tcl $(PART_FLOW)/final.tcl)
 
 $(PART_BUILD)/gds.digest: part-force $(PART_BUILD)/6_final.odb
 	$(call part_digest,$(PART_BUILD)/6_final.digest)
@@ -125,6 +132,15 @@ $(PART_BUILD)/8_route.slow.spef: $(PART_BUILD)/8_extract.digest
 $(PART_BUILD)/9_eco.odb: $(PART_BUILD)/9_eco.digest
 	rm -f $@
 	$(call part_stage,9_eco,openroad -no_init -exit -threads $(PART_ROUTE_THREADS) $(PART_FLOW)/eco.tcl)
+
+# Extract the repair stage's wires, and repair what its own route left
+$(PART_BUILD)/9_eco.slow.spef: $(PART_BUILD)/9_extract.digest
+	rm -f $@
+	$(call part_stage,9_extract,EXTRACT_STAGE=9_eco $(PART_OPENROAD) $(PART_FLOW)/eco_extract.tcl)
+
+$(PART_BUILD)/9_fix.odb: $(PART_BUILD)/9_fix.digest
+	rm -f $@
+	$(call part_stage,9_fix,openroad -no_init -exit -threads $(PART_ROUTE_THREADS) $(PART_FLOW)/eco_fix.tcl)
 
 $(PART_BUILD)/6_final.odb: $(PART_BUILD)/6_final.digest
 	rm -f $@
