@@ -47,28 +47,25 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Sign-off of every level, from a clean checkout
-# Each step runs whatever the earlier ones gave, so that one run shows every
-# miss. The partition's run comes first, since the top's levels check reads it.
+# scripts/signoff_all.sh runs the steps that don't depend on each other side
+# by side and writes each step's start and wall time to
+# build/signoff_steps/steps.txt. Every step runs whatever the earlier ones
+# gave, so that one run shows every miss.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := part-check scan-flush four-state-reset check-flat-timing check-insertion-skew \
               check-hold-buffer-area check-ir-shift check-port-paths
-SIGNOFF_STEPS := part-views part-signoff top-gds top-handoff top-signoff $(OWN_CHECKS)
 signoff:
-	@passed=0; failed=0; failures=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "=== signoff: $$step started $$(date +%T)"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	[ -z "$$failures" ] || echo "signoff: failed steps:$$failures"; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" OWN_CHECKS="$(OWN_CHECKS)" bash scripts/signoff_all.sh
 
+# Each level's run uses a fixed number of cores, so that runs repeat and the
+# partition's run and the top's flow fit side by side.
+PART_SIGNOFF_CORES ?= 4
+TOP_SIGNOFF_CORES ?= 8
 part-signoff:
-	$(SIGNOFF) run signoff/ebc_partition.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/ebc_partition.toml -j $(PART_SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 top-signoff:
-	$(SIGNOFF) run signoff/ebc_top.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/ebc_top.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # Input-to-output paths through logic only, on the top's synthesized netlist
 .PHONY: check-port-paths

@@ -18,8 +18,10 @@ port-to-port paths         no input reaches an output through logic     ``make c
                            only
 =========================  ===========================================  ==============================
 
-``make checks`` runs the first four, and ``make signoff`` runs them after the
-sign-off runs of both levels. Each check prints its progress and ends with
+``make checks`` runs the first four. ``make signoff`` runs them on the top's
+extraction from ``signoff run --only parasitics`` (in
+``build/signoff/ebc_top_extract``, the same netlist and SPEF that the whole run
+writes) and the partition's whole run, beside the top's whole run. Each check prints its progress and ends with
 one line, ``NAME: PASS`` or ``NAME: FAIL`` and the reason, and exits non-zero
 when it fails. A missing input, a tool error or crash, a time-out, a name in
 the constraints or parasitics that matches nothing, or a figure that the
@@ -34,7 +36,9 @@ and ``build/signoff/ebc_partition``: each level's ``layout/final.v`` and
 ``layout/final.odb``, and the parasitics that sign-off extracted at the slow
 and fast corners (``parasitics/slow_1p08V_125C.spef`` and
 ``parasitics/fast_1p32V_m40C.spef``). Set ``CHECKS_FROM`` to read another folder of the
-same layout.
+same layout, or ``CHECKS_TOP`` and ``CHECKS_PART`` for one level's folder
+(``make signoff`` sets ``CHECKS_TOP``, and ``TOP_NETLIST`` for the
+simulations, to ``build/signoff/ebc_top_extract``).
 
 Before the sign-off runs exist you can make stand-ins from the flow's
 databases with ``make checks-standin`` and run the checks with

@@ -1,0 +1,95 @@
+#!/bin/bash
+# Sign-off of every level, with the steps that don't depend on each other side by side
+#
+#   partition flow to GDS
+#     -> partition sign-off                       (whole run)
+#     -> top flow to GDS
+#          -> top sign-off                        (whole run; its DRC decks take hours)
+#          -> hand-off views of both levels
+#          -> the top's extraction alone (signoff --only parasitics, which
+#             writes the whole run's netlist and SPEF), then the project's own
+#             checks on it
+# The top's sign-off starts once the partition's has ended, since its levels
+# check reads that run.
+#
+# Each step's start, end, wall time and exit status go to
+# build/signoff_steps/steps.txt, its output to a log beside it. Every step
+# runs whatever the earlier ones gave, so that one run shows every miss, and
+# the script fails if any step failed.
+
+set -u
+make_cmd=${MAKE:-make}
+signoff_args=${SIGNOFF_ARGS:-}
+own_checks=${OWN_CHECKS:?OWN_CHECKS names the own checks}
+dir=build/signoff_steps
+extract_out=build/signoff/ebc_top_extract
+mkdir -p "$dir"
+steps=$dir/steps.txt
+printf "%-28s %-9s %-9s %8s %s\n" step start end wall_s status > "$steps"
+
+# Run one step with its log, and record its times
+step() {
+    local name=$1
+    shift
+    local start
+    start=$(date +%s)
+    echo "=== signoff: $name started $(date +%T)"
+    "$@" > "$dir/$name.log" 2>&1
+    local status=$?
+    local end
+    end=$(date +%s)
+    printf "%-28s %-9s %-9s %8d %s\n" "$name" "$(date -d @"$start" +%T)" "$(date -d @"$end" +%T)" \
+        $((end - start)) "$status" >> "$steps"
+    echo "=== signoff: $name ended with status $status after $((end - start)) s"
+    tail -3 "$dir/$name.log" | sed 's/^/    /'
+    return $status
+}
+
+# Wait for the partition's sign-off to end
+wait_for_partition() {
+    while kill -0 "$part_signoff_pid" 2> /dev/null; do
+        sleep 30
+    done
+}
+
+# The top's branch: flow, then its sign-off, the hand-off views and the own
+# checks side by side
+top_branch() {
+    step top-gds $make_cmd --no-print-directory top-gds || return 1
+    # The top's levels check and the own checks read the partition's whole run
+    ( wait_for_partition; step top-signoff $make_cmd --no-print-directory top-signoff SIGNOFF_ARGS="$signoff_args" ) &
+    local signoff_pid=$!
+    step handoff $make_cmd --no-print-directory handoff HANDOFF_JOBS=3 &
+    local handoff_pid=$!
+    (
+        step top-extract signoff run signoff/ebc_top.toml -j 1 --only parasitics --out $extract_out || exit 1
+        wait_for_partition
+        failed=0
+        for check in $own_checks; do
+            step "$check" $make_cmd --no-print-directory "$check" \
+                CHECKS_TOP=$extract_out TOP_NETLIST=$extract_out/layout/final.v || failed=1
+        done
+        exit $failed
+    ) &
+    local checks_pid=$!
+    local failed=0
+    wait $signoff_pid || failed=1
+    wait $handoff_pid || failed=1
+    wait $checks_pid || failed=1
+    return $failed
+}
+
+failed=0
+step part-flow $make_cmd --no-print-directory part-gds || failed=1
+step part-signoff $make_cmd --no-print-directory part-signoff SIGNOFF_ARGS="$signoff_args" &
+part_signoff_pid=$!
+top_branch &
+top_pid=$!
+wait $part_signoff_pid || failed=1
+wait $top_pid || failed=1
+
+cat "$steps"
+failures=$(awk 'NR > 1 && $5 != 0 { printf " %s", $1 }' "$steps")
+[ -z "$failures" ] || echo "signoff: failed steps:$failures"
+echo "signoff: $(awk 'NR > 1 && $5 == 0' "$steps" | wc -l) passed, $(awk 'NR > 1 && $5 != 0' "$steps" | wc -l) failed"
+[ $failed -eq 0 ] && [ -z "$failures" ]

@@ -110,19 +110,25 @@ targets, and runs `signoff run --early` at both levels. It ends with a line
 Stages, each writing a database under `build/`:
 
     make part-synth part-floorplan part-pdn part-place part-scan part-cts \
-         part-grt part-route part-eco part-final part-gds part-views   # partition
+         part-grt part-route part-eco part-fix part-final part-gds   # partition
     make top-synth top-views top-floorplan top-pdn top-place top-scan \
-         top-cts top-shift top-grt top-route top-eco top-size top-final top-gds top-handoff   # top
+         top-cts top-shift top-grt top-route top-eco top-size top-final top-gds   # top
     make top-report part-picture top-picture
+    make handoff          # hand-off views of both levels, build/handoff/
 
-`make signoff` rebuilds every level from a clean checkout, runs
-`signoff run` on the partition and then the top, and runs the project's own
-checks: the floorplan check, the scan flush and four-state reset
-simulations, flat timing, insertion and skew, hold-buffer area, the
-shift-mode IR drop and the port-to-port path check. It takes hours and ends with `signoff: N passed, N
-failed`. The partition's hand-off views (GDS, LEF, Liberty for each corner,
-netlist, SDC, pin order) are in `build/part_flow/views/`, and the top's in
-`build/top_flow/handoff/` (`make top-handoff`).
+`make signoff` (`scripts/signoff_all.sh`) rebuilds every level from a clean
+checkout and runs the steps that don't depend on each other side by side:
+the partition's flow to GDS; then the partition's whole `signoff run` beside
+the top's flow; then the top's whole `signoff run` (once the partition's has
+ended, since its levels check reads it), `make handoff`, and the project's own
+checks on the top's extraction (`signoff run --only parasitics`, which writes
+the same netlist and SPEF as the whole run): the floorplan check, the scan
+flush and four-state reset simulations, flat timing, insertion and skew,
+hold-buffer area, the shift-mode IR drop and the port-to-port path check.
+Each step's start and wall time go to `build/signoff_steps/steps.txt`. The
+partition's run uses 4 cores and the top's 8 (`-j`). The top's DRC, whose
+extra decks run on one core each, takes most of the time. It ends with
+`signoff: N passed, N failed`.
 
 `build/` is meant to be a link to a cache folder; everything in it is made
 again from the committed files.
