@@ -659,3 +659,73 @@ add up within one period. The AXI4-Lite readies and responses come from
 registers for this reason, and each ready waits for its valid.
 ``make check-port-paths`` traces every output of the synthesized top back to
 its registers and fails on any input port that it reaches.
+
+Timing exceptions
+-----------------
+
+The partition's sign-off constraints have no path exception. The top's have
+ten, all in ``flow/top/ebc_top.common.sdc`` and so in every mode. Each
+bounds a crossing into a two-stage synchronizer or a held value to one core
+period of wire and logic, and takes the hold check off the same path. The
+endpoints are those that sign-off's audit counted for each command in
+``closure_2``, by mode; sign-off's own figure is 12 exceptions and 1,734
+excepted endpoints over the three modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Exception (``set_max_delay 8.68`` and ``set_false_path -hold`` on the
+       same path)
+     - Endpoints, func/bist/shift
+     - Reason
+   * - from ports ``rst_n``, ``cfg_rst_n``
+     - 6/6/781
+     - sampled by two-stage synchronizers for assertion and release; in shift
+       the test bypass takes the ports to the clear pins, which the tester
+       holds released
+   * - ``u_tap.start_toggle`` to ``u_bist.u_start_sync.stage1``
+     - 1/1/1
+     - a toggle from ``tck`` into a two-stage synchronizer on ``core_clk``
+   * - ``u_bist.result_done`` to ``u_tap.u_done_sync.stage1``
+     - 1/1/1
+     - the done flag from ``core_clk`` into a two-stage synchronizer on
+       ``tck``
+   * - ``u_bist.result_pass``, ``result_refused``, ``result_fail`` to
+       ``u_tap.dr_shift``
+     - 22/22/22
+     - the result is static while done is set, and is captured two ``tck``
+       edges after the synchronized done flag
+   * - ``u_core_reset.stage2`` to the clear of ``u_tap.start_toggle``
+     - 1/1/0
+     - the toggle is read only through the start synchronizer, which the same
+       reset holds
+
+The analysis scripts time the registers' clear-to-output arcs, which the
+sign-off constraints leave to recovery and removal, and set these
+exceptions there only: the flow's repair of the partition
+(``flow/partition/load.tcl``), the top's report (``flow/top/report.tcl``) and
+the flat timing check (``scripts/checks/flat_timing.tcl``).
+
+- Clear paths that end at a register cleared by the same synchronizer output
+  or reset stage are false paths: the capturing register is held in reset
+  from the same edge until the release. In ``closure_2``'s flat check these
+  are the clear pins of 726 registers and partitions from ``u_core_reset``,
+  42 from ``u_cfg_reset``, 61 from ``u_tap_reset`` and 13,820 from the
+  partitions' reset stages in func. The bench's probe runs assert that each
+  synchronizer output stays low for at least three ``core_clk`` edges (two
+  ``cfg_clk`` edges, one ``tck`` edge) and that each partition's reset follows
+  the core synchronizer (``make probe-runs``, ``reset_sync_probe`` and
+  ``partition_probe`` in the testbench guide).
+- The clear of ``u_clock_unit.shift_enable`` is a false path: outside test
+  mode the register loads 0 at every wrap and resets to 0, so the clear never
+  changes it. ``clock_unit_probe`` asserts that the register already holds 0
+  whenever its clear is asserted with ``test_mode`` low.
+- The core reset's clear of the BIST result and done registers into the TAP
+  is bounded like the result itself (``set_max_delay 8.68``, no hold check).
+
+In shift mode the reset ports' paths through the clear pins are false as
+well, because the tester holds every reset released through shift and
+capture; in the other modes the flat check stops if a reset port reaches any
+register through a clear pin other than its synchronizer's.
+
