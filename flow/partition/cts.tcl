@@ -15,6 +15,54 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100
 
+# Buffer each SRAM's clock pins beside the SRAM
+# The tree's macro branch stops at one level for the 10 SRAM clock pins, and
+# it hung three SRAMs on one sg13g2_buf_16 net across the partition
+# (clknet_1_1_1_clk, 0.48 pF after routing). The repair stage's route took
+# that net to 0.54 pF, and bank 1's A_CLK then saw 0.76 ns of slew against
+# the SRAM's 0.6 ns limit and a hold time of 0.49 ns, which left its write
+# enable 0.105 ns short of hold at the fast corner. The tree's macro
+# clustering options left that branch as it was. A buffer just outside each
+# SRAM's pin edge takes the long wire on its input and gives the SRAM a short
+# net and a sharp edge. The buffers are added before timing repair, so that
+# setup and hold repair see the SRAMs' later clock.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set sram_clock_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set groups [dict create]
+    foreach term {A_CLK A_BIST_CLK} {
+        set pin [$inst findITerm $term]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        dict lappend groups [[$pin getNet] getName] $pin
+    }
+    dict for {net_name pins} $groups {
+        set sta_pins {}
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+            set sta_pin [get_pins -quiet "[$inst getName]/[[$pin getMTerm] getName]"]
+            if {[llength $sta_pin] != 1} { error "cts: no single pin for [$inst getName]/[[$pin getMTerm] getName]" }
+            lappend sta_pins $sta_pin
+            lassign [$pin getAvgXY] found pin_x pin_y
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+        }
+        set count [llength $pins]
+        set x [expr {$x / $count}]
+        set y [expr {$y / $count}]
+        set box [$inst getBBox]
+        set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 6 * $units : [$box yMin] - 6 * $units}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $sta_pins \
+            -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name sram_clock
+        [[lindex $pins 0] getNet] setSigType CLOCK
+        incr sram_clock_buffers
+    }
+}
+puts "cts: $sram_clock_buffers SRAM clock buffers"
+if {$sram_clock_buffers < 5} { error "cts: only $sram_clock_buffers SRAM clock buffers for five SRAMs" }
+
 # Propagate the clock through the new tree
 set ::clock_tree_built 1
 read_partition_sdc flow/partition/ebc_partition.func.sdc
