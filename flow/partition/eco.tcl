@@ -30,8 +30,10 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# Close Metal2 to Metal5 over the SRAMs to the incremental global route
 source flow/partition/sram_guard.tcl
-set sram_obstructions [close_srams_to_global_route]
+source flow/partition/eco_guard.tcl
+set sram_obstructions [close_srams_to_eco_route]
 global_route -start_incremental
 
 # Buffer each input port that reaches logic directly

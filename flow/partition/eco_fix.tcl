@@ -7,8 +7,9 @@
 # and its sg13g2_sdfrbpq_1 drove 330 fF against 300. This stage reads the
 # extraction of the repair stage's database, sizes up the driver of each slew
 # or capacitance miss or, where no larger cell exists, moves its far loads
-# behind a buffer at the driver, and routes the changed nets. With no miss it
-# writes the database as it read it.
+# behind a buffer at the driver, and routes the changed nets. The signal nets
+# in the repair stage's routing violations are routed again with them. With no
+# miss it writes the database as it read it.
 
 source flow/partition/load.tcl
 read_db $build/9_eco.odb
@@ -29,8 +30,24 @@ report_worst_slack -min -digits 3
 tee -quiet -variable electrical {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
 puts $electrical
 set violators [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $electrical]
-if {[llength $violators] == 0} {
-    puts "eco_fix: no slew or capacitance miss"
+
+# Read the signal nets that the repair stage's route left with a violation
+# Their wires are taken off and routed again below, with the SRAMs closed.
+set drc_report $build/9_eco_drc.rpt
+if {![file readable $drc_report]} { error "eco_fix: missing $drc_report" }
+set input [open $drc_report]
+set drc_text [read $input]
+close $input
+set drc_nets {}
+foreach {- name} [regexp -all -inline {net:(\S+)} $drc_text] {
+    if {$name in {VDD VSS} || $name in $drc_nets} continue
+    if {[$block findNet $name] eq "NULL"} { error "eco_fix: no net $name from $drc_report" }
+    lappend drc_nets $name
+}
+puts "eco_fix: [llength $drc_nets] nets with a routing violation: $drc_nets"
+
+if {[llength $violators] == 0 && [llength $drc_nets] == 0} {
+    puts "eco_fix: no slew or capacitance miss and no routing violation"
     write_db $build/9_fix.odb
     puts "eco_fix: wrote $build/9_fix.odb unchanged"
     exit 0
@@ -43,7 +60,8 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 source flow/partition/sram_guard.tcl
-set sram_obstructions [close_srams_to_global_route]
+source flow/partition/eco_guard.tcl
+set sram_obstructions [close_srams_to_eco_route]
 global_route -start_incremental
 
 # Size up each driver, or buffer its far loads
@@ -139,6 +157,13 @@ foreach inst $changed_insts {
             odb::dbWire_destroy $wire
             incr rerouted
         }
+    }
+}
+foreach name $drc_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
     }
 }
 puts "eco_fix: [llength $changed_insts] cells added or resized, wires taken off $rerouted nets"

@@ -75,13 +75,13 @@ $(PART_BUILD)/8_extract.digest: part-force $(PART_BUILD)/8_route.odb
 	$(call part_digest,$(PART_BUILD)/8_route.digest $(PART_FLOW)/load.tcl $(PART_FLOW)/extract.tcl $(PART_FLOW)/eco_extract.tcl)
 
 $(PART_BUILD)/9_eco.digest: part-force $(PART_BUILD)/8_route.slow.spef
-	$(call part_digest,$(PART_BUILD)/8_extract.digest $(PART_FLOW)/load.tcl flow/rc.tcl $(PART_FLOW)/eco.tcl $(PART_FLOW)/sram_guard.tcl)
+	$(call part_digest,$(PART_BUILD)/8_extract.digest $(PART_FLOW)/load.tcl flow/rc.tcl $(PART_FLOW)/eco.tcl $(PART_FLOW)/sram_guard.tcl $(PART_FLOW)/eco_guard.tcl)
 
 $(PART_BUILD)/9_extract.digest: part-force $(PART_BUILD)/9_eco.odb
 	$(call part_digest,$(PART_BUILD)/9_eco.digest $(PART_FLOW)/load.tcl $(PART_FLOW)/extract.tcl $(PART_FLOW)/eco_extract.tcl)
 
 $(PART_BUILD)/9_fix.digest: part-force $(PART_BUILD)/9_eco.slow.spef
-	$(call part_digest,$(PART_BUILD)/9_extract.digest $(PART_FLOW)/load.tcl flow/rc.tcl $(PART_FLOW)/eco_fix.tcl $(PART_FLOW)/sram_guard.tcl)
+	$(call part_digest,$(PART_BUILD)/9_extract.digest $(PART_FLOW)/load.tcl flow/rc.tcl $(PART_FLOW)/eco_fix.tcl $(PART_FLOW)/sram_guard.tcl $(PART_FLOW)/eco_guard.tcl)
 
 $(PART_BUILD)/6_final.digest: part-force $(PART_BUILD)/9_fix.odb
 	$(call part_digest,$(PART_BUILD)/9_fix.digest $(PART_FLOW)/load.tcl $(PART_FLOW)/extract.tcl $(PART_FLOW)/final.tcl)
