@@ -22,6 +22,9 @@ RTL, with the report line that asked for it:
 
 Partition flow:
 
+- The repair stages route their changed nets again with Metal5 closed over
+  the SRAMs to the global router as well as Metal2 to Metal4
+  (``flow/partition/eco_guard.tcl``); a full route keeps Metal5 open there.
 - A buffer (``sg13g2_buf_8``) just outside each SRAM's pin edge drives its
   clock pins, added right after the tree and before timing repair
   (``flow/partition/cts.tcl``).
@@ -29,7 +32,8 @@ Partition flow:
   ``flow/partition/eco_fix.tcl``) reads the extraction of the repair stage's
   own route and sizes up the driver of any slew or capacitance miss, or puts
   its loads beyond 100 um behind a buffer at the driver, and routes the
-  changed nets. With no miss it writes the database unchanged.
+  changed nets, with any signal net that the repair stage's route left in a
+  violation. With neither it writes the database unchanged.
 
 Sign-off:
 
@@ -67,3 +71,21 @@ hand, sized ``u_bank_read1/read_data[25]$_DFF_PN0_`` from
 ``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2`` and an SRAM input buffer from
 ``sg13g2_buf_8`` to ``sg13g2_buf_16``, and routed the 8 changed nets to 0
 violations and 0 antenna violations.
+
+The second build's repair stage (with the SRAM clock buffers) left 20
+violations after 64 iterations of its detailed route, all of one net::
+
+    violation type: Short
+        srcs: net:bank_word1\[57\] net:VDD
+        bbox = (1745.5600, 303.6100) - (1745.7600, 305.4100) on Layer Metal5
+
+The net joins bank 1's read register ``read_data[57]`` to a scan input in
+bank 3's register row. Before the repair stage it ran round bank 3 on the
+west (x = 940 to 1,004 um); the stage took its wire off for a changed cell,
+and the new route crossed bank 3 (x = 1,157 to 1,941 um) from y = 294 to
+475 um, stepping upright on Metal5 through the macro grid's straps, which
+run across on Metal5. The guard closed Metal2 to Metal4 only, so Metal5 over
+the bank was still open to the global router. The repair stages now close
+Metal5 as well; the full route keeps it open, since its nets cross the
+SRAMs between the straps. The stage was run again from the same routed
+database.

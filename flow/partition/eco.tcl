@@ -258,6 +258,13 @@ foreach inst $changed_insts {
 }
 puts "eco: [llength $changed_insts] cells added or resized, wires taken off $rerouted nets"
 global_route -end_incremental -congestion_report_file $build/9_eco_congestion.rpt
+
+# Put diodes on the new routes before detailed routing
+# repair_antennas routes the nets that get a diode again, so it runs while
+# the SRAMs are still closed. Left to the rounds after detailed routing, in a
+# build of closure_3 it took bank_word1[57] across bank 3 again, with 20
+# Metal5 shorts after 64 iterations, and a second round raised them to 40.
+repair_antennas -iterations 3 -ratio_margin 10
 open_srams $sram_obstructions
 
 # Fill the rows again and route the changed nets
@@ -266,12 +273,15 @@ global_connect
 detailed_route -output_drc $build/9_eco_drc.rpt -verbose 1
 
 # Put a diode beside each gate that still breaks the antenna rule
-# Each round adds diodes only, so the other nets keep their wires.
+# Each round adds diodes only, so the other nets keep their wires. The SRAMs
+# are closed while repair_antennas routes the nets that get a diode.
 for {set round 1} {$round <= 3} {incr round} {
     check_antennas -report_file $build/9_eco_antenna_$round.rpt
     if {[ant::antenna_violation_count] == 0} break
     remove_fillers
+    set sram_obstructions [close_srams_to_eco_route]
     repair_antennas -iterations 1 -ratio_margin 20
+    open_srams $sram_obstructions
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route -output_drc $build/9_eco_drc.rpt -verbose 1

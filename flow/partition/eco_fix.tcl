@@ -176,11 +176,15 @@ global_connect
 detailed_route -output_drc $build/9_fix_drc.rpt -verbose 1
 
 # Put a diode beside each gate that still breaks the antenna rule
+# repair_antennas routes the nets that get a diode again, so the SRAMs are
+# closed to that route as well.
 for {set round 1} {$round <= 3} {incr round} {
     check_antennas -report_file $build/9_fix_antenna_$round.rpt
     if {[ant::antenna_violation_count] == 0} break
     remove_fillers
+    set sram_obstructions [close_srams_to_eco_route]
     repair_antennas -iterations 1 -ratio_margin 20
+    open_srams $sram_obstructions
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route -output_drc $build/9_fix_drc.rpt -verbose 1
