@@ -24,7 +24,10 @@ Partition flow:
 
 - The repair stages route their changed nets again with Metal5 closed over
   the SRAMs to the global router as well as Metal2 to Metal4
-  (``flow/partition/eco_guard.tcl``); a full route keeps Metal5 open there.
+  (``flow/partition/eco_guard.tcl``), and keep them closed while
+  ``repair_antennas`` routes the nets it gives a diode; the repair stage
+  repairs antennas on its new global routes before detailed routing. A full
+  route keeps Metal5 open over the SRAMs.
 - A buffer (``sg13g2_buf_8``) just outside each SRAM's pin edge drives its
   clock pins, added right after the tree and before timing repair
   (``flow/partition/cts.tcl``).
@@ -89,3 +92,13 @@ the bank was still open to the global router. The repair stages now close
 Metal5 as well; the full route keeps it open, since its nets cross the
 SRAMs between the straps. The stage was run again from the same routed
 database.
+
+With Metal5 closed, the repair stage's first detailed route ended with no
+violation, but its antenna round (52 nets, 97 diodes) took the same net
+across bank 3 again: the same 20 shorts at the same places after 64
+iterations, and 40 after a second round, when the run was stopped.
+``repair_antennas`` routes the nets that get a diode again, and it ran after
+the guard had been taken off. The repair stages now keep the SRAMs closed
+while ``repair_antennas`` runs, and the repair stage repairs antennas on its
+new global routes, before detailed routing, as the full route does. The stage
+was run a third time from the same routed database.

@@ -258,13 +258,6 @@ foreach inst $changed_insts {
 }
 puts "eco: [llength $changed_insts] cells added or resized, wires taken off $rerouted nets"
 global_route -end_incremental -congestion_report_file $build/9_eco_congestion.rpt
-
-# Put diodes on the new routes before detailed routing
-# repair_antennas routes the nets that get a diode again, so it runs while
-# the SRAMs are still closed. Left to the rounds after detailed routing, in a
-# build of closure_3 it took bank_word1[57] across bank 3 again, with 20
-# Metal5 shorts after 64 iterations, and a second round raised them to 40.
-repair_antennas -iterations 3 -ratio_margin 10
 open_srams $sram_obstructions
 
 # Fill the rows again and route the changed nets
@@ -274,7 +267,11 @@ detailed_route -output_drc $build/9_eco_drc.rpt -verbose 1
 
 # Put a diode beside each gate that still breaks the antenna rule
 # Each round adds diodes only, so the other nets keep their wires. The SRAMs
-# are closed while repair_antennas routes the nets that get a diode.
+# are closed while repair_antennas routes the nets that get a diode: in a
+# build of closure_3, a round with them open took bank_word1[57] across bank
+# 3, with 20 Metal5 shorts after 64 iterations and 40 after a second round.
+# Diodes put in before detailed routing instead stopped it at once on a pin
+# left with no access point (DRT-1231 at reset_branch_1861/X).
 for {set round 1} {$round <= 3} {incr round} {
     check_antennas -report_file $build/9_eco_antenna_$round.rpt
     if {[ant::antenna_violation_count] == 0} break
