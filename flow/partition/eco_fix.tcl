@@ -89,6 +89,30 @@ foreach {line pin_name} $violators {
     }
     set driver_inst [$driver getInst]
     set master_name [[$driver_inst getMaster] getName]
+
+    # Buffer a slow SRAM input beside its pin
+    # A larger driver does not help where the wire's own resistance gives the
+    # slew: u_bank_sram1/u_macro/A_DIN[55] read 0.65 ns at the slow corner
+    # with its driver sized up to sg13g2_buf_16 (closure_3). As the repair
+    # stage does for the pins it found, a buffer just outside the pin edge
+    # takes the long wire on its input, unless the driver already stands
+    # within 20 um of the pin.
+    set load_inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    set load_pin [$load_inst findITerm $term_name]
+    if {[[$load_inst getMaster] isBlock] && [$load_pin isInputSignal]} {
+        lassign [$load_pin getAvgXY] found pin_x pin_y
+        lassign [$driver getAvgXY] found driver_x driver_y
+        if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) > 20 * $units} {
+            set box [$load_inst getBBox]
+            set y [expr {$pin_y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 6 * $units : [$box yMin] - 6 * $units}]
+            set sta_pin [get_pins -quiet "[$load_inst getName]/$term_name"]
+            if {[llength $sta_pin] != 1} { error "eco_fix: no single pin for $pin_name" }
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $sta_pin \
+                -location [list [expr {double($pin_x) / $units}] [expr {double($y) / $units}]] -buffer_name fix_sram
+            puts "eco_fix: $pin_name behind a buffer beside the SRAM"
+            continue
+        }
+    }
     set larger NULL
     if {[regexp {^(sg13g2_\w+)_(\d+)$} $master_name -> base size]} {
         foreach candidate {2 4 8 16} {
