@@ -46,8 +46,27 @@ foreach {- name} [regexp -all -inline {net:(\S+)} $drc_text] {
 }
 puts "eco_fix: [llength $drc_nets] nets with a routing violation: $drc_nets"
 
-if {[llength $violators] == 0 && [llength $drc_nets] == 0} {
-    puts "eco_fix: no slew or capacitance miss and no routing violation"
+# Count the hold endpoints under the margin on this extraction
+# The repair stage fixes hold with a 0.1 ns margin on the extraction from
+# before its own route. On closure_3's route the partition's sign-off then read
+# +0.018 ns, and flat timing across both levels -0.019 ns at bank 1's data
+# inputs in every partition (25 endpoints), so hold is repaired here again on
+# the repair stage's own wires.
+set hold_margin 0.1
+proc hold_endpoints {margin} {
+    set endpoints {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
+                          -group_path_count 10000 -endpoint_path_count 1] {
+        set pin [get_property $path_end endpoint]
+        lappend endpoints [list $pin [get_full_name $pin] [get_property $path_end slack]]
+    }
+    return $endpoints
+}
+set hold_count [llength [hold_endpoints $hold_margin]]
+puts "eco_fix: $hold_count hold endpoints under $hold_margin ns"
+
+if {[llength $violators] == 0 && [llength $drc_nets] == 0 && $hold_count == 0} {
+    puts "eco_fix: no slew or capacitance miss, no routing violation and no hold endpoint under the margin"
     write_db $build/9_fix.odb
     puts "eco_fix: wrote $build/9_fix.odb unchanged"
     exit 0
@@ -148,6 +167,40 @@ foreach {line pin_name} $violators {
         -buffer_name fix_far
     puts "eco_fix: [llength $far] far loads of [$net getName] behind a buffer for $pin_name"
 }
+
+# Delay each hold endpoint beside its pin, as the repair stage does
+set hold_added 0
+for {set round 1} {$round <= 3} {incr round} {
+    set inserted 0
+    foreach endpoint [hold_endpoints $hold_margin] {
+        lassign $endpoint pin pin_name slack
+        if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name] || $term_name eq "RESET_B"} {
+            puts [format "eco_fix: hold at %s left, %.3f ns" $pin_name $slack]
+            continue
+        }
+        set missing [expr {$hold_margin - $slack}]
+        if {$missing < 0.08} {
+            set cell sg13g2_dlygate4sd1_1
+        } elseif {$missing < 0.16} {
+            set cell sg13g2_dlygate4sd2_1
+        } else {
+            set cell sg13g2_dlygate4sd3_1
+        }
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        lassign [[$inst findITerm $term_name] getAvgXY] found x y
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 6 * $units : [$box yMin] - 6 * $units}]
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pin \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name fix_hold
+        incr inserted
+    }
+    puts "eco_fix: hold round $round added $inserted delay cells"
+    incr hold_added $inserted
+    if {!$inserted} break
+}
+puts "eco_fix: $hold_added delay cells for hold"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

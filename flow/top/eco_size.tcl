@@ -10,6 +10,40 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# Time the top's clear arcs into the partitions
+# The flat check times the registers' clear-to-output arcs, and in closure_3
+# it missed by -0.053 ns from the core reset synchronizer through the clear of
+# u_input.credits[11] and the credit logic into u_part3's port_valid, which the
+# partition's own reset stage clears. Sign-off and the flow leave those arcs
+# to recovery and removal, so the sizing here did not see the path. The arcs
+# are timed as in the flat check: a clear path that ends at a top register
+# cleared by the same synchronizer is left out, since that register is held in
+# reset from the same edge. A partition input is not such an end, because the
+# partition's registers are cleared from its own reset stage.
+# OpenSTA reads an exception's own command line back, so these stay at the
+# top level of the script.
+set reset_outputs {}
+foreach sync {u_core_reset u_cfg_reset u_tap_reset} {
+    set clears [get_pins -quiet [get_fanout -from [get_pins $sync.stage2*/Q] -endpoints_only -flat] -filter "lib_pin_name == RESET_B"]
+    if {[llength $clears] == 0} { error "eco_size: no register is cleared from $sync" }
+    set cleared [get_cells -of_objects $clears]
+    set inputs [get_pins -of_objects $cleared -filter "direction == input && lib_pin_name != RESET_B && lib_pin_name != CLK"]
+    set_false_path -through $clears -to $inputs
+    lappend reset_outputs {*}[get_pins -quiet -of_objects $cleared -filter "direction == output"]
+    puts "eco_size: $sync clears [llength $clears] top registers"
+}
+sta::set_preset_clr_arcs_enabled 1
+if {![sta::preset_clr_arcs_enabled]} { error "eco_size: the clear-to-output arcs could not be enabled" }
+# The same exceptions as the flat check: the scan enable register's clear,
+# the BIST result's crossing into the TAP, and the reset ports, which in
+# func reach only their synchronizers
+set_false_path -through [get_pins {u_clock_unit.shift_enable*/RESET_B}] -through [get_pins {u_clock_unit.shift_enable*/Q}]
+set result_clears [get_pins {u_bist.result_*/RESET_B}]
+set tap_inputs [get_pins {u_tap.dr_shift*/D u_tap.u_done_sync.stage1*/D}]
+set_max_delay 8.68 -ignore_clock_latency -from [get_cells u_core_reset.stage2*] -through $result_clears -to $tap_inputs
+set_false_path -hold -from [get_cells u_core_reset.stage2*] -through $result_clears -to $tap_inputs
+set_false_path -from [get_ports {rst_n cfg_rst_n trst_n}] -through $reset_outputs
+
 # Read the routed wires' parasitics
 foreach corner {slow fast} {
     read_spef -corner $corner $build/9_eco.$corner.spef
