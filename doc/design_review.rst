@@ -261,8 +261,13 @@ before these fixes (commit ``cbd272b``) and pass after them, as
        partition through it. The top's reset trees are built by placement
        with at most eight loads a buffer (2.2 ns from the synchronizer to
        the clears). Flat setup then read -1.526 ns on 29 endpoints
-       (``closure_2``), through the hit flag (``st_hit``), which is still
-       cleared through the tree and is open.
+       (``closure_2``), through the hit flag (``st_hit``), which
+       ``closure_3`` clears synchronously as well. A probe of every
+       partition output on ``closure_2`` found no other clear path below
+       +0.296 ns. Flat setup then read -0.053 ns on 3 endpoints
+       (``closure_3``), from the top's core reset through
+       ``u_input.credits`` into a partition's ``port_valid``; that path is
+       open.
      - ``make check-flat-timing``; bench runs ``+test=reset_core`` and
        ``+test=reset_all``, and ``make four-state-reset`` on the RTL and both
        netlists.

@@ -56,6 +56,8 @@ Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overf
 ``shift_results_1``        simulation      --        --         --         --           --     72 chains, SDF runs match
 ``closure_2`` (part)       sign-off run    +0.233    0.000      +0.076     0            0      OPEN, 1 capacitance pin
 ``closure_2`` (top)        partial run     +0.211    0.000      +0.062     0            0      DRC 2 decks not ended
+``closure_3`` (part)       make signoff    +0.168    0.000      +0.078     0            0      PASS, 29 checks
+``closure_3`` (top)        make signoff    +0.539    0.000      +0.052     0            --     27 groups met; DRC running
 =========================  ==============  ========  =========  =========  ===========  =====  ======================
 
 Areas of the partition include its five SRAMs (750,512 um2). The top's area

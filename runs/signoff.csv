@@ -2,18 +2,18 @@ name,figure,value
 ebc_partition,bench_bist_cycles,9753
 ebc_partition,bench_frame_cycles,4063
 ebc_partition,bench_latency_cycles,12
-ebc_partition,cell_area_um2,510133
+ebc_partition,cell_area_um2,513584
 ebc_partition,core_area_um2,2.3559e+06
 ebc_partition,die_area_um2,2.3559e+06
 ebc_partition,excepted_endpoints,0
 ebc_partition,exceptions,2
-ebc_partition,hold_slack_ns,0.083747
+ebc_partition,hold_slack_ns,0.078487
 ebc_partition,period_ns,8.68
-ebc_partition,power_mw,46.3061
-ebc_partition,setup_slack_ns,0.215665
-ebc_partition,synth_cells,26677
-ebc_partition,timed_endpoints,34836
-ebc_partition,wire_length_um,2.25826e+06
+ebc_partition,power_mw,46.5148
+ebc_partition,setup_slack_ns,0.168258
+ebc_partition,synth_cells,26682
+ebc_partition,timed_endpoints,34647
+ebc_partition,wire_length_um,2.24498e+06
 ebc_top,bench_bist_cycles,9755
 ebc_top,bench_frame_cycles,4063
 ebc_top,bench_latency_cycles,12

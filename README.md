@@ -14,42 +14,42 @@ clock gates for scan. The partition is signed off; the top is not.
 
 ## Targets and results
 
-The figures are from `closure_2` (`runs/closure_2.rst`), both levels built
-again with the reset tree, read port, SRAM guard and sizing fixes of that
-record. The partition had a whole sign-off run, which ended SIGNOFF OPEN with
-29 checks passed and one capacitance pin open. The top had a sign-off run of
-every group but DRC and the RTL-only groups, and its DRC ran on the same GDS
-in a run of its own: the main decks and five of the seven extra decks found no
-marker, and the two longest decks had not ended. `runs/signoff.csv` still
-holds the whole run of the partition of `closure_1b`, the last one recorded.
-The project's own checks ran on `closure_2`: all passed but flat timing.
+The figures are from `closure_3` (`runs/closure_3.rst`), one
+`make signoff SIGNOFF_ARGS=--record` at commit `014738a` on a build folder
+that started empty. The partition's whole run ended SIGNOFF PASS (29
+checks); `runs/signoff.csv` holds its figures. The top's whole run passed
+every one of the 27 groups it finished, but its DRC's general and latch-up
+extra decks take about 4.9 hours on one core each and had not ended, so the
+top has no verdict and is not signed off. The project's own checks all
+passed but flat timing, which misses by 0.053 ns on 3 endpoints.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| Setup, partition, slow corner | 0 ns | +0.233 ns, routed and extracted | partition sign-off | met |
-| Hold, partition, every corner and mode | 0 ns | +0.076 ns | partition sign-off | met |
-| Capacitance, partition | the Liberty limits | one flop output at 330 fF against 300 | partition sign-off | open |
-| Setup, top, every mode | 0 ns | +0.211 ns | top sign-off | met |
-| Hold, top, every corner and mode | 0 ns | +0.062 ns | top sign-off | met |
-| Flat timing across the hierarchy | 0 ns | -1.526 ns setup in func and bist on 29 endpoints (clear paths from a partition's reset stage through `st_hit` into the top's hit counters); hold met | `make check-flat-timing` | open |
+| Setup, partition, slow corner | 0 ns | +0.168 ns, routed and extracted | partition sign-off | met |
+| Hold, partition, every corner and mode | 0 ns | +0.078 ns | partition sign-off | met |
+| Slew, capacitance, partition | the Liberty limits | met | partition sign-off | met |
+| Setup, top, every mode | 0 ns | +0.539 ns | top sign-off (`slack`) | met |
+| Hold, top, every corner and mode | 0 ns | +0.052 ns | top sign-off (`slack`) | met |
+| Flat timing across the hierarchy | 0 ns | -0.053 ns setup in func and bist on 3 endpoints (the top's core reset through a clear arc into a partition's `port_valid`); hold +0.014 ns | `make check-flat-timing` | open |
 | DRC, LVS, antenna, partition | no marker | clean | partition sign-off | met (main rules; the kit's extra rules are left out in a block of over 10,000 cells) |
 | LVS, antenna, routing, slew, top | no marker, the Liberty limits | clean, met | top sign-off | met |
-| DRC, top | no marker | 0 on the main decks and five extra decks; the general and latch-up extra decks not ended | `top_drc_2a` | not complete on this layout |
+| DRC, top | no marker | back-end, extra1 and extra2 decks clean; one `M3.d` marker of extra5 that the streamed GDS does not have; five decks not ended | top sign-off | not complete |
 | Frame of 4,000 voxels | under 4,200 cycles | 4,063 cycles | `+test=workload` | met on RTL and both netlists |
 | Voxel-to-bit latency | 12 cycles | 12 cycles | `+test=latency` | met on RTL and both netlists |
 | March BIST, 20 SRAMs | 10,000 cycles on the routed netlist | 9,753 cycles at the ports | `+test=bist`, and the top's sign-off (`gatesim`) | met |
-| Partition outline and utilization | 1.6:1, 52% | 1,941.60 x 1,213.38 um, 53.5% routed | `make part-check`, partition sign-off | met |
-| Insertion delay, core_clk | 5.1 ns | 4.243 ns at the slow corner, flat | `make check-insertion-skew` | met |
-| Skew, core and each shift phase | 0.8 ns | 0.771 ns on core_clk; 0.714 ns on each shift phase | `make check-insertion-skew` | met |
-| Static IR drop, per level share | 1.0% partition, 0.6% top | partition 0.18% (2.2 mV); top 0.34% (4.0 mV) | sign-off of each level | met |
-| Static IR drop in shift | same shares | 0.052% partition, 0.214% top | `make check-ir-shift` | met |
-| Hold buffers | 10% of cell area | 1.25% of the chip's cell area (1,711 hold buffers), 2.30% of the top's | `make check-hold-buffer-area` | met |
+| Partition outline and utilization | 1.6:1, 52% | 1,941.60 x 1,213.38 um, 53.7% routed | `make part-check`, partition sign-off | met |
+| Insertion delay, core_clk | 5.1 ns | 4.339 ns at the slow corner, flat | `make check-insertion-skew` | met |
+| Skew, core and each shift phase | 0.8 ns | 0.787 ns on core_clk | `make check-insertion-skew` | met |
+| Static IR drop, per level share | 1.0% partition, 0.6% top | partition 0.115% (1.4 mV); top 0.33% (4.0 mV) | sign-off of each level | met |
+| Static IR drop in shift | same shares | 0.041% partition, 0.216% top | `make check-ir-shift` | met |
+| Hold buffers | 10% of cell area | 1.22% of the chip's cell area, 2.36% of the top's | `make check-hold-buffer-area` | met |
 | Port-to-port paths | none | none | `make check-port-paths` | met |
-| Cells a partition | 17,500 estimate, 35,000 limit | 26,677 synthesized at 768 edges | partition sign-off | within the limit |
+| Cells a partition | 17,500 estimate, 35,000 limit | 26,682 synthesized at 768 edges | partition sign-off | within the limit |
 | Key capacity a partition | stated | 480 keys clustered, 810 random (20 of 20 trials) | `model/capacity.py` | stated |
 
 Every miss stands in `signoff/pending` with its figure. The design is not
-signed off.
+signed off: the top has no whole-run verdict, and flat timing is open.
+Release 1.0 has not been made.
 
 ## RTL freeze
 
@@ -57,8 +57,8 @@ The RTL was frozen at commit `9f6b29d`. The review changes R10 to R15
 (`doc/design_review.rst`) came after it, each commit naming its row, and so
 did R16 to R18: the partition's port data registers without reset and its
 local reset stage (flat timing), the registered AXI4-Lite readies
-(port-to-port paths), and the partition's synchronous read port clear (flat
-timing). Each of these commits names the report line it fixes.
+(port-to-port paths), and the partition's synchronous read port and hit flag
+clears (flat timing). Each of these commits names the report line it fixes.
 The outlines, as placed and routed, are:
 
 | Level | Die width | Die height |
@@ -77,15 +77,20 @@ Done: the specification (`doc/`), the reference model and index builder,
 the full RTL of both levels, the self-checking testbench with coverage and
 mutants in CI, the BIST fault testbench, the constraints of every mode, both
 levels from synthesis through scan stitching, clock tree, routing, repair on
-the extraction, GDS and hand-off views, a whole sign-off run of each level,
-and the project's own checks (`doc/checks.rst`, `tb/README.rst`), each with
-a bad-input target that fails it.
+the extraction, GDS and hand-off views (`make handoff`), the partition
+signed off, and the project's own checks (`doc/checks.rst`,
+`tb/README.rst`), each with a bad-input target that fails it.
 
-Open, each with its figure in `signoff/pending`: the flat timing check's
-clear paths from a partition's reset stage through its hit flag into the
-top's hit counters, and one partition flop output over its capacitance limit.
-The top's DRC has not ended its two longest decks on the latest layout. The
-flow's typical-corner extraction was corrected after `closure_2`.
+Open, each with its figure in `signoff/pending` where a check fails:
+
+- Flat timing: the top's core reset reaches a partition's `port_valid`
+  through the clear arc of `u_input.credits` 0.053 ns late on 3 endpoints.
+- The top's whole sign-off run: its DRC's two longest extra decks take about
+  4.9 hours on one core each, so `make signoff` needs about six hours and
+  has not ended within a working session. Every other group of the top
+  passed on `closure_3`.
+- Release 1.0 (`signoff run --release` at both levels) follows a closing run
+  that ends PASS at both levels.
 
 ## Building and testing
 
@@ -140,6 +145,6 @@ again from the committed files.
 - `doc/interface.rst`: every port, format and register, with the outcome
   wherever requests meet.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/design_review.rst`: findings R1 to R17 and the runs that cover them.
+- `doc/design_review.rst`: findings R1 to R18 and the runs that cover them.
 - `runs/README.rst`: the table of runs and a record of each.
 - `tb/README.rst`: the testbench runs.
