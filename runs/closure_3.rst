@@ -245,8 +245,14 @@ Release
 
 ``signoff run`` refuses ``--record`` with ``--release``, so the closing run
 recorded and a release run of the partition ran in a folder of its own
-(``build/signoff/release_partition``). The top's release run was not
-started: its DRC would take the same 4.9 hours.
+(``build/signoff/release_partition``, started 07:47:32, 1,520 s on two
+cores). It ended::
+
+    SIGNOFF PASS ebc_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release of over 10,000 cells left out the kit's extra DRC rules, as the
+whole run does. The top's release run was not started: its DRC would take
+the same 4.9 hours, so release 1.0 is not made.
 
 Left open
 ---------

@@ -49,7 +49,8 @@ passed but flat timing, which misses by 0.053 ns on 3 endpoints.
 
 Every miss stands in `signoff/pending` with its figure. The design is not
 signed off: the top has no whole-run verdict, and flat timing is open.
-Release 1.0 has not been made.
+A release run of the partition (`signoff run --release`) ended SIGNOFF PASS
+with 30 checks; the top's was not run, so release 1.0 has not been made.
 
 ## RTL freeze
 
