@@ -53,7 +53,7 @@ $(TOP_BUILD)/1_synth.digest: top-force
 	$(call top_digest,$(sort $(wildcard rtl/*.v rtl/*.vh)) flow/top/config.mk flow/top/ebc_top.func.sdc)
 
 $(TOP_BUILD)/views.digest: top-force
-	$(call top_digest,$(TOP_PARTITION_DB) $(TOP_PARTITION_SDC) flow/top/views.tcl)
+	$(call top_digest,$(TOP_PARTITION_DB) $(TOP_PARTITION_SDC) flow/top/views.tcl flow/model_derate.tcl)
 
 $(TOP_BUILD)/2_floorplan.digest: top-force $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/ebc_partition_slow.lib
 	$(call top_digest,$(TOP_BUILD)/1_synth.digest $(TOP_BUILD)/views.digest flow/top/floorplan.tcl flow/top/phases.tcl)

@@ -68,6 +68,13 @@ set_clock_latency -source 0 [all_clocks]
 
 # Write the view, and the abstract from the slow session
 write_timing_model -library_name ebc_partition_$corner $views/ebc_partition_$corner.lib
+
+# Fold the derates into the inputs' setup and hold
+# write_timing_model leaves the constraints' derates out, and the top derates
+# only the view's delay arcs, so each input's constraint would be short by the
+# derates on the partition's own tree and data path (flow/model_derate.tcl).
+source flow/model_derate.tcl
+fold_input_derates $views/ebc_partition_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/ebc_partition.lef
 
