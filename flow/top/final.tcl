@@ -2,7 +2,7 @@
 
 source flow/top/load.tcl
 source flow/top/phases.tcl
-read_db $build/9_size.odb
+read_db $build/9_trim.odb
 set ::clock_tree_built 1
 read_top_sdc $::env(FLOW_SDC)
 

@@ -88,8 +88,14 @@ $(TOP_BUILD)/9_extract.digest: top-force $(TOP_BUILD)/9_eco.odb
 $(TOP_BUILD)/9_size.digest: top-force $(TOP_BUILD)/9_eco.slow.spef
 	$(call top_digest,$(TOP_BUILD)/9_extract.digest flow/top/eco_size.tcl $(TOP_LOAD))
 
-$(TOP_BUILD)/6_final.digest: top-force $(TOP_BUILD)/9_size.odb
-	$(call top_digest,$(TOP_BUILD)/9_size.digest flow/top/final.tcl $(TOP_LOAD))
+$(TOP_BUILD)/9_trim_extract.digest: top-force $(TOP_BUILD)/9_size.odb
+	$(call top_digest,$(TOP_BUILD)/9_size.digest flow/top/trim_extract.tcl flow/partition/extract.tcl $(TOP_LOAD))
+
+$(TOP_BUILD)/9_trim.digest: top-force $(TOP_BUILD)/9_size.slow.spef
+	$(call top_digest,$(TOP_BUILD)/9_trim_extract.digest flow/top/eco_clock.tcl $(TOP_LOAD))
+
+$(TOP_BUILD)/6_final.digest: top-force $(TOP_BUILD)/9_trim.odb
+	$(call top_digest,$(TOP_BUILD)/9_trim.digest flow/top/final.tcl $(TOP_LOAD))
 
 $(TOP_BUILD)/gds.digest: top-force $(TOP_BUILD)/6_final.odb
 	$(call top_digest,$(TOP_BUILD)/6_final.digest $(TOP_PARTITION_GDS) $(TOP_VIEWS)/ebc_partition.lef)
@@ -97,7 +103,7 @@ $(TOP_BUILD)/gds.digest: top-force $(TOP_BUILD)/6_final.odb
 $(TOP_BUILD)/handoff.digest: top-force $(TOP_BUILD)/6_final.odb
 	$(call top_digest,$(TOP_BUILD)/6_final.digest flow/top/handoff.tcl $(sort $(wildcard flow/top/ebc_top.*.sdc)))
 
-.PHONY: top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-shift top-grt top-route top-eco top-size top-final top-gds top-handoff top-report top-picture top-early
+.PHONY: top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-shift top-grt top-route top-eco top-size top-trim top-final top-gds top-handoff top-report top-picture top-early
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-views: $(TOP_VIEWS)/ebc_partition_slow.lib
@@ -111,6 +117,7 @@ top-grt: $(TOP_BUILD)/7_grt.odb
 top-route: $(TOP_BUILD)/8_route.odb
 top-eco: $(TOP_BUILD)/9_eco.odb
 top-size: $(TOP_BUILD)/9_size.odb
+top-trim: $(TOP_BUILD)/9_trim.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 top-handoff: $(TOP_HANDOFF)/ebc_top_fast.lib
@@ -202,6 +209,17 @@ $(TOP_BUILD)/9_size.odb: $(TOP_BUILD)/9_size.digest
 	rm -f $@
 	$(call top_stage,9_size,eco_size.tcl)
 	@grep "^eco_size:\|^worst\|^tns" $(TOP_BUILD)/logs/9_size.log
+
+# Extract the sized wires in a session of their own, then trim the
+# partitions' clock branches on them
+$(TOP_BUILD)/9_size.slow.spef: $(TOP_BUILD)/9_trim_extract.digest
+	rm -f $@
+	$(call top_stage,9_trim_extract,trim_extract.tcl)
+
+$(TOP_BUILD)/9_trim.odb: $(TOP_BUILD)/9_trim.digest
+	rm -f $@
+	$(call top_stage,9_trim,eco_clock.tcl)
+	@grep "^eco_clock:" $(TOP_BUILD)/logs/9_trim.log
 
 # Write the routed database, DEF and netlist, and extract
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.digest
