@@ -5,7 +5,7 @@ export TMPDIR ?= /tmp
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci bench mutants probe-runs bist-faults early signoff part-signoff top-signoff clean
+.PHONY: all ci bench mutants probe-runs bist-faults early signoff part-signoff top-signoff part-release top-release clean
 
 all: part-place top-place
 
@@ -54,8 +54,13 @@ ci:
 SIGNOFF_ARGS ?=
 OWN_CHECKS := part-check scan-flush four-state-reset check-flat-timing check-insertion-skew \
               check-hold-buffer-area check-ir-shift check-port-paths
+# SIGNOFF_RELEASE=1 also runs each level's release run (signoff run
+# --release, which refuses --record) in a folder of its own, beside the
+# level's recorded run, so that one session gives both.
+SIGNOFF_RELEASE ?= 0
 signoff:
-	MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" OWN_CHECKS="$(OWN_CHECKS)" bash scripts/signoff_all.sh
+	MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" OWN_CHECKS="$(OWN_CHECKS)" \
+	    SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) bash scripts/signoff_all.sh
 
 # Each level's run uses a fixed number of cores, so that runs repeat and the
 # partition's run and the top's flow fit side by side.
@@ -66,6 +71,15 @@ part-signoff:
 
 top-signoff:
 	$(SIGNOFF) run signoff/ebc_top.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+# Release runs, each in its own folder
+PART_RELEASE_CORES ?= 2
+TOP_RELEASE_CORES ?= 4
+part-release:
+	$(SIGNOFF) run signoff/ebc_partition.toml -j $(PART_RELEASE_CORES) --release --out build/signoff/release_partition
+
+top-release:
+	$(SIGNOFF) run signoff/ebc_top.toml -j $(TOP_RELEASE_CORES) --release --out build/signoff/release_top
 
 # Input-to-output paths through logic only, on the top's synthesized netlist
 .PHONY: check-port-paths

@@ -354,14 +354,25 @@ state after reset. Every known response bit must equal the zero-delay run's.
 Icarus needs the SDF rewritten, which ``scripts/sim/sdf_for_icarus.py`` does
 for each run:
 
-* Each wire's delay is added to the arc of the cell that drives it, using
-  the mean over the wire's loads. A run with Icarus's own wire delays
+* Each wire's delay is folded into a cell's arcs. A load whose cell has
+  arcs from that pin only (a buffer, inverter or delay cell, which every
+  clock tree buffer is) takes its own wire's delay into its own arcs, which
+  is exact. The driver's arcs take the mean of its other loads' wires, and
+  a load with no arc (an antenna diode) is left out. A sum below zero is
+  written as zero and counted. A run with Icarus's own wire delays
   (``-ginterconnect``) had not finished after 27 minutes, when it was
   stopped, and Icarus cannot place a wire delay whose driver and load lie on
   different sides of a partition's boundary (1,284 wires at each corner).
-  The script prints the widest spread between the loads of one driver,
-  which is the error of this step, and the wire delays from input ports,
-  which are left out.
+  The script prints the widest spread between the loads folded at one
+  driver, which is the error of this step, and the wire delays from input
+  ports, which are left out. Until ``closure_4`` every wire was folded at its
+  driver with the mean of all its loads; on ``closure_4a`` that moved whole
+  clock subtrees by up to half of 0.259 ns (the fast corner's widest spread,
+  four buffers of one partition clock net), and the fast run lost three
+  flops of shift in chains 0 and 15 of every partition, where flat timing
+  (``shift``, fast corner) gives every scan input of chain 0 at least
+  0.117 ns of hold. Folded as now, the widest spread is
+  0.131 ns, on data nets; on clock nets it is 0.007 ns.
 * The SRAM cells are left out, because Icarus cannot annotate a path to one
   bit of a bus, and a parse error there ends the annotation of the rest of
   the file. The SRAM model keeps its own clock-to-output delay of 1.0 ns.

@@ -266,8 +266,13 @@ before these fixes (commit ``cbd272b``) and pass after them, as
        partition output on ``closure_2`` found no other clear path below
        +0.296 ns. Flat setup then read -0.053 ns on 3 endpoints
        (``closure_3``), from the top's core reset through
-       ``u_input.credits`` into a partition's ``port_valid``; that path is
-       open.
+       ``u_input.credits`` into a partition's ``port_valid``. Its cause was
+       in the flow, not the RTL: the partition's timing view left the
+       derates of the partition's own paths out of its input checks, so the
+       top read that path 0.121 ns too well. The views now carry them
+       (``flow/model_derate.tcl``), and flat setup reads +0.030 ns
+       (``closure_4b``; the worst path a partition's reset stage to a
+       ``scan_out`` bit).
      - ``make check-flat-timing``; bench runs ``+test=reset_core`` and
        ``+test=reset_all``, and ``make four-state-reset`` on the RTL and both
        netlists.

@@ -67,7 +67,12 @@ and sign-off do.
 
 The views carry no on-chip variation, because ``write_timing_model`` sets
 the derates aside, and no clock uncertainty. The next section gives what
-that costs at the top's ports.
+that costs at the top's ports. (The partition views that the top's own flow
+and sign-off read are written differently: their input checks carry the
+derates of the partition's own paths, folded in by ``flow/model_derate.tcl``,
+because the top derates a view's delay arcs but not its checks. The same
+fold crashed OpenSTA in the top's ``shift`` view session, so the hand-off
+views are left without it.)
 
 In the pin order, the clock is the one that the port's delay names in
 functional mode, and a clock port gives its own clock. ``rst_n`` and
@@ -78,7 +83,8 @@ Liberty view against flat timing
 --------------------------------
 
 The top's ``func`` and ``shift`` views were compared with flat timing of the
-routed top at the slow and fast corners, in ``handoff_1``. The flat side
+routed top at the slow and fast corners, in ``closure_4a`` (``make handoff``
+on that top; ``runs/closure_4.rst``). The flat side
 reads the top's netlist and SPEF with the partition's netlist and SPEF under
 each of the four copies. The view side reads the view in a wrapper with the same ports. Both
 sides get the same constraints: the three clocks on their ports, propagated,
@@ -94,49 +100,50 @@ slack of each group in functional mode is, in ns:
 =============  =====  =========  =========  =========  =========
 Inputs         Check  Slow flat  Slow view  Fast flat  Fast view
 =============  =====  =========  =========  =========  =========
-voxel          setup  4.522      4.495      5.117      5.112
-voxel          hold   -2.351     -2.324     -1.014     -1.008
-blocked-edge   setup  4.598      4.572      4.915      4.911
-blocked-edge   hold   -2.251     -2.222     -0.988     -0.983
-DMA            setup  4.731      4.804      4.142      4.167
-DMA            hold   -1.566     -1.625     -0.649     -0.663
-AXI4-Lite      setup  9.022      9.108      9.396      9.425
-AXI4-Lite      hold   -2.708     -2.743     -1.183     -1.195
-TAP            setup  58.761     58.767     59.435     59.437
-TAP            hold   -0.137     -0.112     -0.120     -0.111
-scan           setup  5.789      5.865      5.401      5.425
-scan           hold   -2.436     -2.481     -1.098     -1.111
+voxel          setup  5.003      4.974      5.319      5.313
+voxel          hold   -2.369     -2.334     -1.084     -1.077
+blocked-edge   setup  4.622      4.593      4.937      4.931
+blocked-edge   hold   -2.286     -2.256     -1.017     -1.012
+DMA            setup  4.893      4.976      4.214      4.240
+DMA            hold   -1.782     -1.839     -0.742     -0.755
+AXI4-Lite      setup  9.331      9.424      9.465      9.492
+AXI4-Lite      hold   -2.723     -2.784     -1.223     -1.238
+TAP            setup  59.137     59.143     59.565     59.568
+TAP            hold   -0.224     -0.200     -0.152     -0.143
+scan           setup  6.399      6.402      5.682      5.674
+scan           hold   -2.523     -2.568     -1.171     -1.148
 =============  =====  =========  =========  =========  =========
 
 Every figure of the view is within 0.10 ns of the flat one, which is the
 margin that ``make handoff`` holds them to. The largest difference is
-0.086 ns, on the AXI4-Lite inputs at the slow corner. The view reads hold up
-to 0.030 ns too well at the slow corner (blocked-edge) and 0.009 ns at the
-fast corner (TAP). The differences come from the ideal edges at the view's
+0.092 ns, on the AXI4-Lite inputs at the slow corner. The view reads hold up
+to 0.035 ns too well at the slow corner (voxel) and 0.023 ns at the fast
+corner (scan). The differences come from the ideal edges at the view's
 ports: a scalar view has no input slew, so it can't follow the edge that your
 driver gives. Keep 0.03 ns of hold margin at the block's inputs when you time
-it by the view.
+it by the view. (In ``handoff_1``, on ``closure_1b``, the largest difference
+was 0.086 ns and hold read up to 0.030 ns too well.)
 
 The ``shift`` views were compared in the same way, with ``test_mode`` high
 and no phase clocks on either side, so that ``core_clk`` reaches the chains
-through the phase gates as in the view. Their inputs are within 0.097 ns of
-flat (AXI4-Lite setup at the slow corner), and they read hold no more than
-0.030 ns too well.
+through the phase gates as in the view. Their inputs are within 0.083 ns of
+flat (DMA setup at the slow corner), and they read hold no more than
+0.035 ns too well.
 
 At the outputs, the view gives every register-to-port path launched in the
-top 0.05 ns less delay at the slow corner (up to 0.10 ns on the AXI4-Lite and
-TAP outputs) and 0.012 to 0.028 ns less at the fast corner. Hold at your
+top 0.05 ns less delay at the slow corner (0.07 ns on the AXI4-Lite and
+0.10 ns on the TAP outputs) and 0.009 to 0.028 ns less at the fast corner. Hold at your
 side therefore reads slightly worse than flat, and setup slightly better.
 The ``scan_out`` bits whose last flop is inside a partition read up to
-0.15 ns too early at the slow corner and 0.05 ns at the fast corner, since
+0.16 ns too early at the slow corner and 0.06 ns at the fast corner, since
 their paths also pass through the partition's view, which sees its own
 ports with ideal edges.
 
 With the 5% derates of sign-off on both sides, the check arcs of the view
 are not derated, while the flat paths are. The view then reads input setup up
-to 0.42 ns too well at the slow corner (AXI4-Lite) and 0.15 ns at the fast
-corner, and input hold up to 0.24 ns too well at the slow corner (voxel and
-blocked-edge) and 0.095 ns at the fast corner. The output arcs are derated
+to 0.41 ns too well at the slow corner (AXI4-Lite) and 0.16 ns at the fast
+corner, and input hold up to 0.26 ns too well at the slow corner (voxel and
+blocked-edge) and 0.11 ns at the fast corner (scan). The output arcs are derated
 like cell delays, and stay within the figures above. If you time the block
 by its view under on-chip variation, keep these margins at its inputs, or
 time the block flat from its netlist and SPEF.
@@ -145,17 +152,17 @@ Insertion delay
 ---------------
 
 The insertion delay of ``core_clk`` from the port to each kind of sink was
-measured flat, without derates, in ``handoff_1``. A partition's clock input
+measured flat, without derates, in ``closure_4a``. A partition's clock input
 is read at the first cells on its ``clk`` net inside. Figures are in ns.
 
 =========================  ======  =========  =========  =========  =========
 Sinks                      Count   Slow       Slow       Fast       Fast
                                    first      last       first      last
 =========================  ======  =========  =========  =========  =========
-top's flops                759     3.170      3.440      1.256      1.463
-partitions' clock inputs   8       1.660      1.754      0.712      0.756
-partitions' flops          14,488  3.266      3.857      1.427      1.729
-SRAM clock pins            20      3.264      3.460      1.418      1.515
+top's flops                759     3.284      3.615      1.314      1.518
+partitions' clock inputs   8       1.629      1.767      0.697      0.758
+partitions' flops          14,492  3.221      4.059      1.407      1.836
+SRAM clock pins            20      3.425      3.943      1.490      1.746
 =========================  ======  =========  =========  =========  =========
 
 The views give these figures as the clock tree arcs of their clock port:
@@ -163,19 +170,19 @@ The views give these figures as the clock tree arcs of their clock port:
 ==============================  =========  =========  =========  =========
 View                            Slow min   Slow max   Fast min   Fast max
 ==============================  =========  =========  =========  =========
-``ebc_top``, ``core_clk``       3.058      1.618      1.220      0.704
-``ebc_partition``, ``clk``      1.533      2.026      0.679      0.948
+``ebc_top``, ``core_clk``       1.515      1.623      1.279      0.701
+``ebc_partition``, ``clk``      1.520      2.214      0.682      1.056
 ==============================  =========  =========  =========  =========
 
-The top's view is wrong for the latest sinks. Its maximum, 1.618 ns at the
-slow corner, is lower than its own minimum and close to the arrival at the
-partitions' clock inputs, so it appears to leave out the trees inside the
-partitions. The latest flop is in a partition, at 3.857 ns at the slow
-corner, within the specification's 5.1 ns. Balance your trees to the flat
-figures, 3.17 to 3.86 ns at the slow corner and 1.26 to 1.73 ns at the fast
-corner, and not to the view's arcs. From its clock input to its sinks, the
-partition's view gives 0.07 to 0.08 ns less than flat at the slow corner and
-0.025 to 0.036 ns less at the fast corner. It was written with an ideal edge
+The top's view is wrong for the latest sinks. Its maximum, 1.623 ns at the
+slow corner (0.701 ns at the fast corner, below its own minimum), is close
+to the arrival at the partitions' clock inputs, so it appears to leave out
+the trees inside the partitions. The latest flop is in a partition, at
+4.059 ns at the slow corner, within the specification's 5.1 ns. Balance your
+trees to the flat figures, 3.22 to 4.06 ns at the slow corner and 1.31 to
+1.84 ns at the fast corner, and not to the view's arcs. From its clock input
+to its sinks, the partition's view gives 0.07 to 0.08 ns less than flat at
+the slow corner and 0.02 to 0.03 ns less at the fast corner. It was written with an ideal edge
 at ``clk``, which is the likely cause.
 
 Clocks

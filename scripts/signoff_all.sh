@@ -8,7 +8,11 @@
 #          -> hand-off views of both levels
 #          -> the top's extraction alone (signoff --only parasitics, which
 #             writes the whole run's netlist and SPEF), then the project's own
-#             checks on it
+#             checks on it, then the hand-off simulations (BIST through the
+#             TAP, the shift SDF, and scan load, capture and unload) on its
+#             netlist
+#   with SIGNOFF_RELEASE=1, each level's release run as well, beside its
+#   recorded run (signoff refuses --release with --record)
 # The top's sign-off starts once the partition's has ended, since its levels
 # check reads that run.
 #
@@ -20,6 +24,7 @@
 set -u
 make_cmd=${MAKE:-make}
 signoff_args=${SIGNOFF_ARGS:-}
+release=${SIGNOFF_RELEASE:-0}
 own_checks=${OWN_CHECKS:?OWN_CHECKS names the own checks}
 dir=build/signoff_steps
 extract_out=build/signoff/ebc_top_extract
@@ -59,6 +64,11 @@ top_branch() {
     # The top's levels check and the own checks read the partition's whole run
     ( wait_for_partition; step top-signoff $make_cmd --no-print-directory top-signoff SIGNOFF_ARGS="$signoff_args" ) &
     local signoff_pid=$!
+    local release_pid=""
+    if [ "$release" = 1 ]; then
+        ( wait_for_partition; step top-release $make_cmd --no-print-directory top-release ) &
+        release_pid=$!
+    fi
     step handoff $make_cmd --no-print-directory handoff HANDOFF_JOBS=3 &
     local handoff_pid=$!
     (
@@ -69,11 +79,14 @@ top_branch() {
             step "$check" $make_cmd --no-print-directory "$check" \
                 CHECKS_TOP=$extract_out TOP_NETLIST=$extract_out/layout/final.v || failed=1
         done
+        step handoff-sims $make_cmd --no-print-directory handoff-sims \
+            CHECKS_TOP=$extract_out TOP_NETLIST=$extract_out/layout/final.v || failed=1
         exit $failed
     ) &
     local checks_pid=$!
     local failed=0
     wait $signoff_pid || failed=1
+    [ -z "$release_pid" ] || wait $release_pid || failed=1
     wait $handoff_pid || failed=1
     wait $checks_pid || failed=1
     return $failed
@@ -83,9 +96,15 @@ failed=0
 step part-flow $make_cmd --no-print-directory part-gds || failed=1
 step part-signoff $make_cmd --no-print-directory part-signoff SIGNOFF_ARGS="$signoff_args" &
 part_signoff_pid=$!
+part_release_pid=""
+if [ "$release" = 1 ]; then
+    step part-release $make_cmd --no-print-directory part-release &
+    part_release_pid=$!
+fi
 top_branch &
 top_pid=$!
 wait $part_signoff_pid || failed=1
+[ -z "$part_release_pid" ] || wait $part_release_pid || failed=1
 wait $top_pid || failed=1
 
 cat "$steps"

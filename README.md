@@ -118,7 +118,8 @@ Stages, each writing a database under `build/`:
     make part-synth part-floorplan part-pdn part-place part-scan part-cts \
          part-grt part-route part-eco part-fix part-final part-gds   # partition
     make top-synth top-views top-floorplan top-pdn top-place top-scan \
-         top-cts top-shift top-grt top-route top-eco top-size top-final top-gds   # top
+         top-cts top-shift top-grt top-route top-eco top-size top-trim \
+         top-final top-gds   # top
     make top-report part-picture top-picture
     make handoff          # hand-off views of both levels, build/handoff/
 
@@ -130,11 +131,16 @@ ended, since its levels check reads it), `make handoff`, and the project's own
 checks on the top's extraction (`signoff run --only parasitics`, which writes
 the same netlist and SPEF as the whole run): the floorplan check, the scan
 flush and four-state reset simulations, flat timing, insertion and skew,
-hold-buffer area, the shift-mode IR drop and the port-to-port path check.
+hold-buffer area, the shift-mode IR drop and the port-to-port path check,
+then the hand-off simulations on the same netlist (`make handoff-sims`: BIST
+through the TAP, the shift SDF, and scan load, capture and unload).
 Each step's start and wall time go to `build/signoff_steps/steps.txt`. The
 partition's run uses 4 cores and the top's 8 (`-j`). The top's DRC, whose
-extra decks run on one core each, takes most of the time. It ends with
-`signoff: N passed, N failed`.
+extra decks run on one core each, takes most of the time. With
+`SIGNOFF_RELEASE=1` each level's release run (`make part-release
+top-release`, `signoff run --release` in `build/signoff/release_*`) runs
+beside its recorded run, since `signoff` refuses `--release` with
+`--record`. It ends with `signoff: N passed, N failed`.
 
 `build/` is meant to be a link to a cache folder; everything in it is made
 again from the committed files.
