@@ -462,31 +462,34 @@ Simulation results
 ------------------
 
 The memory BIST and shift-mode results below come from the routed netlists
-of both levels as handed over (``closure_1b``), with the partition's netlist
-under each of the top's four instances. The run records ``bist_results_1``
-and ``shift_results_1`` give the commands, the tools' lines and what was not
-run, and *Own checks*, section "Hand-off simulations", describes the checks.
+of both levels of ``closure_4a`` (the top's netlist from a parasitics-only
+sign-off run, the partition's from its whole sign-off run), with the
+partition's netlist under each of the top's four instances. The run record
+``closure_4`` gives the commands and the tools' lines; ``bist_results_1`` and
+``shift_results_1`` describe the same runs on ``closure_1b`` and what they
+leave out, and *Own checks*, section "Hand-off simulations", describes the
+checks.
 
 =====================================  ==============================================  =====================
 Result                                 Figure                                          Record
 =====================================  ==============================================  =====================
-March BIST through the TAP             9,754 cycles from Update-DR of BIST_START to    ``bist_results_1``
+March BIST through the TAP             9,754 cycles from Update-DR of BIST_START to    ``closure_4``
                                        done, against 10,000; 9,740 cycles with
                                        ``bist_mode`` high at every partition
-SRAM pass flags                        20 of 20 pass, on RTL and on the routed         ``bist_results_1``
+SRAM pass flags                        20 of 20 pass, on RTL and on the routed         ``closure_4``
                                        netlists
 BIST fault runs, RTL                   29 of 30 planted faults caught, the one         ``bist_results_1``
                                        escape a listed one (bits of one word that
                                        are not neighbours)
-BIST fault runs, routed                7 of 7, one of each class                       ``bist_results_1``
-Scan chains                            72 chains, 15,291 flops, longest 227, every     ``shift_results_1``
+BIST fault runs, routed                7 of 7, one of each class                       ``closure_4``
+Scan chains                            72 chains, 15,295 flops, longest 227, every     ``closure_4``
                                        scan flop in a chain
-Scan flush                             every chain returns its data at its own phase   ``shift_results_1``
-Load, capture and unload               two loads of 256 shifts, responses equal to     ``shift_results_1``
+Scan flush                             every chain returns its data at its own phase   ``closure_4``
+Load, capture and unload               two loads of 256 shifts, responses equal to     ``closure_4``
                                        the zero-delay run at the slow and fast
                                        corners' delays
-Shift-mode timing, sign-off            hold +0.084 ns (both levels, fast corner);      ``shift_results_1``
-                                       setup +0.582 ns at the top, slow corner
+Shift-mode timing, sign-off            top: hold +0.062 ns (fast corner), setup        ``closure_4``
+                                       +0.729 ns (slow); partition: hold +0.078 ns
 =====================================  ==============================================  =====================
 
 Every run is a simulation of the netlists, without silicon. The BIST runs are

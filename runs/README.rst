@@ -58,6 +58,9 @@ Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overf
 ``closure_2`` (top)        partial run     +0.211    0.000      +0.062     0            0      DRC 2 decks not ended
 ``closure_3`` (part)       make signoff    +0.168    0.000      +0.078     0            0      PASS, 29 checks
 ``closure_3`` (top)        make signoff    +0.539    0.000      +0.052     0            --     27 groups met; DRC running
+``closure_4a`` (top)       whole run       +0.411    0.000      +0.062     0            0      PASS, 30; skew 0.831 ns
+``closure_4b`` (top)       partial run     +0.413    0.000      +0.061     0            --     no DRC; skew 0.764 ns
+``closure_4`` (hand-off)   simulation      --        --         --         --           --     BIST 9,754; scan SDF match
 =========================  ==============  ========  =========  =========  ===========  =====  ======================
 
 Areas of the partition include its five SRAMs (750,512 um2). The top's area

@@ -8,49 +8,55 @@ seeded two-way hash table, four list banks and a blocked-edge vector in
 flops. At the end of a frame the top drains the four vectors to the
 graph-search block. The top also holds the DMA loader, the AXI4-Lite
 registers, the memory BIST controller, the IEEE 1149.1 TAP and the shift
-clock gates for scan. The partition is signed off; the top is not.
+clock gates for scan. Both levels have a whole sign-off run that ended
+SIGNOFF PASS, but the design is not signed off (see below).
 
 ![Routed top: four partitions around the spine, north and south port wires on TopMetal1 over the partitions, TopMetal2 supply straps across the die](runs/pictures/ebc_top_route.png)
 
 ## Targets and results
 
-The figures are from `closure_3` (`runs/closure_3.rst`), one
-`make signoff SIGNOFF_ARGS=--record` at commit `014738a` on a build folder
-that started empty. The partition's whole run ended SIGNOFF PASS (29
-checks); `runs/signoff.csv` holds its figures. The top's whole run passed
-every one of the 27 groups it finished, but its DRC's general and latch-up
-extra decks take about 4.9 hours on one core each and had not ended, so the
-top has no verdict and is not signed off. The project's own checks all
-passed but flat timing, which misses by 0.053 ns on 3 endpoints.
+The figures are from `closure_4` (`runs/closure_4.rst`). The partition's
+are from the whole run of `closure_3`, whose routed partition both tops of
+`closure_4` read unchanged: SIGNOFF PASS with 29 checks, recorded in
+`runs/signoff.csv`. The top was built twice on it: `closure_4a` (commit
+`68f65a9`, partition views that carry the derates) and `closure_4b`
+(commit `0437151`, with the partition clock trim as well), which is what the
+committed flow builds. `closure_4b` passed every sign-off group but DRC in a
+run without DRC, and every own check. The whole run of `closure_4a`
+(`--record`) ended SIGNOFF PASS with 30 checks, DRC with the kit's extra rules included (15,573 s), and its figures are in `runs/signoff.csv`. Its layout differs from `closure_4b`'s in four
+resized clock delay buffers and their nets, but it misses the skew limit
+(0.831 ns). No top has both a whole run and every own check passed, so the
+top is not signed off.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| Setup, partition, slow corner | 0 ns | +0.168 ns, routed and extracted | partition sign-off | met |
-| Hold, partition, every corner and mode | 0 ns | +0.078 ns | partition sign-off | met |
+| Setup, partition, slow corner | 0 ns | +0.168 ns, routed and extracted | partition sign-off (`closure_3`) | met |
+| Hold, partition, every corner and mode | 0 ns | +0.078 ns | partition sign-off (`closure_3`) | met |
 | Slew, capacitance, partition | the Liberty limits | met | partition sign-off | met |
-| Setup, top, every mode | 0 ns | +0.539 ns | top sign-off (`slack`) | met |
-| Hold, top, every corner and mode | 0 ns | +0.052 ns | top sign-off (`slack`) | met |
-| Flat timing across the hierarchy | 0 ns | -0.053 ns setup in func and bist on 3 endpoints (the top's core reset through a clear arc into a partition's `port_valid`); hold +0.014 ns | `make check-flat-timing` | open |
+| Setup, top, every mode | 0 ns | +0.413 ns | top sign-off (`slack`, `closure_4b`) | met |
+| Hold, top, every corner and mode | 0 ns | +0.061 ns (shift, fast corner) | top sign-off (`slack`, `closure_4b`) | met |
+| Flat timing across the hierarchy | 0 ns | setup +0.030 ns (func and bist, a partition's reset stage to a `scan_out` bit); hold +0.026 ns (shift, fast) | `make check-flat-timing` (`closure_4b`) | met |
 | DRC, LVS, antenna, partition | no marker | clean | partition sign-off | met (main rules; the kit's extra rules are left out in a block of over 10,000 cells) |
-| LVS, antenna, routing, slew, top | no marker, the Liberty limits | clean, met | top sign-off | met |
-| DRC, top | no marker | back-end, extra1 and extra2 decks clean; one `M3.d` marker of extra5 that the streamed GDS does not have; five decks not ended | top sign-off | not complete |
+| LVS, antenna, routing, slew, top | no marker, the Liberty limits | clean, met | top sign-off (`closure_4b`) | met |
+| DRC, top | no marker | clean, the kit's extra rules included | top sign-off, whole run of `closure_4a` | met on `closure_4a`; `closure_4b` not run |
 | Frame of 4,000 voxels | under 4,200 cycles | 4,063 cycles | `+test=workload` | met on RTL and both netlists |
 | Voxel-to-bit latency | 12 cycles | 12 cycles | `+test=latency` | met on RTL and both netlists |
-| March BIST, 20 SRAMs | 10,000 cycles on the routed netlist | 9,753 cycles at the ports | `+test=bist`, and the top's sign-off (`gatesim`) | met |
+| March BIST, 20 SRAMs | 10,000 cycles on the routed netlist | 9,754 cycles from the start's Update-DR; 20 of 20 pass | `make bist-handoff`, the top's sign-off (`gatesim`) | met |
 | Partition outline and utilization | 1.6:1, 52% | 1,941.60 x 1,213.38 um, 53.7% routed | `make part-check`, partition sign-off | met |
-| Insertion delay, core_clk | 5.1 ns | 4.339 ns at the slow corner, flat | `make check-insertion-skew` | met |
-| Skew, core and each shift phase | 0.8 ns | 0.787 ns on core_clk | `make check-insertion-skew` | met |
-| Static IR drop, per level share | 1.0% partition, 0.6% top | partition 0.115% (1.4 mV); top 0.33% (4.0 mV) | sign-off of each level | met |
-| Static IR drop in shift | same shares | 0.041% partition, 0.216% top | `make check-ir-shift` | met |
-| Hold buffers | 10% of cell area | 1.22% of the chip's cell area, 2.36% of the top's | `make check-hold-buffer-area` | met |
+| Insertion delay, core_clk | 5.1 ns | 4.226 ns at the slow corner, flat | `make check-insertion-skew` (`closure_4b`) | met |
+| Skew, core and each shift phase | 0.8 ns | 0.764 ns on core_clk, 0.686 ns on each shift phase (`closure_4b`; 0.831 ns on `closure_4a`) | `make check-insertion-skew` | met |
+| Static IR drop, per level share | 1.0% partition, 0.6% top | partition 0.115% (1.4 mV); top 0.336% (4.0 mV) | sign-off of each level | met |
+| Static IR drop in shift | same shares | 0.041% partition, 0.213% top | `make check-ir-shift` | met |
+| Hold buffers | 10% of cell area | 1.22% of the chip's cell area, 2.37% of the top's | `make check-hold-buffer-area` | met |
 | Port-to-port paths | none | none | `make check-port-paths` | met |
+| Scan load, capture and unload | responses equal to the zero-delay run | equal at the slow and fast corners' delays, 72 chains | `make scan-pattern` (`closure_4a`) | met |
 | Cells a partition | 17,500 estimate, 35,000 limit | 26,682 synthesized at 768 edges | partition sign-off | within the limit |
 | Key capacity a partition | stated | 480 keys clustered, 810 random (20 of 20 trials) | `model/capacity.py` | stated |
 
 Every miss stands in `signoff/pending` with its figure. The design is not
-signed off: the top has no whole-run verdict, and flat timing is open.
-A release run of the partition (`signoff run --release`) ended SIGNOFF PASS
-with 30 checks; the top's was not run, so release 1.0 has not been made.
+signed off: the top's layout with a whole run (`closure_4a`) misses the skew limit, the one that meets it (`closure_4b`) has no whole run, and no single `make signoff` from a clean checkout has given both levels' verdicts. A release run of the partition
+(`signoff run --release`) ended SIGNOFF PASS with 30 checks on `closure_3`;
+the top's was not run, so release 1.0 has not been made.
 
 ## RTL freeze
 
@@ -78,18 +84,21 @@ Done: the specification (`doc/`), the reference model and index builder,
 the full RTL of both levels, the self-checking testbench with coverage and
 mutants in CI, the BIST fault testbench, the constraints of every mode, both
 levels from synthesis through scan stitching, clock tree, routing, repair on
-the extraction, GDS and hand-off views (`make handoff`), the partition
-signed off, and the project's own checks (`doc/checks.rst`,
-`tb/README.rst`), each with a bad-input target that fails it.
+the extraction, GDS and hand-off views (`make handoff`), the hand-off
+simulations (`make handoff-sims`), the partition signed off, and the
+project's own checks (`doc/checks.rst`, `tb/README.rst`), each with a
+bad-input target that fails it.
 
-Open, each with its figure in `signoff/pending` where a check fails:
+Open:
 
-- Flat timing: the top's core reset reaches a partition's `port_valid`
-  through the clear arc of `u_input.credits` 0.053 ns late on 3 endpoints.
-- The top's whole sign-off run: its DRC's two longest extra decks take about
-  4.9 hours on one core each, so `make signoff` needs about six hours and
-  has not ended within a working session. Every other group of the top
-  passed on `closure_3`.
+- The top's whole run on the layout that the committed flow builds
+  (`closure_4b`); `closure_4a`'s ended SIGNOFF PASS but misses the skew
+  limit (0.831 ns against 0.8, `signoff/pending`).
+- One `make signoff SIGNOFF_ARGS=--record` from a clean checkout. It takes
+  about 6.3 hours (partition flow 55 minutes, top flow 25, the top's
+  whole run about 5 hours, most of it two of the kit's extra DRC decks on
+  one core each), so it has to start at the very beginning of a working
+  session; with `SIGNOFF_RELEASE=1` the release runs go beside it.
 - Release 1.0 (`signoff run --release` at both levels) follows a closing run
   that ends PASS at both levels.
 
