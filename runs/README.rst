@@ -61,6 +61,11 @@ Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overf
 ``closure_4a`` (top)       whole run       +0.411    0.000      +0.062     0            0      PASS, 30; skew 0.831 ns
 ``closure_4b`` (top)       partial run     +0.413    0.000      +0.061     0            --     no DRC; skew 0.764 ns
 ``closure_4`` (hand-off)   simulation      --        --         --         --           --     BIST 9,754; scan SDF match
+``signoff_3``              make signoff    --        --         --         --           --     ended by machine stop
+``signoff_4`` (part)       make signoff    +0.168    0.000      +0.078     0            0      PASS, 28; lock N/A
+``signoff_4`` (top)        make signoff    +0.413    0.000      +0.061     0            0      PASS, 29; lock N/A
+``signoff_4`` (antenna)    probe           --        --         --         --           --     2 SRAM pins over 200
+``release_1_0``            release runs    --        --         --         --           --     PASS at both levels
 =========================  ==============  ========  =========  =========  ===========  =====  ======================
 
 Areas of the partition include its five SRAMs (750,512 um2). The top's area
