@@ -271,7 +271,8 @@ before these fixes (commit ``cbd272b``) and pass after them, as
        derates of the partition's own paths out of its input checks, so the
        top read that path 0.121 ns too well. The views now carry them
        (``flow/model_derate.tcl``), and flat setup reads +0.030 ns
-       (``closure_4b``; the worst path a partition's reset stage to a
+       (``closure_4b``, and the same layout in the closing run
+       ``signoff_4``; the worst path a partition's reset stage to a
        ``scan_out`` bit).
      - ``make check-flat-timing``; bench runs ``+test=reset_core`` and
        ``+test=reset_all``, and ``make four-state-reset`` on the RTL and both

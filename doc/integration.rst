@@ -83,8 +83,8 @@ Liberty view against flat timing
 --------------------------------
 
 The top's ``func`` and ``shift`` views were compared with flat timing of the
-routed top at the slow and fast corners, in ``closure_4a`` (``make handoff``
-on that top; ``runs/closure_4.rst``). The flat side
+routed top at the slow and fast corners, in the closing run ``signoff_4``
+(``make handoff`` on its databases; ``runs/signoff_4.rst``). The flat side
 reads the top's netlist and SPEF with the partition's netlist and SPEF under
 each of the four copies. The view side reads the view in a wrapper with the same ports. Both
 sides get the same constraints: the three clocks on their ports, propagated,
@@ -100,18 +100,18 @@ slack of each group in functional mode is, in ns:
 =============  =====  =========  =========  =========  =========
 Inputs         Check  Slow flat  Slow view  Fast flat  Fast view
 =============  =====  =========  =========  =========  =========
-voxel          setup  5.003      4.974      5.319      5.313
-voxel          hold   -2.369     -2.334     -1.084     -1.077
-blocked-edge   setup  4.622      4.593      4.937      4.931
-blocked-edge   hold   -2.286     -2.256     -1.017     -1.012
-DMA            setup  4.893      4.976      4.214      4.240
-DMA            hold   -1.782     -1.839     -0.742     -0.755
-AXI4-Lite      setup  9.331      9.424      9.465      9.492
+voxel          setup  5.006      4.977      5.322      5.316
+voxel          hold   -2.372     -2.336     -1.087     -1.079
+blocked-edge   setup  4.628      4.599      4.940      4.935
+blocked-edge   hold   -2.297     -2.267     -1.023     -1.017
+DMA            setup  4.895      4.978      4.216      4.242
+DMA            hold   -1.784     -1.841     -0.744     -0.757
+AXI4-Lite      setup  9.331      9.423      9.465      9.492
 AXI4-Lite      hold   -2.723     -2.784     -1.223     -1.238
-TAP            setup  59.137     59.143     59.565     59.568
-TAP            hold   -0.224     -0.200     -0.152     -0.143
-scan           setup  6.399      6.402      5.682      5.674
-scan           hold   -2.523     -2.568     -1.171     -1.148
+TAP            setup  59.136     59.142     59.557     59.559
+TAP            hold   -0.224     -0.199     -0.151     -0.142
+scan           setup  6.412      6.416      5.690      5.682
+scan           hold   -2.529     -2.574     -1.181     -1.158
 =============  =====  =========  =========  =========  =========
 
 Every figure of the view is within 0.10 ns of the flat one, which is the
@@ -121,8 +121,9 @@ to 0.035 ns too well at the slow corner (voxel) and 0.023 ns at the fast
 corner (scan). The differences come from the ideal edges at the view's
 ports: a scalar view has no input slew, so it can't follow the edge that your
 driver gives. Keep 0.03 ns of hold margin at the block's inputs when you time
-it by the view. (In ``handoff_1``, on ``closure_1b``, the largest difference
-was 0.086 ns and hold read up to 0.030 ns too well.)
+it by the view. (In ``closure_4a`` the figures were within 0.004 ns of
+these; in ``handoff_1``, on ``closure_1b``, the largest difference was
+0.086 ns and hold read up to 0.030 ns too well.)
 
 The ``shift`` views were compared in the same way, with ``test_mode`` high
 and no phase clocks on either side, so that ``core_clk`` reaches the chains
@@ -152,17 +153,17 @@ Insertion delay
 ---------------
 
 The insertion delay of ``core_clk`` from the port to each kind of sink was
-measured flat, without derates, in ``closure_4a``. A partition's clock input
+measured flat, without derates, in ``signoff_4`` (``make handoff``). A partition's clock input
 is read at the first cells on its ``clk`` net inside. Figures are in ns.
 
 =========================  ======  =========  =========  =========  =========
 Sinks                      Count   Slow       Slow       Fast       Fast
                                    first      last       first      last
 =========================  ======  =========  =========  =========  =========
-top's flops                759     3.284      3.615      1.314      1.518
-partitions' clock inputs   8       1.629      1.767      0.697      0.758
-partitions' flops          14,492  3.221      4.059      1.407      1.836
-SRAM clock pins            20      3.425      3.943      1.490      1.746
+top's flops                759     3.290      3.618      1.316      1.521
+partitions' clock inputs   8       1.693      1.773      0.727      0.768
+partitions' flops          14,492  3.288      4.065      1.437      1.847
+SRAM clock pins            20      3.493      3.949      1.520      1.756
 =========================  ======  =========  =========  =========  =========
 
 The views give these figures as the clock tree arcs of their clock port:
@@ -170,17 +171,17 @@ The views give these figures as the clock tree arcs of their clock port:
 ==============================  =========  =========  =========  =========
 View                            Slow min   Slow max   Fast min   Fast max
 ==============================  =========  =========  =========  =========
-``ebc_top``, ``core_clk``       1.515      1.623      1.279      0.701
+``ebc_top``, ``core_clk``       1.579      1.629      1.281      0.711
 ``ebc_partition``, ``clk``      1.520      2.214      0.682      1.056
 ==============================  =========  =========  =========  =========
 
-The top's view is wrong for the latest sinks. Its maximum, 1.623 ns at the
-slow corner (0.701 ns at the fast corner, below its own minimum), is close
+The top's view is wrong for the latest sinks. Its maximum, 1.629 ns at the
+slow corner (0.711 ns at the fast corner, below its own minimum), is close
 to the arrival at the partitions' clock inputs, so it appears to leave out
 the trees inside the partitions. The latest flop is in a partition, at
-4.059 ns at the slow corner, within the specification's 5.1 ns. Balance your
-trees to the flat figures, 3.22 to 4.06 ns at the slow corner and 1.31 to
-1.84 ns at the fast corner, and not to the view's arcs. From its clock input
+4.065 ns at the slow corner, within the specification's 5.1 ns. Balance your
+trees to the flat figures, 3.29 to 4.07 ns at the slow corner and 1.32 to
+1.85 ns at the fast corner, and not to the view's arcs. From its clock input
 to its sinks, the partition's view gives 0.07 to 0.08 ns less than flat at
 the slow corner and 0.02 to 0.03 ns less at the fast corner. It was written with an ideal edge
 at ``clk``, which is the likely cause.
@@ -462,10 +463,11 @@ Simulation results
 ------------------
 
 The memory BIST and shift-mode results below come from the routed netlists
-of both levels of ``closure_4a`` (the top's netlist from a parasitics-only
-sign-off run, the partition's from its whole sign-off run), with the
-partition's netlist under each of the top's four instances. The run record
-``closure_4`` gives the commands and the tools' lines; ``bist_results_1`` and
+of both levels of the closing run ``signoff_4`` (the top's netlist from its
+parasitics-only sign-off run, the partition's from its whole sign-off run),
+with the partition's netlist under each of the top's four instances. The run
+record ``signoff_4`` gives the commands and the tools' lines; ``closure_4``
+the first fast scan run's failure and its cause; ``bist_results_1`` and
 ``shift_results_1`` describe the same runs on ``closure_1b`` and what they
 leave out, and *Own checks*, section "Hand-off simulations", describes the
 checks.
@@ -473,29 +475,31 @@ checks.
 =====================================  ==============================================  =====================
 Result                                 Figure                                          Record
 =====================================  ==============================================  =====================
-March BIST through the TAP             9,754 cycles from Update-DR of BIST_START to    ``closure_4``
+March BIST through the TAP             9,754 cycles from Update-DR of BIST_START to    ``signoff_4``
                                        done, against 10,000; 9,740 cycles with
                                        ``bist_mode`` high at every partition
-SRAM pass flags                        20 of 20 pass, on RTL and on the routed         ``closure_4``
+SRAM pass flags                        20 of 20 pass, on RTL and on the routed         ``signoff_4``
                                        netlists
 BIST fault runs, RTL                   29 of 30 planted faults caught, the one         ``bist_results_1``
                                        escape a listed one (bits of one word that
                                        are not neighbours)
-BIST fault runs, routed                7 of 7, one of each class                       ``closure_4``
-Scan chains                            72 chains, 15,295 flops, longest 227, every     ``closure_4``
+BIST fault runs, routed                7 of 7, one of each class                       ``signoff_4``
+Scan chains                            72 chains, 15,295 flops, longest 227, every     ``signoff_4``
                                        scan flop in a chain
-Scan flush                             every chain returns its data at its own phase   ``closure_4``
-Load, capture and unload               two loads of 256 shifts, responses equal to     ``closure_4``
+Scan flush                             every chain returns its data at its own phase   ``signoff_4``
+Load, capture and unload               two loads of 256 shifts, responses equal to     ``signoff_4``
                                        the zero-delay run at the slow and fast
                                        corners' delays
-Shift-mode timing, sign-off            top: hold +0.062 ns (fast corner), setup        ``closure_4``
-                                       +0.729 ns (slow); partition: hold +0.078 ns
+Shift-mode timing, sign-off            top: hold +0.061 ns (fast corner), setup        ``signoff_4``
+                                       +0.728 ns (slow); partition: hold +0.078 ns
 =====================================  ==============================================  =====================
 
 Every run is a simulation of the netlists, without silicon. The BIST runs are
 zero-delay, so the timing of the BIST paths rests on sign-off's ``bist``
 mode. In the shift runs with delays, Icarus used each corner's typical
-values, with every wire's delay added to its driver, and no timing checks.
-The SRAMs kept their model's own delay of 1.0 ns, and the 2,548 response
-bits that depend on the SRAMs' unwritten contents were left out of the
-comparison.
+values and no timing checks. A wire's delay goes into its load's own arcs
+where the load is a single-input cell, every clock tree buffer among them,
+and the mean of the other loads' into the driver's (*Own checks*, section
+"Hand-off simulations"). The SRAMs kept their model's own delay of 1.0 ns,
+and the 2,484 response bits that depend on the SRAMs' unwritten contents
+were left out of the comparison.

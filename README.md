@@ -8,55 +8,65 @@ seeded two-way hash table, four list banks and a blocked-edge vector in
 flops. At the end of a frame the top drains the four vectors to the
 graph-search block. The top also holds the DMA loader, the AXI4-Lite
 registers, the memory BIST controller, the IEEE 1149.1 TAP and the shift
-clock gates for scan. Both levels have a whole sign-off run that ended
-SIGNOFF PASS, but the design is not signed off (see below).
+clock gates for scan. Release 1.0 is signed off: one `make signoff` from an
+empty build folder ended SIGNOFF PASS at both levels and passed every one of
+the project's own checks (`runs/signoff_4.rst`).
 
 ![Routed top: four partitions around the spine, north and south port wires on TopMetal1 over the partitions, TopMetal2 supply straps across the die](runs/pictures/ebc_top_route.png)
 
+## Release 1.0
+
+| Item | Value |
+|---|---|
+| Version | 1.0 |
+| Design commit | `7879d33` (RTL, constraints, flow and checks as signed off) |
+| Closing run | `make signoff SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1` on that commit, `build/` empty: `runs/signoff_4.rst` |
+| `ebc_partition` | SIGNOFF PASS, 28 groups passed (recorded run); release run SIGNOFF PASS, 29 groups |
+| `ebc_top` | SIGNOFF PASS, 29 groups passed (recorded run); release run SIGNOFF PASS, 30 groups |
+| Locked limits | the run's checkout had none beside it, so each run lists `lock` as not applicable; `signoff lock` on the same commit: LOCK PASS (`runs/signoff_4.rst`) |
+| Own checks | every one passed on that run's databases |
+| Hand-off | `make handoff` and `make handoff-sims` on that run's databases, both PASS |
+| Record | `runs/release_1_0.rst` |
+
 ## Targets and results
 
-The figures are from `closure_4` (`runs/closure_4.rst`). The partition's
-are from the whole run of `closure_3`, whose routed partition both tops of
-`closure_4` read unchanged: SIGNOFF PASS with 29 checks, recorded in
-`runs/signoff.csv`. The top was built twice on it: `closure_4a` (commit
-`68f65a9`, partition views that carry the derates) and `closure_4b`
-(commit `0437151`, with the partition clock trim as well), which is what the
-committed flow builds. `closure_4b` passed every sign-off group but DRC in a
-run without DRC, and every own check. The whole run of `closure_4a`
-(`--record`) ended SIGNOFF PASS with 30 checks, DRC with the kit's extra rules included (15,573 s), and its figures are in `runs/signoff.csv`. Its layout differs from `closure_4b`'s in four
-resized clock delay buffers and their nets, but it misses the skew limit
-(0.831 ns). No top has both a whole run and every own check passed, so the
-top is not signed off.
+Every figure is from the closing run `signoff_4` (`runs/signoff_4.rst`)
+on commit `7879d33`, unless the row names another run. Its recorded
+figures are in `runs/signoff.csv`. The routed partition equals `closure_3`'s
+byte for byte. The routed top's database differs from `closure_4b`'s in its
+checksum, for a cause not found, but the same four clock trims and every
+figure read from it equal that round's.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| Setup, partition, slow corner | 0 ns | +0.168 ns, routed and extracted | partition sign-off (`closure_3`) | met |
-| Hold, partition, every corner and mode | 0 ns | +0.078 ns | partition sign-off (`closure_3`) | met |
-| Slew, capacitance, partition | the Liberty limits | met | partition sign-off | met |
-| Setup, top, every mode | 0 ns | +0.413 ns | top sign-off (`slack`, `closure_4b`) | met |
-| Hold, top, every corner and mode | 0 ns | +0.061 ns (shift, fast corner) | top sign-off (`slack`, `closure_4b`) | met |
-| Flat timing across the hierarchy | 0 ns | setup +0.030 ns (func and bist, a partition's reset stage to a `scan_out` bit); hold +0.026 ns (shift, fast) | `make check-flat-timing` (`closure_4b`) | met |
+| Setup, partition, slow corner | 0 ns | +0.168 ns, routed and extracted | partition sign-off (`slack`) | met |
+| Hold, partition, every corner and mode | 0 ns | +0.078 ns | partition sign-off (`slack`) | met |
+| Slew, capacitance, partition | the Liberty limits | met | partition sign-off (`electrical`) | met |
+| Setup, top, every mode | 0 ns | +0.413 ns (func and bist, slow corner) | top sign-off (`slack`) | met |
+| Hold, top, every corner and mode | 0 ns | +0.061 ns (shift, fast corner) | top sign-off (`slack`) | met |
+| Flat timing across the hierarchy | 0 ns | setup +0.030 ns (func and bist, a partition's reset stage to a `scan_out` bit); hold +0.026 ns (shift, fast) | `make check-flat-timing` | met |
 | DRC, LVS, antenna, partition | no marker | clean | partition sign-off | met (main rules; the kit's extra rules are left out in a block of over 10,000 cells) |
-| LVS, antenna, routing, slew, top | no marker, the Liberty limits | clean, met | top sign-off (`closure_4b`) | met |
-| DRC, top | no marker | clean, the kit's extra rules included | top sign-off, whole run of `closure_4a` | met on `closure_4a`; `closure_4b` not run |
-| Frame of 4,000 voxels | under 4,200 cycles | 4,063 cycles | `+test=workload` | met on RTL and both netlists |
+| DRC, top | no marker | clean, the kit's extra rules included | top sign-off (`drc`, 16,920 s) | met |
+| LVS, antenna, routing, slew, top | no marker, the Liberty limits | clean, met | top sign-off | met |
+| Frame of 4,000 voxels | under 4,200 cycles | 4,063 cycles | `+test=workload`, both sign-offs (`bench`, `gatesim`) | met on RTL and both netlists |
 | Voxel-to-bit latency | 12 cycles | 12 cycles | `+test=latency` | met on RTL and both netlists |
-| March BIST, 20 SRAMs | 10,000 cycles on the routed netlist | 9,754 cycles from the start's Update-DR; 20 of 20 pass | `make bist-handoff`, the top's sign-off (`gatesim`) | met |
+| March BIST, 20 SRAMs | 10,000 cycles on the routed netlist | 9,754 cycles from the start's Update-DR; 20 of 20 pass; 7 of 7 planted faults caught on the routed netlist | `make bist-handoff`, the top's sign-off (`gatesim`) | met |
 | Partition outline and utilization | 1.6:1, 52% | 1,941.60 x 1,213.38 um, 53.7% routed | `make part-check`, partition sign-off | met |
-| Insertion delay, core_clk | 5.1 ns | 4.226 ns at the slow corner, flat | `make check-insertion-skew` (`closure_4b`) | met |
-| Skew, core and each shift phase | 0.8 ns | 0.764 ns on core_clk, 0.686 ns on each shift phase (`closure_4b`; 0.831 ns on `closure_4a`) | `make check-insertion-skew` | met |
-| Static IR drop, per level share | 1.0% partition, 0.6% top | partition 0.115% (1.4 mV); top 0.336% (4.0 mV) | sign-off of each level | met |
+| Die area goals | 2,356,000 um2 partition, 10,470,000 um2 top | 2,355,913 and 10,469,298 um2 (1,941.60 x 1,213.38 and 3,923.04 x 2,668.68 um) | sign-off of each level (`goals`) | met |
+| Insertion delay, core_clk | 5.1 ns | 4.226 ns at the slow corner, flat | `make check-insertion-skew` | met |
+| Skew, core and each shift phase | 0.8 ns | 0.764 ns on core_clk, 0.686 ns on each shift phase, slow corner | `make check-insertion-skew` | met |
+| Static IR drop, per level share | 1.0% partition, 0.6% top | partition 0.115% (1.4 mV); top 0.336% (4.0 mV, VSS) | sign-off of each level (`ir`) | met |
 | Static IR drop in shift | same shares | 0.041% partition, 0.213% top | `make check-ir-shift` | met |
 | Hold buffers | 10% of cell area | 1.22% of the chip's cell area, 2.37% of the top's | `make check-hold-buffer-area` | met |
 | Port-to-port paths | none | none | `make check-port-paths` | met |
-| Scan load, capture and unload | responses equal to the zero-delay run | equal at the slow and fast corners' delays, 72 chains | `make scan-pattern` (`closure_4a`) | met |
+| Scan flush and four-state reset | every chain; no X after reset | PASS on RTL and both netlists | `make scan-flush four-state-reset` | met |
+| Scan load, capture and unload | responses equal to the zero-delay run | equal at the slow and fast corners' delays, 72 chains, 15,295 flops | `make scan-pattern` | met |
 | Cells a partition | 17,500 estimate, 35,000 limit | 26,682 synthesized at 768 edges | partition sign-off | within the limit |
-| Key capacity a partition | stated | 480 keys clustered, 810 random (20 of 20 trials) | `model/capacity.py` | stated |
+| Key capacity a partition | stated | 480 keys clustered, 810 random (20 of 20 trials) | `model/capacity.py` (not part of the closing run) | stated |
 
-Every miss stands in `signoff/pending` with its figure. The design is not
-signed off: the top's layout with a whole run (`closure_4a`) misses the skew limit, the one that meets it (`closure_4b`) has no whole run, and no single `make signoff` from a clean checkout has given both levels' verdicts. A release run of the partition
-(`signoff run --release`) ended SIGNOFF PASS with 30 checks on `closure_3`;
-the top's was not run, so release 1.0 has not been made.
+Nothing stands in `signoff/pending`. The skew row that stood there, for
+`closure_4a`'s layout (0.831 ns), is closed by the partition clock trim
+stage, whose layout this run signed off.
 
 ## RTL freeze
 
@@ -85,22 +95,45 @@ the full RTL of both levels, the self-checking testbench with coverage and
 mutants in CI, the BIST fault testbench, the constraints of every mode, both
 levels from synthesis through scan stitching, clock tree, routing, repair on
 the extraction, GDS and hand-off views (`make handoff`), the hand-off
-simulations (`make handoff-sims`), the partition signed off, and the
-project's own checks (`doc/checks.rst`, `tb/README.rst`), each with a
-bad-input target that fails it.
+simulations (`make handoff-sims`), the project's own checks
+(`doc/checks.rst`, `tb/README.rst`), each with a bad-input target that fails
+it, and both levels signed off in one `make signoff` from an empty build
+folder (`runs/signoff_4.rst`), with each level's release run.
 
-Open:
+No sign-off check and no own check is open. What a user of release 1.0
+should know, each with its record:
 
-- The top's whole run on the layout that the committed flow builds
-  (`closure_4b`); `closure_4a`'s ended SIGNOFF PASS but misses the skew
-  limit (0.831 ns against 0.8, `signoff/pending`).
-- One `make signoff SIGNOFF_ARGS=--record` from a clean checkout. It takes
-  about 6.3 hours (partition flow 55 minutes, top flow 25, the top's
-  whole run about 5 hours, most of it two of the kit's extra DRC decks on
-  one core each), so it has to start at the very beginning of a working
-  session; with `SIGNOFF_RELEASE=1` the release runs go beside it.
-- Release 1.0 (`signoff run --release` at both levels) follows a closing run
-  that ends PASS at both levels.
+- The hand-off Liberty views carry no on-chip variation derates. With the
+  5% derates they read input setup up to 0.41 ns and input hold up to
+  0.26 ns too well at the slow corner (`doc/integration.rst`, section
+  "Liberty view against flat timing"). Folding the derates in, as the
+  top's flow does for the partition views it reads, crashed OpenSTA in the
+  top's `shift` view session (`runs/closure_4.rst`).
+- The top's view gives the clock tree arcs of `core_clk` without the trees
+  inside the partitions; balance to the flat insertion figures of
+  `doc/integration.rst`, section "Insertion delay".
+- The kit's extra DRC rules run at the top but not at the partition, which
+  has over 10,000 cells (sign-off's own rule), and the top's check cuts each
+  partition's shapes 3.5 um inside its outline, so the partition's interior
+  has the main rules only.
+- Flat setup holds +0.030 ns, on a partition's reset stage through a hold
+  delay cell to a `scan_out` bit, which func mode times against its
+  3.472 ns budget.
+- Two mutants survive at each level's sign-off, each shown to be visible
+  only at a partition's own ports under conditions the top never makes
+  (`tb/README.rst`, section "Coverage and mutants").
+- A stricter reading of the kit's antenna deck, which counts a diffusion
+  only where the layers so far already join it, finds two SRAM inputs in
+  each partition over the cumulative ratio of 200 (225.1 and 204.9). The
+  kit's deck and OpenROAD's check pass them. The fix needs the flow's
+  antenna repair to read cumulative ratios and a new run of both levels
+  (`runs/signoff_4.rst`, section "Probe: a stricter antenna deck").
+- A reset pulse shorter than the specified minimum passes through the reset
+  synchronizers in the probe runs; no bench run applies one
+  (`tb/README.rst`).
+- A whole `make signoff` takes about 6.0 hours (partition flow 60 minutes,
+  top flow 20, the top's whole run 4 hours 42 minutes), most of it two of the kit's
+  extra DRC decks on one core each.
 
 ## Building and testing
 
