@@ -55,31 +55,47 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of every level, from a clean checkout
-# scripts/signoff_all.sh runs the steps that don't depend on each other side
-# by side and writes each step's start and wall time to
-# build/signoff_steps/steps.txt. Every step runs whatever the earlier ones
-# gave, so that one run shows every miss.
+# Closing runs, from a clean checkout beside the locked limits
+# signoff-partition builds the partition from RTL, its ECO and views, signs
+# it off and writes its release package. signoff-top reads the partition and
+# release 1.0's routed top from their packages and signs off the chip.
+# signoff runs both in order, with the top's flow between them, for a machine
+# that has the time. Each script writes every step's start and wall time to
+# build/signoff_steps/LEVEL/steps.txt; every step runs whatever the earlier
+# ones gave, so that one run shows every miss.
 SIGNOFF_ARGS ?=
-OWN_CHECKS := part-check scan-flush four-state-reset check-flat-timing check-insertion-skew \
-              check-hold-buffer-area check-ir-shift check-port-paths
-# SIGNOFF_RELEASE=1 also runs each level's release run (signoff run
-# --release, which refuses --record) in a folder of its own, beside the
-# level's recorded run, so that one session gives both.
-SIGNOFF_RELEASE ?= 0
-signoff:
-	MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" OWN_CHECKS="$(OWN_CHECKS)" TOP_CONFIG=$(TOP_CONFIG) \
-	    SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) bash scripts/signoff_all.sh
+# The release runs (signoff run --release, which refuses --record) go in
+# folders of their own, beside each level's recorded run.
+SIGNOFF_RELEASE ?= 1
+TOP_OWN_CHECKS := check-flat-timing check-insertion-skew check-hold-buffer-area check-ir-shift \
+                  check-port-paths scan-flush four-state-reset
+OWN_CHECKS := part-check $(TOP_OWN_CHECKS)
+PART_1_0_MD5 := 838921e45713485db95ea714c8fcf5cc
+TOP_1_0_DEF_MD5 := 036bd33b2f41d02ba6cd3faafecd3547
+.PHONY: signoff-partition signoff-top
+signoff-partition:
+	MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) PART_1_0_MD5=$(PART_1_0_MD5) \
+	    bash scripts/signoff_partition.sh
 
-# Each level's run uses a fixed number of cores, so that runs repeat and the
-# partition's run and the top's flow fit side by side.
+signoff-top:
+	MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) TOP_CONFIG=$(TOP_CONFIG) \
+	    TOP_OWN_CHECKS="$(TOP_OWN_CHECKS)" bash scripts/signoff_top.sh
+
+signoff:
+	MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) TOP_CONFIG=$(TOP_CONFIG) \
+	    PART_1_0_MD5=$(PART_1_0_MD5) TOP_1_0_DEF_MD5=$(TOP_1_0_DEF_MD5) TOP_OWN_CHECKS="$(TOP_OWN_CHECKS)" \
+	    bash scripts/signoff_all.sh
+
+# Each run uses a fixed number of cores, so that runs repeat and the runs
+# beside them fit in the machine. TOP_SIGNOFF_VARS sets entries of [vars].
 PART_SIGNOFF_CORES ?= 4
-TOP_SIGNOFF_CORES ?= 8
+TOP_SIGNOFF_CORES ?= 4
+TOP_SIGNOFF_VARS ?=
 part-signoff:
 	$(SIGNOFF) run $(PART_CONFIG) -j $(PART_SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 top-signoff:
-	$(SIGNOFF) run $(TOP_CONFIG) -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run $(TOP_CONFIG) -j $(TOP_SIGNOFF_CORES) $(TOP_SIGNOFF_VARS) $(SIGNOFF_ARGS)
 
 # Release runs, each in its own folder
 PART_RELEASE_CORES ?= 2
@@ -88,7 +104,34 @@ part-release:
 	$(SIGNOFF) run $(PART_CONFIG) -j $(PART_RELEASE_CORES) --release --out build/signoff/release_partition
 
 top-release:
-	$(SIGNOFF) run $(TOP_CONFIG) -j $(TOP_RELEASE_CORES) --release --out build/signoff/release_top
+	$(SIGNOFF) run $(TOP_CONFIG) -j $(TOP_RELEASE_CORES) $(TOP_SIGNOFF_VARS) --release --out build/signoff/release_top
+
+# Release packages of each level
+# A level's views, reports and manifest are committed under release/; its
+# databases, netlists, GDS and parasitics go to the release store, outside
+# the checkout, and are read back by their MD5 sums. The partition's package
+# is written at the end of its closing run and must match the committed one.
+RELEASE_STORE ?= /var/cache/ebc/release
+export RELEASE_STORE
+PART_RELEASE := 1.1
+TOP_LAYOUT_RELEASE := 1.0
+.PHONY: release-partition release-top-layout restore-partition restore-top-layout release-fault
+release-partition:
+	scripts/release/pack.sh ebc_partition $(PART_RELEASE)
+
+release-top-layout:
+	scripts/release/pack.sh ebc_top $(TOP_LAYOUT_RELEASE)
+
+restore-partition:
+	scripts/release/restore.sh ebc_partition $(PART_RELEASE)
+
+restore-top-layout:
+	scripts/release/restore.sh ebc_top $(TOP_LAYOUT_RELEASE)
+
+# Passes only if the comparison fails on a manifest with one digest changed
+# and the restore fails on a manifest with one MD5 sum changed
+release-fault:
+	scripts/release/release_fault.sh ebc_partition $(PART_RELEASE)
 
 # Input-to-output paths through logic only, on the top's synthesized netlist
 .PHONY: check-port-paths

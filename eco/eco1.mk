@@ -77,10 +77,11 @@ $(ECO1_TOP)/views/ebc_partition_fast.lib: $(ECO1_TOP)/views.digest $(TOP_VIEWS)/
 # Stream the released top again with the ECO'd partition
 # The top's routed database and DEF are copied unchanged. The technology
 # file's LEF paths count from the DEF's folder, so the LEFs are copied too.
-$(ECO1_TOP)/6_final.gds: $(ECO1_TOP)/gds.digest $(ECO1_TOP)/views/ebc_partition_fast.lib
-	rm -f $@
+define eco1_top_stream
+	rm -f $(ECO1_TOP)/6_final.gds
 	mkdir -p $(ECO1_TOP)/logs
 	test -s $(ECO1_PART)/6_final.gds
+	test -s $(ECO1_TOP)/views/ebc_partition.lef
 	cp $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/1_synth.v $(ECO1_TOP)/
 	cmp $(TOP_BUILD)/6_final.odb $(ECO1_TOP)/6_final.odb
 	cp $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(ECO1_TOP)/klayout_tech.lef
@@ -97,8 +98,18 @@ $(ECO1_TOP)/6_final.gds: $(ECO1_TOP)/gds.digest $(ECO1_TOP)/views/ebc_partition_
 	    -rd seal_file= -rd layer_map= -rd out_file=$(ECO1_TOP)/6_final.tmp.gds \
 	    -rd tech_file=$(ECO1_TOP)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(ECO1_TOP)/logs/6_gds.log 2>&1 \
 	    || { tail -20 $(ECO1_TOP)/logs/6_gds.log; exit 1; }
-	mv $(ECO1_TOP)/6_final.tmp.gds $@
-	@echo "== eco1 top gds wrote $@"
+	mv $(ECO1_TOP)/6_final.tmp.gds $(ECO1_TOP)/6_final.gds
+	@echo "== eco1 top gds wrote $(ECO1_TOP)/6_final.gds"
+endef
+
+$(ECO1_TOP)/6_final.gds: $(ECO1_TOP)/gds.digest $(ECO1_TOP)/views/ebc_partition_fast.lib
+	$(eco1_top_stream)
+
+# The same stream from released files, with no prerequisites, so that the
+# top's closing run never rebuilds the partition or the top
+.PHONY: top-eco1-gds-release
+top-eco1-gds-release:
+	$(eco1_top_stream)
 
 # Stricter antenna reading of each level's GDS
 # Release 1.0's GDS is the bad input: two SRAM inputs of every partition read

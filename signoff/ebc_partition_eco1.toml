@@ -33,3 +33,12 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The release package holds the views that this run's build writes
+[[rebuilt]]
+committed = "release/ebc_partition/1.1/*.lib"
+built = "build/top_eco1/views/*.lib"
+
+[[rebuilt]]
+committed = "release/ebc_partition/1.1/ebc_partition.lef"
+built = "build/top_eco1/views/ebc_partition.lef"

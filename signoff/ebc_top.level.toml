@@ -72,6 +72,7 @@ name = "ebc_partition"
 lef = "$views/ebc_partition.lef"
 gds = "$partition/6_final.gds"
 lib = { slow = "$views/ebc_partition_slow.lib", typical = "$views/ebc_partition_typ.lib", fast = "$views/ebc_partition_fast.lib" }
+report = "$partition_report"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,10 +1,13 @@
 # Hawarden-EBC top, release 1.1
 include = "signoff/ebc_top.level.toml"
 
-# The top's layout is release 1.0's, streamed again with the ECO'd partition
+# The top's layout is release 1.0's, streamed again with the ECO'd partition.
+# The partition is read from its release package, and its release run's
+# report stands for it.
 [vars]
 views = "build/top_eco1/views"
 partition = "build/part_eco1"
+partition_report = "release/ebc_partition/1.1/report_release.json"
 
 [files]
 synth = "build/top_eco1/1_synth.v"

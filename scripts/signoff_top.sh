@@ -1,0 +1,75 @@
+#!/bin/bash
+# Closing run of the top
+#
+#   the partition and release 1.0's routed top from their release packages
+#     -> the chip's GDS
+#     -> sign-off, recorded and release runs (their DRC decks take hours)
+#     -> beside them: the hand-off views, the stricter antenna reading of the
+#        chip and of release 1.0's chip, and the top's extraction alone
+#        (signoff --only parasitics, which writes the whole run's netlist and
+#        SPEF) followed by the own checks and the hand-off simulations on it
+# RELEASE_SOURCE=build takes the packages that make signoff has just written
+# in place of the committed ones.
+
+set -u
+source scripts/steps.sh
+make_cmd="${MAKE:-make} --no-print-directory"
+signoff_args=${SIGNOFF_ARGS:-}
+release=${SIGNOFF_RELEASE:-1}
+top_config=${TOP_CONFIG:-signoff/ebc_top_eco1.toml}
+own_checks=${TOP_OWN_CHECKS:?TOP_OWN_CHECKS names the own checks}
+source=${RELEASE_SOURCE:-committed}
+extract_out=build/signoff/ebc_top_extract
+steps_init build/signoff_steps/top
+
+# Read the levels back
+restore_vars=()
+signoff_vars=""
+if [ "$source" = build ]; then
+    restore_vars=(RESTORE_FROM=build/release/ebc_top/1.0)
+    part_restore_vars=(RESTORE_FROM=build/release/ebc_partition/1.1)
+    signoff_vars="-D partition_report=build/release/ebc_partition/1.1/report_release.json"
+else
+    part_restore_vars=()
+fi
+step restore-top-layout env "${restore_vars[@]}" $make_cmd restore-top-layout || { steps_summary; exit 1; }
+step restore-partition env "${part_restore_vars[@]}" $make_cmd restore-partition || { steps_summary; exit 1; }
+step top-eco1-gds $make_cmd top-eco1-gds-release || { steps_summary; exit 1; }
+
+# Start the sign-off runs first, since their DRC is the long pole
+step top-signoff $make_cmd top-signoff SIGNOFF_ARGS="$signoff_args $signoff_vars" &
+signoff_pid=$!
+release_pid=""
+if [ "$release" = 1 ]; then
+    step top-release $make_cmd top-release TOP_SIGNOFF_VARS="$signoff_vars" &
+    release_pid=$!
+fi
+
+# Run the rest beside them
+step handoff $make_cmd handoff HANDOFF_JOBS=3 HANDOFF_PART_BUILD=build/part_eco1 HANDOFF_TOP_BUILD=build/top_eco1 &
+handoff_pid=$!
+(
+    failed=0
+    for check in check-antenna-top check-antenna-top-fault; do
+        step "$check" $make_cmd "$check" || failed=1
+    done
+    exit $failed
+) &
+antenna_pid=$!
+(
+    step top-extract signoff run "$top_config" -j 1 $signoff_vars --only parasitics --out $extract_out || exit 1
+    failed=0
+    for check in $own_checks; do
+        step "$check" $make_cmd "$check" CHECKS_TOP=$extract_out TOP_NETLIST=$extract_out/layout/final.v \
+            PORT_PATHS_NETLIST=build/top_eco1/1_synth.v || failed=1
+    done
+    step handoff-sims $make_cmd handoff-sims CHECKS_TOP=$extract_out TOP_NETLIST=$extract_out/layout/final.v || failed=1
+    exit $failed
+) &
+checks_pid=$!
+wait $signoff_pid
+[ -z "$release_pid" ] || wait $release_pid
+wait $handoff_pid
+wait $antenna_pid
+wait $checks_pid
+steps_summary
