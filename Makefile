@@ -155,5 +155,11 @@ handoff:
 handoff-bad:
 	scripts/handoff/handoff_bad.sh
 
+# The same judgement on the top's views before their port offsets; passes
+# only if some port group reads better than flat timing
+.PHONY: handoff-optimistic
+handoff-optimistic:
+	scripts/handoff/handoff_optimistic.sh
+
 clean:
 	rm -rf build/*

@@ -263,15 +263,20 @@ and prints the reason after ``handoff: FAIL``, on any of the following:
 - a hand-off SDC whose worst setup or hold slack, read back in OpenSTA on the
   hand-off netlist and slow SPEF without the sign-off helper, differs by more
   than 0.5 ps from the sign-off SDC's in the session that wrote it
-- a comparison session that prints fewer figures than the others, or a path
-  group of the top's ``func`` or ``shift`` view that has a path on one side
-  only, or whose input slack with sign-off's derates differs from flat timing
-  by more than 0.10 ns either way (``HANDOFF_MARGIN_NS``), or without the
-  derates reads better than flat by more than that, at the slow or fast
-  corner (``scripts/handoff/judge.sh``)
+- a comparison session that prints fewer figures than the others, or a port
+  group of the top's ``func`` or ``shift`` view, input or output, that has a
+  path on one side only, that reads better than flat timing with sign-off's
+  derates by any amount, that differs from it by more than 0.10 ns either way
+  (``HANDOFF_MARGIN_NS``), or whose inputs without the derates read better
+  than flat by more than that, at the slow, typical or fast corner
+  (``scripts/handoff/judge.sh``)
+- a ``bist`` view, or its min view, that differs from the ``func`` one in
+  more than the library name
+- a residual missing for a group, or a port in no group, when the port
+  offsets are applied (``flow/handoff/offset.tcl``)
 - a ``core_clk`` clock tree arc of the top's views that differs from the flat
   insertion to the flops and SRAM clock pins by more than 0.01 ns, or a
-  minimum above its maximum, at the slow or fast corner
+  minimum above its maximum, at the slow, typical or fast corner
 
 The comparison with flat timing and the insertion delay tables are written to
 ``build/handoff/compare``. Their method and figures are in *Integration
@@ -293,6 +298,16 @@ the top's slow SPEF cut before its 3,000th net,     ``2612 loaded nets have no p
 read by the top's ``func`` view session
 a margin of 0.01 ns (``HANDOFF_MARGIN_NS=0.01``)    the groups beyond it, listed after the tables
 ==================================================  ===========================================================
+
+The top's views are written twice. The first pass measures each port
+group's residual against flat timing with the derates, and the offset step
+moves the group's input constraints and output arcs by the residual and a
+guard of 0.015 ns, writing each view with a min view for output hold
+(*Integration notes*). The judge then runs again on the moved views.
+``make handoff-optimistic`` (``scripts/handoff/handoff_optimistic.sh``)
+judges the views of the first pass, as ``handoff_2`` delivered them, and
+passes only if some group reads better than flat timing. In ``handoff_3``
+it found 68 checks in 12 input and output groups (``runs/handoff_3.rst``).
 
 ``make handoff-bad`` (``scripts/handoff/handoff_bad.sh``) judges the top's
 views as the tool wrote them, before the derates are folded in and the tree

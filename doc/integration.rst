@@ -23,21 +23,23 @@ GDS, and reruns no flow stage. ``HANDOFF_PART_BUILD`` and
 For a level ``LEVEL``, a corner ``CORNER`` (``slow``, ``typ``, ``fast``) and a
 mode ``MODE`` (``func``, ``bist``, ``shift``), the files are:
 
-=========  ============================  =============================================================
-View       File                          Contents
-=========  ============================  =============================================================
-GDS        ``LEVEL.gds``                 the flow's filled layout, the top's with its four partitions
-LEF        ``LEVEL.lef``                 the abstract: signal pins with their layer and shape, the
-                                         supply pins, and one obstruction over the outline on each
-                                         layer that the level uses
-netlist    ``LEVEL.v``, ``LEVEL_pg.v``   the routed netlist without and with supply connections
-SPEF       ``LEVEL.CORNER.spef``         the routed wires, extracted with the kit's rules and scaled
-                                         by 1.12, 1.0 and 0.88 as in the flow, one corner a session
-SDC        ``LEVEL_MODE.sdc``            the sign-off constraints of the mode in one file
-Liberty    ``LEVEL_MODE_CORNER.lib``     the timing view of one mode at one corner
-pin order  ``LEVEL_pins.tsv``            name, side, layer, x and y in um, direction and clock of
-                                         each signal port, side by side
-=========  ============================  =============================================================
+=========  ================================  =============================================================
+View       File                              Contents
+=========  ================================  =============================================================
+GDS        ``LEVEL.gds``                     the flow's filled layout, the top's with its four partitions
+LEF        ``LEVEL.lef``                     the abstract: signal pins with their layer and shape, the
+                                             supply pins, and one obstruction over the outline on each
+                                             layer that the level uses
+netlist    ``LEVEL.v``, ``LEVEL_pg.v``       the routed netlist without and with supply connections
+SPEF       ``LEVEL.CORNER.spef``             the routed wires, extracted with the kit's rules and scaled
+                                             by 1.12, 1.0 and 0.88 as in the flow, one corner a session
+SDC        ``LEVEL_MODE.sdc``                the sign-off constraints of the mode in one file
+Liberty    ``LEVEL_MODE_CORNER.lib``         the timing view of one mode at one corner
+min view   ``ebc_top_MODE_CORNER_min.lib``   the top's view with its clock-to-output arcs set for min
+                                             delay, read as the min library of the same corner
+pin order  ``LEVEL_pins.tsv``                name, side, layer, x and y in um, direction and clock of
+                                             each signal port, side by side
+=========  ================================  =============================================================
 
 The partition's abstract is the plain one. The copy that the top's flow
 places leaves out the TopMetal1 and Metal5 obstructions and clips the rest
@@ -113,71 +115,142 @@ Views                               Constraints  Inputs  Largest move (ns),     
 
 Time the block by its view with the same derates as your own logic. If you
 time it without on-chip variation, the view reads every input check worse than
-flat timing, by 0.015 to 0.381 ns in ``handoff_2``, which is safe.
+flat timing, by 0.036 to 0.363 ns with the port offsets below, and every output
+0.014 to 0.016 ns worse (``handoff_3``), which is safe.
 
-The top's ``func`` and ``shift`` views were compared with flat timing of the
-routed top at the slow and fast corners in ``handoff_2`` (``make handoff`` on
-the rebuilt databases of release 1.0). The flat side reads the top's netlist
-and SPEF with the partition's netlist and SPEF under each of the four copies.
-The view side reads the view in a wrapper with the same ports. Both sides get
-the same constraints: the three clocks on their ports, propagated, the
-uncertainties of the specification, the ``sg13g2_buf_4`` driver and 20 fF
-load, the interface budgets of the specification counted from the clock edge
-at the port, and sign-off's derates. The view has no registers to count from,
-so the absolute slacks differ from sign-off's, and hold shows the clock
-insertion as negative slack. Only the difference between the two sides
-matters.
+``make handoff`` compares the top's ``func`` and ``shift`` views with flat
+timing of the routed top at the slow, typical and fast corners. The flat side
+reads the top's netlist and SPEF with the partition's netlist and SPEF under
+each of the four copies. The view side reads the view in a wrapper with the
+same ports. Both sides get the same constraints: the three clocks on their
+ports, propagated, the uncertainties of the specification, the
+``sg13g2_buf_4`` driver and 20 fF load, the interface budgets of the
+specification counted from the clock edge at the port, and sign-off's
+derates. The view has no registers to count from, so the absolute slacks
+differ from sign-off's, and hold shows the clock insertion as negative slack.
+Only the difference between the two sides matters. The ``shift`` views are
+compared with ``test_mode`` high and no phase clocks on either side, so that
+``core_clk`` reaches the chains through the phase gates as in the view. The
+``bist`` views are the ``func`` views under another library name, and ``make
+handoff`` checks that they are.
 
-With the derates, the worst port-to-register slack of each input group in
-functional mode is, in ns:
+Port offsets
+------------
 
-=============  =====  =========  =========  =========  =========
-Inputs         Check  Slow flat  Slow view  Fast flat  Fast view
-=============  =====  =========  =========  =========  =========
-voxel          setup  4.655      4.622      5.179      5.173
-voxel          hold   -2.596     -2.564     -1.179     -1.173
-blocked-edge   setup  4.302      4.269      4.811      4.804
-blocked-edge   hold   -2.523     -2.497     -1.118     -1.113
-DMA            setup  4.631      4.711      4.110      4.136
-DMA            hold   -2.034     -2.095     -0.845     -0.859
-AXI4-Lite      setup  9.000      9.091      9.333      9.359
-AXI4-Lite      hold   -2.927     -2.989     -1.307     -1.324
-TAP            setup  59.035     59.032     59.519     59.518
-TAP            hold   -0.294     -0.279     -0.178     -0.173
-scan           setup  6.161      6.156      5.584      5.574
-scan           hold   -2.722     -2.769     -1.271     -1.251
-=============  =====  =========  =========  =========  =========
+A view reads better than the layout where it gives an input a smaller setup
+or hold constraint, or an output a smaller max delay (setup at your receiver)
+or a larger min delay (hold at your receiver). Each of these shows as a
+larger slack in the view than in flat timing. The views as written and folded
+read several port groups better, because a scalar view can't follow the edge
+that your driver gives a data or clock port. Its input checks are fixed
+numbers, and its clock-to-output arcs start from an ideal clock edge.
 
-``make handoff`` holds every input group of both modes to flat timing with the
-derates within 0.10 ns either way, and fails beyond it. Without the derates it
-fails only where a view reads better than flat by more than 0.10 ns, since a
-folded view reads worse there by design. The largest difference is 0.091 ns on
-the AXI4-Lite setup at the slow corner, where the view reads better than flat.
-The DMA setup reads 0.080 ns better. Both are on the long north ports, and
-both come from the ideal edges at the view's ports: a scalar view has no input
-slew, so it can't follow the edge that your driver gives. The views as
-written, before the fold, read the same ports 0.092 and 0.083 ns better
-without derates (``handoff_2``). Hold reads up to 0.032 ns too well at the
-slow corner (voxel) and 0.021 ns at the fast corner (scan). Keep 0.1 ns of
-setup margin at the DMA and AXI4-Lite inputs and 0.04 ns of hold margin at
-every input when you time the block by its view.
+``make handoff`` therefore times every view against flat timing twice. The
+first timing gives each group's residual, the view's worst slack less the flat
+one with the derates, which is positive where the view reads better. The
+group's arcs are then moved by the residual and a guard of 0.015 ns, as
+follows, and the second timing is the one that is judged:
 
-The ``shift`` views were compared in the same way, with ``test_mode`` high
-and no phase clocks on either side, so that ``core_clk`` reaches the chains
-through the phase gates as in the view. Their inputs lie within 0.080 ns of
-flat with the derates (DMA setup at the slow corner), and they read hold no
-more than 0.032 ns too well.
+============  ==========================================  ===========================
+Check         Arcs moved                                  Move (ns)
+============  ==========================================  ===========================
+input setup   setup constraints of the group's inputs     residual + guard
+input hold    hold constraints of the group's inputs      residual + guard
+output setup  clock-to-output arcs of the view            (residual + guard) / 1.05
+output hold   clock-to-output arcs of the min view        -(residual + guard) / 0.95
+============  ==========================================  ===========================
 
-At the outputs, the view gives every register-to-port path launched in the top
-about 0.05 ns less delay at the slow corner (up to 0.08 ns on the AXI4-Lite
-outputs and 0.10 ns on ``tdo``) and 0.01 to 0.03 ns less at the fast corner.
-The output arcs are derated like cell delays, so the derates change these
-differences by less than 0.01 ns. Hold at your side therefore reads slightly
-worse than flat, and setup slightly better. The ``scan_out`` bits whose last
-flop is inside a partition read up to 0.17 ns too early at the slow corner and
-0.06 ns at the fast corner, since their paths also pass through the
-partition's view, which sees its own ports with ideal edges. ``make handoff``
-tabulates the outputs but does not hold them to a margin.
+A constraint is never derated, so it moves the slack one for one. Your timer
+derates a clock-to-output arc like a cell, so that move is divided by the
+derate that applies. A view that read worse than flat has a negative residual
+and gets a smaller move, or one the other way where it read worse by more than
+the guard, so every group ends at the guard. The move is the same for every port of a group, so ports other than the group's
+worst carry more than the guard. The widest case is the scan outputs, whose
+move is set by the ``scan_out`` bits whose last flop is inside a partition,
+since those paths also pass through the partition's own view. The guard is
+there for what the comparison does not repeat, such as another timer's delay
+calculation on the same tables or a load other than 20 fF at an output. It is
+set above the 0.01 ns to which the clock tree arcs are held and stays well
+inside the 0.10 ns port margin.
+
+Liberty gives one clock-to-output arc per pin and clock edge for both max and
+min delay, and OpenSTA times only the first of two parallel arcs. As written,
+the arcs give every output about 0.05 ns less delay than flat timing at the
+slow corner, which is too good for setup at your receiver and too bad for
+hold. No single value serves both, so each of the top's views comes with a min
+view, ``ebc_top_MODE_CORNER_min.lib``. It is the same view with only the
+clock-to-output arcs moved, for hold, and you read it as the min library of
+the same corner. In OpenSTA, read both before you link:
+
+.. code:: tcl
+
+   read_liberty ebc_top_func_slow.lib
+   read_liberty -min ebc_top_func_slow_min.lib
+
+The min view's clock-to-output arcs lie 0.030 to 0.141 ns below the view's. If
+you time the block by the view alone, output hold at your receiver reads up to
+0.119 ns better than flat timing at the slow corner (scan), 0.080 ns at the
+typical and 0.058 ns at the fast corner (``handoff_3``).
+
+The residuals of ``handoff_3`` are given below in ns, positive where the view
+read better than flat timing with the derates. The ``shift`` column is given
+where it differs from ``func``.
+
+=============  =============  ========  ========  ========  ========
+Group          Check          Slow      Slow      Fast      Fast
+                              func      shift     func      shift
+=============  =============  ========  ========  ========  ========
+voxel          input setup    -0.032              -0.006
+voxel          input hold     +0.032              +0.006
+voxel          output setup   +0.054              +0.013
+voxel          output hold    -0.048              -0.012
+blocked-edge   input setup    -0.033              -0.007
+blocked-edge   input hold     +0.026              +0.004
+blocked-edge   output setup   +0.054              +0.013
+blocked-edge   output hold    -0.048              -0.012
+DMA            input setup    +0.080              +0.026
+DMA            input hold     -0.060              -0.014
+DMA            output setup   +0.054              +0.013
+DMA            output hold    -0.049              -0.012
+AXI4-Lite      input setup    +0.091    +0.074    +0.026    +0.024
+AXI4-Lite      input hold     -0.062    -0.048    -0.016    -0.014
+AXI4-Lite      output setup   +0.072    +0.088    +0.023    +0.025
+AXI4-Lite      output hold    -0.029    -0.043    -0.008    -0.010
+TAP            input setup    -0.004              -0.001
+TAP            input hold     +0.015              +0.006
+TAP            output setup   +0.105              +0.029
+TAP            output hold    -0.095              -0.026
+scan           input setup    -0.005              -0.010
+scan           input hold     -0.047    -0.048    +0.021    -0.014
+scan           output setup   +0.170              +0.060
+scan           output hold    -0.049              -0.012    -0.010
+=============  =============  ========  ========  ========  ========
+
+With the offsets, every group of both modes reads 0.015 ns worse than flat
+timing with the derates, at every check and corner (``handoff_3``: 0.0150 ns,
+and 0.0151 ns at three checks from rounding). That is the pessimism that the
+views carry at each group's worst port.
+
+The residuals hold for the conditions of the comparison, which are those of
+sign-off: ``sg13g2_buf_4`` at every input, the clock ports included, and 20 fF
+at every output. A scalar view can't follow another driver. In side sessions
+of ``handoff_3`` at the slow corner in ``func`` mode, with the same driver on
+every input on both sides, the views with their offsets read up to 0.052 ns
+better than flat timing with ``sg13g2_buf_2`` (AXI4-Lite input setup, and
+0.050 ns at ``tdo`` setup), and up to 0.022 ns better with ``sg13g2_buf_8``
+(``tdo`` hold, where a faster ``tck`` edge makes flat timing's ``tdo``
+earlier). If you drive the block's ports with another cell, time those ports
+flat from the hand-off netlists and SPEF.
+
+``make handoff`` fails any group of either mode at any corner that reads
+better than flat timing with the derates or lies more than 0.10 ns from it
+either way, and any input group that reads better than flat by more than
+0.10 ns without the derates. It writes the residuals and moves to
+``build/handoff/compare/offsets.txt``, and the first timing to
+``build/handoff/compare/unshifted``. The views as they stood before the
+offsets are kept as ``build/handoff/ebc_top/work/*.unshifted.lib``.
+``scripts/handoff/handoff_optimistic.sh`` judges them again and passes only if
+the judgement fails on groups that read better than flat timing.
 
 Insertion delay
 ---------------
@@ -210,13 +283,13 @@ written, in ``signoff_4`` and again in ``handoff_2``, the arcs gave 1.579 to
 above a maximum of 0.711 ns. ``make handoff`` therefore measures the insertion
 flat at each corner, in functional and shift mode, and writes it into the arcs
 of the ``func``, ``bist`` and ``shift`` views (``flow/handoff/tree.tcl``). It
-then holds the arcs of every mode at the slow and fast corners to the flat
-figures of its comparison sessions within 0.01 ns, and fails beyond it or
-where a minimum lies above its maximum. The arcs are written from flat timing
+then holds the arcs of every mode at every corner to the flat figures of its
+comparison sessions within 0.01 ns, and fails beyond it or where a minimum
+lies above its maximum. The arcs are written from flat timing
 of the same extraction, so they agree to the picosecond. The margin leaves
 room for rounding and stays an order below the port margin, since an error in
-the insertion passes whole into the voxel and blocked-edge ports' timing. The
-typical corner's arcs are written in the same way and are not checked.
+the insertion passes whole into the voxel and blocked-edge ports' timing. At
+the typical corner the arcs span 2.029 to 2.663 ns in ``handoff_3``.
 
 ==============================  =========  =========  =========  =========
 View                            Slow min   Slow max   Fast min   Fast max

@@ -13,12 +13,18 @@ if {$kind eq "flat"} {
     # Link the top over the partition's netlist
     set copies [link_flat $handoff $corner]
 } else {
+    # Read the view with its min view, or a view named alone
+    set kit_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+    read_liberty [require $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$kit_corner.lib]
+    if {[info exists ::env(COMPARE_VIEW)]} {
+        read_liberty [require $::env(COMPARE_VIEW)]
+    } else {
+        read_liberty [require $top/ebc_top_${mode}_$corner.lib]
+        read_liberty -min [require $top/ebc_top_${mode}_${corner}_min.lib]
+    }
+
     # Wrap the top's view in a module with the same ports
     # The ports are copied from the module header of the hand-off netlist.
-    set kit_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-    read_liberty [require $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$kit_corner.lib]
-    set view [expr {[info exists ::env(COMPARE_VIEW)] ? $::env(COMPARE_VIEW) : "$top/ebc_top_${mode}_$corner.lib"}]
-    read_liberty [require $view]
     set input [open [require $top/ebc_top.v]]
     set header ""
     set declarations {}
@@ -64,16 +70,8 @@ set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# Port groups: clock, budget, inputs, outputs
-set groups {
-    voxel        core_clk 3.1   {vox_valid vox_data[*]}           {vox_ready}
-    blocked_edge core_clk 3.5   {blk_ready}                       {blk_valid blk_data[*] blk_last}
-    dma          core_clk 4.7   {dma_valid dma_data[*] dma_last}  {dma_ready}
-    axi          cfg_clk  7.8   {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}
-                                {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}
-    tap          tck      40.0  {tms tdi}                         {tdo}
-    scan         core_clk 3.472 {scan_en scan_in[*]}              {scan_out[*] scan_phase[*]}
-}
+# Constrain each port group from its clock at the port
+source scripts/handoff/groups.tcl
 foreach {group clock budget inputs outputs} $groups {
     set_input_delay -clock $clock -max $budget [get_ports $inputs]
     set_input_delay -clock $clock -min 0.0 [get_ports $inputs]
@@ -97,8 +95,8 @@ proc worst {args} {
 }
 foreach derate {none ocv} {
     if {$derate eq "ocv"} {
-        set_timing_derate -early 0.95
-        set_timing_derate -late 1.05
+        set_timing_derate -early $derate_early
+        set_timing_derate -late $derate_late
     }
     foreach {group clock budget inputs outputs} $groups {
         foreach {direction ports option} [list in $inputs -from out $outputs -to] {

@@ -7,6 +7,7 @@ part_build=${HANDOFF_PART_BUILD:-build/part_flow}
 top_build=${HANDOFF_TOP_BUILD:-build/top_flow}
 jobs=${HANDOFF_JOBS:-4}
 limit=${HANDOFF_TIMEOUT:-3600}
+guard=${HANDOFF_GUARD_NS:-0.015}
 corners="slow typ fast"
 modes="func bist shift"
 
@@ -16,7 +17,7 @@ fail() {
 }
 
 # Check the tools and the inputs
-for tool in openroad sta md5sum; do
+for tool in openroad sta tclsh md5sum; do
     command -v $tool > /dev/null || fail "$tool is not on PATH"
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
@@ -183,7 +184,16 @@ done
 cat $table
 [ -z "$missing" ] || fail "views without the derates folded in:$missing"
 
-# Read each SDC back, and time the top flat and from its view
+# Keep the top's views before their port offsets
+for mode in $modes; do
+    for corner in $corners; do
+        cp $out/ebc_top/ebc_top_${mode}_$corner.lib $out/ebc_top/work/ebc_top_${mode}_$corner.unshifted.lib ||
+            fail "could not keep ebc_top_${mode}_$corner.lib"
+    done
+done
+
+# Read each SDC back, and time the top flat and from its unshifted views
+mkdir -p $out/compare/unshifted
 for level in ebc_partition ebc_top; do
     for mode in $modes; do
         start $out/$level/logs/readback_$mode.log HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_OUT=$out/$level \
@@ -191,20 +201,16 @@ for level in ebc_partition ebc_top; do
     done
 done
 for mode in func shift; do
-    for kind in flat view; do
-        for corner in slow fast; do
-            start $out/compare/${kind}_${mode}_$corner.log COMPARE_KIND=$kind COMPARE_CORNER=$corner COMPARE_MODE=$mode \
-                HANDOFF_DIR=$out COMPARE_OUT=$out/compare $sta scripts/handoff/compare.tcl
-        done
+    for corner in $corners; do
+        start $out/compare/flat_${mode}_$corner.log COMPARE_KIND=flat COMPARE_CORNER=$corner COMPARE_MODE=$mode \
+            HANDOFF_DIR=$out COMPARE_OUT=$out/compare $sta scripts/handoff/compare.tcl
+        start $out/compare/unshifted/view_${mode}_$corner.log COMPARE_KIND=view COMPARE_CORNER=$corner COMPARE_MODE=$mode \
+            COMPARE_VIEW=$out/ebc_top/work/ebc_top_${mode}_$corner.unshifted.lib \
+            HANDOFF_DIR=$out COMPARE_OUT=$out/compare/unshifted $sta scripts/handoff/compare.tcl
     done
 done
 wait
 check_sessions
-
-# Refuse a comparison session that printed fewer figures than the others
-counts=$(for log in $out/compare/flat_*.log $out/compare/view_*.log; do grep -c '^RESULT' $log; done | sort -u)
-[ "$(echo "$counts" | wc -l)" = 1 ] && [ "$counts" -gt 0 ] ||
-    fail "the comparison sessions printed different numbers of figures:" $counts
 
 # Hold the read-back slack to the sign-off SDC's
 problems=""
@@ -221,6 +227,43 @@ for level in ebc_partition ebc_top; do
     done
 done
 [ -z "$problems" ] || fail "${problems#; }"
+
+# Measure each port group's residual on the unshifted views
+# The judgement of these views is expected to fail wherever a group reads
+# better than flat timing, and its table gives the residuals.
+cp $out/compare/flat_*.log $out/compare/unshifted/ || fail "could not copy the flat figures"
+scripts/handoff/judge.sh $out $out/compare/unshifted "$out/ebc_top/work/ebc_top_%s_%s.unshifted.lib" \
+    > $out/compare/unshifted/judge.log 2>&1
+echo "handoff: unshifted views: $(grep -c '^reads better' $out/compare/unshifted/problems.txt) checks read better than flat timing with the derates"
+[ -s $out/compare/unshifted/ports.txt ] || fail "no residuals in compare/unshifted/ports.txt"
+
+# Move each group's arcs by its residual and the guard
+start $out/ebc_top/logs/offset.log HANDOFF_DIR=$out HANDOFF_GUARD_NS=$guard tclsh flow/handoff/offset.tcl
+wait
+check_sessions
+cat $out/compare/offsets.txt
+for mode in $modes; do
+    for corner in $corners; do
+        [ -s $out/ebc_top/ebc_top_${mode}_${corner}_min.lib ] || missing="$missing ebc_top/ebc_top_${mode}_${corner}_min.lib"
+    done
+done
+[ -z "$missing" ] || fail "views not written:$missing"
+
+# Time the top's views again, each with its min view
+for mode in func shift; do
+    for corner in $corners; do
+        start $out/compare/view_${mode}_$corner.log COMPARE_KIND=view COMPARE_CORNER=$corner COMPARE_MODE=$mode \
+            HANDOFF_DIR=$out COMPARE_OUT=$out/compare $sta scripts/handoff/compare.tcl
+    done
+done
+wait
+check_sessions
+
+# Refuse a comparison session that printed fewer figures than the others
+counts=$(for log in $out/compare/flat_*.log $out/compare/view_*.log $out/compare/unshifted/view_*.log; do
+    grep -c '^RESULT' $log; done | sort -u)
+[ "$(echo "$counts" | wc -l)" = 1 ] && [ "$counts" -gt 0 ] ||
+    fail "the comparison sessions printed different numbers of figures:" $counts
 
 # Hold the top's views to flat timing
 scripts/handoff/judge.sh $out $out/compare

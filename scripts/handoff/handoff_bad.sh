@@ -16,12 +16,12 @@ fail() {
 # derates are folded in and the clock tree arcs are given the flat insertion,
 # which is how release 1.0 delivered it.
 for mode in func bist shift; do
-    for corner in slow fast; do
+    for corner in slow typ fast; do
         [ -s $out/ebc_top/work/ebc_top_${mode}_$corner.written.lib ] || fail "missing ebc_top_${mode}_$corner.written.lib in $out"
     done
 done
 for mode in func shift; do
-    for corner in slow fast; do
+    for corner in slow typ fast; do
         [ -s $out/compare/flat_${mode}_$corner.log ] || fail "missing compare/flat_${mode}_$corner.log in $out"
     done
 done
@@ -30,7 +30,7 @@ mkdir -p $bad/compare
 
 # Time the written views against the same flat figures
 for mode in func shift; do
-    for corner in slow fast; do
+    for corner in slow typ fast; do
         cp $out/compare/flat_${mode}_$corner.log $bad/compare/
         log=$bad/compare/view_${mode}_$corner.log
         echo "handoff-bad: timing ebc_top_${mode}_$corner.written.lib"
@@ -41,8 +41,8 @@ for mode in func shift; do
             echo $? > ${log%.log}.status
         ) &
     done
+    wait
 done
-wait
 for status in $bad/compare/*.status; do
     [ "$(cat $status)" = 0 ] || fail "$(basename $status .status) ended with status $(cat $status)"
 done

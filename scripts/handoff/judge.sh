@@ -7,13 +7,14 @@ compare=$2
 top_views=${3:-$handoff/ebc_top/ebc_top_%s_%s.lib}
 margin=${HANDOFF_MARGIN_NS:-0.10}
 tree_margin=${HANDOFF_TREE_MARGIN_NS:-0.01}
+corners="slow typ fast"
 problems=$compare/problems.txt
 : > $problems
 
 # Check that every session printed its figures
 for mode in func shift; do
     for kind in flat view; do
-        for corner in slow fast; do
+        for corner in $corners; do
             log=$compare/${kind}_${mode}_$corner.log
             if [ ! -s $log ] || ! grep -q '^RESULT' $log; then
                 echo "no figures in $log" >> $problems
@@ -23,10 +24,12 @@ for mode in func shift; do
 done
 
 # Compare the inputs and outputs group by group
-# With the derates on both sides, every input group must lie within the
-# margin either way. Without them the view reads each input check worse than
-# flat by the derates folded into it, so there it fails only where it reads
-# better than flat by more than the margin.
+# With the derates, no group may read better than flat timing: no larger
+# slack at any check, which is a smaller setup or hold constraint at an
+# input, and at an output a smaller max delay or a larger min delay. Every
+# group must also lie within the margin. Without the derates the view reads
+# each input check worse than flat by the derates folded into it, so there an
+# input fails only where it reads better than flat by more than the margin.
 table=$compare/ports.txt
 printf "%-6s %-5s %-5s %-13s %-4s %-6s %9s %9s %9s\n" corner mode derate group dir check flat_ns view_ns diff_ns > $table
 awk '$1 == "RESULT" { print $3, $4, $5, $6, $7, $8, $2, $9 }' $compare/flat_*.log $compare/view_*.log |
@@ -42,7 +45,10 @@ awk '$1 == "RESULT" { print $3, $4, $5, $6, $7, $8, $2, $9 }' $compare/flat_*.lo
                     if (flat != view) print "a path on one side only: " key
                 } else {
                     diff = sprintf("%+.4f", view - flat)
-                    if (part[5] == "in" && part[3] == "ocv" && (view - flat > margin || flat - view > margin)) {
+                    if (part[3] == "ocv" && view - flat > 0) {
+                        print "reads better than flat timing with the derates: " key " flat " flat " view " view
+                    }
+                    if (part[3] == "ocv" && (view - flat > margin || flat - view > margin)) {
                         print "beyond the margin with the derates: " key " flat " flat " view " view
                     }
                     if (part[5] == "in" && part[3] == "none" && view - flat > margin) {
@@ -83,7 +89,7 @@ tree_arcs() {
 # constrained as functional operation.
 table=$compare/insertion.txt
 printf "%-6s %-5s %-40s %8s %8s %8s %8s %8s\n" corner mode sinks clocked first_ns last_ns d_first d_last > $table
-for corner in slow fast; do
+for corner in $corners; do
     for mode in func bist shift; do
         flat_mode=$([ $mode = shift ] && echo shift || echo func)
         log=$compare/flat_${flat_mode}_$corner.log
@@ -119,10 +125,26 @@ for corner in slow fast; do
 done
 cat $table
 
+# Check that each bist view is its func view under another name
+# BIST mode is constrained as functional operation, so the bist views are
+# judged by the func comparison.
+for corner in $corners; do
+    for pattern in "$top_views" "${top_views%.lib}_min.lib"; do
+        func=$(printf "$pattern" func $corner)
+        bist=$(printf "$pattern" bist $corner)
+        [ "$pattern" = "$top_views" ] || [ -e "$func" ] || [ -e "$bist" ] || continue
+        if [ ! -s "$func" ] || [ ! -s "$bist" ]; then
+            echo "missing $(basename "$func") or $(basename "$bist")" >> $problems
+        elif ! cmp -s <(sed 1d "$func") <(sed 1d "$bist"); then
+            echo "$(basename "$bist") differs from $(basename "$func") beyond its library name" >> $problems
+        fi
+    done
+done
+
 # Give the verdict
 if [ -s $problems ]; then
     sed 's/^/judge: /' $problems
     echo "judge: FAIL $(wc -l < $problems) problems"
     exit 1
 fi
-echo "judge: PASS every input group within $margin ns of flat timing with the derates, clock tree arcs within $tree_margin ns of flat insertion"
+echo "judge: PASS no port group reads better than flat timing with the derates, every one within $margin ns, clock tree arcs within $tree_margin ns of flat insertion"
