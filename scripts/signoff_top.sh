@@ -4,8 +4,8 @@
 #   the partition and release 1.0's routed top from their release packages
 #     -> the chip's GDS
 #     -> sign-off, recorded and release runs (their DRC decks take hours)
-#     -> beside them: the hand-off views, the stricter antenna reading of the
-#        chip and of release 1.0's chip, and the top's extraction alone
+#     -> beside them: the stricter antenna reading of the chip and of release
+#        1.0's chip, then the hand-off views; and the top's extraction alone
 #        (signoff --only parasitics, which writes the whole run's netlist and
 #        SPEF) followed by the own checks and the hand-off simulations on it
 # RELEASE_SOURCE=build takes the packages that make signoff has just written
@@ -45,14 +45,15 @@ if [ "$release" = 1 ]; then
     release_pid=$!
 fi
 
-# Run the rest beside them
-step handoff $make_cmd handoff HANDOFF_JOBS=3 HANDOFF_PART_BUILD=build/part_eco1 HANDOFF_TOP_BUILD=build/top_eco1 &
-handoff_pid=$!
+# Run the rest beside them, in two chains, so that the cores are not
+# oversubscribed while the four DRC decks of each run are busy
 (
     failed=0
     for check in check-antenna-top check-antenna-top-fault; do
         step "$check" $make_cmd "$check" || failed=1
     done
+    step handoff $make_cmd handoff HANDOFF_JOBS=3 HANDOFF_PART_BUILD=build/part_eco1 HANDOFF_TOP_BUILD=build/top_eco1 ||
+        failed=1
     exit $failed
 ) &
 antenna_pid=$!
@@ -69,7 +70,6 @@ antenna_pid=$!
 checks_pid=$!
 wait $signoff_pid
 [ -z "$release_pid" ] || wait $release_pid
-wait $handoff_pid
 wait $antenna_pid
 wait $checks_pid
 steps_summary

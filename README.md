@@ -140,12 +140,16 @@ is open. What a user should know, each with its record:
 - Release 1.0's hand-off Liberty views carry no on-chip variation derates
   (input setup read up to 0.41 ns and hold up to 0.26 ns too well with
   them), and its top view gives the clock tree arcs of `core_clk` without
-  the trees inside the partitions. Release 1.1's views fix both, and
-  `make handoff` holds them to flat timing (`runs/handoff_2.rst`,
-  `doc/integration.rst`). With the derates, the AXI4-Lite and DMA setup
-  still read up to 0.091 ns better than flat at the slow corner, from the
-  ideal edges at a view's ports; the typical corner's views, the `bist`
-  views and the outputs are not held to flat timing.
+  the trees inside the partitions. Release 1.1's views fix both
+  (`runs/handoff_2.rst`), and move every port group of the top's views by
+  its measured residual and a guard of 0.015 ns, so that no group reads
+  better than flat timing with the derates at any corner, in `func`, `bist`
+  and `shift`; `make handoff` fails a group that does (`runs/handoff_3.rst`,
+  `doc/integration.rst`). Output hold needs each view's min companion
+  (`read_liberty -min`), and the figures hold for the `sg13g2_buf_4` drivers
+  and 20 fF loads that sign-off assumes: with `sg13g2_buf_2` drivers the
+  AXI4-Lite input setup reads up to 0.052 ns better than flat. The
+  partition's hand-off views are not moved or compared with flat timing.
 - The kit's extra DRC rules run at the top but not at the partition, which
   has over 10,000 cells (sign-off's own rule), and the top's check cuts each
   partition's shapes 3.5 um inside its outline, so the partition's interior
@@ -207,29 +211,62 @@ Stages, each writing a database under `build/`:
     make top-report part-picture top-picture
     make handoff          # hand-off views of both levels, build/handoff/
 
-`make signoff` (`scripts/signoff_all.sh`) rebuilds every level from a clean
-checkout and runs the steps that don't depend on each other side by side:
-the partition's flow to GDS; then release 1.1's ECO on it and the
-partition's whole `signoff run` of `signoff/ebc_partition_eco1.toml`, beside
-the top's flow; then the top streamed again with the ECO'd partition and its
-whole `signoff run` of `signoff/ebc_top_eco1.toml` (once the partition's has
-ended, since its levels check reads it), `make handoff` on the ECO'd
-databases, the stricter antenna readings of both levels and of release
-1.0's GDS as their bad input (`make check-antenna-part check-antenna-top
-check-antenna-fault check-antenna-top-fault`), and the project's own
-checks on the top's extraction (`signoff run --only parasitics`, which writes
-the same netlist and SPEF as the whole run): the floorplan check, the scan
-flush and four-state reset simulations, flat timing, insertion and skew,
-hold-buffer area, the shift-mode IR drop and the port-to-port path check,
-then the hand-off simulations on the same netlist (`make handoff-sims`: BIST
-through the TAP, the shift SDF, and scan load, capture and unload).
-Each step's start and wall time go to `build/signoff_steps/steps.txt`. The
-partition's run uses 4 cores and the top's 8 (`-j`). The top's DRC, whose
-extra decks run on one core each, takes most of the time. With
-`SIGNOFF_RELEASE=1` each level's release run (`make part-release
-top-release`, `signoff run --release` in `build/signoff/release_*`) runs
-beside its recorded run, since `signoff` refuses `--release` with
-`--record`. It ends with `signoff: N passed, N failed`.
+The design is signed off level by level, as a hard macro is. Each level
+has a closing run from a clean checkout beside the locked limits and an
+empty build folder:
+
+    make signoff-partition SIGNOFF_ARGS=--record   # about 2 to 3 hours
+    make signoff-top SIGNOFF_ARGS=--record         # about 5 hours, most of it the top's DRC
+
+`make signoff-partition` (`scripts/signoff_partition.sh`) builds the
+partition from RTL to release 1.0's routed database and holds it to that
+release's MD5 sum, runs release 1.1's ECO, streams the GDS, writes the
+top's views of it, and then runs side by side the partition's recorded and
+release runs of `signoff/ebc_partition_eco1.toml`, the floorplan and scan
+check and the stricter antenna reading (with release 1.0's GDS as its bad
+input). It ends by writing the partition's release package
+(`make release-partition`) and holding it to the committed one, and by
+`make release-fault`.
+
+The package (`release/ebc_partition/1.1/`) holds what the top reads of the
+partition. Its views (LEF and the Liberty view of each corner, valid in
+every mode) and the reports of the recorded and release runs are committed,
+with `MANIFEST.tsv`, which lists every file with its size, MD5 sum, the
+make target that wrote it and the commit. The databases, netlists, GDS and
+parasitics are not committed: they stay in the release store
+(`RELEASE_STORE`, by default `/var/cache/ebc/release`), and the manifest
+holds them by their MD5 sums. The partition's configuration holds the
+committed views to the ones its run builds (`[[rebuilt]]`), and the
+package's comparison holds every stored file to its content digest (GDS
+header times and SPEF dates left out), so a build that drifts from the
+package fails the partition's closing run. Release 1.0's routed top is
+packed the same way (`release/ebc_top/1.0/`, `make release-top-layout`).
+
+`make signoff-top` (`scripts/signoff_top.sh`) runs no partition flow and
+no top flow. It restores both packages into `build/` by their MD5 sums,
+streams the chip's GDS with the ECO'd partition, and starts the top's
+recorded and release runs of `signoff/ebc_top_eco1.toml` at once, since
+their DRC is the long pole. The top's `[[macro]]` names the partition's
+release report, which the `levels` check reads. Beside them run
+`make handoff`, the stricter antenna reading of the chip (and of release
+1.0's chip as its bad input), and the top's extraction alone
+(`signoff run --only parasitics`, which writes the same netlist and SPEF as
+the whole run), followed by the own checks on it (flat timing, insertion and
+skew, hold-buffer area, shift-mode IR drop, port-to-port paths, scan flush
+and four-state reset) and the hand-off simulations (`make handoff-sims`).
+If the store has been lost with the machine, `make signoff-partition`
+writes the partition's again, and `make top-gds release-top-layout` the
+top's.
+
+`make signoff` (`scripts/signoff_all.sh`) runs both in order, with the
+top's flow from RTL between them, for a machine that has the time. Every
+script writes each step's start, end and wall time to
+`build/signoff_steps/LEVEL/steps.txt` and ends with `N passed, N failed`.
+The thread counts are pinned: the partition's flow uses 5 threads (6 in
+routing), its recorded run 4 cores and its release run 2, the top's
+recorded and release runs 4 each, `make handoff` 3 sessions and the
+antenna reading 2 threads. `signoff` refuses `--release` with `--record`,
+so each release run goes in a folder of its own (`build/signoff/release_*`).
 
 `build/` is meant to be a link to a cache folder; everything in it is made
 again from the committed files.
