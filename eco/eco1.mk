@@ -61,7 +61,7 @@ $(ECO1_PART)/6_final.gds: $(ECO1_PART)/gds.digest
 # Write the top's views of the ECO'd partition, one session a corner
 # A metal-only change keeps the pins and the abstract, so the LEF must equal
 # release 1.0's, which the top was laid out against.
-$(ECO1_TOP)/views/ebc_partition_fast.lib: $(ECO1_TOP)/views.digest $(TOP_VIEWS)/ebc_partition.lef
+$(ECO1_TOP)/views/ebc_partition_fast.lib: $(ECO1_TOP)/views.digest $(TOP_VIEWS)/ebc_partition_slow.lib
 	rm -rf $(ECO1_TOP)/views
 	mkdir -p $(ECO1_TOP)/views $(ECO1_TOP)/logs
 	for corner in slow typ fast; do \
