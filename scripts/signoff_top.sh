@@ -62,7 +62,7 @@ antenna_pid=$!
     failed=0
     for check in $own_checks; do
         step "$check" $make_cmd "$check" CHECKS_TOP=$extract_out TOP_NETLIST=$extract_out/layout/final.v \
-            PORT_PATHS_NETLIST=build/top_eco1/1_synth.v || failed=1
+            PORT_PATHS_NETLIST=build/top_eco1/1_synth.v PORT_PATHS_VIEWS=build/top_eco1/views || failed=1
     done
     step handoff-sims $make_cmd handoff-sims CHECKS_TOP=$extract_out TOP_NETLIST=$extract_out/layout/final.v || failed=1
     exit $failed
