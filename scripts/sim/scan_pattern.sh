@@ -8,7 +8,10 @@ export TMPDIR=${TMPDIR:-/tmp}
 build=${SCAN_BUILD:-build/sim/scan}
 sdf_dir=${SCAN_SDF:-build/sim/sdf}
 threads=${SCAN_THREADS:-4}
-limit=${SCAN_TIMEOUT:-1800}
+# An SDF run takes about 1,550 s on a quiet machine and over 1,800 s beside
+# a flow and DRC runs, so each step gets an hour and a half before it counts
+# as hung.
+limit=${SCAN_TIMEOUT:-5400}
 part_netlist=${1:-}
 top_netlist=${2:-}
 shift 2 2>/dev/null
