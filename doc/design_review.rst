@@ -324,6 +324,43 @@ before these fixes (commit ``cbd272b``) and pass after them, as
      - ``make handoff``, which holds every input group of ``func`` and
        ``shift`` to flat timing with the derates within 0.10 ns at the slow
        and fast corners; ``make handoff-bad`` on the views as written.
+   * - R22
+     - medium
+     - A whole ``make signoff`` rebuilds the partition and the top from RTL
+       before the top's sign-off, and took 6 hours for release 1.0 on one
+       machine and about 8 on another, longer than a run can be given before
+       its results must be committed. A derivative that changes one level
+       meets the same wall, and the top's run had no way to read a partition
+       that was already signed off.
+     - The partition is released as a hard macro: its closing run
+       (``make signoff-partition``) ends by writing a release package, whose
+       views and reports are committed with a manifest of MD5 sums, and
+       whose databases, netlists, GDS and parasitics go to a release store.
+       The partition's configuration holds the committed views to its build
+       (``[[rebuilt]]``), and the package must match the committed manifest
+       by content. The top's closing run (``make signoff-top``) restores the
+       packages by their sums, names the partition's release report in its
+       ``[[macro]]``, and runs no flow (``runs/release_1_1.rst``).
+     - ``make signoff-partition`` (``release_1_1``), whose package step
+       fails on any file that differs from the committed manifest;
+       ``make release-fault``, which sees a drifted and a damaged manifest
+       fail; sign-off's ``rebuilt`` and ``levels`` groups.
+   * - R23
+     - medium
+     - Release 1.1's top views, with the derates folded in, still read some
+       port groups better than flat timing of the layout: AXI4-Lite input
+       setup by 0.091 ns and voxel input hold by 0.032 ns at the slow
+       corner, and the register-to-port paths up to 0.10 ns (``tdo``) and
+       0.17 ns (``scan_out``) short. The integration notes asked you to keep
+       that margin by hand.
+     - ``make handoff`` measures each port group against flat timing with
+       the derates and moves its input checks and output arcs by the
+       residual and a guard of 0.015 ns, with a min view for output hold,
+       so that every group reads 0.015 ns worse than flat at the slow,
+       typical and fast corners (``runs/handoff_3.rst``).
+     - ``make handoff``, which fails any group that reads better than flat
+       timing with the derates; ``make handoff-optimistic`` on the views
+       before the move (68 checks in 12 groups).
 
 These budgets were also recomputed and found sound: the eight-entry credit
 loop against a round trip of about five cycles, the drain of 48 and 64 beats

@@ -3,9 +3,11 @@ include = "signoff/ebc_top.limits.toml"
 design = "designs/ebc_top.json"
 
 # The top's GDS holds its four partitions flat, and the kit's extra decks,
-# which a top of under 10,000 own cells gets, run on one core: the latch-up
-# deck alone took over two hours on it, against a time-out of three.
-patience = 2
+# which a top of under 10,000 own cells gets, run on one core each: the
+# extra front-end deck took 4.1 hours and the deck of latch-up rules LU.c and
+# LU.c1 over 5 hours (release_1_1), against a time-out of three hours times
+# this factor.
+patience = 3
 
 # core_clk and cfg_clk come from one source outside the block with rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]

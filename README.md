@@ -12,8 +12,11 @@ clock gates for scan. Release 1.0 is signed off: one `make signoff` from an
 empty build folder ended SIGNOFF PASS at both levels and passed every one of
 the project's own checks (`runs/signoff_4.rst`). Release 1.1 is release 1.0
 with a metal-only ECO of the partition for two SRAM-input antennas and
-hand-off views that hold under on-chip variation. It is not yet signed off:
-its closing `make signoff` has not been run.
+hand-off views that never read better than the layout. It is signed off by
+level: the partition's closing run ended SIGNOFF PASS, recorded and release,
+and wrote the partition's release package (`runs/release_1_1.rst`); the
+top's closing run, which reads that package, has not been run yet, so
+release 1.1 is not signed off.
 
 ![Routed top: four partitions around the spine, north and south port wires on TopMetal1 over the partitions, TopMetal2 supply straps across the die](runs/pictures/ebc_top_route.png)
 
@@ -21,14 +24,14 @@ its closing `make signoff` has not been run.
 
 | Item | Value |
 |---|---|
-| Version | 1.1, in progress |
-| Change | metal-only ECO of release 1.0's routed partition (`eco/eco1_partition.tcl`, `runs/eco1.rst`); hand-off views with the insertion of every sink and the 5% derates folded in (`doc/integration.rst`) |
-| Closing run | not run yet; `make signoff SIGNOFF_ARGS=--record SIGNOFF_RELEASE=1` from a clean checkout beside the locked limits |
-| `ebc_partition` | `signoff/ebc_partition_eco1.toml`: SIGNOFF PASS, 30 groups passed, `[frozen]` and the ECO's goals included; release run SIGNOFF PASS, 31 groups (`eco1`, runs by hand, not the closing run) |
-| `ebc_top` | `signoff/ebc_top_eco1.toml`: every group but DRC passed (30 groups; setup +0.413 ns, hold +0.061 ns, `frozen` against release 1.0's DEF), in a run by hand without DRC; not signed off |
-| Antenna, stricter reading | no gate over 200 in the ECO'd partition and in the chip (`make check-antenna-part check-antenna-top`); release 1.0's GDS fails both as their bad input |
-| Own checks | every one passed on the ECO'd databases, as did `make handoff` and the hand-off simulations (`runs/eco1.rst`) |
-| Record | `runs/eco1.rst` |
+| Version | 1.1, partition signed off; the top's closing run is still to be made |
+| Change | metal-only ECO of release 1.0's routed partition (`eco/eco1_partition.tcl`, `runs/eco1.rst`); hand-off views with the insertion of every sink and the 5% derates folded in, and every port group moved so that none reads better than flat timing (`doc/integration.rst`, `runs/handoff_3.rst`) |
+| Sign-off | by level: `make signoff-partition`, then `make signoff-top` on the partition's release package (`runs/release_1_1.rst`) |
+| `ebc_partition` | `signoff/ebc_partition_eco1.toml` in `make signoff-partition` from a clean checkout beside the locked limits: recorded run SIGNOFF PASS, 31 groups (setup +0.168 ns, hold +0.078 ns, `lock`, `rebuilt` and `[frozen]` included); release run SIGNOFF PASS, 32 groups; stricter antenna reading, floorplan check and package comparison PASS; 2 h 52 min |
+| Release package | `release/ebc_partition/1.1/`: LEF, Liberty of each corner, both runs' reports and the manifest; databases, netlists, GDS and parasitics in the release store, held by MD5 sum |
+| `ebc_top` | not signed off: `make signoff-top` has not been run. A rehearsal of it on the package (sign-off limited to `lock`, `levels`, `frozen` and `macros`) passed every other step but two, which were fixed (`runs/release_1_1.rst`); a DRC run of the chip with the ECO'd partition drew no marker in its ended decks beyond the two `M3.d` markers at the partitions' spine edges that `closure_4a`'s run also drew and sign-off did not count, and its latch-up deck `LU.c`/`LU.c1` had not ended after 5 hours, so the top's closing run needs a session of its own |
+| Antenna, stricter reading | no gate over 200 in the ECO'd partition (closing run) and in the chip (rehearsal); release 1.0's GDS fails both as their bad input |
+| Record | `runs/release_1_1.rst`, `runs/eco1.rst` |
 
 Release 1.0 is still built by its own commit: check out `7879d33` and run
 `make signoff`. On later commits, `make part-gds top-gds` rebuild release
@@ -36,8 +39,8 @@ Release 1.0 is still built by its own commit: check out `7879d33` and run
 `838921e45713485db95ea714c8fcf5cc`, the top's `6_final.def`
 `036bd33b2f41d02ba6cd3faafecd3547`; the top's database also carries the
 checkout's folder), and `signoff run signoff/ebc_partition.toml` and
-`signoff run signoff/ebc_top.toml` judge them. `make signoff` judges release
-1.1.
+`signoff run signoff/ebc_top.toml` judge them. The closing runs and
+`make signoff` judge release 1.1.
 
 ## Release 1.0
 
@@ -61,7 +64,8 @@ run. Its recorded figures are in `runs/signoff.csv`. The routed partition
 equals `closure_3`'s byte for byte. The routed top's database differs from
 `closure_4b`'s in its checksum only because it carries the absolute paths of
 the RTL files and was built in another folder; the same four clock trims and
-every figure read from it equal that round's. Release 1.1's own figures
+every figure read from it equal that round's. Release 1.1's partition
+figures equal these in its closing run (`runs/release_1_1.rst`); the top's
 stand in `runs/eco1.rst` until its closing run.
 
 | Target | Limit | Measured | Where | State |
@@ -131,11 +135,16 @@ levels, the stricter antenna check of both levels, and the hand-off views
 with the derates and the full clock tree (`runs/eco1.rst`,
 `runs/handoff_2.rst`).
 
-Open for release 1.1: its closing `make signoff` from a clean checkout
-beside the locked limits. Until it runs, the chip's DRC with the ECO'd
-partition and the top's release run are not made (`runs/eco1.rst`, section
-"What was not checked"). No sign-off check and no own check of release 1.0
-is open. What a user should know, each with its record:
+Open for release 1.1: the top's closing run, `make signoff-top
+SIGNOFF_ARGS=--record` from a clean checkout beside the locked limits, which
+reads the partition's release package and release 1.0's routed top from the
+release store. Until it runs, the top's recorded and release runs of
+`signoff/ebc_top_eco1.toml` are not made; every step of that run but the
+sign-off groups passed in a rehearsal (`runs/release_1_1.rst`). The store
+is not committed: if the machine is replaced, `make signoff-partition` and
+`make top-gds release-top-layout` must write it again first, about 3 hours
+here. No sign-off check and no own check of release 1.0 is open. What a
+user should know, each with its record:
 
 - Release 1.0's hand-off Liberty views carry no on-chip variation derates
   (input setup read up to 0.41 ns and hold up to 0.26 ns too well with
@@ -174,11 +183,10 @@ is open. What a user should know, each with its record:
 - A whole `make signoff` took 6.0 hours for release 1.0 (`signoff_4`:
   partition flow 60 minutes, top flow 20, the top's whole run 4 hours
   42 minutes), most of it two of the kit's extra DRC decks on one core
-  each. The rebuild of release 1.0 for `eco1`, on another machine, took
-  2 hours 15 minutes for the partition's flow and 46 minutes for the top's,
-  with the same databases, so expect 6 to over 8 hours. Release 1.1's ECO
-  adds about seven minutes ahead of the top's sign-off (`runs/eco1.rst`),
-  and its antenna readings run beside the top's DRC.
+  each. On the machines of the later records the partition's flow takes
+  about two hours, at the same thread counts and without oversubscribed
+  cores, so the two closing runs apart are what fits a working session
+  (`runs/release_1_1.rst`, section *Machine time and cores*).
 
 ## Building and testing
 
@@ -278,6 +286,6 @@ again from the committed files.
 - `doc/interface.rst`: every port, format and register, with the outcome
   wherever requests meet.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/design_review.rst`: findings R1 to R21 and the runs that cover them.
+- `doc/design_review.rst`: findings R1 to R23 and the runs that cover them.
 - `runs/README.rst`: the table of runs and a record of each.
 - `tb/README.rst`: the testbench runs.
