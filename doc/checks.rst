@@ -315,6 +315,24 @@ arcs are written, which is how release 1.0 delivered them. It passes only if
 both checks above fail. In ``handoff_2`` they failed on 28 input groups (up
 to 0.413 ns) and 15 tree arcs (``runs/handoff_2.rst``).
 
+Release package
+---------------
+
+``make release-partition`` (``scripts/release/pack.sh``) writes the
+partition's release package at the end of its closing run and holds it to
+the committed one. It fails, and prints the reason after ``pack: FAIL``, on
+a file of ``contents.txt`` missing from the build, a file whose content
+digest differs from the committed manifest's (``scripts/release/compare.sh``,
+which leaves out the GDS headers' times and the SPEF date line), a file on
+one side only, or a missing committed manifest. The store is replaced only
+when the comparison passes. ``make restore-partition`` and
+``make restore-top-layout`` (``scripts/release/restore.sh``) check every
+file's MD5 sum against the committed manifest before they copy any into
+``build/``, and fail on a missing store, file or sum. ``make release-fault``
+passes only if the comparison fails on a manifest with one stored file's
+digest changed and the restore fails on one with a view's MD5 sum changed
+(``runs/release_1_1.rst``).
+
 Hand-off simulations
 --------------------
 

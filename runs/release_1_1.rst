@@ -319,8 +319,12 @@ What was not run
   not signed off until it passes.
 - The verdict of the top's DRC run above, whose latch-up deck ``LU.c`` and
   ``LU.c1`` had not ended.
-- A restore of this run's committed package by the top's closing run. The
-  rehearsal restored ``eco1``'s package, which holds the same content.
+- The top's closing run's steps on this run's package. Only its restore,
+  the chip's GDS and ``signoff run ... --only lock,levels`` were run on it,
+  in an empty build folder after the package was committed, and passed
+  (``levels``: "release/ebc_partition/1.1/report_release.json says PASS").
+  The rehearsal's other steps ran on ``eco1``'s package, which holds the
+  same content.
 - ``make signoff`` from RTL through both levels, which takes longer than a
   session here.
 - The store is outside the checkout and was not copied off this machine. If
