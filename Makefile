@@ -68,7 +68,7 @@ SIGNOFF_ARGS ?=
 # folders of their own, beside each level's recorded run.
 SIGNOFF_RELEASE ?= 1
 TOP_OWN_CHECKS := check-flat-timing check-insertion-skew check-hold-buffer-area check-ir-shift \
-                  check-port-paths scan-flush four-state-reset
+                  check-port-paths check-equiv-top scan-flush four-state-reset
 OWN_CHECKS := part-check $(TOP_OWN_CHECKS)
 PART_1_0_MD5 := 838921e45713485db95ea714c8fcf5cc
 TOP_1_0_DEF_MD5 := 036bd33b2f41d02ba6cd3faafecd3547
@@ -138,6 +138,28 @@ release-fault:
 PORT_PATHS_NETLIST ?= build/top_flow/1_synth.v
 check-port-paths: $(PORT_PATHS_NETLIST)
 	scripts/checks/port_paths.sh $(PORT_PATHS_NETLIST)
+
+# Next state of every register of the top against its synthesized netlist,
+# in functional mode (scan_en = 0). It stands in for the item 'registers' of
+# sign-off's 'equiv' at the top, which fails in whole runs of the top's
+# configuration (signoff/pending); doc/checks.rst says how it works.
+.PHONY: check-equiv-top check-equiv-top-fault
+EQUIV_SYNTH ?= build/top_eco1/1_synth.v
+EQUIV_VIEW ?= build/top_eco1/views/ebc_partition_slow.lib
+EQUIV_FAULTS := build/checks/faults/equiv_top
+check-equiv-top:
+	scripts/checks/equiv_top.sh $(EQUIV_SYNTH) $(CHECKS_TOP)/layout/final.v $(EQUIV_VIEW)
+
+# Bad inputs: a register that holds its value, and a scan enable register
+# that does not hold 0
+check-equiv-top-fault:
+	mkdir -p $(EQUIV_FAULTS)
+	python3 scripts/checks/equiv_top_bad.py $(CHECKS_TOP)/layout/final.v $(EQUIV_FAULTS)/next.v next
+	python3 scripts/checks/equiv_top_bad.py $(CHECKS_TOP)/layout/final.v $(EQUIV_FAULTS)/enable.v enable
+	scripts/checks/expect_fail.sh equiv_top "Unproven .*axi_bvalid" env CHECK_OUT=$(EQUIV_FAULTS)/next \
+	    scripts/checks/equiv_top.sh $(EQUIV_SYNTH) $(EQUIV_FAULTS)/next.v $(EQUIV_VIEW)
+	scripts/checks/expect_fail.sh equiv_top "hold was not proved" env CHECK_OUT=$(EQUIV_FAULTS)/enable \
+	    scripts/checks/equiv_top.sh $(EQUIV_SYNTH) $(EQUIV_FAULTS)/enable.v $(EQUIV_VIEW)
 
 # Hand-off views of both levels from the routed databases, and their checks
 # The databases are release 1.1's: the ECO'd partition, and the top streamed

@@ -64,6 +64,10 @@ antenna_pid=$!
         step "$check" $make_cmd "$check" CHECKS_TOP=$extract_out TOP_NETLIST=$extract_out/layout/final.v \
             PORT_PATHS_NETLIST=build/top_eco1/1_synth.v PORT_PATHS_VIEWS=build/top_eco1/views || failed=1
     done
+    case " $own_checks " in
+        *" check-equiv-top "*)
+            step check-equiv-top-fault $make_cmd check-equiv-top-fault CHECKS_TOP=$extract_out || failed=1 ;;
+    esac
     step handoff-sims $make_cmd handoff-sims CHECKS_TOP=$extract_out TOP_NETLIST=$extract_out/layout/final.v || failed=1
     exit $failed
 ) &
