@@ -19,6 +19,10 @@ port-to-port paths         no input reaches an output through logic     ``make c
 antenna, stricter reading  no gate over the cumulative ratio of 200,    ``make check-antenna-part``,
                            a diffusion counted from the layer that      ``make check-antenna-top``
                            joins it
+register equivalence,      every register's next state, every output    ``make check-equiv-top``
+top (stand-in)             and every partition input of the final
+                           netlist equal the synthesized netlist's,
+                           with ``scan_en`` = 0
 =========================  ===========================================  ==============================
 
 ``make checks`` runs the first four. ``make signoff`` runs them on the top's
@@ -125,6 +129,44 @@ of the RTL before the AXI4-Lite readies were registered it fails with four
 pairs (``axi_awvalid`` and ``axi_wvalid`` to ``axi_awready`` and
 ``axi_wready``). It is not run by ``make checks``, because it needs only the
 synthesized netlist, but ``make signoff`` runs it.
+
+Register equivalence at the top (stand-in)
+------------------------------------------
+
+This check stands in for one item of sign-off's own check, ``equiv``
+``registers`` at ``ebc_top_eco1``, which ``signoff/pending`` lists as a
+tool row: in whole runs of the top's configuration sign-off 1.6d reports
+"803 of 880 registers' next states differ", and those 803 are exactly the
+top's scan flops, while every run of the same netlists that leaves some
+groups out proves all of them (``runs/release_1_1.rst``). The check covers
+the same claim and no more.
+
+``scripts/checks/equiv_top.sh`` reads the synthesized netlist
+(``EQUIV_SYNTH``, by default ``build/top_eco1/1_synth.v``) and the final
+netlist (``layout/final.v`` of the top's extraction) in Yosys, with cell
+models from the slow corner's Liberty functions, the clock gate's model from
+``tb/models/ebc_kit_cells.v`` and the partition as a black box from its slow
+view. Both netlists are flattened. Yosys names each register's output after
+the register's instance (``NAME.IQ``), so once every other internal wire is
+hidden, ``equiv_make`` pairs the registers, latches, ports and partition
+instances by name, and ``equiv_simple`` proves each pair from its fan-in,
+with every other pair as a cut point: a register's next state, an output,
+or a partition input. ``scan_en`` is held at 0 in both, as the
+configuration's ``[[inserted]]`` hold does, and ``scan_out`` is not
+compared, since synthesis ties it low.
+
+The top's scan flops take their enable from a register, the clock unit's
+``shift_enable``, not from the port, so holding the port alone leaves their
+scan inputs free. The check first proves, in each netlist, that this
+register holds 0 in functional mode: it resets to 0, and with ``scan_en`` = 0
+and its own output 0 its next state is 0 (``sat -seq 1 -prove``, the
+partitions' outputs left free). The main proof then ties its output to 0 on
+both sides. It fails unless both hold proofs succeed, the number of register
+pairs equals the number of registers in each netlist (the two netlists must
+have the same register names), and ``equiv_status`` reports no unproven
+pair. It does not compare the registers' clocks and resets (sign-off's items
+``clocks`` and ``resets``, which pass in the whole runs) or anything inside
+the partitions, whose own sign-off proves them. It takes about 20 seconds.
 
 Insertion delay and skew
 ------------------------
@@ -237,6 +279,9 @@ Target                            Bad input                                    E
                                   ECO                                          rules
 ``check-antenna-top-fault``       release 1.0's chip GDS                       markers in the ``Ant.b``
                                                                                rules
+``check-equiv-top-fault``         the final netlist with ``u_axi.axi_bvalid``  an unproven pair at
+                                  fed from its own output; and with            ``axi_bvalid``; the
+                                  ``shift_enable`` fed from 1                  enable's hold not proved
 ================================  ===========================================  ==========================
 
 The two flat tests run only ``func`` at the slow corner, which is enough to

@@ -344,7 +344,10 @@ before these fixes (commit ``cbd272b``) and pass after them, as
      - ``make signoff-partition`` (``release_1_1``), whose package step
        fails on any file that differs from the committed manifest;
        ``make release-fault``, which sees a drifted and a damaged manifest
-       fail; sign-off's ``rebuilt`` and ``levels`` groups.
+       fail; sign-off's ``rebuilt`` and ``levels`` groups. The top's closing
+       run on the package (``make signoff-top``, ``release_1_1``) restored
+       it by its sums and passed ``levels``; its sign-off runs failed only
+       ``equiv`` ``registers``, a ``tool:`` row (R24).
    * - R23
      - medium
      - Release 1.1's top views, with the derates folded in, still read some
@@ -361,6 +364,22 @@ before these fixes (commit ``cbd272b``) and pass after them, as
      - ``make handoff``, which fails any group that reads better than flat
        timing with the derates; ``make handoff-optimistic`` on the views
        before the move (68 checks in 12 groups).
+   * - R24
+     - low
+     - The top's scan flops take their scan enable from a register, the
+       clock unit's ``shift_enable``, not from the ``scan_en`` port. A
+       comparison of the final netlist with the synthesized one that holds
+       only the port at 0 leaves all 803 scan flops' scan inputs free.
+       Sign-off's ``equiv`` failed exactly these 803 in its whole runs of
+       release 1.1's top, while its runs of the same netlists that left
+       groups out proved them (``runs/release_1_1.rst``).
+     - The register resets to 0, and with ``scan_en`` at 0 its next state is
+       0. ``make check-equiv-top`` proves that hold in both netlists, then
+       compares every register's next state with it applied. Sign-off's item
+       stands as a ``tool:`` row in ``signoff/pending``.
+     - ``make check-equiv-top`` (875 of 875 registers on the top's closing
+       run) and ``make check-equiv-top-fault``, which plants a register fed
+       by its own output and a shift enable fed from 1.
 
 These budgets were also recomputed and found sound: the eight-entry credit
 loop against a round trip of about five cycles, the drain of 48 and 64 beats

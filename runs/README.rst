@@ -73,7 +73,8 @@ Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overf
 ``handoff_3``              make handoff    --        --         --         --           --     groups 0.015 ns worse
 ``release_1_1`` (part)     closing run     +0.168    0.000      +0.078     0            0      PASS, 31 and 32
 ``release_1_1`` (top)      rehearsal       --        --         --         --           --     14 of 16; 2 fixed
-``release_1_1`` (DRC)      DRC run         --        --         --         --           --     LU.c over 5 h
+``release_1_1`` (top)      closing run     +0.413    0.000      +0.061     0            --     equiv tool row; LU.c cut
+``release_1_1`` (DRC)      DRC run         --        --         --         --           --     LU.c over 5 h 20 min
 =========================  ==============  ========  =========  =========  ===========  =====  ======================
 
 Areas of the partition include its five SRAMs (750,512 um2). The top's area

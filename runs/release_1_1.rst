@@ -10,10 +10,13 @@ release package, and the top's closing run (``make signoff-top``) reads that
 package and release 1.0's routed top instead of rebuilding them. Each starts
 from a clean checkout beside the locked limits and an empty build folder.
 
-This record holds the partition's closing run and its package. The top's
-closing run has not been run: it needs the partition's package committed
-first, and it takes about as long as the time left after the partition's run
-(section *The top's closing run*).
+This record holds both closing runs and the package. The partition's ended
+SIGNOFF PASS, recorded and release. The top's, started first in the next
+session, passed every own check, the stricter antenna reading and the
+hand-off, but both of its sign-off runs failed one item, ``equiv``
+``registers``, which the ``signoff`` command fails in whole runs of the top
+and passes on the same netlists in every shorter run (section *equiv at the
+top: a tool fault*). Release 1.1 is not signed off.
 
 The partition's closing run
 ---------------------------
@@ -207,54 +210,194 @@ and the hand-off simulations.
 The top's DRC decks
 -------------------
 
-The top's last DRC logs are those of a DRC run of ``signoff/ebc_top_eco1.toml``
-on the chip's GDS with the ECO'd partition, made in this session beside the
-partition's runs (``signoff run ... --only drc -j 4``, started at 13:19, the
-GDS of ``eco1``'s build). Sign-off 1.6d cuts the kit's extra rules into six
-decks of one thread each and runs four at a time, beside the main decks,
-which run in tiles on two threads:
+The top's DRC logs are those of its closing run's two sign-off runs, the
+recorded and the release run (section *The top's closing run*), and of a DRC
+run of ``signoff/ebc_top_eco1.toml`` made the session before on the same
+chip GDS (same content digest), beside the partition's runs
+(``signoff run ... --only drc -j 4``, started at 13:19). Sign-off 1.6d cuts
+the kit's extra rules into six decks of one thread each and runs four at a
+time, beside the main decks, which run in tiles on two threads. Wall times
+from each deck's command file to its report:
 
-=====================  ==========================================  ===========
-Deck                   Rules                                       Wall time
-=====================  ==========================================  ===========
-``extra0``             the extra front-end rules: seal ring,       14,808 s
-                       pSD, nSD block, contact bar, N-well,
-                       P-well block, thick gate oxide, npn,
-                       pads, resistors, MIM
-``extra4``             latch-up ``LU.c`` and ``LU.c1``             over 18,000 s
-``extra1``             latch-up ``LU.a``                           1,348 s
-``extra2``             latch-up ``LU.d``                           572 s
-``wells``              N-well and buried layer tables              555 s
-``extra3``             latch-up ``LU.d1``                          409 s
-``front``              front-end tables, tiled on 2 threads        259 s
-``back``               back-end tables, tiled on 2 threads         249 s
-``extra5``             slots, metal and fill rules above Metal1    245 s
-=====================  ==========================================  ===========
+============  ==========================================  ===========  ==============  ==============
+Deck          Rules                                       DRC run      recorded        release
+============  ==========================================  ===========  ==============  ==============
+``extra0``    the extra front-end rules: seal ring,       14,808 s     14,176 s        14,076 s
+              pSD, nSD block, contact bar, N-well,
+              P-well block, thick gate oxide, npn,
+              pads, resistors, MIM
+``extra4``    latch-up ``LU.c`` and ``LU.c1``             over         over 19,440 s         over 19,430 s
+                                                          18,000 s
+``extra1``    latch-up ``LU.a``                           1,348 s      1,373 s         1,453 s
+``extra2``    latch-up ``LU.d``                           572 s        631 s           608 s
+``wells``     N-well and buried layer tables              555 s        561 s           546 s
+``extra3``    latch-up ``LU.d1``                          409 s        363 s           374 s
+``front``     front-end tables, tiled on 2 threads        259 s        303 s           298 s
+``back``      back-end tables, tiled on 2 threads         249 s        244 s           250 s
+``extra5``    slots, metal and fill rules above Metal1    245 s        298 s           333 s
+============  ==========================================  ===========  ==============  ==============
 
-So the hours are two decks: the extra front-end rules as one deck (4.1 h),
-whose log gives no time for each rule, and the latch-up rules ``LU.c`` and
-``LU.c1`` (over 5 hours: still running at 18:30, when this record was written). Both run flat over the whole die on one core, and
-their time follows the die's area, which the partitions fill. ``LU.a``,
-the other latch-up rule that took long in ``closure_4``'s single latch-up
-deck (4 h 10 min then, all latch-up rules together), now takes 22 minutes
-on its own. Nothing in the design changes for DRC time alone. ``extra5``
-drew the two ``M3.d`` markers that ``closure_4a`` had at the partitions'
-spine edges; sign-off judged the rest of the run as before
-(the run's verdict was not in when this record was written; every
-other deck ended with no marker. Its extra decks met a time-out of 180 minutes
-times the top's ``patience`` of 2, that is 6 hours, which ``LU.c`` and
-``LU.c1`` come close to, so the top's ``patience`` is now 3 (9 hours)).
-
+So the hours are two decks, each on one core over the whole die: the extra
+front-end rules as one deck (3.9 to 4.1 h), whose log gives no time for each
+rule, and the latch-up rules ``LU.c`` and ``LU.c1`` (over 5 h 20 min in every run; stopped unfinished in the closing run at 5 h 24 min). ``LU.c``
+grows each abutted well tie inside the active area by 6 um in steps of
+0.21 um (``ext_enlarge_inside``, 29 rounds of sizing and a boolean over the
+die), and ``LU.c1`` does the same for the other well, so their time follows
+the die's area, which the partitions fill. ``LU.a``, the other latch-up rule
+that took long in ``closure_4``'s single latch-up deck (4 h 10 min then,
+all latch-up rules together), takes 23 to 24 minutes on its own. Nothing in
+the design changes for DRC time alone. Every ended deck of every run drew
+no marker but ``extra5``'s two ``M3.d`` markers, the ones ``closure_4a``
+had at the partitions' spine edges, where the check's copy of the GDS cuts
+the partitions' shapes. The top's ``patience`` is 3: its extra decks meet a
+time-out of 180 minutes times 3, 9 hours.
 
 The top's closing run
 ---------------------
 
-``make signoff-top SIGNOFF_ARGS=--record`` was not run. It must start from
-a checkout that holds the partition's closing package, which this record
-commits, and the DRC above shows that its two sign-off runs need at least
-4.1 hours of DRC on top of the restore and the chip's GDS, so it did not fit
-after the partition's closing run ended. It is the next run to make, first in
-a session.
+``make signoff-top SIGNOFF_ARGS=--record`` on commit ``3abed88``, in a
+clean clone beside the locked limits with an empty build folder (a link to
+an empty cache folder), started at 19:10:54, first in its session, and
+was stopped at 00:52:00, 5 hours 41 minutes in, with ``top: 15 passed, 2 failed``: its two sign-off runs still ran their latch-up deck ``LU.c``/``LU.c1``, and the session had to land. Beside it ran only the probes of
+its ``equiv`` failure below (from 20:47 to 22:02, at most two more sign-off
+runs of four cores at a time) and, from 22:14, one CI run of ``.ci/run``;
+the one-minute load stayed at or below 13.7 on 15 cores, and reached 14.9 once, at 22:16, during the CI run. From ``build/signoff_steps/top/steps.txt``::
+
+    step                         start     end         wall_s status
+    restore-top-layout           19:10:54  19:10:55         1 0
+    restore-partition            19:10:55  19:10:57         2 0
+    top-eco1-gds                 19:10:57  19:11:09        12 0
+    top-extract                  19:11:09  19:14:53       224 0
+    check-flat-timing            19:14:53  19:21:06       373 0
+    check-insertion-skew         19:21:06  19:26:43       337 0
+    check-hold-buffer-area       19:26:43  19:26:58        15 0
+    check-ir-shift               19:26:58  19:37:24       626 0
+    check-port-paths             19:37:24  19:37:24         0 0
+    check-antenna-top            19:11:09  19:38:27      1638 0
+    scan-flush                   19:37:24  19:40:42       198 0
+    four-state-reset             19:40:42  19:42:29       107 0
+    check-antenna-top-fault      19:38:27  20:06:05      1658 0
+    handoff                      20:06:05  20:19:52       827 0
+    handoff-sims                 19:42:29  20:25:20      2571 0
+    top-release                  19:11:09  00:52:00     20451 2
+    top-signoff                  19:11:09  00:52:00     20451 2
+
+Thread counts: the recorded run ``-j 4``, the release run ``-j 4``, the
+extraction ``-j 1``, the antenna readings 2 threads, ``make handoff`` three
+one-thread sessions, the own checks up to three sessions, the hand-off
+simulations 4 Verilator threads and two Icarus runs.
+
+The restores checked all 19 files of both packages by their MD5 sums
+(``restore: PASS ebc_partition 1.1, 15 files``), and the chip's GDS has
+the content digest of ``eco1``'s (``4d9947af…``, header times left out).
+Every step but the two sign-off runs passed, with ``eco1``'s figures:
+
+- flat timing: setup +0.030 ns (func and bist, slow), hold +0.026 ns
+  (shift, fast), no failing endpoint in 12 sessions;
+- insertion 4.226 ns and skew 0.764 ns on ``core_clk``, 0.686 ns on each
+  shift phase (slow corner);
+- hold buffers 1.22% of the chip's cell area, 2.37% of the top's;
+- static IR drop in shift 0.041% in the partition and 0.213% at the top;
+- no port-to-port path (247 inputs, 184 outputs);
+- the stricter antenna reading: no gate over 200 on the chip (1,638 s), and
+  18 markers in 5 rules on release 1.0's chip, as planted (1,658 s);
+- scan flush and four-state reset on the top's extracted netlist;
+- ``make handoff`` PASS (827 s): every port group 0.015 ns worse than flat
+  timing with the derates, at slow, typ and fast, in func, bist and shift;
+- ``make handoff-sims`` (2,571 s): BIST through the TAP in 9,754 cycles,
+  20 of 20 SRAMs, 7 of 7 planted faults caught; the shift SDF run; the scan
+  load, capture and unload at zero delay and with the slow and fast
+  corners' SDF (1,642 and 1,684 s), responses equal.
+
+The sign-off runs
+~~~~~~~~~~~~~~~~~
+
+Both runs passed every group but ``equiv`` and ``drc``: the recorded run
+``SIGNOFF FAIL ebc_top_eco1 (not signed off): 29 passed; failed: equiv,
+drc``, the release run the same with 30 passed (its ``record`` group
+counts). ``lock``, ``levels`` ("release/ebc_partition/1.1/report_release.json
+says PASS"), ``frozen``, ``goals`` (no cell added, removed or rerouted),
+``lvs``, ``slack``, ``ir`` and the rest passed with ``eco1``'s figures:
+setup +0.413 ns (func and bist, slow), hold +0.061 ns (shift, fast), static
+IR drop 0.336%, 200.7 mW. The recorded run wrote its 16 figures to
+``runs/signoff.csv``, which they left unchanged.
+
+``drc`` ended ``ERROR``, ``klayout exited with -9``, because its deck
+``extra4`` (``LU.c`` and ``LU.c1``) was stopped at 00:51 in both runs, after
+5 h 24 min, so that the session could commit its record; that deck had
+drawn no verdict. Every other deck of both runs had ended, with no marker
+but ``extra5``'s two ``M3.d`` markers (section *The top's DRC decks*), and
+the GDS-to-database items passed. So the top's DRC with the kit's extra
+rules has no verdict on release 1.1, and ``equiv`` failed as below.
+
+``equiv`` at the top: a tool fault
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both whole runs failed one item of ``equiv``::
+
+    FAIL  equiv        5 of 6 items passed, 1947 s
+            fail registers: 803 of 880 registers' next states differ from the
+            synthesised netlist: u_axi.axi_arready, u_axi.axi_bvalid, ...
+
+The netlists are release 1.0's: the synthesized netlist (MD5
+``58b04a04…``) and the final netlist that sign-off writes from the routed
+database (``4d499e16…``) are byte for byte those of ``eco1``'s sign-off run,
+whose ``equiv`` passed (887 of 887 registers). The 803 registers in
+``points.txt`` are exactly the top's 803 scan flops (``sg13g2_sdfrbpq``);
+the other 77 registers passed. Those scan flops take their scan enable from a
+register, the clock unit's ``shift_enable``, which resets to 0 and, with
+``scan_en`` held at 0 as the configuration's ``[[inserted]]`` asks, stays
+0. A comparison that does not carry that hold into the register leaves every
+scan flop's scan input free, and fails on exactly these 803.
+
+Runs of the same configuration on the same build folder, each with its own
+``--out``, gave:
+
+- FAIL, 803 of 880, in every whole run: the closing run's recorded and
+  release runs (``-j 4`` each), and a whole run again at 21:15 (``-j 4``)
+  beside nothing but the closing run's DRC, with the same ``points.txt``.
+- PASS, 887 of 887, in every run that left groups out: ``--only equiv``
+  (``-j 1``) with the default seed, with ``--seed 2``, with ``--record``,
+  with the configuration of commit ``1acfd39`` (before the package), and
+  beside ten busy loops; ``equiv`` with ``lock``; with ``levels``; with
+  ``frozen``; with ``lvs``; with ``power`` and ``ir``; with ``design``,
+  ``structure``, ``crossings`` and ``rtl``; with ``crossings``,
+  ``antenna``, ``routing``, ``frozen``, ``placement`` and ``grid``; with
+  ``drc`` (``-j`` 2 to 4, each a run of its own); and ``eco1``'s run of
+  every group but ``drc`` (11:33, ``patience`` 2, before the package).
+
+So sign-off 1.6d decides this item differently on the same netlists by the
+scope of the run: 14 runs that leave groups out prove it, and the three
+whole runs fail it. A second whole run with ``patience = 8`` showed the
+same kind of counterexamples in its ``equiv`` folder before it was stopped
+at 22:02 without a verdict. The whole runs' own ``rtl`` check, which
+compares the same final netlist with the RTL and holds the same
+``scan_en``, passed. This is a fault of the command, not of the design, so
+``signoff/pending`` lists ``ebc_top_eco1:equiv:registers`` as a ``tool:``
+row, and the README says so. Until the command is mended, a whole run of the
+top ends ``SIGNOFF OPEN`` at best, and its release run, which allows nothing
+open, fails.
+
+The smallest own check stands in: ``make check-equiv-top``
+(``scripts/checks/equiv_top.sh``, ``doc/checks.rst``). It proves in Yosys,
+on the closing run's extraction and with ``scan_en`` = 0, that
+``shift_enable`` holds 0 in both netlists, and then that each of the 875
+registers, paired by instance name, has the synthesized netlist's next
+state, and that every output and partition input is equal::
+
+    equiv_top: 875 registers in both netlists, 803 of them scan flops in build/signoff/ebc_top_extract/layout/final.v
+    equiv_top: 875 of 875 registers paired by name; 1012 equalities proved, 0 unproven (18 s)
+    equiv_top: PASS every register's next state, every output and every partition input equal the synthesized netlist's with scan_en = 0
+
+``make check-equiv-top-fault`` sees it fail on both planted netlists: with
+``u_axi.axi_bvalid`` fed from its own output (``Unproven ... axi_bvalid``)
+and with ``shift_enable`` fed from 1 (``the scan enable register's hold was
+not proved``). Both targets ran after the closing run's own checks had
+ended, on its build folder, from a checkout of commit ``b918920``, which
+adds them; later closing runs run both beside the other own checks.
+
+Rehearsal
+~~~~~~~~~
 
 Its plumbing was rehearsed on the committed package of ``eco1``'s build
 (commit ``4cad7bb``, a clean clone, an empty build folder), with
@@ -312,19 +455,18 @@ Two steps failed, and both are fixed for the closing run:
 What was not run
 ----------------
 
-- The top's closing run, ``make signoff-top SIGNOFF_ARGS=--record``, and
-  with it the top's recorded and release runs of
-  ``signoff/ebc_top_eco1.toml``. Its DRC alone takes over 5 hours on this
-  machine, so it needs a session of its own, started first. Release 1.1 is
-  not signed off until it passes.
-- The verdict of the top's DRC run above, whose latch-up deck ``LU.c`` and
-  ``LU.c1`` had not ended.
-- The top's closing run's steps on this run's package. Only its restore,
-  the chip's GDS and ``signoff run ... --only lock,levels`` were run on it,
-  in an empty build folder after the package was committed, and passed
-  (``levels``: "release/ebc_partition/1.1/report_release.json says PASS").
-  The rehearsal's other steps ran on ``eco1``'s package, which holds the
-  same content.
+- The verdict of the top's DRC deck ``extra4`` (``LU.c`` and ``LU.c1``)
+  on release 1.1's chip: it ran over 5 h 20 min in the DRC run and 5 h 24 min
+  in both closing sign-off runs, and was stopped each time. No run of it on
+  this chip has ended. A top closing run needs about 6 h or more here,
+  longer than the time a session can give it before its record is due.
+- SIGNOFF PASS at the top, recorded and release: besides that deck, the
+  ``equiv`` item is a fault of the command (``signoff/pending``), so a whole
+  run can end ``SIGNOFF OPEN`` at best until the command is mended, and the
+  release run, which allows nothing open, fails.
+- ``make check-equiv-top`` and its fault target ran on the closing run's
+  build from a checkout of ``b918920``, after its own checks; the closing
+  run itself, on ``3abed88``, did not run them.
 - ``make signoff`` from RTL through both levels, which takes longer than a
   session here.
 - The store is outside the checkout and was not copied off this machine. If

@@ -14,9 +14,16 @@ the project's own checks (`runs/signoff_4.rst`). Release 1.1 is release 1.0
 with a metal-only ECO of the partition for two SRAM-input antennas and
 hand-off views that never read better than the layout. It is signed off by
 level: the partition's closing run ended SIGNOFF PASS, recorded and release,
-and wrote the partition's release package (`runs/release_1_1.rst`); the
-top's closing run, which reads that package, has not been run yet, so
-release 1.1 is not signed off.
+and wrote the partition's release package. The top's closing run, which
+reads that package, passed every own check, the stricter antenna reading,
+the hand-off views and simulations, and in both of its sign-off runs every
+group but two. Its DRC has no verdict: the latch-up deck `LU.c`/`LU.c1` had
+run 5 h 24 min when the run was stopped so that its record could land. And
+`equiv` `registers` failed, which the `signoff` command fails in whole runs
+of the top and passes on the same netlists in every shorter run. That is a
+fault of the command: it stands in `signoff/pending` as a `tool:` row, and
+`make check-equiv-top` stands in for it and passes (`runs/release_1_1.rst`).
+Release 1.1 is therefore not signed off.
 
 ![Routed top: four partitions around the spine, north and south port wires on TopMetal1 over the partitions, TopMetal2 supply straps across the die](runs/pictures/ebc_top_route.png)
 
@@ -24,13 +31,13 @@ release 1.1 is not signed off.
 
 | Item | Value |
 |---|---|
-| Version | 1.1, partition signed off; the top's closing run is still to be made |
+| Version | 1.1, partition signed off; the top is not: its closing run was stopped in its DRC's latch-up deck and failed one item that the command misjudges (`signoff/pending`) |
 | Change | metal-only ECO of release 1.0's routed partition (`eco/eco1_partition.tcl`, `runs/eco1.rst`); hand-off views with the insertion of every sink and the 5% derates folded in, and every port group moved so that none reads better than flat timing (`doc/integration.rst`, `runs/handoff_3.rst`) |
 | Sign-off | by level: `make signoff-partition`, then `make signoff-top` on the partition's release package (`runs/release_1_1.rst`) |
 | `ebc_partition` | `signoff/ebc_partition_eco1.toml` in `make signoff-partition` from a clean checkout beside the locked limits: recorded run SIGNOFF PASS, 31 groups (setup +0.168 ns, hold +0.078 ns, `lock`, `rebuilt` and `[frozen]` included); release run SIGNOFF PASS, 32 groups; stricter antenna reading, floorplan check and package comparison PASS; 2 h 52 min |
 | Release package | `release/ebc_partition/1.1/`: LEF, Liberty of each corner, both runs' reports and the manifest; databases, netlists, GDS and parasitics in the release store, held by MD5 sum |
-| `ebc_top` | not signed off: `make signoff-top` has not been run. A rehearsal of it on the package (sign-off limited to `lock`, `levels`, `frozen` and `macros`) passed every other step but two, which were fixed (`runs/release_1_1.rst`); a DRC run of the chip with the ECO'd partition drew no marker in its ended decks beyond the two `M3.d` markers at the partitions' spine edges that `closure_4a`'s run also drew and sign-off did not count, and its latch-up deck `LU.c`/`LU.c1` had not ended after 5 hours, so the top's closing run needs a session of its own |
-| Antenna, stricter reading | no gate over 200 in the ECO'd partition (closing run) and in the chip (rehearsal); release 1.0's GDS fails both as their bad input |
+| `ebc_top` | `signoff/ebc_top_eco1.toml` in `make signoff-top` from a clean checkout beside the locked limits, on the partition's package and release 1.0's routed top: recorded and release runs SIGNOFF FAIL, 29 and 30 groups passed (setup +0.413 ns, hold +0.061 ns, `lock`, `levels`, `frozen` and `goals` included); `drc` ERROR, its deck `LU.c`/`LU.c1` stopped after 5 h 24 min with no verdict (every other deck clean but the two known `M3.d` markers); `equiv` `registers` (803 scan flops) failed, passed 887 of 887 on the same netlists in 14 shorter runs and is a `tool:` row; `make check-equiv-top` proves all 875 registers; every own check, antenna, `make handoff` and `make handoff-sims` PASS; stopped at 5 h 41 min |
+| Antenna, stricter reading | no gate over 200 in the ECO'd partition and in the chip (both closing runs); release 1.0's GDS fails both as their bad input |
 | Record | `runs/release_1_1.rst`, `runs/eco1.rst` |
 
 Release 1.0 is still built by its own commit: check out `7879d33` and run
@@ -95,9 +102,15 @@ stand in `runs/eco1.rst` until its closing run.
 | Cells a partition | 17,500 estimate, 35,000 limit | 26,682 synthesized at 768 edges | partition sign-off | within the limit |
 | Key capacity a partition | stated | 480 keys clustered, 810 random (20 of 20 trials) | `model/capacity.py` (not part of the closing run) | stated |
 
-Nothing stands in `signoff/pending`. The skew row that stood there, for
-`closure_4a`'s layout (0.831 ns), is closed by the partition clock trim
-stage, whose layout this run signed off.
+`signoff/pending` holds one row, `ebc_top_eco1:equiv:registers`, a `tool:`
+row: in whole runs of release 1.1's top the `signoff` command reports the
+top's 803 scan flops' next states as differing from the synthesized
+netlist, and in every run of the same netlists that leaves some groups out it
+proves all 887 registers equal. `make check-equiv-top` stands in for it
+(`doc/checks.rst`, `runs/release_1_1.rst`). Release 1.0's closing run
+`signoff_4` passed the item on the same netlists, with the command as
+installed then (its record does not give the command's version; this one is
+1.6d).
 
 ## RTL freeze
 
@@ -135,13 +148,18 @@ levels, the stricter antenna check of both levels, and the hand-off views
 with the derates and the full clock tree (`runs/eco1.rst`,
 `runs/handoff_2.rst`).
 
-Open for release 1.1: the top's closing run, `make signoff-top
-SIGNOFF_ARGS=--record` from a clean checkout beside the locked limits, which
-reads the partition's release package and release 1.0's routed top from the
-release store. Until it runs, the top's recorded and release runs of
-`signoff/ebc_top_eco1.toml` are not made; every step of that run but the
-sign-off groups passed in a rehearsal (`runs/release_1_1.rst`). The store
-is not committed: if the machine is replaced, `make signoff-partition` and
+Open for release 1.1: the top's sign-off. Its closing run, `make
+signoff-top SIGNOFF_ARGS=--record` from a clean checkout beside the locked
+limits on the partition's release package (`runs/release_1_1.rst`), passed
+every step but its two sign-off runs. Those failed `equiv` `registers`,
+which the command decides by the scope of the run on the same netlists
+(`signoff/pending`, a `tool:` row; `make check-equiv-top` stands in), and
+their DRC had no verdict: the latch-up deck was stopped after 5 h 24 min so
+that the record could land. Once the command is mended, the top's closing
+run must be made again
+(over 6 hours here, most of it the DRC deck `LU.c`/`LU.c1`, which no run on this chip has yet finished) and end SIGNOFF PASS,
+recorded and release, before release 1.1 is signed off. The release store is
+not committed: if the machine is replaced, `make signoff-partition` and
 `make top-gds release-top-layout` must write it again first, about 3 hours
 here. No sign-off check and no own check of release 1.0 is open. What a
 user should know, each with its record:
@@ -193,7 +211,12 @@ user should know, each with its record:
 The tools needed are those installed on the build machine: Yosys,
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, KLayout,
 Python 3 with pytest, the IHP SG13G2 PDK in `$PDK_ROOT`, and the `signoff`
-command, which is the project's sign-off and the only judge of it.
+command, which is the project's sign-off and the only judge of it. Where the
+command itself is at fault, the item stays open in `signoff/pending` as a
+row whose reason starts with `tool:`, and the smallest own check stands in.
+There is one: sign-off's `equiv` `registers` at `ebc_top_eco1`, which whole
+runs fail and shorter runs pass on the same netlists; `make
+check-equiv-top` stands in for it (`doc/checks.rst`).
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -224,7 +247,7 @@ has a closing run from a clean checkout beside the locked limits and an
 empty build folder:
 
     make signoff-partition SIGNOFF_ARGS=--record   # about 2 to 3 hours
-    make signoff-top SIGNOFF_ARGS=--record         # about 5 hours, most of it the top's DRC
+    make signoff-top SIGNOFF_ARGS=--record         # over 6 hours, most of it the top's DRC
 
 `make signoff-partition` (`scripts/signoff_partition.sh`) builds the
 partition from RTL to release 1.0's routed database and holds it to that
@@ -260,8 +283,10 @@ release report, which the `levels` check reads. Beside them run
 1.0's chip as its bad input), and the top's extraction alone
 (`signoff run --only parasitics`, which writes the same netlist and SPEF as
 the whole run), followed by the own checks on it (flat timing, insertion and
-skew, hold-buffer area, shift-mode IR drop, port-to-port paths, scan flush
-and four-state reset) and the hand-off simulations (`make handoff-sims`).
+skew, hold-buffer area, shift-mode IR drop, port-to-port paths, the
+register equivalence that stands in for a `tool:` row, with its bad inputs,
+scan flush and four-state reset) and the hand-off simulations
+(`make handoff-sims`).
 If the store has been lost with the machine, `make signoff-partition`
 writes the partition's again, and `make top-gds release-top-layout` the
 top's.
@@ -286,6 +311,6 @@ again from the committed files.
 - `doc/interface.rst`: every port, format and register, with the outcome
   wherever requests meet.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/design_review.rst`: findings R1 to R23 and the runs that cover them.
+- `doc/design_review.rst`: findings R1 to R24 and the runs that cover them.
 - `runs/README.rst`: the table of runs and a record of each.
 - `tb/README.rst`: the testbench runs.
