@@ -3,6 +3,7 @@
 module ebc_part_group_picker (
     input  wire [23:0]  candidate,
     input  wire [191:0] row,
+    input  wire [15:0]  ahead,
     output wire         first_valid,
     output wire [7:0]   first_row,
     output wire         second_valid,
@@ -12,8 +13,8 @@ module ebc_part_group_picker (
 
     wire [23:0] first;
     wire [23:0] second;
-    wire [2:0]  bank_one;
-    wire [2:0]  bank_two;
+    wire [3:0]  bank_one;
+    wire [3:0]  bank_two;
     wire [23:0] local_first;
     wire [23:0] local_second;
 
@@ -39,29 +40,23 @@ module ebc_part_group_picker (
                 assign local_second[bank * 6 + index] = local_candidate[index] & seen_one[index] & ~seen_two[index];
             end
 
-            // only the lower banks' counts are needed
-            if (bank < 3) begin : g_count
-                assign bank_one[bank] = |local_candidate;
-                assign bank_two[bank] = |local_second[bank * 6 +: 6];
-            end
+            assign bank_one[bank] = |local_candidate;
+            assign bank_two[bank] = |local_second[bank * 6 +: 6];
         end
     endgenerate
 
-    // then combine across the banks, lowest bank first
+    // then combine across the banks served ahead of each bank
     wire [3:0] lower_one;
     wire [3:0] lower_two;
 
-    assign lower_one[0] = 1'b0;
-    assign lower_two[0] = 1'b0;
-    assign lower_one[1] = bank_one[0];
-    assign lower_two[1] = bank_two[0];
-    assign lower_one[2] = bank_one[0] | bank_one[1];
-    assign lower_two[2] = bank_two[0] | bank_two[1] | (bank_one[0] & bank_one[1]);
-    assign lower_one[3] = bank_one[0] | bank_one[1] | bank_one[2];
-    assign lower_two[3] = bank_two[0] | bank_two[1] | bank_two[2] | (bank_one[0] & bank_one[1]) | (bank_one[0] & bank_one[2]) | (bank_one[1] & bank_one[2]);
-
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : g_combine
+            wire [3:0] leading = {ahead[12 + bank], ahead[8 + bank], ahead[4 + bank], ahead[bank]} & ~(4'd1 << bank);
+            wire [3:0] rival = bank_one & leading;
+
+            assign lower_one[bank] = |rival;
+            assign lower_two[bank] = (|(bank_two & leading)) | (rival[0] & rival[1]) | (rival[0] & rival[2]) | (rival[0] & rival[3]) | (rival[1] & rival[2]) | (rival[1] & rival[3]) | (rival[2] & rival[3]);
+
             assign first[bank * 6 +: 6] = local_first[bank * 6 +: 6] & {6{~lower_one[bank]}};
             assign second[bank * 6 +: 6] = (local_second[bank * 6 +: 6] & {6{~lower_one[bank]}}) | (local_first[bank * 6 +: 6] & {6{lower_one[bank] & ~lower_two[bank]}});
         end
