@@ -63,7 +63,8 @@ module ebc_top_axi (
     end
 
     // pulse the counter clear and the W1C bits for one cfg_clk cycle
-    // The core sees each pulse for two core_clk cycles, which clears the same flags twice.
+    // The core sees each pulse at two core_clk edges. The counters clear at
+    // both, and the status flags only at the first.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count_clear <= 1'b0;

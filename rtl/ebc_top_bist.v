@@ -53,10 +53,13 @@ module ebc_top_bist (
         end
     end
 
+    // drop a request that meets a running BIST
+    // Refusing it would change the result under a set done flag when the
+    // running BIST completes, while the TAP reads the result as static data.
     wire request = start_level ^ start_seen;
-    assign start = request & start_allowed;
-    wire refuse = request & ~start_allowed;
     assign busy = bist_state != BIST_IDLE;
+    assign start = request & start_allowed;
+    wire refuse = request & ~start_allowed & ~busy;
 
     // decode the operation of the current element and step
     reg       op_write;

@@ -28,7 +28,8 @@ module ebc_top_core_control (
     output reg        cfg_reset_seen
 );
 
-    reg load_error_seen;
+    reg load_fault_seen;
+    reg status_clear_seen;
 
     // take new control values only between frames
     // A beat accepted or a BIST started on this edge ends the idle state, so neither may coincide with a mode change.
@@ -49,23 +50,41 @@ module ebc_top_core_control (
     end
 
     // validate the index when a clean load ends
+    // An AXI reset clears CTRL.load_mode, which the idle core takes as the end
+    // of the session. A session in which the core samples the AXI reset at any
+    // edge from its rise to its fall, both included, never sets index_valid.
     wire load_rise = load_active_next & ~load_active;
     wire load_fall = load_active & ~load_active_next;
-    wire load_clean = ~load_error_seen & ~load_error_set;
+    wire load_clean = ~load_fault_seen & ~load_error_set & cfg_reset_n;
+    wire load_fault_next = ~cfg_reset_n | ((load_fault_seen | load_error_set) & ~load_rise);
     wire index_valid_next = (index_valid | (load_fall & load_clean)) & ~load_rise & ~bist_complete;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             index_valid <= 1'b0;
-            load_error_seen <= 1'b0;
+            load_fault_seen <= 1'b0;
         end else begin
             index_valid <= index_valid_next;
-            load_error_seen <= (load_error_seen | load_error_set) & ~load_rise;
+            load_fault_seen <= load_fault_next;
         end
     end
 
     // open the voxel port from next-cycle values so a mode change closes it at once
     assign accept_enable = run_active_next & index_valid_next & ~load_active_next & ~bist_busy & ~bist_start;
+
+    // clear on the first core edge of a W1C pulse
+    // The pulse lasts one cfg_clk cycle, so the core sees it at two edges.
+    // Only the first clears, so that a flag set at that edge stays set. The
+    // slave leaves at least one cfg_clk cycle between two pulses.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_clear_seen <= 1'b0;
+        end else begin
+            status_clear_seen <= |status_clear;
+        end
+    end
+
+    wire [2:0] flag_clear = status_clear & {3{~status_clear_seen}};
 
     // hold error flags until written 1, a new event winning
     // The AXI domain's reset is asserted on a cfg_clk edge, which is also a core edge, so it is sampled here as a synchronous signal.
@@ -75,9 +94,9 @@ module ebc_top_core_control (
             load_error <= 1'b0;
             cfg_reset_seen <= 1'b0;
         end else begin
-            proto_error <= proto_error_set | (proto_error & ~status_clear[0]);
-            load_error <= load_error_set | (load_error & ~status_clear[1]);
-            cfg_reset_seen <= ~cfg_reset_n | (cfg_reset_seen & ~status_clear[2]);
+            proto_error <= proto_error_set | (proto_error & ~flag_clear[0]);
+            load_error <= load_error_set | (load_error & ~flag_clear[1]);
+            cfg_reset_seen <= ~cfg_reset_n | (cfg_reset_seen & ~flag_clear[2]);
         end
     end
 

@@ -70,7 +70,8 @@ set_max_delay 8.68 -ignore_clock_latency -from [get_cells {u_bist.result_done*}]
 set_false_path -hold -from [get_cells {u_bist.result_done*}] -to [get_pins {u_tap.u_done_sync.stage1*/D}]
 
 # BIST result into the TAP
-# The result is static while done is set, and is captured only once the synchronized done flag has passed two tck edges. A bound of one core period keeps it settled ahead of the flag.
+# The result is captured only once the synchronized done flag has passed two tck edges, and a bound of one core period keeps it settled ahead of the flag.
+# It changes while the TAP may still see done set only when a request that follows a finished BIST is refused or started. That change lands a few core cycles after the Update-DR that made the request, and the TAP passes Select-DR-Scan before its next Capture-DR, at least two tck cycles (200 ns) later.
 set_max_delay 8.68 -ignore_clock_latency -from [get_cells {u_bist.result_pass* u_bist.result_refused* u_bist.result_fail*}] -to [get_pins {u_tap.dr_shift*/D}]
 # The capture register reads the result only while it is held, so it has no hold relation to the core clock.
 set_false_path -hold -from [get_cells {u_bist.result_pass* u_bist.result_refused* u_bist.result_fail*}] -to [get_pins {u_tap.dr_shift*/D}]
