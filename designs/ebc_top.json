@@ -19,9 +19,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency,bist_restart,contexts +limit_us=3000", "+test=bist,scan_capture", "+test=load,null_record",
-                 "+test=load_change", "+test=capacity,fold,long_list",
-                 "+test=marks", "+test=axi", "+test=reset_core", "+test=reset_cfg,reset_cross", "+test=reset_all",
+    "plusargs": ["+test=workload", "+test=latency,bist_restart,contexts +limit_us=3000", "+test=bist,scan_capture,bist_static", "+test=load,null_record",
+                 "+test=load_change", "+test=capacity,fold,long_list,spread_list",
+                 "+test=marks", "+test=axi,w1c_race", "+test=reset_core", "+test=reset_cfg,reset_cross,load_reset", "+test=reset_all",
                  "+test=shift"]
   },
   "spec": "doc/interface.rst",

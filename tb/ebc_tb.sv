@@ -211,6 +211,9 @@ module ebc_tb;
   logic [1023:0] sh_vec [4];
   bit      fr_open = 1'b0;
   longint  fr_first_edge = 0;
+  realtime fr_first_ns = 0;
+  realtime closed_first_ns = 0;
+  realtime closed_end_ns = 0;
   longint  fr_key_edge = 0;
   bit      fr_has_key = 1'b0;
   bit      fr_in_scope = 1'b1;
@@ -278,6 +281,8 @@ module ebc_tb;
   // handshake flags from the monitors, consumed by the drivers
   bit vox_fired = 1'b0;
   bit dma_fired = 1'b0;
+  longint vox_accept_edge = -1;
+  longint dma_accept_edge = -1;
 
   // memory writes and probes
   // SRAM writes of the last cycles, which a core reset may cut off
@@ -447,6 +452,8 @@ module ebc_tb;
       sh_vec[p] = '0;
     end
     info.first_edge = fr_first_edge;
+    closed_first_ns = fr_first_ns;
+    closed_end_ns = $realtime;
     info.key_edge = fr_key_edge;
     info.end_edge = end_edge;
     info.in_scope = fr_in_scope;
@@ -470,6 +477,7 @@ module ebc_tb;
       end else begin
         fr_open = 1'b1;
         fr_first_edge = edge_number;
+        fr_first_ns = $realtime;
         fr_has_key = 1'b0;
         fr_in_scope = 1'b1;
         fr_keys = 0;
@@ -705,6 +713,7 @@ module ebc_tb;
         stall_count++;
       if (vox_valid && vox_ready) begin
         vox_fired = 1'b1;
+        vox_accept_edge = cycle;
         probed_before = exp_voxels;
         vox_beat(vox_data, cycle);
         if (track_key_cycles && exp_voxels != probed_before)
@@ -717,6 +726,7 @@ module ebc_tb;
       // DMA port
       if (dma_valid && dma_ready) begin
         dma_fired = 1'b1;
+        dma_accept_edge = cycle;
         dma_accepted++;
         loader_beat(dma_data, dma_last);
       end
@@ -1818,6 +1828,14 @@ module ebc_tb;
     note($sformatf("stall cycles %0d", stall_count));
     expect_reg(REG_STATUS, 32'h0000_0103, {23'd0, exp_proto_error, 7'd0, 1'b1}, "STATUS after the workload");
     $display("FIGURE frame_cycles %0d", frame_cycles);
+
+    // window the sustained frame for power
+    // It opens 100 cycles after the frame's first beat, once the pipeline is
+    // full, and closes at the frame-end beat, before the drain.
+    $display("FIGURE sustained_from_ns %0.1f", closed_first_ns + 100.0 * period_ns);
+    $display("FIGURE sustained_to_ns %0.1f", closed_end_ns);
+    if (closed_end_ns - closed_first_ns < 3000.0 * period_ns)
+      fail($sformatf("the frame's beats took %0.1f ns, too short a window for power", closed_end_ns - closed_first_ns));
     if (keys_probed_total >= 4000 && frame_cycles >= 4200)
       fail($sformatf("a %0d-voxel frame took %0d cycles, the specification's bound is 4,200",
                      keys_probed_total, frame_cycles));
@@ -3196,7 +3214,7 @@ module ebc_tb;
   endtask
 
   // A request that reaches the BIST controller in its first idle cycle after a BIST must start a whole new march.
-  // Requests are aimed one core cycle apart around the end of a BIST, from clearly refused to accepted.
+  // Requests are aimed one core cycle apart around the end of a BIST, from clearly ignored to accepted.
   task automatic test_bist_restart();
     logic [31:0] data;
     longint first_done;
@@ -3238,7 +3256,7 @@ module ebc_tb;
       fail("a request aimed 48 cycles before the end of a BIST was accepted");
     attempt_restart(duration, 4, accepted);
     if (!accepted)
-      fail("a request aimed 4 cycles after the end of a BIST was refused");
+      fail("a request aimed 4 cycles after the end of a BIST started no BIST");
     low = -48;
     high = 4;
     while (high - low > 1) begin
@@ -3256,6 +3274,7 @@ module ebc_tb;
   // one BIST, then a request aimed at the given offset from its expected end; a new BIST must run in full
   task automatic attempt_restart(longint duration, longint offset, output bit accepted);
     logic [31:0] data;
+    int wrong_reads;
     longint aim;
     longint start_cycle;
     longint done_cycle;
@@ -3272,9 +3291,22 @@ module ebc_tb;
       return;
     end
 
+    // A request that meets the running BIST is ignored, so BIST reads done 0 until that BIST ends and then its
+    // pass, never a refusal. The done edge moves with the phase of tck and was read every four cycles, hence the
+    // margin of 8.
+    wrong_reads = 0;
+    while (cycle < start_cycle + duration + 40) begin
+      axi_read(REG_BIST, data);
+      if (data[22] || (data[20] && (data[21] != 1'b1 || data[19:0] != 0))
+          || (data[20] && r_cycle - 2 < start_cycle + duration - 8)) begin
+        wrong_reads++;
+        if (wrong_reads <= 2)
+          fail($sformatf("request aimed %0d cycles from the end of a BIST: BIST register %08h at core edge %0d, %0d edges after the Update-DR that started the running BIST, expected done 0 before its end and done and pass after it",
+                         offset, data, r_cycle, r_cycle - start_cycle));
+      end
+    end
+
     // the first BIST has ended by now, so a busy controller runs the new request
-    while (cycle < start_cycle + duration + 40)
-      @(negedge core_clk);
     axi_read(REG_STATUS, data);
     accepted = data[ST_BIST_BUSY];
     if (accepted) begin
@@ -3294,9 +3326,9 @@ module ebc_tb;
         fail($sformatf("the BIST of a request aimed %0d cycles from the end of the last gave BIST register %08h",
                        offset, data));
     end else begin
-      note($sformatf("request aimed %0d cycles from the end of a BIST (Update-DR at core edge %0d): refused",
+      note($sformatf("request aimed %0d cycles from the end of a BIST (Update-DR at core edge %0d): ignored",
                      offset, update_dr_cycle));
-      expect_reg(REG_BIST, 32'h007F_FFFF, 32'h0030_0000, "result of the running BIST over the refused request");
+      expect_reg(REG_BIST, 32'h007F_FFFF, 32'h0030_0000, "result of the running BIST over the ignored request");
     end
   endtask
 
@@ -4210,6 +4242,414 @@ module ebc_tb;
   logic [11:0] counter_regs [5] = '{REG_FRAMES, REG_VOXELS, REG_HITS, REG_STALLS, REG_FRAME_CYCLES};
   logic [11:0] unmapped_regs [8] = '{12'h00C, 12'h028, 12'h02C, 12'h040, 12'h100, 12'h7FC, 12'h800, 12'hFFC};
 
+  // A load session that cfg_rst_n cuts never validates the index, so voxels wait for a clean load.
+  task automatic test_load_reset();
+    longint accepted_before;
+    longint session_start;
+    int errors_before;
+    start_run();
+    load_own_index(40, 6);
+    run_frames(2, 20);
+    axi_write(REG_STATUS, 32'h0000_0400);
+
+    for (int phase = 0; phase < 2; phase++) begin
+      // open a session with CTRL = 3
+      gen_index(40, 6);
+      ld_state = LD_SYNC;
+      session_error = 1'b0;
+      set_ctrl(1'b1, 1'b1);
+      wait_status(ST_LOAD_ACTIVE, 1'b1, 40, "load mode entered with run_en set");
+      expect_reg(REG_STATUS, 32'h0000_0004, 32'h0, "index_valid clear in load mode");
+      session_start = dma_accepted;
+      push_sync();
+      for (int p = 0; p < 2; p++) begin
+        push_record(p, MEM_SEED, 0, 64);
+        push_record(p, MEM_HASH, 0, 512);
+        for (int b = 0; b < 4; b++)
+          if (gen_rows[p][b] > 0)
+            push_record(p, 1 + b, 0, gen_rows[p][b]);
+      end
+
+      // cut it after half the tables, or while their beats stream
+      if (phase == 0) begin
+        wait_dma_done(20000);
+        core_cycles(10);
+        note($sformatf("new index loaded for partitions 0 and 1 (%0d beats), cfg_rst_n with the DMA port idle",
+                       dma_accepted - session_start));
+      end else begin
+        dma_gap_pct = 30;
+        while (dma_q.size() > 600)
+          @(negedge core_clk);
+        note($sformatf("cfg_rst_n after %0d beats, with %0d of the half index still queued", dma_accepted - session_start, dma_q.size()));
+      end
+      cfg_reset(4, phase[0]);
+      wait_status(ST_LOAD_ACTIVE, 1'b0, 40, "load mode dropped after cfg_rst_n");
+      @(negedge core_clk);
+      dma_q.delete();
+      dma_valid = 1'b0;
+      dma_gap_pct = 0;
+      ld_state = LD_SYNC;
+      core_cycles(30);
+
+      // expect idle and cfg_reset_seen alone
+      expect_reg(REG_STATUS, 32'h0000_073F, 32'h0000_0401, "STATUS after cfg_rst_n in a load session");
+
+      // keep voxels out with run_en set
+      set_ctrl(1'b1, 1'b0);
+      wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run_active after cfg_rst_n in a load session");
+      expect_reg(REG_STATUS, 32'h0000_073F, 32'h0000_0409, "index_valid clear with run_active set");
+      errors_before = errors;
+      accepted_before = vox_accepted;
+      vox_q.push_back({2'b11, 1'b0, 11'd0, own_keys[0]});
+      for (int i = 0; i < 60; i++) begin
+        if (vox_ready) begin
+          fail($sformatf("vox_ready high at core edge %0d with run_en set after cfg_rst_n cut a load session", cycle));
+          break;
+        end
+        @(negedge core_clk);
+      end
+      if (vox_accepted != accepted_before)
+        fail("voxel beat accepted over the index of a load session cut by cfg_rst_n");
+      @(negedge core_clk);
+      vox_q.delete();
+      vox_valid = 1'b0;
+      if (errors == errors_before)
+        note("index_valid stays clear after cfg_rst_n in a load session, and vox_ready stays low with run_en set");
+      axi_write(REG_STATUS, 32'h0000_0400);
+
+      // load the whole index cleanly
+      push_sync();
+      push_index();
+      load_queued(1'b1);
+      wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run enable after the clean load");
+      probe_key_groups(4);
+      run_frames(2, 30);
+      note("a clean load after the cut session sets index_valid, and frames match");
+    end
+  endtask
+
+  // One W1C of STATUS accepted at cfg_clk edge W and one beat that makes the core set the same flag at core
+  // edge W + offset. The valids go up just after cfg_clk edge R + 2, so the write is taken at W = R + 6.
+  // proto_error is set at the edge that accepts its voxel beat, load_error two edges after its DMA beat.
+  task automatic w1c_meets_set(int flag, int offset, output bit flag_after);
+    logic [31:0] data;
+    longint reference;
+    longint write_edge;
+    longint beat_edge;
+    string name;
+    if (flag == ST_LOAD_ERROR)
+      name = "load_error";
+    else
+      name = "proto_error";
+    cfg_step();
+    reference = cycle;
+    write_edge = reference + 6;
+    beat_edge = write_edge + offset - ((flag == ST_LOAD_ERROR) ? 2 : 0);
+    vox_accept_edge = -1;
+    dma_accept_edge = -1;
+    for (int step = 0; step < 16; step++) begin
+      if (cycle == reference + 2) begin
+        axi_awvalid = 1'b1;
+        axi_wvalid = 1'b1;
+        axi_awaddr = REG_STATUS;
+        axi_wdata = 32'h1 << flag;
+        axi_wstrb = 4'b0010;
+        axi_bready = 1'b1;
+      end
+      if (cycle == beat_edge - 1) begin
+        if (flag == ST_LOAD_ERROR) begin
+          dma_data = header(0, MEM_HASH, 0, 1);
+          dma_last = 1'b1;
+          dma_valid = 1'b1;
+        end else begin
+          vox_data = {2'b00, 1'b0, 11'd0, 18'($urandom)};
+          vox_valid = 1'b1;
+        end
+      end
+      if (cycle == write_edge) begin
+        if (!(aw_fire && w_fire))
+          fail($sformatf("bench error: the W1C of %s was not taken at core edge %0d", name, write_edge));
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+      end
+      @(negedge core_clk);
+    end
+    if (flag == ST_LOAD_ERROR && dma_accept_edge != beat_edge)
+      fail($sformatf("bench error: the DMA beat for offset %0d was taken at edge %0d, aimed at %0d", offset, dma_accept_edge, beat_edge));
+    if (flag != ST_LOAD_ERROR && vox_accept_edge != beat_edge)
+      fail($sformatf("bench error: the voxel beat for offset %0d was taken at edge %0d, aimed at %0d", offset, vox_accept_edge, beat_edge));
+    core_cycles(6);
+    axi_read(REG_STATUS, data);
+    flag_after = data[flag];
+    if (flag_after != (offset >= 1))
+      fail($sformatf("%s set at core edge W %s %0d reads %0b after a W1C taken at cfg_clk edge W (core edge %0d), expected %0b",
+                     name, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, flag_after, write_edge, offset >= 1));
+
+    // clear the flag for the next offset
+    axi_write(REG_STATUS, 32'h1 << flag, 4'b0010);
+    expect_reg(REG_STATUS, 32'h1 << flag, 32'h0, {name, " cleared between offsets"});
+    exp_proto_error = 1'b0;
+    exp_load_error = 1'b0;
+  endtask
+
+  // A W1C of STATUS clears its flags at core edge W + 1 alone, so a set at that edge or later survives it.
+  task automatic test_w1c_race();
+    string results;
+    bit flag_after;
+    int flags [2];
+    string names [2];
+    start_run();
+    load_own_index(24, 4);
+    axi_write(REG_STATUS, 32'h0000_0700);
+    flags = '{ST_PROTO_ERROR, ST_LOAD_ERROR};
+    names = '{"proto_error", "load_error"};
+
+    foreach (flags[f]) begin
+      if (flags[f] == ST_LOAD_ERROR) begin
+        enter_load();
+        push_sync();
+        wait_dma_done(200);
+        core_cycles(8);
+      end
+      results = "";
+      for (int offset = -2; offset <= 3; offset++) begin
+        w1c_meets_set(flags[f], offset, flag_after);
+        results = {results, $sformatf(" %0d:%0b", offset, flag_after)};
+      end
+      note($sformatf("%s read after a W1C at W and a set at W + offset (offset:flag):%s", names[f], results));
+      if (flags[f] == ST_LOAD_ERROR) begin
+        leave_load(1'b1);
+        empty_session(1'b1);
+        wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run enable");
+      end
+    end
+
+    // cfg_reset_seen is set at every core edge from the one after cfg_clk edge a + 1 to cfg_clk edge b + 1 of
+    // cfg_rst_n. The port takes no write from a + 2 to b + 2 and a W1C taken at a + 1 is cleared with the
+    // domain, so a W1C taken at a, whose clear acts at W + 1 before the set from W + 3, is the closest case.
+    for (int late = 0; late < 2; late++) begin
+      longint reference;
+      cfg_step();
+      reference = cycle;
+      for (int step = 0; step < 8; step++) begin
+        if (cycle == reference + 2) begin
+          axi_awvalid = 1'b1;
+          axi_wvalid = 1'b1;
+          axi_awaddr = REG_STATUS;
+          axi_wdata = 32'h0000_0400;
+          axi_wstrb = 4'b0010;
+          axi_bready = 1'b1;
+        end
+        if (cycle == reference + 5 - 2 * late) begin
+          cfg_rst_n = 1'b0;
+          ctrl_value = '0;
+        end
+        if (cycle == reference + 6) begin
+          if (!(aw_fire && w_fire))
+            fail($sformatf("bench error: the W1C of cfg_reset_seen was not taken at core edge %0d", reference + 6));
+          axi_awvalid = 1'b0;
+          axi_wvalid = 1'b0;
+        end
+        @(negedge core_clk);
+      end
+      core_cycles(2);
+      cfg_rst_n = 1'b1;
+      core_cycles(12);
+      expect_reg(REG_STATUS, 32'h0000_0400, 32'h0000_0400,
+                 $sformatf("cfg_reset_seen after a W1C taken at cfg_clk edge a + %0d of cfg_rst_n", late));
+      axi_write(REG_STATUS, 32'h0000_0400, 4'b0010);
+      expect_reg(REG_STATUS, 32'h0000_0400, 32'h0, "cfg_reset_seen cleared by the first W1C after cfg_rst_n");
+    end
+    note("cfg_reset_seen survives a W1C taken at cfg_clk edge a or a + 1 of cfg_rst_n, and the next W1C clears it");
+    set_ctrl(1'b1, 1'b0);
+    wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run enable");
+    run_frames(1, 20);
+  endtask
+
+  // A list outside the latency scope, alone in partition 0, must set its last bit within SPREAD_MARGIN edges of
+  // 7 + max(ceil(n / 4), ceil(g / 2)), one bank read per bank and two IDs per group each cycle. IDs at or above
+  // EDGES set no bit and may be dropped before the set ports, so the earliest edge allowed counts only the others.
+  localparam int SPREAD_MARGIN = 3;
+
+  task automatic test_spread_list();
+    int starts [5];
+    int lengths [5];
+    int bound [5];
+    int floor_bound [5];
+    string what [5];
+    logic [17:0] key;
+    start_run();
+    starts = '{0, 128, 301, 334, 399};
+    what = '{"every edge 0 to 767, six IDs a word", "every edge 0 to 1023", "edges 0 to 191", "edges 0 to 383",
+             "120 IDs of group 0"};
+    for (int p = 0; p < 4; p++) begin
+      for (int t = 0; t < 64; t++)
+        gen_seed[p][t] = 9'($urandom);
+      for (int r = 0; r < 512; r++) begin
+        gen_hash[p][r] = '0;
+        for (int b = 0; b < 4; b++)
+          gen_bank[p][b][r] = '0;
+      end
+      for (int b = 0; b < 4; b++)
+        gen_rows[p][b] = (p == 0) ? 128 : 0;
+      gen_words[p] = (p == 0) ? 512 : 0;
+    end
+    own_keys.delete();
+    while (own_keys.size() < 5) begin
+      bit taken;
+      key = 18'($urandom);
+      taken = 1'b0;
+      foreach (own_keys[i])
+        if (fold(own_keys[i], gen_seed[0][own_keys[i][17:12]]) == fold(key, gen_seed[0][key[17:12]]))
+          taken = 1'b1;
+      if (!taken)
+        own_keys.push_back(key);
+    end
+
+    // fill partition 0 only, six IDs a word
+    for (int k = 0; k < 5; k++) begin
+      int ids [$];
+      int group_ids [4];
+      int settable_ids [4];
+      int most;
+      int most_settable;
+      case (k)
+        0: for (int i = 0; i < 768; i++) ids.push_back(i);
+        1: for (int i = 0; i < 1024; i++) ids.push_back(i);
+        2: for (int i = 0; i < 192; i++) ids.push_back(i);
+        3: for (int i = 0; i < 384; i++) ids.push_back(i);
+        default: for (int i = 0; i < 120; i++) ids.push_back(4 * i);
+      endcase
+      lengths[k] = (ids.size() + 5) / 6;
+      group_ids = '{0, 0, 0, 0};
+      settable_ids = '{0, 0, 0, 0};
+      foreach (ids[i]) begin
+        group_ids[ids[i] % 4]++;
+        if (ids[i] < edges_per_part)
+          settable_ids[ids[i] % 4]++;
+      end
+      most = 0;
+      most_settable = 0;
+      for (int g = 0; g < 4; g++) begin
+        most = (group_ids[g] > most) ? group_ids[g] : most;
+        most_settable = (settable_ids[g] > most_settable) ? settable_ids[g] : most_settable;
+      end
+      bound[k] = 7 + (((lengths[k] + 3) / 4 > (most + 1) / 2) ? (lengths[k] + 3) / 4 : (most + 1) / 2);
+      floor_bound[k] = 7 + (((lengths[k] + 3) / 4 > (most_settable + 1) / 2) ? (lengths[k] + 3) / 4 : (most_settable + 1) / 2);
+      for (int i = 0; i < lengths[k]; i++)
+        gen_bank[0][(starts[k] + i) % 4][((starts[k] + i) / 4) % 512] = pack_ids(ids, 6 * i);
+      key = own_keys[k];
+      gen_hash[0][fold(key, gen_seed[0][key[17:12]])][31:0] = {3'd0, 8'(lengths[k] - 1), 11'(starts[k]), key[17:9], 1'b1};
+    end
+    note($sformatf("lists of %0d, %0d, %0d, %0d and %0d words in partition 0, nothing in the others",
+                   lengths[0], lengths[1], lengths[2], lengths[3], lengths[4]));
+    push_sync();
+    push_index();
+    load_queued(1'b1);
+    wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run enable");
+
+    // time each list alone from its first readout beat
+    for (int k = 0; k < 5; k++) begin
+      vox_q.push_back({2'b11, 1'b0, 11'd0, own_keys[k]});
+      wait_vox_done(2000);
+      wait_drains(4000);
+      core_cycles(3);
+      if (!last_latency_valid) begin
+        fail($sformatf("list of %0d words (%s): no drain timing", lengths[k], what[k]));
+        continue;
+      end
+      note($sformatf("list of %0d words at pointer %0d (%s): last bit at edge %0d, rate bound %0d, margin %0d",
+                     lengths[k], starts[k], what[k], last_latency, bound[k], SPREAD_MARGIN));
+      if (last_latency > bound[k] + SPREAD_MARGIN)
+        fail($sformatf("list of %0d words (%s) sets its last bit at edge %0d, expected at most %0d + %0d",
+                       lengths[k], what[k], last_latency, bound[k], SPREAD_MARGIN));
+      if (last_latency < floor_bound[k])
+        fail($sformatf("list of %0d words (%s) sets its last bit at edge %0d, before the rate allows (edge %0d)",
+                       lengths[k], what[k], last_latency, floor_bound[k]));
+    end
+  endtask
+
+  // A BIST request while a BIST runs is ignored, so done stays 0 and then shows the running BIST's pass alone.
+  task automatic test_bist_static();
+    logic [63:0] data_out;
+    logic [22:0] status;
+    logic [31:0] data;
+    longint start_cycle;
+    longint done_cycle;
+    int captures;
+    int done_captures;
+    int wrong_captures;
+    int wrong_reads;
+    bit polling;
+    bit unused;
+    start_run();
+    tap_step(1'b0, 1'b0, unused);
+
+    // start a BIST and request another while it runs
+    tap_bist_start();
+    start_cycle = update_dr_cycle;
+    while (cycle < start_cycle + 2000)
+      @(negedge core_clk);
+    tap_bist_start();
+    note($sformatf("BIST started at core edge %0d, second request at edge %0d while it runs", start_cycle, update_dr_cycle));
+    repeat (5) @(posedge tck);
+
+    // poll BIST_STATUS and the BIST register
+    tap_instruction(IR_BIST_STATUS);
+    captures = 0;
+    done_captures = 0;
+    wrong_captures = 0;
+    wrong_reads = 0;
+    done_cycle = -1;
+    polling = 1'b1;
+    fork
+      begin
+        while (done_captures < 6 && captures < 200) begin
+          tap_dr(23, 64'd0, data_out);
+          status = data_out[22:0];
+          captures++;
+          if (status[2:0] == 3'b011 && status[22:3] == 0) begin
+            done_captures++;
+          end else if (status != 0) begin
+            wrong_captures++;
+            if (wrong_captures <= 3)
+              fail($sformatf("BIST_STATUS capture %0d gives %06h: with done set it must read done and pass alone, and 0 while done is 0",
+                             captures, status));
+          end else if (done_captures > 0) begin
+            fail($sformatf("BIST_STATUS capture %0d gives done 0 after the BIST had finished", captures));
+          end
+          repeat (10) @(posedge tck);
+        end
+        polling = 1'b0;
+      end
+      begin
+        while (polling) begin
+          axi_read(REG_BIST, data);
+          if (data[20] && done_cycle < 0)
+            done_cycle = r_cycle;
+          if (data[20] && (data[22:20] != 3'b011 || data[19:0] != 0)) begin
+            wrong_reads++;
+            if (wrong_reads <= 3)
+              fail($sformatf("BIST register %08h at core edge %0d with done set, expected done and pass alone", data, r_cycle));
+          end
+          core_cycles(20);
+        end
+      end
+    join
+    note($sformatf("%0d BIST_STATUS captures, the last %0d with done and pass; %0d captures and %0d AXI reads with another result",
+                   captures, done_captures, wrong_captures, wrong_reads));
+    if (done_captures < 6) begin
+      fail("BIST_STATUS never showed done and pass in 200 captures");
+      return;
+    end
+    note($sformatf("BIST done seen over AXI %0d cycles after its Update-DR", done_cycle - start_cycle));
+    if (done_cycle - start_cycle > 10000)
+      fail($sformatf("BIST took %0d cycles, the specification's bound is 10,000", done_cycle - start_cycle));
+    if (done_cycle - start_cycle < 9728)
+      fail($sformatf("BIST done after %0d cycles, fewer than the 9,728 operations of the march", done_cycle - start_cycle));
+    expect_reg(REG_STATUS, 32'h0000_0024, 32'h0, "bist_busy and index_valid after the BIST");
+  endtask
+
   // watchdog
   real limit_us = 1500.0;
 
@@ -4228,7 +4668,7 @@ module ebc_tb;
   // A run may name several tests, separated by commas, which run in turn from a reset of every domain.
   string test_list = "workload";
   int test_numbers [$];
-  string known_tests [19] = '{"workload", "latency", "bist", "load", "load_change", "capacity", "marks", "axi", "reset_core", "reset_cfg", "reset_all", "shift", "null_record", "fold", "long_list", "scan_capture", "reset_cross", "bist_restart", "contexts"};
+  string known_tests [23] = '{"workload", "latency", "bist", "load", "load_change", "capacity", "marks", "axi", "reset_core", "reset_cfg", "reset_all", "shift", "null_record", "fold", "long_list", "scan_capture", "reset_cross", "bist_restart", "contexts", "load_reset", "w1c_race", "spread_list", "bist_static"};
   int test_number = -1;
   string test_queue [$];
   bit test_started = 1'b0;
@@ -4411,6 +4851,34 @@ module ebc_tb;
   always begin
     wait (test_started && test_number == 18);
     test_contexts();
+    test_finished = 1'b1;
+    wait (!test_started);
+  end
+
+  always begin
+    wait (test_started && test_number == 19);
+    test_load_reset();
+    test_finished = 1'b1;
+    wait (!test_started);
+  end
+
+  always begin
+    wait (test_started && test_number == 20);
+    test_w1c_race();
+    test_finished = 1'b1;
+    wait (!test_started);
+  end
+
+  always begin
+    wait (test_started && test_number == 21);
+    test_spread_list();
+    test_finished = 1'b1;
+    wait (!test_started);
+  end
+
+  always begin
+    wait (test_started && test_number == 22);
+    test_bist_static();
     test_finished = 1'b1;
     wait (!test_started);
   end
