@@ -58,7 +58,7 @@ test has not been written yet, the row says so.
      - Bench run ``+test=latency``, which checks every bit of the worst list
        inside the scope, prints ``FIGURE latency_cycles`` and reports the
        latency of a list outside the scope: bench run ``+test=latency``
-       (12 cycles inside the scope, 12 to 25 outside it).
+       (12 cycles inside the scope, 11 to 25 outside it).
    * - R4
      - medium
      - A core reset after two data beats of a DMA record turned the third
@@ -77,8 +77,8 @@ test has not been written yet, the row says so.
      - A BIST start from the TAP at voxel 1,000 moved every SRAM onto its
        BIST port in mid-frame. The frame was corrupted, and the index held
        march data while the status still showed idle and run enable on.
-     - BIST starts only while the core is idle and not in load mode, and is
-       refused otherwise. A completed BIST clears ``index_valid``, and frames
+     - BIST starts only while the core is idle and not in load mode. A
+       request is ignored while a BIST runs and refused otherwise. A completed BIST clears ``index_valid``, and frames
        are refused until the next load.
      - A bench run in which a BIST start in mid-frame is refused and the
        frame completes, and frames after a BIST are refused until a load:

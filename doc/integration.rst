@@ -380,7 +380,8 @@ sequence over AXI and the DMA port:
 
 The block then accepts frames on the voxel port and drains each frame on the
 blocked-edge port. A BIST or an ``rst_n`` leaves the block without a valid
-index, and you repeat the sequence.
+index, and you repeat the sequence. So does a ``cfg_rst_n`` during a load
+session, because that session never sets ``index_valid``.
 
 If the first beat of a session is not a null record, nothing is written up to
 and including the next ``dma_last``, ``STATUS.load_error`` is set, and the
@@ -564,7 +565,7 @@ register. The instruction codes and data register layouts are in
 To run the memory BIST:
 
 #. Check over AXI that ``STATUS.idle`` is set and ``STATUS.load_active`` is
-   clear. Otherwise the start is refused.
+   clear. Otherwise the start is refused, or ignored while a BIST runs.
 #. Load the ``BIST_START`` instruction, shift a 1 into its data register and
    pass through Update-DR.
 #. Load ``BIST_STATUS`` after the wait that *Interfaces and registers* gives

@@ -126,11 +126,12 @@ and loses nothing. With ``blk_ready`` held high the drain sends one beat a
 cycle.
 
 Drain timing is fixed, so latency can be measured at the port. The first
-beat of a drain is presented (``blk_valid`` rises) at edge ``s + 5``, where
-``s`` is the edge that sets the last vector bit of the frame in any partition,
-provided the frame-end beat was accepted by edge ``s - 3``. The five cycles are
-the partition's ``done`` register, the top's drain start, the read request,
-the partition's read register and the top's output register.
+beat of a drain is presented (``blk_valid`` rises) at edge ``s + 5`` and can
+be accepted from edge ``s + 6``, where ``s`` is the edge that sets the last
+vector bit of the frame in any partition, provided the frame-end beat was
+accepted by edge ``s - 3``. The five cycles are the partition's ``done``
+register, the top's drain start, the read request, the partition's read
+register and the top's output register.
 
 Latency
 -------
@@ -148,11 +149,15 @@ these, with no other list in flight:
 This is the latency scope of the design. A list outside it (five or more
 words, or more than ten IDs in one group) is completed at the rate of one bank
 read per bank per cycle and two IDs per group per cycle. A lone list of ``n``
-words with at most ``g`` IDs in one group therefore sets its last bit no
-earlier than edge ``7 + max(ceil(n / 4), ceil(g / 2))``. A list of all 1,024
-edges of a partition (171 words, 256 IDs a group) sets its last bit at edge
-135 at the earliest. Younger lists that want the same
-banks wait behind a long list, so their latency exceeds 12 cycles too.
+words with at most ``g`` IDs in one group sets its last bit no earlier than
+edge ``7 + max(ceil(n / 4), ceil(g / 2))``. A list of consecutive edges, whose
+words hold their IDs evenly over the four groups, sets it at most 3 edges
+later. A list of all 1,024 edges of a partition (171 words, 256 IDs a group)
+therefore sets its last bit by edge 138 and a list of 128 words (768 edges)
+by edge 106. Because each bank offers only its head word to the set ports, a
+list whose IDs fall unevenly over the groups can take longer. Younger lists
+that want the same banks wait behind a long list, so their latency exceeds 12
+cycles too.
 
 Partition ports
 ---------------
@@ -321,16 +326,17 @@ no ``dma_last`` on data beat ``count``                   the beats up to ``count
 A session that loses its first record in this way therefore never sets
 ``index_valid``. A beat that the port accepts on the edge where the load mode
 copy changes is still handled as part of its record, and the new session starts
-with the beat after it. A load error is recorded in ``STATUS`` one cycle after
-its beat is accepted, so the host clears ``load_mode`` only once the last record
-has been accepted.
+with the beat after it. A load error is recorded in ``STATUS`` two cycles after
+its beat is accepted. The host must clear ``load_mode`` only once the last
+record has been accepted.
 
 Register map
 ------------
 
 The AXI4-Lite slave runs on ``cfg_clk``. Addresses are byte addresses of
 32-bit registers, and bits 1:0 of an address are ignored. An address that no
-register uses reads 0 and ignores writes. Every response is OKAY.
+register uses, and every bit that a register's row does not name, reads 0 and
+ignores writes. Every response is OKAY.
 ``axi_wstrb`` selects the bytes written.
 
 Every output of the slave comes from a register, so no input reaches an
@@ -369,12 +375,12 @@ Offset   Name              Access  Fields
 =======  ================  ======  ================================================================
 0x000    ``ID``            RO      31:16 ``16'hEBC0``; 10:0 ``EDGES``
 0x004    ``CTRL``          RW      0 ``run_en``; 1 ``load_mode``; 2 ``count_clear`` (write 1 clears
-                                   every counter, reads 0)
+                                   every counter and ``FRAME_CYCLES``, reads 0)
 0x008    ``STATUS``        RO/W1C  0 ``idle``; 1 ``frame_open``; 2 ``index_valid``; 3 ``run_active``;
                                    4 ``load_active``; 5 ``bist_busy``; 8 ``proto_error`` (W1C);
                                    9 ``load_error`` (W1C); 10 ``cfg_reset_seen`` (W1C)
 0x010    ``FRAMES``        RO      frames drained
-0x014    ``VOXELS``        RO      keys probed
+0x014    ``VOXELS``        RO      keys probed, each key once
 0x018    ``HITS``          RO      hash hits, summed over the four partitions
 0x01C    ``STALLS``        RO      cycles with ``vox_valid`` high and ``vox_ready`` low while
                                    ``run_active`` is set
@@ -386,13 +392,21 @@ Offset   Name              Access  Fields
 
 The counters are 32 bits, live in the core domain and wrap. ``run_active``
 and ``load_active`` are the core's copies of ``run_en`` and ``load_mode``.
-The core takes new values of both only while it is idle between frames: no
-frame open, no drain in progress, no BIST running and the input buffer empty.
-``idle`` reports exactly that condition.
+The core is idle between frames when no frame is open, no drain is in
+progress, no BIST is running and the input buffer is empty, and ``idle``
+reports exactly that condition. A drain is in progress from the edge that
+accepts the frame-end beat to the edge that accepts the last readout beat.
+The core takes a new value at the first edge at which it is idle and accepts
+no voxel beat and starts no BIST. After a drain that is the edge after the one
+that accepts the last readout beat, so the next frame already sees the value.
 
-``index_valid`` is set when ``load_active`` falls and no load error occurred
-since it rose. It is cleared when ``load_active`` rises, when a BIST
-completes and by ``rst_n``.
+``index_valid`` is set when ``load_active`` falls, provided no load error
+occurred and ``cfg_rst_n`` was not asserted since it rose. The index of a load
+session during which ``cfg_rst_n`` is asserted is not complete, so
+``index_valid`` stays clear until a later session without that reset ends, and
+the host must load the index again. ``cfg_rst_n`` outside a load session
+leaves ``index_valid`` as it is. ``index_valid`` is cleared when
+``load_active`` rises, when a BIST completes and by ``rst_n``.
 
 Where requests meet
 -------------------
@@ -408,10 +422,13 @@ two IDs of one group in one cycle                    both are set by the group's
 more than two IDs of one group pending               they wait in the group's storage; order is free
 a readout word being set                             cannot occur: the drain starts only when every
                                                      partition is done; were both to meet, the set wins
-AXI clearing a status flag as the core sets it       the set wins and the flag stays 1
-``count_clear`` while a counter increments           the clear lasts two core cycles (one ``cfg_clk``
-                                                     cycle) and wins, so events in those cycles are
-                                                     not counted
+W1C of ``STATUS`` as the core sets a flag            the flags written 1 are cleared at one core edge
+                                                     only, the first after the ``cfg_clk`` edge that
+                                                     accepts the write. A flag that the core sets at
+                                                     that edge stays 1
+``count_clear`` while a counter increments           the clear acts at the two core edges after the
+                                                     ``cfg_clk`` edge that accepts the write, so
+                                                     events at those edges are not counted
 AXI reading a counter as it changes                  the read returns the value at the ``core_clk`` edge
                                                      before the ``cfg_clk`` edge that raises
                                                      ``axi_rvalid``
@@ -420,8 +437,10 @@ write and read on the AXI slave together             independent, and each chann
                                                      or at the next edge, may return the register as
                                                      it was before the write. A read issued after the
                                                      write response returns it as the write left it
-BIST start while a frame is open, a drain runs,      refused: the TAP and ``BIST`` read done and refused,
-load mode is set or a BIST runs                      and no SRAM is touched
+BIST start in an open frame, a drain or load mode    refused: the TAP and ``BIST`` read done and refused,
+                                                     and no SRAM is touched
+BIST start while a BIST runs                         ignored: done stays 0 until the running BIST
+                                                     completes, and then reads that BIST's result
 ===================================================  ====================================================
 
 Memory BIST
@@ -473,12 +492,15 @@ Coupling between bits of one word that are not neighbours is not covered,
 because the seven backgrounds that would cover it need over 50,000 cycles
 against the 10,000-cycle bound.
 
-A BIST starts only while the core is idle and not in load mode, otherwise it
-is refused. A refusal reads as done and refused, with pass and every fail flag
-clear. A request that arrives while a BIST runs is refused in the same way, and
-the running BIST overwrites that result when it completes. A completed BIST leaves march data in every SRAM, so it clears
-``index_valid``, and frames are refused (``vox_ready`` stays low) until the
-next load.
+A BIST request that reaches the core while it is idle and not in load mode
+starts a BIST. A request that reaches the core while a BIST runs is ignored.
+It is neither refused nor queued and leaves the result alone, so done stays 0
+until the running BIST completes and then reads that BIST's result. Any other
+request (while a frame is open, a drain runs or load mode is set) is refused,
+and the refusal reads as done and refused, with pass and every fail flag
+clear. The result is therefore static whenever done is 1. A completed BIST
+leaves march data in every SRAM, so it clears ``index_valid``, and frames are
+refused (``vox_ready`` stays low) until the next load.
 
 TAP
 ---
@@ -493,16 +515,18 @@ Test-Logic-Reset, which selects IDCODE.
 Code        Instruction      DR     Description
 ==========  ===============  =====  ===========================================================
 ``0001``    IDCODE           32     ``32'h1EBC0001``
-``1000``    BIST_START       1      Update-DR with bit 0 set requests a BIST
+``1000``    BIST_START       1      Update-DR with bit 0 set requests a BIST, at the rising
+                                    ``tck`` edge that leaves Update-DR
 ``1001``    BIST_STATUS      23     captures 0 done; 1 pass; 2 refused; 22:3 fail flags
 ``1111``    BYPASS           1      bypass
 others      BYPASS           1      bypass
 ==========  ===============  =====  ===========================================================
 
 Data registers shift least significant bit first. The start request crosses
-to ``core_clk`` through a synchronizer. BIST_STATUS captures the result as
-static data qualified by a synchronized done flag, and bits 22:1 read 0 while
-done is 0. Read BIST_STATUS at least four ``tck`` cycles after the Update-DR of
+to ``core_clk`` through a synchronizer. A request made while the core is in
+reset is lost or runs once after the reset, and is never refused. BIST_STATUS
+captures the result as static data qualified by a synchronized done flag, and
+bits 22:1 read 0 while done is 0. Read BIST_STATUS at least four ``tck`` cycles after the Update-DR of
 BIST_START so that the previous result has been cleared.
 
 Resets
@@ -557,9 +581,9 @@ cycle after the port's ready rises.
 
 The AXI slave keeps working while only the core is in reset. A read accepted
 at a ``cfg_clk`` edge after core edge ``a + 2`` returns the core's reset values
-(counters, status flags and ``BIST`` read 0), and one accepted earlier returns
-the values before the reset, because its data is copied at the core edge
-before the one that accepts it. The core samples the AXI domain's
+(counters, ``BIST`` and every ``STATUS`` bit but ``idle`` read 0, and ``idle``
+reads 1), and one accepted earlier returns the values before the reset,
+because its data is copied at the core edge before the one that accepts it. The core samples the AXI domain's
 reset at every ``core_clk`` edge. It sets ``STATUS.cfg_reset_seen`` at each
 edge outside core reset from the ``core_clk`` edge after ``cfg_clk`` edge
 ``a + 1`` of ``cfg_rst_n`` to the one that coincides with ``cfg_clk`` edge
@@ -578,9 +602,11 @@ Reset          Minimum length       Effect
 ``cfg_rst_n``  2 ``cfg_clk``        clears ``CTRL``, the ``count_clear`` and W1C pulses and the AXI
                cycles (4            channel state. The core is not touched in mid-frame: it takes the
                ``core_clk``         cleared ``CTRL`` at its next idle point, and sets
-               cycles)              ``STATUS.cfg_reset_seen``. At power-up the flag is set when the
-                                    core leaves reset before the AXI domain does, so clear it during
-                                    bring-up.
+               cycles)              ``STATUS.cfg_reset_seen``. A load session during which it is
+                                    asserted never sets ``index_valid``, and outside a load session
+                                    it leaves ``index_valid`` as it is. At power-up
+                                    ``STATUS.cfg_reset_seen`` is set when the core leaves reset
+                                    before the AXI domain does, so clear it during bring-up.
 ``trst_n``     2 ``tck`` cycles     puts the TAP in Test-Logic-Reset with IDCODE selected. A running
                                     BIST continues, and its result stays readable.
 =============  ===================  ==================================================================

@@ -43,9 +43,11 @@ List fetch
    every bank serves the oldest list that wants it.
 
 Scatter-merge
-   The fetched IDs are sorted into four edge groups by ID bits 1:0. Each group
-   has a queue and two set ports, and each set port ORs one bit into the
-   vector of ``EDGES`` flops.
+   The fetched IDs are sorted into four edge groups by ID bits 1:0, and the
+   two set ports of each group take IDs from the banks' head words. The bank
+   whose head word has waited longest is served first, and a bank whose head
+   word finishes, or that holds none, drops behind the others. Each set port
+   ORs one bit into the vector of ``EDGES`` flops.
 
 The top contains three units:
 
@@ -184,19 +186,19 @@ first key accepted                                     0
 last key accepted                                      3,999
 last bit set (at most 12 edges later)                  4,011
 first drain beat presented (5 edges later)             4,016
-last of 64 drain beats accepted (63 edges later)       4,079
+first drain beat accepted                              4,017
+last of 64 drain beats accepted (63 edges later)       4,080
 =====================================================  =======
 
-Without stalls the frame takes at most 4,079 cycles against the
-specification's bound of 4,199 (under 4,200), which leaves 120 cycles for
-stalls. At 768 edges the
-drain is 48 beats and the frame 4,063 cycles. Marks sent on separate
-marks-only beats add one cycle each.
+Without stalls the frame takes at most 4,080 cycles against the
+specification's bound of 4,199 (under 4,200), which leaves 119 cycles for
+stalls. At 768 edges the drain is 48 beats and the frame at most 4,064
+cycles. Marks sent on separate marks-only beats add one cycle each.
 
 The testbench's ``+test=workload`` run on the RTL measures 4,063 cycles
 (``FIGURE frame_cycles``), with lists of 8.35 edges a voxel on average.
 ``+test=latency`` measures 12 cycles for the worst list inside the latency
-scope, and 12 to 28 cycles for the lists outside it, the longest being a
+scope, and 11 to 25 cycles for the lists outside it, the longest being a
 20-word list with 30 IDs in each group.
 
 Configuration and test
@@ -599,8 +601,10 @@ partitions and one from the east partitions, which start 1,981.44 um over.
 A narrow pair 30 um east of each strap feeds the spine's rows between them.
 
 The static drop is limited to 2% per rail at 1.25 times the power of the
-sustained workload, and at 1.25 times the power of all chains shifting
-alternating data. Static drop scales with current, so at the workload's own
+sustained long-list workload, and at 1.25 times the power of all chains
+shifting alternating data. The functional power is taken over a window inside
+the sustained 4,000-voxel frame of the testbench's workload run, not over its
+index load. Static drop scales with current, so at the workload's own
 power the limit is 2% / 1.25 = 1.6%. The drops of the two levels add, so the
 limit is shared out:
 
@@ -694,8 +698,10 @@ excepted endpoints over the three modes.
    * - ``u_bist.result_pass``, ``result_refused``, ``result_fail`` to
        ``u_tap.dr_shift``
      - 22/22/22
-     - the result is static while done is set, and is captured two ``tck``
-       edges after the synchronized done flag
+     - while done is set, the result changes only a few core cycles after
+       the Update-DR of a new request, at least two ``tck`` cycles before the
+       next Capture-DR, and it is captured two ``tck`` edges after the
+       synchronized done flag
    * - ``u_core_reset.stage2`` to the clear of ``u_tap.start_toggle``
      - 1/1/0
      - the toggle is read only through the start synchronizer, which the same
