@@ -10,10 +10,8 @@ SIGNOFF ?= signoff
 all: part-place top-place
 
 # Sign-off configurations of each level, and their runs' folders
-# These are release 1.1's, release 1.0 with its ECO. Name
-# signoff/ebc_partition.toml and signoff/ebc_top.toml to judge release 1.0.
-PART_CONFIG ?= signoff/ebc_partition_eco1.toml
-TOP_CONFIG ?= signoff/ebc_top_eco1.toml
+PART_CONFIG ?= signoff/ebc_partition.toml
+TOP_CONFIG ?= signoff/ebc_top.toml
 PART_RUN = build/signoff/$(basename $(notdir $(PART_CONFIG)))
 TOP_RUN = build/signoff/$(basename $(notdir $(TOP_CONFIG)))
 
@@ -22,7 +20,6 @@ include flow/partition/partition.mk
 include flow/top/top.mk
 include flow/sim_checks.mk
 include flow/checks.mk
-include eco/eco1.mk
 
 # Bench, mutants and coverage on the RTL
 bench:
@@ -56,13 +53,12 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Closing runs, from a clean checkout beside the locked limits
-# signoff-partition builds the partition from RTL, its ECO and views, signs
-# it off and writes its release package. signoff-top reads the partition and
-# release 1.0's routed top from their packages and signs off the chip.
-# signoff runs both in order, with the top's flow between them, for a machine
-# that has the time. Each script writes every step's start and wall time to
-# build/signoff_steps/LEVEL/steps.txt; every step runs whatever the earlier
-# ones gave, so that one run shows every miss.
+# signoff-partition builds the partition from RTL and the top's views of it,
+# signs it off and writes its release package. signoff-top restores that
+# package, builds the top from RTL to GDS and signs off the chip. signoff runs
+# both in order, for a machine that has the time. Each script writes every
+# step's start and wall time to build/signoff_steps/LEVEL/steps.txt. Every
+# step runs whatever the earlier ones gave, so that one run shows every miss.
 SIGNOFF_ARGS ?=
 # The release runs (signoff run --release, which refuses --record) go in
 # folders of their own, beside each level's recorded run.
@@ -70,20 +66,18 @@ SIGNOFF_RELEASE ?= 1
 TOP_OWN_CHECKS := check-flat-timing check-insertion-skew check-hold-buffer-area check-ir-shift \
                   check-port-paths check-equiv-top scan-flush four-state-reset
 OWN_CHECKS := part-check $(TOP_OWN_CHECKS)
-PART_1_0_MD5 := 838921e45713485db95ea714c8fcf5cc
-TOP_1_0_DEF_MD5 := 036bd33b2f41d02ba6cd3faafecd3547
 .PHONY: signoff-partition signoff-top
 signoff-partition:
-	MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) PART_1_0_MD5=$(PART_1_0_MD5) \
+	MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) PACK_FIRST=$(PACK_FIRST) \
 	    bash scripts/signoff_partition.sh
 
 signoff-top:
 	MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) TOP_CONFIG=$(TOP_CONFIG) \
-	    TOP_OWN_CHECKS="$(TOP_OWN_CHECKS)" bash scripts/signoff_top.sh
+	    PART_RELEASE=$(PART_RELEASE) TOP_OWN_CHECKS="$(TOP_OWN_CHECKS)" bash scripts/signoff_top.sh
 
 signoff:
 	MAKE="$(MAKE)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) TOP_CONFIG=$(TOP_CONFIG) \
-	    PART_1_0_MD5=$(PART_1_0_MD5) TOP_1_0_DEF_MD5=$(TOP_1_0_DEF_MD5) TOP_OWN_CHECKS="$(TOP_OWN_CHECKS)" \
+	    PACK_FIRST=$(PACK_FIRST) PART_RELEASE=$(PART_RELEASE) TOP_OWN_CHECKS="$(TOP_OWN_CHECKS)" \
 	    bash scripts/signoff_all.sh
 
 # Each run uses a fixed number of cores, so that runs repeat and the runs
@@ -106,32 +100,31 @@ part-release:
 top-release:
 	$(SIGNOFF) run $(TOP_CONFIG) -j $(TOP_RELEASE_CORES) $(TOP_SIGNOFF_VARS) --release --out build/signoff/release_top
 
-# Release packages of each level
-# A level's views, reports and manifest are committed under release/; its
+# Release package of the partition
+# Its views, reports and manifest are committed under release/. Its
 # databases, netlists, GDS and parasitics go to the release store, outside
-# the checkout, and are read back by their MD5 sums. The partition's package
-# is written at the end of its closing run and must match the committed one.
+# the checkout, and are read back by their MD5 sums. The package is written at
+# the end of the partition's closing run and must match the committed one.
 RELEASE_STORE ?= /var/cache/ebc/release
 export RELEASE_STORE
-PART_RELEASE := 1.1
-TOP_LAYOUT_RELEASE := 1.0
-.PHONY: release-partition release-top-layout restore-partition restore-top-layout release-fault
-release-partition:
-	scripts/release/pack.sh ebc_partition $(PART_RELEASE)
+PART_RELEASE := 2.0
+.PHONY: release-partition restore-partition release-fault
 
-release-top-layout:
-	scripts/release/pack.sh ebc_top $(TOP_LAYOUT_RELEASE)
+# A release's first package has no committed manifest to be held to.
+# PACK_FIRST=1 writes it, for you to commit.
+PACK_FIRST ?= 0
+release-partition:
+	PACK_FIRST=$(PACK_FIRST) scripts/release/pack.sh ebc_partition $(PART_RELEASE)
 
 restore-partition:
 	scripts/release/restore.sh ebc_partition $(PART_RELEASE)
 
-restore-top-layout:
-	scripts/release/restore.sh ebc_top $(TOP_LAYOUT_RELEASE)
-
 # Passes only if the comparison fails on a manifest with one digest changed
-# and the restore fails on a manifest with one MD5 sum changed
+# and the restore fails on a manifest with one MD5 sum changed. With
+# PACK_FIRST=1 it damages the package just written in build/release.
+RELEASE_PACKAGE = $(if $(filter 1,$(PACK_FIRST)),build/release,release)/ebc_partition/$(PART_RELEASE)
 release-fault:
-	scripts/release/release_fault.sh ebc_partition $(PART_RELEASE)
+	RELEASE_PACKAGE=$(RELEASE_PACKAGE) scripts/release/release_fault.sh ebc_partition $(PART_RELEASE)
 
 # Input-to-output paths through logic only, on the top's synthesized netlist
 .PHONY: check-port-paths
@@ -141,11 +134,11 @@ check-port-paths: $(PORT_PATHS_NETLIST)
 
 # Next state of every register of the top against its synthesized netlist,
 # in functional mode (scan_en = 0). It stands in for the item 'registers' of
-# sign-off's 'equiv' at the top, which fails in whole runs of the top's
-# configuration (signoff/pending); doc/checks.rst says how it works.
+# sign-off's 'equiv' at the top (*Own checks*, Register equivalence at the
+# top).
 .PHONY: check-equiv-top check-equiv-top-fault
-EQUIV_SYNTH ?= build/top_eco1/1_synth.v
-EQUIV_VIEW ?= build/top_eco1/views/ebc_partition_slow.lib
+EQUIV_SYNTH ?= build/top_flow/1_synth.v
+EQUIV_VIEW ?= build/top_flow/views/ebc_partition_slow.lib
 EQUIV_FAULTS := build/checks/faults/equiv_top
 check-equiv-top:
 	scripts/checks/equiv_top.sh $(EQUIV_SYNTH) $(CHECKS_TOP)/layout/final.v $(EQUIV_VIEW)
@@ -162,17 +155,14 @@ check-equiv-top-fault:
 	    scripts/checks/equiv_top.sh $(EQUIV_SYNTH) $(EQUIV_FAULTS)/enable.v $(EQUIV_VIEW)
 
 # Hand-off views of both levels from the routed databases, and their checks
-# The databases are release 1.1's: the ECO'd partition, and the top streamed
-# again with it.
 .PHONY: handoff
-HANDOFF_PART_BUILD ?= build/part_eco1
-HANDOFF_TOP_BUILD ?= build/top_eco1
+HANDOFF_PART_BUILD ?= build/part_flow
+HANDOFF_TOP_BUILD ?= build/top_flow
 handoff:
 	HANDOFF_PART_BUILD=$(HANDOFF_PART_BUILD) HANDOFF_TOP_BUILD=$(HANDOFF_TOP_BUILD) scripts/handoff/handoff.sh
 
-# The same checks on the top's views as the tool wrote them, which release
-# 1.0 delivered; passes only if both the derated inputs and the clock tree
-# arcs fail
+# The same checks on the top's views as the tool writes them, before the
+# derates and the clock tree arcs are added. Passes only if both checks fail.
 .PHONY: handoff-bad
 handoff-bad:
 	scripts/handoff/handoff_bad.sh

@@ -202,15 +202,17 @@ Hold buffer area
 
 The script opens each level's ``layout/final.odb`` in OpenROAD. The base is
 the area of the standard cells, without macros (SRAMs, partitions) and
-without cells that have no signal pin (fill, decap). A hold buffer is an
-instance named ``holdN``, which is the name that ``repair_timing -hold``
-gives its buffers in this OpenROAD version (the partition's tree stage
-reported 174 hold buffers, and its database holds 174 instances of that
-name). The chip total counts the partition four times and the top once. Each
-level's share and the chip's must stay under 10%.
+without cells that have no signal pin (fill, decap). A hold cell is an
+instance named ``holdN`` or ``fix_holdN``. ``repair_timing -hold`` and the
+partition's repair stage give the first name, and the partition's post-repair
+stage gives the second to its delay cells. The chip total counts the
+partition four times and the top once. Each level's share and the chip's must
+stay under 10%.
 
-A buffer that an ECO adds for hold by ``insert_buffer`` must also be named
-``holdN``, or this check will not count it.
+A cell that a flow stage or an ECO adds for hold by ``insert_buffer`` must be
+named in one of these two ways, or this check will not count it. The bad
+input renames cells of 15% of the partition's area, every other one to each
+name, so a check that counted only one name would read about 7.5% and pass.
 
 IR drop in shift
 ----------------
@@ -251,19 +253,27 @@ the diffusion counts only at the layers from which the wires join it, and
 each gate's cumulative metal area is held to the kit's Ant.b ratio of 200
 ("SG13G2 Layout Rules", section 7.1). The script refuses a kit deck that the
 derivation no longer matches, runs the copy with KLayout on the level's GDS
-(``ANTENNA_THREADS``, 2 by default; the partition takes about 17 minutes on
-three threads), and fails on any marker, on a report without the Ant.b
-categories and on any deck error. ``make check-antenna-part`` reads the ECO'd
-partition's GDS and ``make check-antenna-top`` the chip's. Both write to
-``build/checks/antenna``.
+(``ANTENNA_THREADS``, 2 by default), and fails on any marker, on a report
+without the Ant.b categories and on any deck error. ``make check-antenna-part``
+reads the partition's GDS (``build/part_flow/6_final.gds``) and
+``make check-antenna-top`` the chip's (``build/top_flow/6_final.gds``). Both
+write to ``build/checks/antenna``.
+
+The bad input of each reading is a copy of the level's GDS with one gate that
+no diffusion protects, which ``scripts/checks/antenna_plant.py`` draws 100 um
+below and left of the layout. An Activ rectangle is crossed by a GatPoly strip
+(a gate of 0.13 x 1 um), a Cont lands on the poly outside the Activ, and a
+Metal1 plate of 60 x 60 um covers the Cont, so the gate's cumulative Metal1
+ratio is about 27,700. On a layout of one kit inverter with this gate, the
+stricter deck on one thread reported one marker in each of the seven Ant.b
+rules (Ant.b_Metal1 to Ant.b_TopMetal2, ratio 27,692) and none without it.
 
 Bad-input tests
 ---------------
 
 Each check has a second target that plants a fault in a copy of its input
 and passes only if the check then fails for the planted reason.
-``make checks-faults`` runs the first four. The antenna readings take
-release 1.0's GDS, the input the ECO fixed, as theirs.
+``make checks-faults`` runs the first four.
 
 ================================  ===========================================  ==========================
 Target                            Bad input                                    Expected failure
@@ -275,9 +285,9 @@ Target                            Bad input                                    E
                                   as hold buffers
 ``check-ir-shift-fault``          1 W more in each of the partition's five     a ``drop`` item of the
                                   SRAMs, 5 W in all                            partition's ``ir`` check
-``check-antenna-fault``           release 1.0's partition GDS, before the      markers in the ``Ant.b``
-                                  ECO                                          rules
-``check-antenna-top-fault``       release 1.0's chip GDS                       markers in the ``Ant.b``
+``check-antenna-fault``           the partition's GDS with the planted gate    markers in the ``Ant.b``
+                                                                               rules
+``check-antenna-top-fault``       the chip's GDS with the planted gate         markers in the ``Ant.b``
                                                                                rules
 ``check-equiv-top-fault``         the final netlist with ``u_axi.axi_bvalid``  an unproven pair at
                                   fed from its own output; and with            ``axi_bvalid``; the
@@ -363,20 +373,48 @@ to 0.413 ns) and 15 tree arcs (``runs/handoff_2.rst``).
 Release package
 ---------------
 
-``make release-partition`` (``scripts/release/pack.sh``) writes the
-partition's release package at the end of its closing run and holds it to
-the committed one. It fails, and prints the reason after ``pack: FAIL``, on
-a file of ``contents.txt`` missing from the build, a file whose content
-digest differs from the committed manifest's (``scripts/release/compare.sh``,
-which leaves out the GDS headers' times and the SPEF date line), a file on
-one side only, or a missing committed manifest. The store is replaced only
-when the comparison passes. ``make restore-partition`` and
-``make restore-top-layout`` (``scripts/release/restore.sh``) check every
-file's MD5 sum against the committed manifest before they copy any into
-``build/``, and fail on a missing store, file or sum. ``make release-fault``
+The partition is released as version 2.0. ``make release-partition``
+(``scripts/release/pack.sh``) writes its package at the end of the
+partition's closing run, from the files that
+``release/ebc_partition/2.0/contents.txt`` lists:
+
+===========================  ==============================================================  ======================
+Written by                   Build files                                                     Placed
+===========================  ==============================================================  ======================
+``make top-views``           ``build/top_flow/views/ebc_partition.lef`` and                  committed under
+                             ``ebc_partition_{slow,typ,fast}.lib``                           their names
+the partition's flow         ``build/part_flow/1_synth.v``, ``6_final.odb`` and              release store
+                             ``6_final.gds``
+the recorded sign-off run    ``build/signoff/ebc_partition/layout/final.v``,                 release store
+                             ``final.odb`` and ``parasitics/*.spef`` (three corners)
+the recorded sign-off run    ``build/signoff/ebc_partition/report.json``                     ``report_record.json``
+the release run              ``build/signoff/release_partition/report.json``                 ``report_release.json``
+===========================  ==============================================================  ======================
+
+The committed files and the manifest (``MANIFEST.tsv``, every file with its
+MD5 sum and content digest) are written to ``build/release/ebc_partition/2.0``
+and belong in ``release/ebc_partition/2.0``. The stored files go to
+``ebc_partition/2.0`` in the release store (``RELEASE_STORE``,
+``/var/cache/ebc/release`` by default), outside the checkout.
+
+The package is held to the committed one. It fails, and prints the reason
+after ``pack: FAIL``, on a file of ``contents.txt`` missing from the build, a
+file whose content digest differs from the committed manifest's
+(``scripts/release/compare.sh``, which leaves out the GDS headers' times and
+the SPEF date line), a file on one side only, or a missing committed
+manifest. The store is replaced only when the comparison passes. The first
+package of a release has no manifest to be held to, so you write it with
+``make signoff-partition PACK_FIRST=1`` (or ``make release-partition
+PACK_FIRST=1``) and commit it. Without ``PACK_FIRST=1`` a missing manifest
+is a failure.
+
+``make restore-partition`` (``scripts/release/restore.sh``) checks every
+file's MD5 sum against the committed manifest before it copies any into
+``build/``, and fails on a missing store, file or sum. ``make release-fault``
 passes only if the comparison fails on a manifest with one stored file's
 digest changed and the restore fails on one with a view's MD5 sum changed
-(``runs/release_1_1.rst``).
+(``runs/release_1_1.rst``). With ``PACK_FIRST=1`` it damages the manifest
+just written in ``build/release`` in place of the committed one.
 
 Hand-off simulations
 --------------------

@@ -18,8 +18,7 @@ define eco1_stage
 	exit $$status
 endef
 
-.PHONY: part-eco1 part-eco1-gds top-eco1-views top-eco1-gds eco1 check-antenna-part check-antenna-top \
-        check-antenna-fault check-antenna-top-fault
+.PHONY: part-eco1 part-eco1-gds top-eco1-views top-eco1-gds eco1
 
 part-eco1: $(ECO1_PART)/6_final.odb
 part-eco1-gds: $(ECO1_PART)/6_final.gds
@@ -110,24 +109,3 @@ $(ECO1_TOP)/6_final.gds: $(ECO1_TOP)/gds.digest $(ECO1_TOP)/views/ebc_partition_
 .PHONY: top-eco1-gds-release
 top-eco1-gds-release:
 	$(eco1_top_stream)
-
-# Stricter antenna reading of each level's GDS
-# Release 1.0's GDS is the bad input: two SRAM inputs of every partition read
-# over the limit there. The targets build nothing, so that they can run beside
-# other make runs of the same build, and the script fails on a missing GDS.
-ANTENNA_THREADS ?= 2
-check-antenna-part:
-	ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/checks/antenna_strict.sh $(ECO1_PART)/6_final.gds ebc_partition build/checks/antenna/ebc_partition
-
-check-antenna-top:
-	ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/checks/antenna_strict.sh $(ECO1_TOP)/6_final.gds ebc_top build/checks/antenna/ebc_top
-
-check-antenna-fault:
-	scripts/checks/expect_fail.sh antenna_strict "markers in" \
-	    env ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/checks/antenna_strict.sh $(PART_BUILD)/6_final.gds ebc_partition \
-	    build/checks/faults/antenna_release_1_0
-
-check-antenna-top-fault:
-	scripts/checks/expect_fail.sh antenna_strict "markers in" \
-	    env ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/checks/antenna_strict.sh $(TOP_BUILD)/6_final.gds ebc_top \
-	    build/checks/faults/antenna_top_release_1_0

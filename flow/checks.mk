@@ -94,3 +94,31 @@ check-ir-shift-fault:
 	scripts/checks/expect_fail.sh ir_shift "ebc_partition: .*drop/" \
 	    env PART_SHIFT_CONFIG=$(CHECKS_FAULTS)/ir_shift/ebc_partition_shift_fault.toml \
 	    CHECK_OUT=$(CHECKS_FAULTS)/ir_shift scripts/checks/ir_shift.sh
+
+# Stricter antenna reading of each level's GDS
+# The targets build nothing, so that they can run beside other make runs of
+# the same build, and the script fails on a missing GDS.
+.PHONY: check-antenna-part check-antenna-top check-antenna-fault check-antenna-top-fault
+ANTENNA_THREADS ?= 2
+ANTENNA_FAULTS := $(CHECKS_FAULTS)/antenna
+check-antenna-part:
+	ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/checks/antenna_strict.sh $(PART_BUILD)/6_final.gds ebc_partition build/checks/antenna/ebc_partition
+
+check-antenna-top:
+	ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/checks/antenna_strict.sh $(TOP_BUILD)/6_final.gds ebc_top build/checks/antenna/ebc_top
+
+# A copy of each level's GDS with one gate that no diffusion protects, under
+# a 60 x 60 um Metal1 plate outside the layout
+check-antenna-fault:
+	mkdir -p $(ANTENNA_FAULTS)
+	$(PYTHON_EXE) scripts/checks/antenna_plant.py $(PART_BUILD)/6_final.gds ebc_partition $(ANTENNA_FAULTS)/ebc_partition.gds
+	scripts/checks/expect_fail.sh antenna_strict "markers in" \
+	    env ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/checks/antenna_strict.sh $(ANTENNA_FAULTS)/ebc_partition.gds ebc_partition \
+	    $(ANTENNA_FAULTS)/ebc_partition
+
+check-antenna-top-fault:
+	mkdir -p $(ANTENNA_FAULTS)
+	$(PYTHON_EXE) scripts/checks/antenna_plant.py $(TOP_BUILD)/6_final.gds ebc_top $(ANTENNA_FAULTS)/ebc_top.gds
+	scripts/checks/expect_fail.sh antenna_strict "markers in" \
+	    env ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/checks/antenna_strict.sh $(ANTENNA_FAULTS)/ebc_top.gds ebc_top \
+	    $(ANTENNA_FAULTS)/ebc_top

@@ -1,40 +1,53 @@
 #!/bin/bash
 # Closing run of the top
 #
-#   the partition and release 1.0's routed top from their release packages
-#     -> the chip's GDS
+#   the partition from its release package
+#     -> the top's flow from RTL to GDS
 #     -> sign-off, recorded and release runs (their DRC decks take hours)
-#     -> beside them: the stricter antenna reading of the chip and of release
-#        1.0's chip, then the hand-off views; and the top's extraction alone
-#        (signoff --only parasitics, which writes the whole run's netlist and
-#        SPEF) followed by the own checks and the hand-off simulations on it
-# RELEASE_SOURCE=build takes the packages that make signoff has just written
-# in place of the committed ones.
+#     -> beside them: the stricter antenna reading of the chip, then the
+#        hand-off views; and the top's extraction alone (signoff --only
+#        parasitics, which writes the whole run's netlist and SPEF) followed by
+#        the own checks and the hand-off simulations on it
+# RELEASE_SOURCE=build takes the package that make signoff has just written
+# in place of the committed one.
 
 set -u
 source scripts/steps.sh
 make_cmd="${MAKE:-make} --no-print-directory"
 signoff_args=${SIGNOFF_ARGS:-}
 release=${SIGNOFF_RELEASE:-1}
-top_config=${TOP_CONFIG:-signoff/ebc_top_eco1.toml}
+top_config=${TOP_CONFIG:-signoff/ebc_top.toml}
+version=${PART_RELEASE:?PART_RELEASE names the release of the partition}
 own_checks=${TOP_OWN_CHECKS:?TOP_OWN_CHECKS names the own checks}
 source=${RELEASE_SOURCE:-committed}
 extract_out=build/signoff/ebc_top_extract
 steps_init build/signoff_steps/top
 
-# Read the levels back
+# Read the partition back
+package=release/ebc_partition/$version
 restore_vars=()
 signoff_vars=""
 if [ "$source" = build ]; then
-    restore_vars=(RESTORE_FROM=build/release/ebc_top/1.0)
-    part_restore_vars=(RESTORE_FROM=build/release/ebc_partition/1.1)
-    signoff_vars="-D partition_report=build/release/ebc_partition/1.1/report_release.json"
-else
-    part_restore_vars=()
+    package=build/release/ebc_partition/$version
+    restore_vars=(RESTORE_FROM=$package)
+    signoff_vars="-D partition_report=$package/report_release.json"
 fi
-step restore-top-layout env "${restore_vars[@]}" $make_cmd restore-top-layout || { steps_summary; exit 1; }
-step restore-partition env "${part_restore_vars[@]}" $make_cmd restore-partition || { steps_summary; exit 1; }
-step top-eco1-gds $make_cmd top-eco1-gds-release || { steps_summary; exit 1; }
+step restore-partition env "${restore_vars[@]}" $make_cmd restore-partition || { steps_summary; exit 1; }
+
+# Build the top on it
+step top-flow $make_cmd top-gds || { steps_summary; exit 1; }
+
+# Hold the partition's views to the package's
+# The top's flow writes them again from the restored database, since the
+# build has no digest of them, and the top's sign-off reads that copy.
+same_views() {
+    local status=0
+    for view in ebc_partition.lef ebc_partition_slow.lib ebc_partition_typ.lib ebc_partition_fast.lib; do
+        cmp "$package/$view" "build/top_flow/views/$view" && echo "same: $view" || status=1
+    done
+    return $status
+}
+step views-match same_views
 
 # Start the sign-off runs first, since their DRC is the long pole
 step top-signoff $make_cmd top-signoff SIGNOFF_ARGS="$signoff_args $signoff_vars" &
@@ -52,8 +65,7 @@ fi
     for check in check-antenna-top check-antenna-top-fault; do
         step "$check" $make_cmd "$check" || failed=1
     done
-    step handoff $make_cmd handoff HANDOFF_JOBS=3 HANDOFF_PART_BUILD=build/part_eco1 HANDOFF_TOP_BUILD=build/top_eco1 ||
-        failed=1
+    step handoff $make_cmd handoff HANDOFF_JOBS=3 || failed=1
     exit $failed
 ) &
 antenna_pid=$!
@@ -61,8 +73,7 @@ antenna_pid=$!
     step top-extract signoff run "$top_config" -j 1 $signoff_vars --only parasitics --out $extract_out || exit 1
     failed=0
     for check in $own_checks; do
-        step "$check" $make_cmd "$check" CHECKS_TOP=$extract_out TOP_NETLIST=$extract_out/layout/final.v \
-            PORT_PATHS_NETLIST=build/top_eco1/1_synth.v PORT_PATHS_VIEWS=build/top_eco1/views || failed=1
+        step "$check" $make_cmd "$check" CHECKS_TOP=$extract_out TOP_NETLIST=$extract_out/layout/final.v || failed=1
     done
     case " $own_checks " in
         *" check-equiv-top "*)

@@ -1,10 +1,9 @@
-# Hawarden-EBC partition, release 1.0
-include = "signoff/ebc_partition.level.toml"
+# Hawarden-EBC partition, release 2.0
+include = ["signoff/ebc_partition.level.toml", "signoff/ebc_partition.release.toml"]
 
-[vars]
-build = "build/part_flow"
-
-[files]
-synth = "$build/1_synth.v"
-odb = "$build/6_final.odb"
-gds = "$build/6_final.gds"
+# Functional power is taken inside the workload run's sustained frame, from
+# 100 cycles after its first beat to its frame-end beat, and not over the
+# index load before it or the drain after it
+[power]
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"

@@ -1,5 +1,5 @@
 # Hawarden-EBC partition, static IR drop under scan shift
-include = "signoff/ebc_partition.toml"
+include = ["signoff/ebc_partition.level.toml", "signoff/ebc_partition.release.toml"]
 
 # The testbench's shift run puts alternating data on every chain from core
 # cycle 50 to cycle 1,250 (0.43 us to 10.9 us, plus the reset before the count

@@ -1,12 +1,9 @@
-# Hawarden-EBC top, release 1.0
-include = "signoff/ebc_top.level.toml"
+# Hawarden-EBC top, release 2.0
+include = ["signoff/ebc_top.level.toml", "signoff/ebc_top.release.toml"]
 
-[vars]
-views = "build/top_flow/views"
-partition = "build/part_flow"
-partition_report = "build/signoff/ebc_partition/report.json"
-
-[files]
-synth = "build/top_flow/1_synth.v"
-odb = "build/top_flow/6_final.odb"
-gds = "build/top_flow/6_final.gds"
+# Functional power is taken inside the workload run's sustained frame, from
+# 100 cycles after its first beat to its frame-end beat, and not over the
+# index load before it or the drain after it
+[power]
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"

@@ -22,7 +22,7 @@ fail() {
 }
 
 [ -s "$manifest" ] || fail "missing $manifest"
-[ -d "$stored" ] || fail "no release store $stored (make signoff-partition or make release-top-layout writes it)"
+[ -d "$stored" ] || fail "no release store $stored (make signoff-partition writes it)"
 
 # Check every file before any is copied
 listed=$(grep -v '^#' "$manifest" | awk -F'\t' '$1 != "path"')
