@@ -20,8 +20,11 @@ sources.VDD = [["TopMetal2", 654.0, 675.0], ["TopMetal2", 1962.0, 675.0], ["TopM
 sources.VSS = [["TopMetal2", 654.0, 645.0], ["TopMetal2", 1962.0, 645.0], ["TopMetal2", 3269.0, 645.0],
                ["TopMetal2", 654.0, 1965.0], ["TopMetal2", 1962.0, 1965.0], ["TopMetal2", 3269.0, 1965.0]]
 
+# The top's scan flops take their scan enable from the register
+# u_clock_unit.shift_enable, not from the scan_en port, so their SCE pins are
+# held as well.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "sg13g2_sdfrbpq_*/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the phase flops become scan flops in the floorplan stage and the top's eight chains are stitched after placement; scan_out[7:0] are tied low until then"
@@ -89,7 +92,7 @@ reason = "BIST done flag into a two-stage synchronizer on tck"
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist.result_pass", "u_bist.result_refused", "u_bist.result_fail"]
-reason = "BIST result, held static while done is set and captured by the TAP only once the synchronized done flag is seen"
+reason = "BIST result, captured by the TAP only once the synchronized done flag is seen; while done is set it changes only a few core cycles after the Update-DR of a new request, at least two tck cycles before the TAP can reach Capture-DR, and a request that meets a running BIST is ignored"
 
 [[crossing]]
 scheme = "reset"

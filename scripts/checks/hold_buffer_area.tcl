@@ -9,7 +9,8 @@ set micron [$block getDbUnitsPerMicron]
 
 # Sort the instances
 # Macros (SRAMs, partitions) and cells with no signal pin (fill, decap, tap)
-# stay out of the base. repair_timing -hold names its buffers holdN.
+# stay out of the base. repair_timing -hold and the partition's repair stage
+# name their hold cells holdN, and the partition's post-repair stage fix_holdN.
 set cells 0
 set cell_area 0.0
 set buffers 0
@@ -24,7 +25,7 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
     incr cells
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {(^|/)(fix_)?hold[0-9]+$} [$inst getName]]} {
         incr buffers
         set buffer_area [expr {$buffer_area + $area}]
         dict incr masters [$master getName]

@@ -5,7 +5,9 @@ set target $::env(FAULT_OUT)
 read_db $source
 set block [ord::get_db_block]
 
-# Give repair's hold names to the first cells until they hold 15% of the area
+# Give the flow's hold names to the first cells until they hold 15% of the area
+# Every other cell takes the post-repair stage's name, so that a check that
+# counts only one of the two names reads about 7.5% and passes.
 set total 0.0
 set cells {}
 foreach inst [$block getInsts] {
@@ -20,7 +22,8 @@ set held 0.0
 foreach entry $cells {
     lassign $entry inst area
     if {$held >= 0.15 * $total} break
-    $inst rename hold[expr {900000 + $renamed}]
+    set prefix [expr {$renamed % 2 ? "fix_hold" : "hold"}]
+    $inst rename $prefix[expr {900000 + $renamed}]
     incr renamed
     set held [expr {$held + $area}]
 }
