@@ -58,7 +58,7 @@ test has not been written yet, the row says so.
      - Bench run ``+test=latency``, which checks every bit of the worst list
        inside the scope, prints ``FIGURE latency_cycles`` and reports the
        latency of a list outside the scope: bench run ``+test=latency``
-       (12 cycles inside the scope, 11 to 25 outside it).
+       (12 cycles inside the scope, 12 to 27 outside it).
    * - R4
      - medium
      - A core reset after two data beats of a DMA record turned the third

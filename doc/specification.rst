@@ -44,10 +44,10 @@ List fetch
 
 Scatter-merge
    The fetched IDs are sorted into four edge groups by ID bits 1:0, and the
-   two set ports of each group take IDs from the banks' head words. The bank
-   whose head word has waited longest is served first, and a bank whose head
-   word finishes, or that holds none, drops behind the others. Each set port
-   ORs one bit into the vector of ``EDGES`` flops.
+   two set ports of each group take IDs from the banks' head words in a
+   fixed order that starts at a different bank in each group (bank ``g``
+   first in group ``g``), so that no bank comes last in every group. Each set
+   port ORs one bit into the vector of ``EDGES`` flops.
 
 The top contains three units:
 
@@ -198,7 +198,7 @@ cycles. Marks sent on separate marks-only beats add one cycle each.
 The testbench's ``+test=workload`` run on the RTL measures 4,063 cycles
 (``FIGURE frame_cycles``), with lists of 8.35 edges a voxel on average.
 ``+test=latency`` measures 12 cycles for the worst list inside the latency
-scope, and 11 to 25 cycles for the lists outside it, the longest being a
+scope, and 12 to 27 cycles for the lists outside it, the longest being a
 20-word list with 30 IDs in each group.
 
 Configuration and test

@@ -1,9 +1,10 @@
 // Edge group set-port picker
 
-module ebc_part_group_picker (
+module ebc_part_group_picker #(
+    parameter FIRST_BANK = 0
+) (
     input  wire [23:0]  candidate,
     input  wire [191:0] row,
-    input  wire [15:0]  ahead,
     output wire         first_valid,
     output wire [7:0]   first_row,
     output wire         second_valid,
@@ -45,20 +46,30 @@ module ebc_part_group_picker (
         end
     endgenerate
 
-    // then combine across the banks served ahead of each bank
-    wire [3:0] lower_one;
-    wire [3:0] lower_two;
+    // then combine across the banks in turn from FIRST_BANK
+    wire [3:0] turn_one;
+    wire [3:0] turn_two;
+    wire [3:0] turn_lower_one;
+    wire [3:0] turn_lower_two;
+
+    assign turn_lower_one[0] = 1'b0;
+    assign turn_lower_two[0] = 1'b0;
+    assign turn_lower_one[1] = turn_one[0];
+    assign turn_lower_two[1] = turn_two[0];
+    assign turn_lower_one[2] = turn_one[0] | turn_one[1];
+    assign turn_lower_two[2] = turn_two[0] | turn_two[1] | (turn_one[0] & turn_one[1]);
+    assign turn_lower_one[3] = turn_one[0] | turn_one[1] | turn_one[2];
+    assign turn_lower_two[3] = turn_two[0] | turn_two[1] | turn_two[2] | (turn_one[0] & turn_one[1]) | (turn_one[0] & turn_one[2]) | (turn_one[1] & turn_one[2]);
 
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : g_combine
-            wire [3:0] leading = {ahead[12 + bank], ahead[8 + bank], ahead[4 + bank], ahead[bank]} & ~(4'd1 << bank);
-            wire [3:0] rival = bank_one & leading;
+            localparam TURN = (bank + 4 - FIRST_BANK) % 4;
 
-            assign lower_one[bank] = |rival;
-            assign lower_two[bank] = (|(bank_two & leading)) | (rival[0] & rival[1]) | (rival[0] & rival[2]) | (rival[0] & rival[3]) | (rival[1] & rival[2]) | (rival[1] & rival[3]) | (rival[2] & rival[3]);
+            assign turn_one[TURN] = bank_one[bank];
+            assign turn_two[TURN] = bank_two[bank];
 
-            assign first[bank * 6 +: 6] = local_first[bank * 6 +: 6] & {6{~lower_one[bank]}};
-            assign second[bank * 6 +: 6] = (local_second[bank * 6 +: 6] & {6{~lower_one[bank]}}) | (local_first[bank * 6 +: 6] & {6{lower_one[bank] & ~lower_two[bank]}});
+            assign first[bank * 6 +: 6] = local_first[bank * 6 +: 6] & {6{~turn_lower_one[TURN]}};
+            assign second[bank * 6 +: 6] = (local_second[bank * 6 +: 6] & {6{~turn_lower_one[TURN]}}) | (local_first[bank * 6 +: 6] & {6{turn_lower_one[TURN] & ~turn_lower_two[TURN]}});
         end
     endgenerate
 

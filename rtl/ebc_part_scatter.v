@@ -50,42 +50,6 @@ module ebc_part_scatter #(
         end
     endgenerate
 
-    // serve first the bank whose head word has waited longest
-    // A bank whose head word finishes, or that holds none, drops behind the
-    // others. A fixed order would let the lowest bank's words of a long list
-    // take both ports of their groups every cycle while the other heads wait.
-    wire [3:0]  head_done;
-    wire [5:0]  older_next;
-    reg  [5:0]  older;
-
-    // bit a * 4 + b set when bank a goes before bank b
-    wire [15:0] ahead;
-
-    // keep one bit a pair of banks, set while the lower bank's head is older
-    genvar low;
-    genvar high;
-    generate
-        for (low = 0; low < 4; low = low + 1) begin : g_order
-            assign head_done[low] = ((head_pending[low * 6 +: 6] & ~taken[low * 6 +: 6]) == 6'd0);
-            assign ahead[low * 5] = 1'b0;
-
-            for (high = low + 1; high < 4; high = high + 1) begin : g_pair
-                localparam PAIR = low * 3 - low * (low - 1) / 2 + high - low - 1;
-
-                assign older_next[PAIR] = (head_done[low] == head_done[high]) ? older[PAIR] : head_done[high];
-                assign ahead[low * 4 + high] = older[PAIR];
-                assign ahead[high * 4 + low] = ~older[PAIR];
-            end
-        end
-    endgenerate
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            older <= 6'b111111;
-        else
-            older <= older_next;
-    end
-
     // pick two IDs of each group
     wire [7:0]  pick_valid;
     wire [63:0] pick_row;
@@ -102,10 +66,15 @@ module ebc_part_scatter #(
                 assign candidate[id] = head_pending[id] & (id_group[id * 2 +: 2] == GROUP_INDEX);
             end
 
-            ebc_part_group_picker u_picker (
+            // Start each group's picker at its own bank, so that no bank comes
+            // last in every group. With one order for all groups the first
+            // bank's words of a long list took both ports of their groups
+            // while the other banks' head words waited.
+            ebc_part_group_picker #(
+                .FIRST_BANK(group)
+            ) u_picker (
                 .candidate(candidate),
                 .row(id_row),
-                .ahead(ahead),
                 .first_valid(pick_valid[group * 2]),
                 .first_row(pick_row[group * 16 +: 8]),
                 .second_valid(pick_valid[group * 2 + 1]),
