@@ -133,16 +133,19 @@ synthesized netlist, but ``make signoff`` runs it.
 Register equivalence at the top (stand-in)
 ------------------------------------------
 
-This check stands in for one item of sign-off's own check, ``equiv``
-``registers`` at ``ebc_top_eco1``, which ``signoff/pending`` lists as a
-tool row: in whole runs of the top's configuration sign-off 1.6d reports
-"803 of 880 registers' next states differ", and those 803 are exactly the
-top's scan flops, while every run of the same netlists that leaves some
-groups out proves all of them (``runs/release_1_1.rst``). The check covers
-the same claim and no more.
+This check stands beside one item of sign-off's own check, ``equiv``
+``registers`` at the top. In whole runs of release 1.1's top configuration
+sign-off 1.6d reported "803 of 880 registers' next states differ", exactly
+the top's scan flops, while every run of the same netlists that left some
+groups out proved all of them (``runs/release_1_1.rst``). That configuration
+held only the ``scan_en`` port, and the scan flops take their enable from a
+register. The top's configuration now also holds their ``SCE`` pins at 0
+under ``[[inserted]]``. The check runs in the top's closing run until a whole
+sign-off run of the top has passed the item, and covers the same claim and
+no more.
 
 ``scripts/checks/equiv_top.sh`` reads the synthesized netlist
-(``EQUIV_SYNTH``, by default ``build/top_eco1/1_synth.v``) and the final
+(``EQUIV_SYNTH``, by default ``build/top_flow/1_synth.v``) and the final
 netlist (``layout/final.v`` of the top's extraction) in Yosys, with cell
 models from the slow corner's Liberty functions, the clock gate's model from
 ``tb/models/ebc_kit_cells.v`` and the partition as a black box from its slow

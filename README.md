@@ -10,22 +10,32 @@ graph-search block. The top also holds the DMA loader, the AXI4-Lite
 registers, the memory BIST controller, the IEEE 1149.1 TAP and the shift
 clock gates for scan. Release 1.0 is signed off: one `make signoff` from an
 empty build folder ended SIGNOFF PASS at both levels and passed every one of
-the project's own checks (`runs/signoff_4.rst`). Release 1.1 is release 1.0
-with a metal-only ECO of the partition for two SRAM-input antennas and
-hand-off views that never read better than the layout. It is signed off by
-level: the partition's closing run ended SIGNOFF PASS, recorded and release,
-and wrote the partition's release package. The top's closing run, which
-reads that package, passed every own check, the stricter antenna reading,
-the hand-off views and simulations, and in both of its sign-off runs every
-group but two. Its DRC has no verdict: the latch-up deck `LU.c`/`LU.c1` had
-run 5 h 24 min when the run was stopped so that its record could land. And
-`equiv` `registers` failed, which the `signoff` command fails in whole runs
-of the top and passes on the same netlists in every shorter run. That is a
-fault of the command: it stands in `signoff/pending` as a `tool:` row, and
-`make check-equiv-top` stands in for it and passes (`runs/release_1_1.rst`).
-Release 1.1 is therefore not signed off.
+the project's own checks (`runs/signoff_4.rst`). Release 1.1, release 1.0
+with a metal-only ECO of the partition, was signed off at the partition but
+not at the top (`runs/release_1_1.rst`). Release 2.0 mends four faults of
+the RTL at both levels and lays both levels out again from RTL. Its RTL,
+bench, coverage and mutants pass, and its layout and closing runs are in
+progress (`runs/release_2_0.rst`). Release 2.0 is not signed off.
 
 ![Routed top: four partitions around the spine, north and south port wires on TopMetal1 over the partitions, TopMetal2 supply straps across the die](runs/pictures/ebc_top_route.png)
+
+## Release 2.0
+
+| Item | Value |
+|---|---|
+| Version | 2.0, not signed off: its layout and its two closing runs are not yet done |
+| Change | four RTL mends, each with a bench run that fails before it: `index_valid` after `cfg_rst_n` in a load session (`load_reset`), the W1C edge of `STATUS` (`w1c_race`), the BIST request during a running BIST (`bist_static`), and the scatter-merge's set-port order for lists spread over the four groups (`spread_list`); functional power taken over the workload's sustained frame; the hold-buffer check counts every hold cell that the flow inserts |
+| RTL checks | `signoff run signoff/ebc_top.toml --only lock,design,bench,mutants,coverage`: every item passed, frame 4,063 cycles, latency 12 cycles, BIST 9,756 cycles (`runs/release_2_0.rst`) |
+| Layout | both levels from RTL by the main flows, no ECO (`runs/release_2_0.rst`) |
+| Sign-off | by level: `make signoff-partition`, then `make signoff-top`, which restores the partition's package 2.0 and runs the top's flow from RTL |
+| Record | `runs/release_2_0.rst` |
+
+Release 1.1's ECO (`eco/eco1.mk`, `eco/eco1_partition.tcl`) and its
+configurations (`signoff/ebc_partition_eco1.toml`,
+`signoff/ebc_top_eco1.toml`) stay in the tree outside the build and CI. They
+run at commit `98e7949`, where `make signoff-partition` and
+`make signoff-top` build and judge release 1.1. Release 1.0 is built by its
+own commit, `7879d33`, with `make signoff`.
 
 ## Release 1.1
 
@@ -40,14 +50,10 @@ Release 1.1 is therefore not signed off.
 | Antenna, stricter reading | no gate over 200 in the ECO'd partition and in the chip (both closing runs); release 1.0's GDS fails both as their bad input |
 | Record | `runs/release_1_1.rst`, `runs/eco1.rst` |
 
-Release 1.0 is still built by its own commit: check out `7879d33` and run
-`make signoff`. On later commits, `make part-gds top-gds` rebuild release
-1.0's databases unchanged (the partition's `6_final.odb` has the MD5 sum
+Up to commit `98e7949`, `make part-gds top-gds` rebuild release 1.0's
+databases unchanged (the partition's `6_final.odb` has the MD5 sum
 `838921e45713485db95ea714c8fcf5cc`, the top's `6_final.def`
-`036bd33b2f41d02ba6cd3faafecd3547`; the top's database also carries the
-checkout's folder), and `signoff run signoff/ebc_partition.toml` and
-`signoff run signoff/ebc_top.toml` judge them. The closing runs and
-`make signoff` judge release 1.1.
+`036bd33b2f41d02ba6cd3faafecd3547`).
 
 ## Release 1.0
 
@@ -72,8 +78,10 @@ equals `closure_3`'s byte for byte. The routed top's database differs from
 `closure_4b`'s in its checksum only because it carries the absolute paths of
 the RTL files and was built in another folder; the same four clock trims and
 every figure read from it equal that round's. Release 1.1's partition
-figures equal these in its closing run (`runs/release_1_1.rst`); the top's
-stand in `runs/eco1.rst` until its closing run.
+figures equal these in its closing run (`runs/release_1_1.rst`). Release
+2.0 has no layout figures yet: its bench figures on the RTL are 4,063 cycles
+a frame, 12 cycles of latency and 9,756 BIST cycles, and the table is
+replaced by its closing runs' figures when they exist.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
@@ -102,36 +110,6 @@ stand in `runs/eco1.rst` until its closing run.
 | Cells a partition | 17,500 estimate, 35,000 limit | 26,682 synthesized at 768 edges | partition sign-off | within the limit |
 | Key capacity a partition | stated | 480 keys clustered, 810 random (20 of 20 trials) | `model/capacity.py` (not part of the closing run) | stated |
 
-`signoff/pending` holds one row, `ebc_top_eco1:equiv:registers`, a `tool:`
-row: in whole runs of release 1.1's top the `signoff` command reports the
-top's 803 scan flops' next states as differing from the synthesized
-netlist, and in every run of the same netlists that leaves some groups out it
-proves all 887 registers equal. `make check-equiv-top` stands in for it
-(`doc/checks.rst`, `runs/release_1_1.rst`). Release 1.0's closing run
-`signoff_4` passed the item on the same netlists, with the command as
-installed then (its record does not give the command's version; this one is
-1.6d).
-
-## RTL freeze
-
-The RTL was frozen at commit `9f6b29d`. The review changes R10 to R15
-(`doc/design_review.rst`) came after it, each commit naming its row, and so
-did R16 to R18: the partition's port data registers without reset and its
-local reset stage (flat timing), the registered AXI4-Lite readies
-(port-to-port paths), and the partition's synchronous read port and hit flag
-clears (flat timing). Each of these commits names the report line it fixes.
-The outlines, as placed and routed, are:
-
-| Level | Die width | Die height |
-|---|---|---|
-| `ebc_partition` | 1,941.60 um | 1,213.38 um |
-| `ebc_top` | 3,923.04 um | 2,668.68 um |
-
-The top's die holds the four partitions, a 241.92 um spine and a 39.84 um
-channel. The spine grew from 181.44 um in the routing work of
-`runs/top_route_3.rst`. A later RTL change needs a reason from a report, a
-review finding or a failing test, named in its commit.
-
 ## What is done and what is open
 
 Done: the specification (`doc/`), the reference model and index builder,
@@ -148,19 +126,16 @@ levels, the stricter antenna check of both levels, and the hand-off views
 with the derates and the full clock tree (`runs/eco1.rst`,
 `runs/handoff_2.rst`).
 
-Open for release 1.1: the top's sign-off. Its closing run, `make
-signoff-top SIGNOFF_ARGS=--record` from a clean checkout beside the locked
-limits on the partition's release package (`runs/release_1_1.rst`), passed
-every step but its two sign-off runs. Those failed `equiv` `registers`,
-which the command decides by the scope of the run on the same netlists
-(`signoff/pending`, a `tool:` row; `make check-equiv-top` stands in), and
-their DRC had no verdict: the latch-up deck was stopped after 5 h 24 min so
-that the record could land. Once the command is mended, the top's closing
-run must be made again
-(over 6 hours here, most of it the DRC deck `LU.c`/`LU.c1`, which no run on this chip has yet finished) and end SIGNOFF PASS,
-recorded and release, before release 1.1 is signed off. The release store is
-not committed: if the machine is replaced, `make signoff-partition` and
-`make top-gds release-top-layout` must write it again first, about 3 hours
+Open for release 2.0: its layout of both levels from RTL, the partition's
+release package 2.0, both closing runs, and with them the measurements that
+release 2.0 changes (the functional IR drop over the sustained frame and the
+hold-buffer area with every hold cell counted). The top's closing run needs
+over 6 hours here, most of it the kit's latch-up deck `LU.c`/`LU.c1`, which
+no run on this chip has yet finished (`runs/release_1_1.rst`). Release 1.1's
+top is not signed off either: its closing run failed `equiv` `registers` on
+the scan flops and its DRC had no verdict. The release store is not
+committed: if the machine is replaced, `make signoff-partition` must write it
+again first, about 3 hours
 here. No sign-off check and no own check of release 1.0 is open. What a
 user should know, each with its record:
 
@@ -214,9 +189,11 @@ Python 3 with pytest, the IHP SG13G2 PDK in `$PDK_ROOT`, and the `signoff`
 command, which is the project's sign-off and the only judge of it. Where the
 command itself is at fault, the item stays open in `signoff/pending` as a
 row whose reason starts with `tool:`, and the smallest own check stands in.
-There is one: sign-off's `equiv` `registers` at `ebc_top_eco1`, which whole
-runs fail and shorter runs pass on the same netlists; `make
-check-equiv-top` stands in for it (`doc/checks.rst`).
+`signoff/pending` is empty. In release 1.1, whole runs of the top failed
+sign-off's `equiv` `registers` on the scan flops, whose scan enable is a
+register; the top's configuration now holds their `SCE` pins at 0 as
+`[[inserted]]` allows, and `make check-equiv-top` runs beside it in the
+top's closing run until a whole run has passed the item (`doc/checks.rst`).
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -238,7 +215,6 @@ Stages, each writing a database under `build/`:
     make top-synth top-views top-floorplan top-pdn top-place top-scan \
          top-cts top-shift top-grt top-route top-eco top-size top-trim \
          top-final top-gds   # top
-    make part-eco1 part-eco1-gds top-eco1-views top-eco1-gds   # release 1.1's ECO
     make top-report part-picture top-picture
     make handoff          # hand-off views of both levels, build/handoff/
 
@@ -250,16 +226,16 @@ empty build folder:
     make signoff-top SIGNOFF_ARGS=--record         # over 6 hours, most of it the top's DRC
 
 `make signoff-partition` (`scripts/signoff_partition.sh`) builds the
-partition from RTL to release 1.0's routed database and holds it to that
-release's MD5 sum, runs release 1.1's ECO, streams the GDS, writes the
-top's views of it, and then runs side by side the partition's recorded and
-release runs of `signoff/ebc_partition_eco1.toml`, the floorplan and scan
-check and the stricter antenna reading (with release 1.0's GDS as its bad
-input). It ends by writing the partition's release package
-(`make release-partition`) and holding it to the committed one, and by
-`make release-fault`.
+partition from RTL to GDS, writes the top's views of it, and then runs side
+by side the partition's recorded and release runs of
+`signoff/ebc_partition.toml`, the floorplan and scan check and the stricter
+antenna reading (with a planted unprotected gate as its bad input). It ends
+by writing the partition's release package (`make release-partition`) and
+holding it to the committed one, and by `make release-fault`. A release's
+first package has no committed manifest: `PACK_FIRST=1` writes it, for you
+to commit.
 
-The package (`release/ebc_partition/1.1/`) holds what the top reads of the
+The package (`release/ebc_partition/2.0/`) holds what the top reads of the
 partition. Its views (LEF and the Liberty view of each corner, valid in
 every mode) and the reports of the recorded and release runs are committed,
 with `MANIFEST.tsv`, which lists every file with its size, MD5 sum, the
@@ -270,29 +246,26 @@ holds them by their MD5 sums. The partition's configuration holds the
 committed views to the ones its run builds (`[[rebuilt]]`), and the
 package's comparison holds every stored file to its content digest (GDS
 header times and SPEF dates left out), so a build that drifts from the
-package fails the partition's closing run. Release 1.0's routed top is
-packed the same way (`release/ebc_top/1.0/`, `make release-top-layout`).
+package fails the partition's closing run.
 
-`make signoff-top` (`scripts/signoff_top.sh`) runs no partition flow and
-no top flow. It restores both packages into `build/` by their MD5 sums,
-streams the chip's GDS with the ECO'd partition, and starts the top's
-recorded and release runs of `signoff/ebc_top_eco1.toml` at once, since
-their DRC is the long pole. The top's `[[macro]]` names the partition's
-release report, which the `levels` check reads. Beside them run
-`make handoff`, the stricter antenna reading of the chip (and of release
-1.0's chip as its bad input), and the top's extraction alone
+`make signoff-top` (`scripts/signoff_top.sh`) runs no partition flow. It
+restores the partition's package into `build/` by its MD5 sums, runs the
+top's flow from RTL to the chip's GDS, checks that the partition's views it
+wrote equal the package's, and starts the top's recorded and release runs
+of `signoff/ebc_top.toml` at once, since their DRC is the long pole. The
+top's `[[macro]]` names the partition's release report, which the `levels`
+check reads. Beside them run `make handoff`, the stricter antenna reading of
+the chip (with its planted bad input), and the top's extraction alone
 (`signoff run --only parasitics`, which writes the same netlist and SPEF as
 the whole run), followed by the own checks on it (flat timing, insertion and
 skew, hold-buffer area, shift-mode IR drop, port-to-port paths, the
-register equivalence that stands in for a `tool:` row, with its bad inputs,
-scan flush and four-state reset) and the hand-off simulations
-(`make handoff-sims`).
-If the store has been lost with the machine, `make signoff-partition`
-writes the partition's again, and `make top-gds release-top-layout` the
-top's.
+register equivalence beside sign-off's, with its bad inputs, scan flush and
+four-state reset) and the hand-off simulations (`make handoff-sims`). If the
+store has been lost with the machine, `make signoff-partition` writes it
+again.
 
-`make signoff` (`scripts/signoff_all.sh`) runs both in order, with the
-top's flow from RTL between them, for a machine that has the time. Every
+`make signoff` (`scripts/signoff_all.sh`) runs both in order, for a
+machine that has the time. Every
 script writes each step's start, end and wall time to
 `build/signoff_steps/LEVEL/steps.txt` and ends with `N passed, N failed`.
 The thread counts are pinned: the partition's flow uses 5 threads (6 in
