@@ -75,6 +75,9 @@ Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overf
 ``release_1_1`` (top)      rehearsal       --        --         --         --           --     14 of 16; 2 fixed
 ``release_1_1`` (top)      closing run     +0.413    0.000      +0.061     0            --     equiv tool row; LU.c cut
 ``release_1_1`` (DRC)      DRC run         --        --         --         --           --     LU.c over 5 h 20 min
+``release_2_0`` (age)      global route    -2.125    --         -0.276     582          --     repair stopped at 70 min
+``release_2_0`` (98e7949)  global route    -0.098    -0.299     +0.083     0            --     same flow, RTL before
+``release_2_0`` (group)    global route    -0.417    -4.389     -0.159     0            --     per-group start order
 =========================  ==============  ========  =========  =========  ===========  =====  ======================
 
 Areas of the partition include its five SRAMs (750,512 um2). The top's area

@@ -89,3 +89,107 @@ a lone list ended on average 7.2 edges after the bound (age order 2.5, the
 RTL before the mend 9.4). That testbench is not part of the project; the
 specification states the bound only for lists whose words hold their IDs
 evenly over the groups.
+
+The partition on commit ``151b0d5``
+-----------------------------------
+
+``make part-gds`` ran from RTL in an empty build folder at the flow's pinned
+thread counts (5, and 6 in routing), beside helper runs of up to 8 threads
+on the 15 cores:
+
+==============  =======  ====================================================
+Stage           Wall     Result
+==============  =======  ====================================================
+``1_synth``     26 s     26,564 cells at 768 edges
+``4_place``     185 s    worst slack -0.486 ns, hold -0.276 ns (estimates)
+``6_cts``       96 s     -0.081 ns, hold +0.100 ns
+``7_grt``       716 s    demand 311,751 with no overflow; -0.897 ns before
+                         repair, -0.417 ns (TNS -4.389 ns) and hold -0.159 ns
+                         after it
+``8_route``     1,188 s  0 violations
+``9_eco``       2,043 s  from -0.680 ns and hold -0.283 ns on the extraction
+                         to +0.004 ns and +0.012 ns; 99 hold delay cells
+``9_fix``       755 s    13 hold delay cells; no antenna violation
+``6_final``     67 s     ``6_final.odb`` MD5 ``725c09f6...``
+==============  =======  ====================================================
+
+The flow took 87 minutes in all. The global route's demand is 1.3% over the
+old RTL's 307,688 at the same stage.
+
+A sign-off run of ``signoff/ebc_partition.toml`` on this build (not
+recorded, 4 cores) passed 30 groups and failed only ``record``, since the
+recorded figures in ``runs/signoff.csv`` are release 1.1's::
+
+    PASS  slack        63 of 63 items passed, 918 s
+    PASS  ir           2 of 2 items passed, 1086 s
+    FAIL  record       15 of 17 items passed, 0 s
+            fail listed: 2 figures are not in runs/signoff.csv (--record writes them): bench_sustained_from_ns, bench_sustained_to_ns
+            fail power_mw: 51.44, recorded as 46.515 (within 0.93)
+    figures: ... setup_slack_ns=0.032518 hold_slack_ns=0.063048 ... power_mw=51.44
+
+==========================  ==============================  ==============================
+Figure                      Release 1.1 (``release_1_1``)   This run
+==========================  ==============================  ==============================
+setup, func, slow           +0.168 ns                       +0.033 ns (a word buffer's
+                                                            ``from_slot`` to ``set_row``)
+hold, fast                  +0.078 ns                       +0.063 ns
+functional power            46.515 mW, whole workload run   51.44 mW, sustained frame
+                                                            (81,292 to 115,140 ns)
+static IR drop              0.115%                          0.0805% (VSS), 0.0787% (VDD)
+mutants                     --                              29 of 30, 19 of 20
+stricter antenna reading    none over 200 (after the ECO)   none over 200, no ECO
+==========================  ==============================  ==============================
+
+The power now comes from the sustained frame alone, where the key pipeline,
+list fetch and scatter-merge all work, so it is higher than the average over
+the whole run, of which about two thirds is the index load. The IR drop is
+lower even so, on a new placement of the same grid; its cause was not
+analysed. The floorplan check (``make part-check``) passed.
+
+The top on this partition
+-------------------------
+
+``make top-views`` wrote the partition's views from ``6_final.odb``. Its LEF
+equals release 1.1's byte for byte, since the pins did not move. ``make
+top-gds`` then ran the top's flow from RTL in 22 minutes (6 threads). After
+the clock trim the partitions' clock pins lie within 0.049 ns of each other
+(1.673 to 1.722 ns), and the top's estimate reads +0.814 ns of setup and
++0.059 ns of hold.
+
+A sign-off run of ``signoff/ebc_top.toml`` on this top, without the RTL
+groups (run on ``151b0d5`` above) and without DRC, ``levels`` and
+``record`` (4 cores, 366 s), passed 20 groups: setup +0.613 ns (func, slow
+corner), hold +0.060 ns (shift, fast corner), ``equiv`` 6 of 6 and
+``crossings`` 12 of 12. Its ``power``, ``ir`` and ``lvs`` could not run,
+because the partition's report that they read was being written again by
+the partition's recorded run at the time, and ``goals`` needs the bench's
+figures. A second run of those three groups on the finished report passed
+them::
+
+    note: activity is counted from 81292.5 to 115136 ns of the run's 116147
+    note: each ebc_partition counts with the 51.44 mW of its own run
+    ir pass drop/VDD 0.33633 % (at most 0.6), 4.04 mV at partition3_eco_delay02171 (2366.37, 1357.19)
+    ir pass drop/VSS 0.34183 % (at most 0.6), 4.1 mV at clkbuf_5_29_1_u_bist.clk (2173.68, 1346.07)
+    power pass total 219.9 mW on the run test=workload, mode func, corner typ_1p20V_25C
+
+Release 1.1's top read 0.336% at 200.7 mW over the whole workload run. A
+whole run of the top, which the ``equiv`` item needs to settle release
+1.1's finding, and the top's DRC were not run.
+
+Hold cells
+----------
+
+``scripts/checks/hold_buffer_area.sh`` on the two runs' final databases,
+with the pattern that counts ``fix_holdN`` too::
+
+    level           buffers       hold_um2      cells_um2    share
+    ebc_partition       353         6372.2       513711.1    1.24%
+    ebc_top             179         2923.0       143306.8    2.04%
+    chip               1591        28411.7      2198151.0    1.29%
+    hold_buffer_area: PASS
+
+The earlier pattern finds 340 cells (6,183.5 um2) in the partition, so the
+post-repair stage's 13 delay cells were the ones it missed. On the bad input
+(cells of 15% of the area renamed, alternately ``holdN`` and ``fix_holdN``)
+the check fails with 16.21%, and the earlier pattern reads 8.73% and would
+pass it.
