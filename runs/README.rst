@@ -78,6 +78,8 @@ Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overf
 ``release_2_0`` (age)      global route    -2.125    --         -0.276     582          --     repair stopped at 70 min
 ``release_2_0`` (98e7949)  global route    -0.098    -0.299     +0.083     0            --     same flow, RTL before
 ``release_2_0`` (group)    global route    -0.417    -4.389     -0.159     0            --     per-group start order
+``release_2_0`` (part)     sign-off run    +0.033    0.000      +0.063     0            0      PASS, 30 and 31
+``release_2_0`` (top)      partial run     +0.613    0.000      +0.060     0            --     23 met; no DRC
 =========================  ==============  ========  =========  =========  ===========  =====  ======================
 
 Areas of the partition include its five SRAMs (750,512 um2). The top's area

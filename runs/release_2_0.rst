@@ -154,7 +154,9 @@ equals release 1.1's byte for byte, since the pins did not move. ``make
 top-gds`` then ran the top's flow from RTL in 22 minutes (6 threads). After
 the clock trim the partitions' clock pins lie within 0.049 ns of each other
 (1.673 to 1.722 ns), and the top's estimate reads +0.814 ns of setup and
-+0.059 ns of hold.
++0.059 ns of hold. ``make check-antenna-top`` read the chip's GDS with the
+stricter antenna deck in 1,196 s (2 threads) and found no gate over the
+ratio of 200.
 
 A sign-off run of ``signoff/ebc_top.toml`` on this top, without the RTL
 groups (run on ``151b0d5`` above) and without DRC, ``levels`` and
@@ -193,3 +195,32 @@ post-repair stage's 13 delay cells were the ones it missed. On the bad input
 (cells of 15% of the area renamed, alternately ``holdN`` and ``fix_holdN``)
 the check fails with 16.21%, and the earlier pattern reads 8.73% and would
 pass it.
+
+Partition package
+-----------------
+
+A release run of ``signoff/ebc_partition.toml`` (``--release``, 4 cores) on
+the same build, after the recorded run had written the partition's figures
+to ``runs/signoff.csv``, ended ``SIGNOFF PASS ebc_partition: 31 passed``.
+``make release-partition PACK_FIRST=1`` then wrote package 2.0 on commit
+``be3617f``: the four views, both reports and the manifest are committed
+under ``release/ebc_partition/2.0/``, and the 404 MB of databases,
+netlists, GDS and parasitics are in this machine's release store.
+``make release-fault`` passed on it. The recorded run was made in the
+working checkout beside the locked limits, not in a clean checkout with an
+empty build folder, so it is not the partition's closing run.
+
+What was not run
+----------------
+
+* Neither closing run. ``make signoff-partition`` must rebuild the
+  partition from a clean checkout and hold it to package 2.0, and
+  ``make signoff-top`` must run the top's flow on the restored package and
+  both whole sign-off runs of the top, whose latch-up deck ``LU.c``/``LU.c1``
+  has never finished on this chip in over 5 h 20 min.
+* A whole run of the top, so ``equiv`` ``registers`` with the scan flops'
+  ``SCE`` pins held is not yet settled in the scope where release 1.1 failed
+  it, and the top's DRC.
+* The top's own checks (flat timing, insertion and skew, shift IR drop,
+  port paths, scan flush, four-state reset, register equivalence), the
+  hand-off views and the hand-off simulations on this layout.

@@ -27,7 +27,7 @@ progress (`runs/release_2_0.rst`). Release 2.0 is not signed off.
 | Change | four RTL mends, each with a bench run that fails before it: `index_valid` after `cfg_rst_n` in a load session (`load_reset`), the W1C edge of `STATUS` (`w1c_race`), the BIST request during a running BIST (`bist_static`), and the scatter-merge's set-port order for lists spread over the four groups (`spread_list`); functional power taken over the workload's sustained frame; the hold-buffer check counts every hold cell that the flow inserts |
 | RTL checks | `signoff run signoff/ebc_top.toml --only lock,design,bench,mutants,coverage`: every item passed, frame 4,063 cycles, latency 12 cycles, BIST 9,756 cycles (`runs/release_2_0.rst`) |
 | Layout | both levels from RTL by the main flows, no ECO: the partition's flow in 87 minutes, the top's in 22 (`runs/release_2_0.rst`) |
-| `ebc_partition` so far | recorded run of `signoff/ebc_partition.toml` on this session's build in the working checkout (not a closing run): SIGNOFF PASS, 30 groups; setup +0.033 ns, hold +0.063 ns, static IR drop 0.081% at 51.44 mW over the sustained frame; stricter antenna reading PASS without an ECO |
+| `ebc_partition` so far | recorded run of `signoff/ebc_partition.toml` on this session's build in the working checkout (not a closing run): SIGNOFF PASS, 30 groups; setup +0.033 ns, hold +0.063 ns, static IR drop 0.081% at 51.44 mW over the sustained frame; stricter antenna reading PASS without an ECO, and on the chip's GDS |
 | `ebc_top` so far | runs without DRC, `levels` and `record`: 23 groups passed, setup +0.613 ns, hold +0.060 ns, static IR drop 0.342% at 219.9 mW over the sustained frame, LVS clean; no whole run |
 | Hold cells | 1.29% of the chip's cell area (partition 1.24%, top 2.04%), every hold cell of the flow counted |
 | Sign-off | by level: `make signoff-partition`, then `make signoff-top`, which restores the partition's package 2.0 and runs the top's flow from RTL |
@@ -170,9 +170,8 @@ user should know, each with its record:
   each partition of release 1.0 over the cumulative ratio of 200 (225.1 and
   204.9). The kit's deck and OpenROAD's check pass them. Release 1.1's ECO
   fixed both (`runs/eco1.rst`). `make check-antenna-part
-  check-antenna-top` hold every level to 200, and release 2.0's partition,
-  laid out again with no ECO, passes (`runs/release_2_0.rst`); the chip's
-  GDS of release 2.0 has not been read that way yet.
+  check-antenna-top` hold every level to 200, and release 2.0's partition
+  and chip, laid out again with no ECO, pass (`runs/release_2_0.rst`).
 - A reset pulse shorter than the specified minimum passes through the reset
   synchronizers in the probe runs; no bench run applies one
   (`tb/README.rst`).
