@@ -4,10 +4,14 @@ design = "designs/ebc_top.json"
 
 # The top's GDS holds its four partitions flat, and the kit's extra decks,
 # which a top of under 10,000 own cells gets, run on one core each: the
-# extra front-end deck took 4.1 hours and the deck of latch-up rules LU.c and
-# LU.c1 over 5 hours (release_1_1), against a time-out of three hours times
-# this factor.
-patience = 3
+# extra front-end deck took 3.9 to 4.1 hours in release_1_1, and the deck of
+# the latch-up rules LU.c and LU.c1 had not ended after 5 h 20 min in any of
+# that release's three runs. The base time-out is three hours; this factor
+# gives 4.5 hours, which the front-end deck fits and which lets the top's
+# closing run end within eight hours. The LU.c deck then
+# stops at its time-out and the drc check fails as unable to run: see
+# signoff/pending.
+patience = 1.5
 
 # core_clk and cfg_clk come from one source outside the block with rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
