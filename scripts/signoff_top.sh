@@ -33,13 +33,13 @@ if [ "$source" = build ]; then
     signoff_vars="-D partition_report=$package/report_release.json"
 fi
 step restore-partition env "${restore_vars[@]}" $make_cmd restore-partition || { steps_summary; exit 1; }
+step top-views-restore $make_cmd top-views-restore TOP_VIEWS_FROM=$package || { steps_summary; exit 1; }
 
 # Build the top on it
 step top-flow $make_cmd top-gds || { steps_summary; exit 1; }
 
 # Hold the partition's views to the package's
-# The top's flow writes them again from the restored database, since the
-# build has no digest of them, and the top's sign-off reads that copy.
+# The top's flow must have read the package's views and left them as they are.
 same_views() {
     local status=0
     for view in ebc_partition.lef ebc_partition_slow.lib ebc_partition_typ.lib ebc_partition_fast.lib; do

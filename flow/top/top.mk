@@ -53,7 +53,7 @@ $(TOP_BUILD)/1_synth.digest: top-force
 	$(call top_digest,$(sort $(wildcard rtl/*.v rtl/*.vh)) flow/top/config.mk flow/top/ebc_top.func.sdc)
 
 $(TOP_BUILD)/views.digest: top-force
-	$(call top_digest,$(TOP_PARTITION_DB) $(TOP_PARTITION_SDC) flow/top/views.tcl flow/model_derate.tcl)
+	$(call top_digest,$(TOP_PARTITION_DB) $(wildcard $(basename $(TOP_PARTITION_DB)).*.spef) $(TOP_PARTITION_SDC) flow/top/views.tcl flow/model_derate.tcl)
 
 $(TOP_BUILD)/2_floorplan.digest: top-force $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)/ebc_partition_slow.lib
 	$(call top_digest,$(TOP_BUILD)/1_synth.digest $(TOP_BUILD)/views.digest flow/top/floorplan.tcl flow/top/phases.tcl)
@@ -103,7 +103,7 @@ $(TOP_BUILD)/gds.digest: top-force $(TOP_BUILD)/6_final.odb
 $(TOP_BUILD)/handoff.digest: top-force $(TOP_BUILD)/6_final.odb
 	$(call top_digest,$(TOP_BUILD)/6_final.digest flow/top/handoff.tcl $(sort $(wildcard flow/top/ebc_top.*.sdc)))
 
-.PHONY: top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-shift top-grt top-route top-eco top-size top-trim top-final top-gds top-handoff top-report top-picture top-early
+.PHONY: top-synth top-views top-views-restore top-floorplan top-pdn top-place top-scan top-cts top-shift top-grt top-route top-eco top-size top-trim top-final top-gds top-handoff top-report top-picture top-early
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-views: $(TOP_VIEWS)/ebc_partition_slow.lib
@@ -131,6 +131,25 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.digest
 	    $(CURDIR)/$(TOP_ORFS)/1_2_yosys.v > $(TOP_BUILD)/logs/1_synth.log 2>&1
 	cp $(TOP_ORFS)/1_2_yosys.v $@
 	@grep -A3 "Chip area" $(TOP_BUILD)/orfs/reports/ihp-sg13g2/ebc_top/base/synth_stat.txt
+
+# Take the partition's views from a release package
+# The views are written with the routed partition's own extraction, which the
+# package does not store, so a build restored from the package takes its
+# views as they are. The digest is written first, so that the views count as
+# current.
+TOP_VIEWS_FROM ?= release/ebc_partition/$(PART_RELEASE)
+top-views-restore:
+	rm -f $(TOP_BUILD)/views.digest
+	$(MAKE) --no-print-directory $(TOP_BUILD)/views.digest
+	mkdir -p $(TOP_VIEWS)
+	for view in ebc_partition.lef ebc_partition_slow.lib ebc_partition_typ.lib ebc_partition_fast.lib; do \
+	    cp $(TOP_VIEWS_FROM)/$$view $(TOP_VIEWS)/$$view || exit 1; \
+	done
+	$(MAKE) --no-print-directory top-views
+	for view in ebc_partition.lef ebc_partition_slow.lib ebc_partition_typ.lib ebc_partition_fast.lib; do \
+	    cmp $(TOP_VIEWS_FROM)/$$view $(TOP_VIEWS)/$$view || { echo "top-views-restore: $$view written again"; exit 1; }; \
+	done
+	@echo "top-views-restore: views from $(TOP_VIEWS_FROM)"
 
 # Write the partition's views from its placed database, one session a corner
 $(TOP_VIEWS)/ebc_partition_slow.lib: $(TOP_BUILD)/views.digest

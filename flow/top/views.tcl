@@ -56,7 +56,7 @@ read_sdc $view_sdc
 # Read the extracted wires of a routed partition, else estimate them
 set spef [file rootname $::env(PARTITION_ODB)].$corner.spef
 source $platform/setRC.tcl
-if {[file exists $spef] && [file mtime $spef] >= [file mtime $::env(PARTITION_ODB)]} {
+if {[file exists $spef]} {
     puts "views: reading $spef"
     read_spef $spef
 } else {
