@@ -107,7 +107,7 @@ top-release:
 # the end of the partition's closing run and must match the committed one.
 RELEASE_STORE ?= /var/cache/ebc/release
 export RELEASE_STORE
-PART_RELEASE := 2.0
+PART_RELEASE := 2.1
 .PHONY: release-partition restore-partition release-fault
 
 # A release's first package has no committed manifest to be held to.

@@ -4,18 +4,18 @@ ebc_partition,bench_frame_cycles,4063
 ebc_partition,bench_latency_cycles,12
 ebc_partition,bench_sustained_from_ns,81292.5
 ebc_partition,bench_sustained_to_ns,115136
-ebc_partition,cell_area_um2,513711
+ebc_partition,cell_area_um2,513446
 ebc_partition,core_area_um2,2.3559e+06
 ebc_partition,die_area_um2,2.3559e+06
 ebc_partition,excepted_endpoints,0
 ebc_partition,exceptions,2
-ebc_partition,hold_slack_ns,0.063048
+ebc_partition,hold_slack_ns,0.063716
 ebc_partition,period_ns,8.68
-ebc_partition,power_mw,51.44
-ebc_partition,setup_slack_ns,0.032518
+ebc_partition,power_mw,51.4421
+ebc_partition,setup_slack_ns,0.194144
 ebc_partition,synth_cells,26564
 ebc_partition,timed_endpoints,34647
-ebc_partition,wire_length_um,2.25978e+06
+ebc_partition,wire_length_um,2.25747e+06
 ebc_partition_eco1,bench_bist_cycles,9753
 ebc_partition_eco1,bench_frame_cycles,4063
 ebc_partition_eco1,bench_latency_cycles,12

@@ -10,9 +10,9 @@ gds = "$build/6_final.gds"
 
 # The release package holds the views that this run's build writes
 [[rebuilt]]
-committed = "release/ebc_partition/2.0/*.lib"
+committed = "release/ebc_partition/2.1/*.lib"
 built = "build/top_flow/views/*.lib"
 
 [[rebuilt]]
-committed = "release/ebc_partition/2.0/ebc_partition.lef"
+committed = "release/ebc_partition/2.1/ebc_partition.lef"
 built = "build/top_flow/views/ebc_partition.lef"

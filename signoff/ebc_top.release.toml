@@ -3,7 +3,7 @@
 [vars]
 views = "build/top_flow/views"
 partition = "build/part_flow"
-partition_report = "release/ebc_partition/2.0/report_release.json"
+partition_report = "release/ebc_partition/2.1/report_release.json"
 
 [files]
 synth = "build/top_flow/1_synth.v"

@@ -172,10 +172,13 @@ foreach {line pin_name} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S
 }
 puts "eco: sized up [llength $sized] drivers"
 
-# Repair setup by sizing only
+# Repair setup by sizing only, to a margin
 # A buffer that repair adds drives a new net that has no parasitics, which
 # hides its wire until sign-off, so setup is repaired by sizing and pin swaps.
-repair_timing -setup -sequence "sizeup,swap" -skip_last_gasp -repair_tns 100
+# Flat timing of the chip has read some of the partition's own paths 0.12 to
+# 0.2 ns worse than the partition's sign-off does, so setup is repaired to a
+# margin of 0.15 ns.
+repair_timing -setup -setup_margin 0.15 -sequence "sizeup,swap" -skip_last_gasp -repair_tns 100
 
 # Delay each hold endpoint beside its pin
 # repair_timing -hold puts its buffer at the driver, which leaves the long
