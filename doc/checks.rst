@@ -489,13 +489,18 @@ whose 72 chains include the 64 of the four partition copies:
    ``scan_en`` low, then three shift periods of 256 shifts with ``scan_en``
    changed only in cycles with ``scan_phase`` at 0, and one capture after
    each of the first two. The responses of both loads are unloaded while the
-   next load shifts in.
+   next load shifts in. The resets fall from high 1 ns into the run, because
+   the two-state cell models clear a flop on the reset's edge. The same build
+   then runs five more times with every flop and SRAM word starting at ones
+   and at random values (seeds 1 to 4), and each of these runs must pass.
 #. It runs the same sequence in Icarus with the kit's cell and SRAM models
    and each corner's SDF, the two corners side by side.
 
 Each chain's ``scan_in`` bit changes at the falling edge after its shift, and
-its ``scan_out`` is strobed 0.68 ns before the fourth core edge after its
-shift. That edge is the earliest at which the chain can be clocked again.
+its ``scan_out`` is strobed 0.68 ns before the chain's next edge. After a
+shift that is the fourth core edge. After a capture, which falls on a wrap,
+the chains of phase ``q`` shift again at the ``(q + 1)``-th core edge, so
+their captured bit is strobed before it.
 ``scan_phase`` is strobed in every cycle and must count up by one from 0.
 In each run, the shortest length from 1 to 248 that returns all three loads
 bit for bit is the chain's length, and it must equal the traced length, so
@@ -506,6 +511,17 @@ is unknown where the capture takes state that no load sets, such as the
 SRAMs' unwritten contents. Such bits are counted and left out of the
 comparison, and so are the unknown bits that the first load unloads from the
 state after reset. Every known response bit must equal the zero-delay run's.
+
+A response bit that differs between the six zero-delay runs depends on the
+start state and is left out as well. Such bits exist because the SRAMs are
+read and written on the shift clock while their BIST and load registers,
+which are scan flops, shift. In the first load some of those registers
+(``sram_bist_addr`` and the load port's address and word have no reset) still
+hold their start value, and a read register can then capture a word that
+the loads do not set. Icarus does not always show such a bit as unknown.
+Its model drops a write whose address has an unknown bit, so a later read of
+the same row returns the older, known word. The count of these bits is
+printed for each run.
 
 Icarus needs the SDF rewritten, which ``scripts/sim/sdf_for_icarus.py`` does
 for each run:

@@ -83,7 +83,7 @@ run_zero() {
         > "$folder/cells.log" 2>&1 || { echo "scan: FAIL zero: yosys could not read the Liberty"; return 1; }
     echo "scan: zero: building with Verilator ($threads threads)"
     local start=$SECONDS
-    if ! timeout "$limit" verilator --binary --timing -j "$threads" --build-jobs "$threads" \
+    if ! timeout "$limit" verilator --binary --timing -j "$threads" --build-jobs "$threads" --x-initial unique \
             -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -DFUNCTIONAL \
             --top-module scan_pattern_tb -Mdir "$folder/obj" -o scan_pattern_tb \
             tb/handoff/scan_pattern_tb.sv "$top_netlist" "$part_netlist" "$folder/cells.v" \
@@ -93,12 +93,57 @@ run_zero() {
     fi
     echo "scan: zero: built in $((SECONDS - start)) s"
     start=$SECONDS
-    timeout "$limit" "$folder/obj/scan_pattern_tb" +out="$folder/responses.txt" > "$folder/run.log" 2>&1
+    timeout "$limit" "$folder/obj/scan_pattern_tb" +verilator+rand+reset+0 +out="$folder/responses.txt" > "$folder/run.log" 2>&1
     local status=$?
     sed 's/^/scan: zero: /' "$folder/run.log" | grep -v ': - '
     echo "scan: zero: ran in $((SECONDS - start)) s"
     [ $status -eq 0 ] || { echo "scan: FAIL zero: the simulation stopped with status $status"; return 1; }
-    grep -q '^SCAN PASS$' "$folder/run.log"
+    grep -q '^SCAN PASS$' "$folder/run.log" || return 1
+
+    # Run again with every flop and SRAM word starting at ones and at random values
+    # The loads set the scan flops only, and the SRAMs are read and written
+    # while the chains shift, so a response bit can depend on the start state.
+    # Icarus can turn such a bit into a known one, as when it drops a write
+    # whose address is still unknown.
+    local state options
+    local responses=$folder/responses.txt
+    for state in ones random1 random2 random3 random4; do
+        options="+verilator+rand+reset+1"
+        [ $state = ones ] || options="+verilator+rand+reset+2 +verilator+seed+${state#random}"
+        timeout "$limit" "$folder/obj/scan_pattern_tb" $options +out="$folder/responses_$state.txt" > "$folder/run_$state.log" 2>&1
+        if ! grep -q '^SCAN PASS$' "$folder/run_$state.log"; then
+            echo "scan: FAIL zero: the run from the start state $state failed, see $folder/run_$state.log"
+            return 1
+        fi
+        echo "scan: zero: the run from the start state $state passed"
+        responses="$responses $folder/responses_$state.txt"
+    done
+
+    # Mark with '-' each response bit that differs between the start states
+    local merged
+    merged=$(awk -v reference="$folder/reference.txt" '
+        function merge(old, new,   i, out) {
+            out = ""
+            for (i = 1; i <= length(old); i++)
+                out = out (substr(old, i, 1) == substr(new, i, 1) ? substr(old, i, 1) : "-")
+            return out
+        }
+        FNR == 1 { runs++ }
+        runs == 1 { order[++count] = $1; head[$1] = $1 " " $2 " " $3; first[$1] = $4; second[$1] = $5; next }
+        head[$1] != $1 " " $2 " " $3 { other++; next }
+        { first[$1] = merge(first[$1], $4); second[$1] = merge(second[$1], $5); lines[$1]++ }
+        END {
+            for (i = 1; i <= count; i++) {
+                chain = order[i]
+                print head[chain], first[chain], second[chain] > reference
+                varying += gsub(/-/, "-", first[chain]) + gsub(/-/, "-", second[chain])
+                if (lines[chain] != runs - 1) other++
+            }
+            printf "%d %d", varying, other
+        }' $responses)
+    set -- $merged
+    echo "scan: zero: $1 response bits change with the start state (zeros, ones and four random), so the SDF runs leave them out"
+    [ "$2" = 0 ] || { echo "scan: FAIL zero: the start states give other chains or lengths"; return 1; }
 }
 
 # Icarus splits an SDF name at an escaped '.', so the copies of the netlists
@@ -161,8 +206,8 @@ run_sdf() {
     [ "$refused" = 0 ] || { echo "scan: FAIL $corner: Icarus refused $refused SDF lines"; return 1; }
     grep -q '^SCAN PASS$' "$folder/run.log" || return 1
 
-    # Compare the responses with the zero-delay run's, bit for bit
-    # Verilator has two states, so a bit that is unknown here is left out.
+    # Compare the responses with the zero-delay runs', bit for bit
+    # A bit that is unknown here, or that the start state sets, is left out.
     local compared
     compared=$(awk 'FNR == NR { reference[$1] = $0; next }
                     {
@@ -172,18 +217,20 @@ run_sdf() {
                             for (i = 1; i <= length($field); i++) {
                                 bit = substr($field, i, 1)
                                 if (bit != "0" && bit != "1") { unknown++; continue }
+                                expected = substr(row[field], i, 1)
+                                if (expected != "0" && expected != "1") { varying++; continue }
                                 known++
-                                if (bit != substr(row[field], i, 1)) { wrong[$1] = 1 }
+                                if (bit != expected) { wrong[$1] = 1 }
                             }
                     }
                     END {
                         for (chain in wrong) differ = differ " " chain
-                        printf "%d %d%s", known, unknown, differ
-                    }' "$build/zero/responses.txt" "$folder/responses.txt")
+                        printf "%d %d %d%s", known, unknown, varying, differ
+                    }' "$build/zero/reference.txt" "$folder/responses.txt")
     set -- $compared
-    local known=$1 unknown=$2
-    shift 2
-    echo "scan: $corner: $known known response bits compared with the zero-delay run, $unknown unknown bits left out"
+    local known=$1 unknown=$2 varying=$3
+    shift 3
+    echo "scan: $corner: $known known response bits compared with the zero-delay run, $unknown unknown bits and $varying known bits that change with the start state left out"
     [ "$(wc -l < "$folder/responses.txt")" = "$(wc -l < "$build/zero/responses.txt")" ] ||
         { echo "scan: FAIL $corner: the responses have another number of chains"; return 1; }
     if [ $# -gt 0 ]; then

@@ -10,8 +10,9 @@ module scan_pattern_tb;
   localparam int IDLE_WRAPS = 2;
 
   logic              clk = 1'b0;
-  logic              rst_n = 1'b0;
-  logic              cfg_rst_n = 1'b0;
+  logic              rst_n = 1'b1;
+  logic              cfg_rst_n = 1'b1;
+  logic              trst_n = 1'b1;
   logic              test_mode = 1'b1;
   logic              scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
@@ -68,7 +69,7 @@ module scan_pattern_tb;
     .tms(1'b1),
     .tdi(1'b0),
     .tdo(),
-    .trst_n(1'b0),
+    .trst_n(trst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in),
@@ -110,6 +111,7 @@ module scan_pattern_tb;
 
   logic seq [CHAINS][ENTRIES];
   int   recorded [CHAINS];
+  int   waiting [CHAINS];
   int   shifted [CHAINS];
   bit   clocked [8][CHAINS];
   bit   shift_edge [8][CHAINS];
@@ -138,6 +140,7 @@ module scan_pattern_tb;
       out_path = "responses.txt";
     for (int c = 0; c < CHAINS; c++) begin
       recorded[c] = 0;
+      waiting[c] = -1;
       shifted[c] = 0;
       for (int s = 0; s < 8; s++) begin
         clocked[s][c] = 1'b0;
@@ -147,7 +150,13 @@ module scan_pattern_tb;
     end
 
     // reset in test mode, where rst_n acts directly
+    // Fall from high, because the two-state cell models clear a flop on the
+    // reset's edge, and a flop with no clock during reset would keep its start value.
     $display("scan: test_mode high, rst_n low for 4 cycles, then %0d idle wraps with scan_en low", IDLE_WRAPS);
+    #1;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    trst_n = 1'b0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -155,8 +164,10 @@ module scan_pattern_tb;
              shifts);
 
     // One pass is one core cycle n, from its falling edge (T(n) + T/2) to
-    // the strobe 0.68 ns before T(n+1). A chain's scan_out is strobed three
-    // cycles after its edge, before the chain can be clocked again.
+    // the strobe 0.68 ns before T(n+1). A chain's scan_out is strobed in the
+    // last pass before its next edge, which is three cycles after a shift.
+    // After a capture the chains of phases 0 to 2 shift again one to three
+    // cycles later, so their captured bit is strobed that much sooner.
     while (!done && cycle < 4 * (3 * MAX_SHIFTS + 20)) begin
       phase = cycle % PHASES;
       slot = cycle % 8;
@@ -200,20 +211,22 @@ module scan_pattern_tb;
         failures++;
       end
 
-      // strobe the chains clocked three cycles ago
-      if (cycle >= 3) begin
-        int earlier;
-        earlier = (cycle + 5) % 8;
-        if (capture_edge[earlier]) begin
-          captures++;
-          $display("scan: capture %0d at the edge ending core cycle %0d", captures, cycle - 4);
+      // strobe each chain clocked at T(n) or before, ahead of its next edge
+      if (capture_edge[slot]) begin
+        captures++;
+        $display("scan: capture %0d at the edge ending core cycle %0d", captures, cycle - 1);
+      end
+      for (int c = 0; c < CHAINS; c++) begin
+        if (clocked[slot][c])
+          waiting[c] = 0;
+        if (waiting[c] >= 0 && (clocked[later][c] || waiting[c] == 3)) begin
+          if (recorded[c] < ENTRIES)
+            seq[c][recorded[c]] = scan_out[c];
+          recorded[c]++;
+          waiting[c] = -1;
+        end else if (waiting[c] >= 0) begin
+          waiting[c]++;
         end
-        for (int c = 0; c < CHAINS; c++)
-          if (clocked[earlier][c]) begin
-            if (recorded[c] < ENTRIES)
-              seq[c][recorded[c]] = scan_out[c];
-            recorded[c]++;
-          end
       end
       done = 1'b1;
       for (int c = 0; c < CHAINS; c++)
