@@ -23,6 +23,9 @@ register equivalence,      every register's next state, every output    ``make c
 top (stand-in)             and every partition input of the final
                            netlist equal the synthesized netlist's,
                            with ``scan_en`` = 0
+latch-up rules ``LU.c``    no marker of either rule of the kit's        ``make check-latchup-top``
+and ``LU.c1``, top         extra deck in the chip's GDS
+(stand-in)
 =========================  ===========================================  ==============================
 
 ``make checks`` runs the first four. ``make signoff`` runs them on the top's
@@ -129,6 +132,48 @@ of the RTL before the AXI4-Lite readies were registered it fails with four
 pairs (``axi_awvalid`` and ``axi_wvalid`` to ``axi_awready`` and
 ``axi_wready``). It is not run by ``make checks``, because it needs only the
 synthesized netlist, but ``make signoff`` runs it.
+
+Latch-up rules at the top (stand-in)
+------------------------------------
+
+This check stands in for the two latch-up rules ``LU.c`` and ``LU.c1`` of
+the kit's extra DRC deck at the top, which sign-off's ``drc`` runs flat on
+one core over the whole die and which do not end within the top's time-out
+(``signoff/pending``). Each rule grows the contacts of every abutted well tie
+by 6 um in steps of 0.21 um inside the active area, and the cells' tie
+strips join each row into one polygon up to the die's width, so the flat run
+on the whole die takes over 5 hours.
+
+``scripts/checks/latchup_check.py`` reads the kit's ``sg13g2_maximal.drc``
+from ``$PDK_ROOT`` at each run and writes a deck that holds the kit's header
+and helper methods, the layer sources and derived layers that the two rules
+read, and the two rule blocks, all as the kit gives them. It fails if a rule
+block, a layer or the deck's completion line is missing, or if a layer it
+needs is assigned twice. It then cuts the chip's GDS into windows of
+400 um with a border of 20 um, runs the deck flat on each window
+(``LATCHUP_JOBS`` KLayout processes side by side, 4 by default), and keeps
+each marker in the window whose core holds its lower-left corner. A window
+fails on a time-out, a KLayout error, a missing completion line or an
+unreadable report, and also when an active area that the window's top or
+bottom edge cuts reaches its core, or when a kept marker runs to the
+window's edge. The check fails on any marker, and writes them to
+``build/checks/latchup/ebc_top/markers.txt``.
+
+The windows are exact at their top and bottom edges, since no active area
+of the chip is taller than 17.63 um. They are not exact at their left and
+right edges, which cut the rows' tie strips: a strip cut there is judged
+from the contacts inside the window and its border only. Every cell of the
+chip's layout has contacts on both of its tie strips, which makes a wrong
+result at a cut unlikely, but the check does not prove it. On a window of 440 x 440 um of the spine and
+on one of 100 x 100 um, the derived deck and the kit's whole extra deck gave
+the same result (no marker), and on the planted window below the same two
+polygons.
+
+``make check-latchup-top-fault`` runs the check on a copy of the chip's GDS
+with three devices below and to the left of the layout: a PMOS whose N-well
+tie runs 9 um past its only contact, an NMOS whose substrate tie does the
+same, and a PMOS whose 4 um tie keeps within the rule. It passes only if the
+check fails with markers of both rules.
 
 Register equivalence at the top (stand-in)
 ------------------------------------------

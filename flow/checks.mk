@@ -122,3 +122,23 @@ check-antenna-top-fault:
 	scripts/checks/expect_fail.sh antenna_strict "markers in" \
 	    env ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/checks/antenna_strict.sh $(ANTENNA_FAULTS)/ebc_top.gds ebc_top \
 	    $(ANTENNA_FAULTS)/ebc_top
+
+# Latch-up rules LU.c and LU.c1 of the top's GDS, in flat windows
+# The kit's extra deck can't end these two rules on the whole die within a
+# run, so only they run, on LATCHUP_JOBS windows side by side.
+.PHONY: check-latchup-top check-latchup-top-fault
+LATCHUP_JOBS ?= 4
+LATCHUP_FAULTS := $(CHECKS_FAULTS)/latchup
+check-latchup-top:
+	$(PYTHON_EXE) scripts/checks/latchup_check.py $(TOP_BUILD)/6_final.gds ebc_top build/checks/latchup/ebc_top \
+	    --jobs $(LATCHUP_JOBS)
+
+# A copy of the top's GDS with a PMOS and an NMOS whose abutted ties run
+# 9 um past their contact, and a PMOS whose tie of 4 um keeps within LU.c,
+# outside the layout
+check-latchup-top-fault:
+	mkdir -p $(LATCHUP_FAULTS)
+	$(PYTHON_EXE) scripts/checks/latchup_plant.py $(TOP_BUILD)/6_final.gds ebc_top $(LATCHUP_FAULTS)/ebc_top.gds
+	scripts/checks/expect_fail.sh latchup "LU.c [1-9][0-9]*, LU.c1 [1-9]" \
+	    $(PYTHON_EXE) scripts/checks/latchup_check.py $(LATCHUP_FAULTS)/ebc_top.gds ebc_top $(LATCHUP_FAULTS)/ebc_top \
+	    --jobs $(LATCHUP_JOBS)

@@ -4,8 +4,8 @@
 #   the partition from its release package
 #     -> the top's flow from RTL to GDS
 #     -> sign-off, recorded and release runs (their DRC decks take hours)
-#     -> beside them: the stricter antenna reading of the chip, then the
-#        hand-off views; and the top's extraction alone (signoff --only
+#     -> beside them: the stricter antenna reading of the chip, the hand-off
+#        views and the latch-up stand-in; and the top's extraction alone (signoff --only
 #        parasitics, which writes the whole run's netlist and SPEF) followed by
 #        the own checks and the hand-off simulations on it
 # RELEASE_SOURCE=build takes the package that make signoff has just written
@@ -66,6 +66,9 @@ fi
         step "$check" $make_cmd "$check" || failed=1
     done
     step handoff $make_cmd handoff HANDOFF_JOBS=3 || failed=1
+    for check in check-latchup-top check-latchup-top-fault; do
+        step "$check" $make_cmd "$check" || failed=1
+    done
     exit $failed
 ) &
 antenna_pid=$!
