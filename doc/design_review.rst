@@ -270,10 +270,13 @@ before these fixes (commit ``cbd272b``) and pass after them, as
        in the flow, not the RTL: the partition's timing view left the
        derates of the partition's own paths out of its input checks, so the
        top read that path 0.121 ns too well. The views now carry them
-       (``flow/model_derate.tcl``), and flat setup reads +0.030 ns
+       (``flow/model_derate.tcl``), and flat setup read +0.030 ns
        (``closure_4b``, and the same layout in the closing run
        ``signoff_4``; the worst path a partition's reset stage to a
-       ``scan_out`` bit).
+       ``scan_out`` bit). Release 2.0's partition passed its own sign-off
+       by 0.033 ns and missed flat setup by 0.090 ns on its own paths, so
+       release 2.1 repairs the partition to a setup margin and reads
+       +0.014 ns flat (``runs/release_2_1.rst``).
      - ``make check-flat-timing``; bench runs ``+test=reset_core`` and
        ``+test=reset_all``, and ``make four-state-reset`` on the RTL and both
        netlists.
@@ -375,10 +378,13 @@ before these fixes (commit ``cbd272b``) and pass after them, as
        groups out proved them (``runs/release_1_1.rst``).
      - The register resets to 0, and with ``scan_en`` at 0 its next state is
        0. ``make check-equiv-top`` proves that hold in both netlists, then
-       compares every register's next state with it applied. Sign-off's item
-       stands as a ``tool:`` row in ``signoff/pending``.
-     - ``make check-equiv-top`` (875 of 875 registers on the top's closing
-       run) and ``make check-equiv-top-fault``, which plants a register fed
+       compares every register's next state with it applied. The top's
+       configuration holds the scan flops' ``SCE`` pins at 0 under
+       ``[[inserted]]``, and sign-off's item is judged again in every whole
+       run; a run of release 2.1's top that left ``drc`` out passed it, 881 of
+       881 (``runs/release_2_1.rst``).
+     - ``make check-equiv-top`` (876 of 876 registers in release 2.0's top
+       closing run) and ``make check-equiv-top-fault``, which plants a register fed
        by its own output and a shift enable fed from 1.
 
 These budgets were also recomputed and found sound: the eight-entry credit

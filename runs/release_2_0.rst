@@ -210,17 +210,178 @@ netlists, GDS and parasitics are in this machine's release store.
 working checkout beside the locked limits, not in a clean checkout with an
 empty build folder, so it is not the partition's closing run.
 
+The partition's closing run
+---------------------------
+
+``make signoff-partition SIGNOFF_ARGS=--record`` ran on commit ``54c4344``
+in a clean clone beside the locked limits, with its build folder a link to
+an empty cache folder, from 13:24:14 to 15:22:44 (1 h 58 min). Beside it ran
+the top's closing run below and, from 15:10, a flow of the working checkout
+(6 threads) and two helper tasks of up to three processes, so the one-minute
+load stayed between 12 and 21 on the 15 cores. From
+``build/signoff_steps/partition/steps.txt``::
+
+    step                         start     end         wall_s status
+    part-flow                    13:24:14  14:52:51      5317 0
+    top-views                    14:52:51  14:55:01       130 0
+    part-check                   14:55:01  14:55:02         1 0
+    check-antenna-part           14:55:02  15:05:16       614 0
+    part-signoff                 14:55:01  15:08:47       826 0
+    check-antenna-fault          15:05:16  15:15:30       614 0
+    part-release                 14:55:01  15:22:35      1654 0
+    release-partition            15:22:35  15:22:43         8 0
+    release-fault                15:22:43  15:22:44         1 0
+    partition: 9 passed, 0 failed, ended 2026-12-27 15:22:44
+
+The flow rebuilt the partition from RTL byte for byte: ``6_final.odb`` has
+the package's MD5 sum ``725c09f60bac304c47f9d942144cf192``. The recorded
+run ended ``SIGNOFF PASS ebc_partition: 30 passed`` and the release run
+``SIGNOFF PASS ebc_partition: 31 passed``, both with the figures above
+(setup +0.032518 ns, hold +0.063048 ns, 51.44 mW), so ``runs/signoff.csv``
+did not change. The package's comparison printed ``compare: PASS 14 files
+match``, and the stricter antenna reading found no gate over 200 and failed
+on its planted gate (7 markers).
+
+The top's closing run
+---------------------
+
+``make signoff-top SIGNOFF_ARGS=--record`` first ran on commit ``54c4344``.
+Its step ``views-match`` failed: the top's flow had written the partition's
+views again from the restored ``6_final.odb``, and since the package stores
+no extraction of the flow, ``flow/top/views.tcl`` estimated the wires and
+gave other views (the slow view's first clock-to-output arc 0.602 against
+the package's 0.806 ns). The run was stopped. Commit ``87c82f3`` restores the
+package's views into the build with their digest (``make
+top-views-restore``), so that the top's flow reads them as they are, and the
+views now choose the extraction by its presence, with its content in their
+digest, not by the files' dates. The same commit's parent, ``7587419``, set
+the top's ``patience`` to 1.5 and listed ``drc`` in ``signoff/pending`` (see
+below).
+
+The run on ``87c82f3`` started at 13:53:31 in a new clean clone. The top's
+flow rebuilt the same top as the working checkout's: its ``6_final.def`` has
+the same MD5 sum (``0757fa4a...``) and its GDS the same content digest
+(``bd45fc59...``). From ``build/signoff_steps/top/steps.txt`` up to the
+sign-off runs::
+
+    step                         start     end         wall_s status
+    restore-partition            13:53:31  13:53:32         1 0
+    top-views-restore            13:53:32  13:53:33         1 0
+    top-flow                     13:53:33  14:12:00      1107 0
+    views-match                  14:12:00  14:12:00         0 0
+    top-extract                  14:12:00  14:15:01       181 0
+    check-flat-timing            14:15:01  14:19:37       276 2
+    check-insertion-skew         14:19:37  14:23:30       233 0
+    check-hold-buffer-area       14:23:30  14:23:45        15 0
+    check-ir-shift               14:23:45  14:32:32       527 0
+    check-port-paths             14:32:32  14:32:32         0 0
+    check-equiv-top              14:32:32  14:32:52        20 0
+    check-antenna-top            14:12:00  14:34:18      1338 0
+    scan-flush                   14:32:52  14:35:55       183 0
+    four-state-reset             14:35:55  14:37:21        86 0
+    check-equiv-top-fault        14:37:21  14:37:42        21 0
+    check-antenna-top-fault      14:34:18  14:54:05      1187 0
+    handoff-sims                 14:37:42  15:02:10      1468 2
+    handoff                      14:54:05  15:03:19       554 0
+
+==========================  ================================================
+Own check                   Result
+==========================  ================================================
+flat timing                 FAIL: setup -0.090 ns on 12 endpoints (func and
+                            bist, slow corner); hold +0.024 ns (shift, fast)
+insertion delay and skew    PASS: 3.912 ns, skew 0.585 ns (core_clk, slow);
+                            each shift phase 0.531 to 0.585 ns
+hold cells                  PASS: chip 1.29%, partition 1.24%, top 2.04%
+static IR drop in shift     PASS: partition 0.036% (VDD), top 0.203% (VSS)
+port-to-port paths          PASS
+register equivalence        PASS: 876 of 876 registers paired, 1,013
+                            equalities proved; its planted fault fails
+scan flush, four-state      PASS
+reset
+stricter antenna reading    PASS: no gate over 200 (1,338 s); its planted
+                            gate fails
+hand-off views              PASS: no port group reads better than flat
+                            timing, every one within 0.10 ns
+hand-off simulations        FAIL: ``make scan-pattern`` (below); the BIST
+                            runs on the routed netlists and the SDF passed
+==========================  ================================================
+
+Flat timing fails on the partition's own paths. The worst is the same in
+each copy, a word buffer's ``from_slot`` through the group picker to
+``u_scatter/set_row[38]``: -0.090 ns flat, against +0.0325 ns in the
+partition's sign-off on the same extraction. The data path reads 7.913 ns
+flat against 7.821 ns in the partition's run, each of its cells a little
+slower (the picker's ``sg13g2_nand3_1`` 1.448 against 1.427 ns, its
+``sg13g2_nand4_1`` 1.340 against 1.333 ns). The cause of that gap was not
+analysed further. Release 1.x's partition kept +0.168 ns at sign-off, and
+its flat timing read +0.030 ns. Release 2.1 repairs the partition to a
+setup margin (``runs/release_2_1.rst``).
+
+``make scan-pattern`` failed at both corners, in the first capture of
+partition copy 2's 16 chains only (chains 40 to 45 and 51 to 55)::
+
+    scan: fast: 28411 known response bits compared with the zero-delay run, 2181 unknown bits left out
+    scan: FAIL fast: the responses differ from the zero-delay run in chains 40 41 42 43 44 45 51 52 53 54 55
+    scan: FAIL slow: the responses differ from the zero-delay run in chains 40 41 42 43 44 45 51 52 53 54 55
+
+The design is not at fault; the check compared bits that no load sets. All
+162 differing bits are in copy 2's SRAM read registers (``u_bank_read0`` to
+``u_bank_read3`` and ``u_hash_read``). The SRAMs are read and written on the
+shift clock while their BIST and load registers shift, and
+``u_bist/sram_bist_addr[8]``, which has no reset and is the last flop of its
+chain, still holds its start value when a BIST write of ``5555...`` reaches
+row ``010`` at 6,341 ns. The two-state reference run writes the row, and the
+kit's model in Icarus drops the write because the address has an unknown
+bit, so the last read before the capture (8,945 ns) returns ``5555...`` in
+one run and the older ``0000...`` in the other, a known bit in both. In the
+other copies the last reads hit unwritten rows and the bits were unknown in
+Icarus, so they were left out. The same bits differ in Icarus without SDF,
+so delay plays no part. The reference run itself changes in hundreds of
+bits when Verilator starts its flops at ones or at random values.
+
+The same study found that the testbench strobed a chain's captured bit
+after the chains of phases 0 to 2 had shifted again, so on 54 chains the
+last flop's captured bit was never seen and response bit 0 repeated bit 1.
+
+Commit ``919ac2d`` mends both in the check: the zero-delay build runs six
+times, from zeros, ones and four random start states, and every bit that
+differs between them is left out of the comparison and counted; the resets
+fall from high, so that the two-state cell models clear every flop; and
+each chain is strobed before its own next edge. On this closing run's
+netlists and SDF the mended check passed at both corners (28,256 known bits
+compared, 160 left out as start-dependent), and its bad input (one slow
+clock buffer in partition copy 1) still failed, in chains 26 and 27 only.
+These runs were made outside the closing run, in a folder of their own.
+
+That the SRAMs are clocked and enabled while the chains shift is a property
+of the partition's RTL (``rtl/ebc_sram_512x64.v`` leaves ``A_MEN``,
+``A_BIST_MEN`` and ``A_BIST_EN`` ungated in shift). The first pattern's read
+registers then depend on the state at power-up, and the SRAMs switch during
+shift. Whether the shift IR-drop run counts that switching was not checked.
+
+The top's whole runs
+--------------------
+
+The recorded and release runs of ``signoff/ebc_top.toml`` started at
+14:12:00. Seven of the nine DRC decks of each ended by 14:47 with no
+marker; the extra front-end deck and the latch-up deck ``LU.c``/``LU.c1``
+started at 14:22:47 and run against the time-out of 4.5 hours.
+
+Latch-up stand-in
+-----------------
+
+``make check-latchup-top`` (3 processes) read a GDS with the same content
+digest as this run's chip (``bd45fc59...``) and found no ``LU.c`` or
+``LU.c1`` marker in 70 windows in 2,539 s. Its bad input, a copy with an
+N-well and a substrate tie each 9 um past its only contact and a 4 um tie
+that keeps within the rule, failed with one marker of each rule and none
+on the 4 um tie.
+
 What was not run
 ----------------
 
-* Neither closing run. ``make signoff-partition`` must rebuild the
-  partition from a clean checkout and hold it to package 2.0, and
-  ``make signoff-top`` must run the top's flow on the restored package and
-  both whole sign-off runs of the top, whose latch-up deck ``LU.c``/``LU.c1``
-  has never finished on this chip in over 5 h 20 min.
-* A whole run of the top, so ``equiv`` ``registers`` with the scan flops'
-  ``SCE`` pins held is not yet settled in the scope where release 1.1 failed
-  it, and the top's DRC.
-* The top's own checks (flat timing, insertion and skew, shift IR drop,
-  port paths, scan flush, four-state reset, register equivalence), the
-  hand-off views and the hand-off simulations on this layout.
+* Release 2.0's hand-off simulations with the mended scan check inside a
+  closing run; they ran on this closing run's outputs only.
+* An analysis of why flat timing reads the partition's paths slower than
+  the partition's sign-off does.
+* Whether the shift IR-drop run counts the SRAMs' switching during shift.

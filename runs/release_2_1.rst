@@ -1,0 +1,100 @@
+Release 2.1: the partition with a setup margin
+==============================================
+
+Release 2.1 is release 2.0 with the partition's repair stage sizing setup to
+a margin of 0.15 ns (``flow/partition/eco.tcl``). In release 2.0's top
+closing run, flat timing of the chip failed by 0.090 ns on paths inside the
+partition that its own sign-off passed with +0.033 ns
+(``runs/release_2_0.rst``). The RTL, the constraints and every other stage
+are release 2.0's. The runs below were made in the working checkout, not in
+closing runs.
+
+The partition
+-------------
+
+With the new setting, ``make part-gds`` reran the partition from ``9_eco``
+on release 2.0's routed database (6 threads in routing). On the flow's
+extraction, repair took setup from -0.680 ns to +0.153 ns with four cells
+sized up and four pin swaps::
+
+       Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |
+        0*    |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.680 |
+       13*    |       0 |       4 |        0 |      0 |     4 |    +0.0% |    0.153 |
+
+==============  =======  ====================================================
+Stage           Wall     Result
+==============  =======  ====================================================
+``9_eco``       1,722 s  setup +0.153 ns, hold +0.012 ns; 99 hold delay
+                         cells; 200 cells added or resized, 146 nets
+                         routed again
+``9_fix``       565 s    7 cells added or resized, no antenna violation
+``6_final``     53 s     setup +0.188 ns, hold +0.005 ns (flow's
+                         extraction); ``6_final.odb`` MD5 ``9528b2cd...``
+==============  =======  ====================================================
+
+A recorded run of ``signoff/ebc_partition.toml`` (4 cores) and a release
+run (``--release``, 4 cores), side by side on this build, ended::
+
+    SIGNOFF PASS ebc_partition: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS ebc_partition: 31 passed; not applicable: frozen, levels, faults
+    figures: ... cell_area_um2=5.1345e+05 ... power_mw=51.442 period_ns=8.68 setup_slack_ns=0.19414 hold_slack_ns=0.063716 ...
+
+==========================  ===================  ===================
+Figure                      Release 2.0          Release 2.1
+==========================  ===================  ===================
+setup, func, slow           +0.033 ns            +0.194 ns
+hold, fast                  +0.063 ns            +0.064 ns
+functional power            51.44 mW             51.44 mW
+cell area                   513,711 um2          513,446 um2
+==========================  ===================  ===================
+
+The worst path is the same in both, a word buffer's ``from_slot`` through
+the group picker to ``u_scatter/set_row[38]``. The LEF equals release 2.0's
+byte for byte. ``make release-partition PACK_FIRST=1`` wrote package 2.1
+(14 files, 404 MB in this machine's release store), and ``make
+release-fault`` passed on it.
+
+The top on this partition
+-------------------------
+
+``make top-gds`` ran the top's flow again from the floorplan on the new
+views (the partitions' clock pins within 0.021 ns after the trim).
+``signoff run signoff/ebc_top.toml --only parasitics`` then wrote the
+extraction, and ``make check-flat-timing`` on it passed::
+
+    mode   corner check      wns_ns       tns_ns  failing
+    func   slow  setup       0.014        0.000        0
+    func   fast  hold        0.056        0.000        0
+    shift  slow  setup       0.445        0.000        0
+    shift  fast  hold        0.015        0.000        0
+    flat_timing: PASS
+
+The worst flat path is again inside the partitions, a word buffer's
+``read_pointer[1]`` to bank 0's ``from_slot`` in each copy. The partition's
+own sign-off gives that endpoint +0.211 ns, so flat timing reads it about
+0.2 ns worse, more than the 0.12 ns of release 2.0's worst path. The cause
+of the gap was not analysed.
+
+A sign-off run of ``signoff/ebc_top.toml`` without ``drc`` (4 cores,
+531 s) passed 29 groups and failed only ``record``, whose figures in
+``runs/signoff.csv`` are still release 1.1's::
+
+    PASS  equiv        6 of 6 items passed, 10 s
+    PASS  slack        63 of 63 items passed, 306 s
+    PASS  ir           2 of 2 items passed, 379 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... power_mw=219.89 period_ns=8.68 setup_slack_ns=0.54153 hold_slack_ns=0.048892 ...
+    SIGNOFF FAIL ebc_top (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, faults; not run: drc
+
+Its ``equiv`` proved 881 of 881 registers with the scan flops' ``SCE`` held,
+in a run that left ``drc`` out. Its static IR drop was 0.341% (VSS) and
+0.334% (VDD) at 219.9 mW over the sustained frame, with each partition at
+51.44 mW.
+
+What was not run
+----------------
+
+Neither closing run of release 2.1, so nothing of release 2.1 is signed
+off. The top's DRC, its stricter antenna reading, the latch-up stand-in,
+the other own checks and the hand-off on release 2.1's layout are listed
+in the README where they were run, and are otherwise still to come.

@@ -13,24 +13,38 @@ empty build folder ended SIGNOFF PASS at both levels and passed every one of
 the project's own checks (`runs/signoff_4.rst`). Release 1.1, release 1.0
 with a metal-only ECO of the partition, was signed off at the partition but
 not at the top (`runs/release_1_1.rst`). Release 2.0 mends four faults of
-the RTL at both levels and lays both levels out again from RTL. Its RTL,
-bench, coverage and mutants pass, and its layout and closing runs are in
-progress (`runs/release_2_0.rst`). Release 2.0 is not signed off.
+the RTL at both levels and lays both levels out again from RTL. Its
+partition is signed off in its closing run; its top is not, because flat
+timing across the hierarchy misses by 0.090 ns inside the partitions and
+the top's DRC cannot end (`runs/release_2_0.rst`). Release 2.1 is release
+2.0 with the partition repaired to a setup margin, which meets flat timing;
+its package is written and its closing runs are still to come
+(`runs/release_2_1.rst`). No release after 1.0 is signed off at the top.
 
 ![Routed top: four partitions around the spine, north and south port wires on TopMetal1 over the partitions, TopMetal2 supply straps across the die](runs/pictures/ebc_top_route.png)
+
+## Release 2.1
+
+| Item | Value |
+|---|---|
+| Version | 2.1, not signed off: neither closing run has been made |
+| Change | release 2.0 with the partition's repair stage sizing setup to a margin of 0.15 ns (`flow/partition/eco.tcl`): four cells sized up and four pin swaps |
+| `ebc_partition` | recorded run of `signoff/ebc_partition.toml` in the working checkout: SIGNOFF PASS, 30 groups; setup +0.194 ns, hold +0.064 ns, 51.44 mW; release run SIGNOFF PASS, 31 groups |
+| Release package | `release/ebc_partition/2.1/`, first build (`PACK_FIRST=1`); `make release-fault` PASS |
+| `ebc_top` | the top's flow on package 2.1 and a run of `signoff/ebc_top.toml` without DRC: 29 groups passed (setup +0.542 ns, hold +0.049 ns, `equiv` 6 of 6, `levels` PASS), `record` failed on release 1.1's recorded figures; `make check-flat-timing` PASS (setup +0.014 ns, hold +0.015 ns) |
+| Sign-off | `make signoff-partition` and `make signoff-top` side by side, since the store already holds package 2.1 |
+| Record | `runs/release_2_1.rst` |
 
 ## Release 2.0
 
 | Item | Value |
 |---|---|
-| Version | 2.0, not signed off: its layout and its two closing runs are not yet done |
+| Version | 2.0; partition signed off, top not |
 | Change | four RTL mends, each with a bench run that fails before it: `index_valid` after `cfg_rst_n` in a load session (`load_reset`), the W1C edge of `STATUS` (`w1c_race`), the BIST request during a running BIST (`bist_static`), and the scatter-merge's set-port order for lists spread over the four groups (`spread_list`); functional power taken over the workload's sustained frame; the hold-buffer check counts every hold cell that the flow inserts |
-| RTL checks | `signoff run signoff/ebc_top.toml --only lock,design,bench,mutants,coverage`: every item passed, frame 4,063 cycles, latency 12 cycles, BIST 9,756 cycles (`runs/release_2_0.rst`) |
-| Layout | both levels from RTL by the main flows, no ECO: the partition's flow in 87 minutes, the top's in 22 (`runs/release_2_0.rst`) |
-| `ebc_partition` so far | recorded run of `signoff/ebc_partition.toml` on this session's build in the working checkout (not a closing run): SIGNOFF PASS, 30 groups; setup +0.033 ns, hold +0.063 ns, static IR drop 0.081% at 51.44 mW over the sustained frame; stricter antenna reading PASS without an ECO, and on the chip's GDS |
-| `ebc_top` so far | runs without DRC, `levels` and `record`: 23 groups passed, setup +0.613 ns, hold +0.060 ns, static IR drop 0.342% at 219.9 mW over the sustained frame, LVS clean; no whole run |
-| Hold cells | 1.29% of the chip's cell area (partition 1.24%, top 2.04%), every hold cell of the flow counted |
-| Sign-off | by level: `make signoff-partition`, then `make signoff-top`, which restores the partition's package 2.0 and runs the top's flow from RTL |
+| RTL checks | `signoff run signoff/ebc_top.toml --only lock,design,bench,mutants,coverage`: every item passed, frame 4,063 cycles, latency 12 cycles, BIST 9,756 cycles |
+| Layout | both levels from RTL by the main flows, no ECO: the partition's flow in 87 minutes, the top's in 22 |
+| `ebc_partition` | `make signoff-partition SIGNOFF_ARGS=--record` on commit `54c4344` from a clean checkout beside the locked limits: 9 steps of 9 passed in 1 h 58 min; the flow rebuilt package 2.0's `6_final.odb` byte for byte; recorded run SIGNOFF PASS, 30 groups (setup +0.033 ns, hold +0.063 ns, static IR drop 0.081% at 51.44 mW over the sustained frame); release run SIGNOFF PASS, 31 groups; package comparison PASS, 14 files; stricter antenna reading PASS |
+| `ebc_top` | `make signoff-top SIGNOFF_ARGS=--record` on commit `87c82f3` from a clean checkout beside the locked limits: restore, views check and the top's flow passed; every own check but flat timing passed (insertion 3.912 ns, skew 0.585 ns, hold cells 1.29% of the chip, shift IR drop 0.203%, register equivalence 876 of 876), as did the stricter antenna reading, `make handoff` and the BIST hand-off simulations; flat timing failed (setup -0.090 ns inside the partitions) and `make scan-pattern` failed on a fault of the check, since mended; the recorded and release runs were still in the DRC deck of `LU.c`/`LU.c1` when this was written, which stops at its time-out of 4.5 hours |
 | Record | `runs/release_2_0.rst` |
 
 Release 1.1's ECO (`eco/eco1.mk`, `eco/eco1_partition.tcl`) and its
@@ -38,7 +52,8 @@ configurations (`signoff/ebc_partition_eco1.toml`,
 `signoff/ebc_top_eco1.toml`) stay in the tree outside the build and CI. They
 run at commit `98e7949`, where `make signoff-partition` and
 `make signoff-top` build and judge release 1.1. Release 1.0 is built by its
-own commit, `7879d33`, with `make signoff`.
+own commit, `7879d33`, with `make signoff`. Release 2.0 is built and judged
+at commit `87c82f3`, the last that holds `PART_RELEASE` at 2.0.
 
 ## Release 1.1
 
@@ -74,44 +89,38 @@ databases unchanged (the partition's `6_final.odb` has the MD5 sum
 
 ## Targets and results
 
-Every figure is from release 1.0's closing run `signoff_4`
-(`runs/signoff_4.rst`) on commit `7879d33`, unless the row names another
-run. Its recorded figures are in `runs/signoff.csv`. The routed partition
-equals `closure_3`'s byte for byte. The routed top's database differs from
-`closure_4b`'s in its checksum only because it carries the absolute paths of
-the RTL files and was built in another folder; the same four clock trims and
-every figure read from it equal that round's. Release 1.1's partition
-figures equal these in its closing run (`runs/release_1_1.rst`). Release
-2.0 has no layout figures yet: its bench figures on the RTL are 4,063 cycles
-a frame, 12 cycles of latency and 9,756 BIST cycles, and the table is
-replaced by its closing runs' figures when they exist.
+The figures of release 2.0 are from its two closing runs (`runs/release_2_0.rst`):
+the partition's on commit `54c4344`, the top's on `87c82f3`. Those of
+release 2.1 are from runs in the working checkout that are not closing runs
+(`runs/release_2_1.rst`); a dash means the check has not run on release
+2.1. The recorded figures are in `runs/signoff.csv`, which holds release
+2.1's partition and release 1.1's top. Release 1.0's figures are in
+`runs/signoff_4.rst`.
 
-| Target | Limit | Measured | Where | State |
+| Target | Limit | Release 2.0 (closing runs) | Release 2.1 | Where |
 |---|---|---|---|---|
-| Setup, partition, slow corner | 0 ns | +0.168 ns, routed and extracted | partition sign-off (`slack`) | met |
-| Hold, partition, every corner and mode | 0 ns | +0.078 ns | partition sign-off (`slack`) | met |
-| Slew, capacitance, partition | the Liberty limits | met | partition sign-off (`electrical`) | met |
-| Setup, top, every mode | 0 ns | +0.413 ns (func and bist, slow corner) | top sign-off (`slack`) | met |
-| Hold, top, every corner and mode | 0 ns | +0.061 ns (shift, fast corner) | top sign-off (`slack`) | met |
-| Flat timing across the hierarchy | 0 ns | setup +0.030 ns (func and bist, a partition's reset stage to a `scan_out` bit); hold +0.026 ns (shift, fast) | `make check-flat-timing` | met |
-| DRC, LVS, antenna, partition | no marker | clean | partition sign-off | met (main rules; the kit's extra rules are left out in a block of over 10,000 cells) |
-| DRC, top | no marker | clean, the kit's extra rules included | top sign-off (`drc`, 16,920 s) | met |
-| LVS, antenna, routing, slew, top | no marker, the Liberty limits | clean, met | top sign-off | met |
-| Frame of 4,000 voxels | under 4,200 cycles | 4,063 cycles | `+test=workload`, both sign-offs (`bench`, `gatesim`) | met on RTL and both netlists |
-| Voxel-to-bit latency | 12 cycles | 12 cycles | `+test=latency` | met on RTL and both netlists |
-| March BIST, 20 SRAMs | 10,000 cycles on the routed netlist | 9,754 cycles from the start's Update-DR; 20 of 20 pass; 7 of 7 planted faults caught on the routed netlist | `make bist-handoff`, the top's sign-off (`gatesim`) | met |
-| Partition outline and utilization | 1.6:1, 52% | 1,941.60 x 1,213.38 um, 53.7% routed | `make part-check`, partition sign-off | met |
-| Die area goals | 2,356,000 um2 partition, 10,470,000 um2 top | 2,355,913 and 10,469,298 um2 (1,941.60 x 1,213.38 and 3,923.04 x 2,668.68 um) | sign-off of each level (`goals`) | met |
-| Insertion delay, core_clk | 5.1 ns | 4.226 ns at the slow corner, flat | `make check-insertion-skew` | met |
-| Skew, core and each shift phase | 0.8 ns | 0.764 ns on core_clk, 0.686 ns on each shift phase, slow corner | `make check-insertion-skew` | met |
-| Static IR drop, per level share | 1.0% partition, 0.6% top | partition 0.115% (1.4 mV); top 0.336% (4.0 mV, VSS) | sign-off of each level (`ir`) | met |
-| Static IR drop in shift | same shares | 0.041% partition, 0.213% top | `make check-ir-shift` | met |
-| Hold buffers | 10% of cell area | 1.22% of the chip's cell area, 2.37% of the top's | `make check-hold-buffer-area` | met |
-| Port-to-port paths | none | none | `make check-port-paths` | met |
-| Scan flush and four-state reset | every chain; no X after reset | PASS on RTL and both netlists | `make scan-flush four-state-reset` | met |
-| Scan load, capture and unload | responses equal to the zero-delay run | equal at the slow and fast corners' delays, 72 chains, 15,295 flops | `make scan-pattern` | met |
-| Cells a partition | 17,500 estimate, 35,000 limit | 26,682 synthesized at 768 edges | partition sign-off | within the limit |
-| Key capacity a partition | stated | 480 keys clustered, 810 random (20 of 20 trials) | `model/capacity.py` (not part of the closing run) | stated |
+| Setup, partition, slow corner | 0 ns | +0.033 ns, met | +0.194 ns, met | partition sign-off (`slack`) |
+| Hold, partition, every corner and mode | 0 ns | +0.063 ns, met | +0.064 ns, met | partition sign-off (`slack`) |
+| DRC, LVS, antenna, partition | no marker | clean, met (main rules; the kit's extra rules are left out in a block of over 10,000 cells) | clean, met | partition sign-off |
+| Setup, top, every mode | 0 ns | in the whole runs, still running | +0.542 ns, met | top sign-off (`slack`) |
+| Hold, top, every corner and mode | 0 ns | in the whole runs, still running | +0.049 ns, met | top sign-off (`slack`) |
+| Flat timing across the hierarchy | 0 ns | setup -0.090 ns on 12 endpoints inside the partitions (func and bist, slow), **missed**; hold +0.024 ns | setup +0.014 ns, hold +0.015 ns (shift, fast), met | `make check-flat-timing` |
+| DRC, top | no marker | `drc` a `tool:` row (the latch-up deck stops at its time-out); `make check-latchup-top`: no marker in 70 windows | -- | top sign-off (`drc`), `make check-latchup-top` |
+| LVS, antenna, routing, slew, top | no marker, the Liberty limits | in the whole runs, still running | met (run without DRC) | top sign-off |
+| Stricter antenna reading | no gate over 200 | none over 200 at either level | none over 200 on the chip | `make check-antenna-part check-antenna-top` |
+| Frame of 4,000 voxels | under 4,200 cycles | 4,063 cycles | 4,063 cycles | `+test=workload`, sign-off (`bench`, `gatesim`) |
+| Voxel-to-bit latency | 12 cycles | 12 cycles | 12 cycles | `+test=latency`, sign-off |
+| March BIST, 20 SRAMs | 10,000 cycles on the routed netlist | 9,756 cycles on RTL; `make bist-handoff` PASS on the routed netlists | `make bist-handoff` PASS | `make handoff-sims` |
+| Scan load, capture and unload | responses equal to the zero-delay runs' | **failed** in the closing run, a fault of the check (mended in `919ac2d`); the mended check passes on the closing run's netlists | passed at both corners (28,256 bits compared, 160 start-dependent bits left out) | `make scan-pattern` |
+| Die area goals | 2,356,000 um2 partition, 10,470,000 um2 top | 2,355,913 and 10,469,298 um2 | the same | sign-off (`goals`) |
+| Insertion delay, core_clk | 5.1 ns | 3.912 ns, slow, flat | 4.014 ns, met | `make check-insertion-skew` |
+| Skew, core and each shift phase | 0.8 ns | 0.585 ns on core_clk, 0.531 to 0.585 ns on the shift phases | 0.615 ns on core_clk, 0.571 to 0.603 ns on the shift phases, met | `make check-insertion-skew` |
+| Static IR drop, per level share | 1.0% partition, 0.6% top, at the sustained workload's power | partition 0.081% at 51.44 mW; top in the whole runs, still running | partition 0.081% at 51.44 mW; top 0.341% at 219.9 mW (run without DRC) | sign-off of each level (`ir`) |
+| Static IR drop in shift | same shares | 0.036% partition, 0.203% top | 0.036% partition, 0.201% top | `make check-ir-shift` |
+| Hold buffers | 10% of cell area | 1.29% of the chip, 1.24% of the partition, 2.04% of the top | 1.32% of the chip, 1.22%, 2.67% | `make check-hold-buffer-area` |
+| Port-to-port paths | none | none | none | `make check-port-paths` |
+| Scan flush and four-state reset | every chain; no X after reset | PASS | PASS | `make scan-flush four-state-reset` |
+| Cells a partition | 17,500 estimate, 35,000 limit | 26,564 synthesized | 26,564 | partition sign-off |
 
 ## What is done and what is open
 
@@ -129,18 +138,19 @@ levels, the stricter antenna check of both levels, and the hand-off views
 with the derates and the full clock tree (`runs/eco1.rst`,
 `runs/handoff_2.rst`).
 
-Open for release 2.0: its layout of both levels from RTL, the partition's
-release package 2.0, both closing runs, and with them the measurements that
-release 2.0 changes (the functional IR drop over the sustained frame and the
-hold-buffer area with every hold cell counted). The top's closing run needs
-over 6 hours here, most of it the kit's latch-up deck `LU.c`/`LU.c1`, which
-no run on this chip has yet finished (`runs/release_1_1.rst`). Release 1.1's
-top is not signed off either: its closing run failed `equiv` `registers` on
-the scan flops and its DRC had no verdict. The release store is not
-committed: if the machine is replaced, `make signoff-partition` must write it
-again first, about 3 hours
-here. No sign-off check and no own check of release 1.0 is open. What a
-user should know, each with its record:
+Open: both closing runs of release 2.1, and with them the top's whole
+sign-off runs on release 2.1's layout, its DRC decks and its stricter
+antenna and latch-up readings. The store holds package 2.1 on this machine
+only, so the two closing runs can start side by side; if the machine is
+replaced, `make signoff-partition` must write the store again first (about
+2 hours here) and the top's closing run follows it (about 5 hours). Release
+2.0's top is not signed off: flat timing missed inside the partitions,
+which release 2.1 mends, and its `drc` cannot end. The top's `drc` stays a
+`tool:` row in `signoff/pending` in every release until the command can end
+the kit's latch-up rules on this die; `make check-latchup-top` stands in for
+those two rules. Release 1.1's top is not signed off either. No sign-off
+check and no own check of release 1.0 is open. What a user should know,
+each with its record:
 
 - Release 1.0's hand-off Liberty views carry no on-chip variation derates
   (input setup read up to 0.41 ns and hold up to 0.26 ns too well with
@@ -159,9 +169,20 @@ user should know, each with its record:
   has over 10,000 cells (sign-off's own rule), and the top's check cuts each
   partition's shapes 3.5 um inside its outline, so the partition's interior
   has the main rules only.
-- Flat setup holds +0.030 ns, on a partition's reset stage through a hold
-  delay cell to a `scan_out` bit, which func mode times against its
-  3.472 ns budget.
+- Flat timing reads some of the partition's own paths 0.12 to 0.2 ns worse
+  than the partition's sign-off does (release 2.0: -0.090 against
+  +0.033 ns; release 2.1: +0.014 ns on an endpoint that the partition's
+  sign-off gives +0.211 ns). The cause was not analysed. Release 2.1's flat
+  setup margin is 0.014 ns and its flat hold margin 0.015 ns (shift, fast).
+- The SRAMs are clocked and enabled while the chains shift
+  (`rtl/ebc_sram_512x64.v` leaves `A_MEN`, `A_BIST_MEN` and `A_BIST_EN`
+  ungated in shift), so the first pattern's SRAM read registers depend on
+  the state at power-up, and the SRAMs switch during shift. `make
+  scan-pattern` leaves such bits out. Whether the shift IR-drop run counts
+  the SRAMs' switching was not checked (`runs/release_2_0.rst`).
+- The latch-up stand-in is exact at its windows' top and bottom edges but
+  not proven exact where a window's side cuts a row's tie strip
+  (`doc/checks.rst`).
 - Two mutants survive at each level's sign-off, each shown to be visible
   only at a partition's own ports under conditions the top never makes
   (`tb/README.rst`, section "Coverage and mutants").
@@ -171,17 +192,15 @@ user should know, each with its record:
   204.9). The kit's deck and OpenROAD's check pass them. Release 1.1's ECO
   fixed both (`runs/eco1.rst`). `make check-antenna-part
   check-antenna-top` hold every level to 200, and release 2.0's partition
-  and chip, laid out again with no ECO, pass (`runs/release_2_0.rst`).
+  and chip, laid out again with no ECO, pass in their closing runs
+  (`runs/release_2_0.rst`).
 - A reset pulse shorter than the specified minimum passes through the reset
   synchronizers in the probe runs; no bench run applies one
   (`tb/README.rst`).
-- A whole `make signoff` took 6.0 hours for release 1.0 (`signoff_4`:
-  partition flow 60 minutes, top flow 20, the top's whole run 4 hours
-  42 minutes), most of it two of the kit's extra DRC decks on one core
-  each. On the machines of the later records the partition's flow takes
-  about two hours, at the same thread counts and without oversubscribed
-  cores, so the two closing runs apart are what fits a working session
-  (`runs/release_1_1.rst`, section *Machine time and cores*).
+- A whole `make signoff` took 6.0 hours for release 1.0 (`signoff_4`),
+  most of it two of the kit's extra DRC decks on one core each. Release
+  2.0's partition closing run took 1 h 58 min, and its top's closing run
+  is still running, ended by the latch-up deck's time-out of 4.5 hours.
 
 ## Building and testing
 
@@ -191,11 +210,15 @@ Python 3 with pytest, the IHP SG13G2 PDK in `$PDK_ROOT`, and the `signoff`
 command, which is the project's sign-off and the only judge of it. Where the
 command itself is at fault, the item stays open in `signoff/pending` as a
 row whose reason starts with `tool:`, and the smallest own check stands in.
-`signoff/pending` is empty. In release 1.1, whole runs of the top failed
-sign-off's `equiv` `registers` on the scan flops, whose scan enable is a
-register; the top's configuration now holds their `SCE` pins at 0 as
-`[[inserted]]` allows, and `make check-equiv-top` runs beside it in the
-top's closing run until a whole run has passed the item (`doc/checks.rst`).
+`signoff/pending` holds one such row: the top's `drc`, whose latch-up
+deck runs flat on one core over the whole die and does not end within the
+top's time-out of 4.5 hours (`patience = 1.5`); `make check-latchup-top`
+stands in for its two rules (`doc/checks.rst`). In release 1.1, whole runs
+of the top failed sign-off's `equiv` `registers` on the scan flops, whose
+scan enable is a register; the top's configuration now holds their `SCE`
+pins at 0 as `[[inserted]]` allows, and `make check-equiv-top` runs beside
+it in the top's closing run until a whole run has passed the item
+(`doc/checks.rst`).
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -224,8 +247,8 @@ The design is signed off level by level, as a hard macro is. Each level
 has a closing run from a clean checkout beside the locked limits and an
 empty build folder:
 
-    make signoff-partition SIGNOFF_ARGS=--record   # about 2 to 3 hours
-    make signoff-top SIGNOFF_ARGS=--record         # over 6 hours, most of it the top's DRC
+    make signoff-partition SIGNOFF_ARGS=--record   # about 2 hours
+    make signoff-top SIGNOFF_ARGS=--record         # about 5 hours, most of it the top's DRC
 
 `make signoff-partition` (`scripts/signoff_partition.sh`) builds the
 partition from RTL to GDS, writes the top's views of it, and then runs side
@@ -251,9 +274,10 @@ header times and SPEF dates left out), so a build that drifts from the
 package fails the partition's closing run.
 
 `make signoff-top` (`scripts/signoff_top.sh`) runs no partition flow. It
-restores the partition's package into `build/` by its MD5 sums, runs the
-top's flow from RTL to the chip's GDS, checks that the partition's views it
-wrote equal the package's, and starts the top's recorded and release runs
+restores the partition's package into `build/` by its MD5 sums, puts the
+package's views where the top's flow reads them (`make top-views-restore`),
+runs the top's flow from RTL to the chip's GDS, checks that the views are
+still the package's, and starts the top's recorded and release runs
 of `signoff/ebc_top.toml` at once, since their DRC is the long pole. The
 top's `[[macro]]` names the partition's release report, which the `levels`
 check reads. Beside them run `make handoff`, the stricter antenna reading of
@@ -262,7 +286,8 @@ the chip (with its planted bad input), and the top's extraction alone
 the whole run), followed by the own checks on it (flat timing, insertion and
 skew, hold-buffer area, shift-mode IR drop, port-to-port paths, the
 register equivalence beside sign-off's, with its bad inputs, scan flush and
-four-state reset) and the hand-off simulations (`make handoff-sims`). If the
+four-state reset) and the hand-off simulations (`make handoff-sims`), and
+after `make handoff` the latch-up stand-in with its bad input. If the
 store has been lost with the machine, `make signoff-partition` writes it
 again.
 
