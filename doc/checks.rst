@@ -24,8 +24,8 @@ top (stand-in)             and every partition input of the final
                            netlist equal the synthesized netlist's,
                            with ``scan_en`` = 0
 latch-up rules ``LU.c``    no marker of either rule of the kit's        ``make check-latchup-top``
-and ``LU.c1``, top         extra deck in the chip's GDS
-(stand-in)
+and ``LU.c1``, top, in     extra deck in the chip's GDS
+windows
 =========================  ===========================================  ==============================
 
 ``make checks`` runs the first four. ``make signoff`` runs them on the top's
@@ -133,16 +133,18 @@ pairs (``axi_awvalid`` and ``axi_wvalid`` to ``axi_awready`` and
 ``axi_wready``). It is not run by ``make checks``, because it needs only the
 synthesized netlist, but ``make signoff`` runs it.
 
-Latch-up rules at the top (stand-in)
+Latch-up rules at the top in windows
 ------------------------------------
 
-This check stands in for the two latch-up rules ``LU.c`` and ``LU.c1`` of
-the kit's extra DRC deck at the top, which sign-off's ``drc`` runs flat on
-one core over the whole die and which do not end within the top's time-out
-(``signoff/pending``). Each rule grows the contacts of every abutted well tie
-by 6 um in steps of 0.21 um inside the active area, and the cells' tie
-strips join each row into one polygon up to the die's width, so the flat run
-on the whole die takes over 5 hours.
+Sign-off's ``drc`` runs the kit's extra deck at the top flat, one part a
+core, over the whole die. Its part with the latch-up rules ``LU.c`` and
+``LU.c1`` is the longest: 12,399 s in release 2.0's closing run, and over
+5 h 20 min in release 1.1's runs, where it never ended. Each rule grows the
+contacts of every abutted well tie by 6 um in steps of 0.21 um inside the
+active area, and the cells' tie strips join each row into one polygon up to
+the die's width. This check reads the same two rules in windows in about
+half an hour, so that a closing run has a reading of them even when the
+deck reaches its time-out.
 
 ``scripts/checks/latchup_check.py`` reads the kit's ``sg13g2_maximal.drc``
 from ``$PDK_ROOT`` at each run and writes a deck that holds the kit's header
@@ -185,9 +187,10 @@ the top's scan flops, while every run of the same netlists that left some
 groups out proved all of them (``runs/release_1_1.rst``). That configuration
 held only the ``scan_en`` port, and the scan flops take their enable from a
 register. The top's configuration now also holds their ``SCE`` pins at 0
-under ``[[inserted]]``. The check runs in the top's closing run until a whole
-sign-off run of the top has passed the item, and covers the same claim and
-no more.
+under ``[[inserted]]``, and the recorded whole run of release 2.0's top
+closing run passed the item, 881 of 881 (``runs/release_2_0.rst``). The
+check still runs in the top's closing run beside it, and covers the same
+claim and no more.
 
 ``scripts/checks/equiv_top.sh`` reads the synthesized netlist
 (``EQUIV_SYNTH``, by default ``build/top_flow/1_synth.v``) and the final

@@ -380,9 +380,9 @@ before these fixes (commit ``cbd272b``) and pass after them, as
        0. ``make check-equiv-top`` proves that hold in both netlists, then
        compares every register's next state with it applied. The top's
        configuration holds the scan flops' ``SCE`` pins at 0 under
-       ``[[inserted]]``, and sign-off's item is judged again in every whole
-       run; a run of release 2.1's top that left ``drc`` out passed it, 881 of
-       881 (``runs/release_2_1.rst``).
+       ``[[inserted]]``, and the recorded whole run of release 2.0's top
+       closing run passed sign-off's item, 881 of 881
+       (``runs/release_2_0.rst``).
      - ``make check-equiv-top`` (876 of 876 registers in release 2.0's top
        closing run) and ``make check-equiv-top-fault``, which plants a register fed
        by its own output and a shift enable fed from 1.

@@ -81,6 +81,7 @@ Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overf
 ``release_2_0`` (part)     sign-off run    +0.033    0.000      +0.063     0            0      PASS, 30 and 31
 ``release_2_0`` (top)      partial run     +0.613    0.000      +0.060     0            --     23 met; no DRC
 ``release_2_0`` (part)     closing run     +0.033    0.000      +0.063     0            0      PASS, 30 and 31; 9 of 9
+``release_2_0`` (top)      closing run     +0.613    0.000      +0.060     0            0      PASS, 30; release: record
 ``release_2_0`` (flat)     own check       -0.090    -0.628     +0.024     --           --     12 endpoints in copies
 ``release_2_1`` (part)     sign-off run    +0.194    0.000      +0.064     0            0      PASS, 30 and 31
 ``release_2_1`` (top)      partial run     +0.542    0.000      +0.049     0            --     29 met; no DRC

@@ -363,12 +363,54 @@ The top's whole runs
 --------------------
 
 The recorded and release runs of ``signoff/ebc_top.toml`` started at
-14:12:00. Seven of the nine DRC decks of each ended by 14:47 with no
-marker; the extra front-end deck and the latch-up deck ``LU.c``/``LU.c1``
-started at 14:22:47 and run against the time-out of 4.5 hours.
+14:12:00, four cores each. Seven of the nine DRC decks of each ended by
+14:47 and the extra front-end deck at 16:17, all with no marker. The
+latch-up deck ``LU.c``/``LU.c1`` started at 14:22:47 and ended within its
+time-out of 4.5 hours::
 
-Latch-up stand-in
------------------
+    Rule LU.c: 0 error(s)
+    Rule LU.c1: 0 error(s)
+    2026-12-27 17:50:11 +0000: Memory Usage (941316K) : KLayout DRC run for maximum ruleSet completed in 12399.19 seconds
+
+The remaining steps of ``build/signoff_steps/top/steps.txt``::
+
+    top-release                  14:12:00  17:47:59     12959 2
+    top-signoff                  14:12:00  17:50:13     13093 0
+    top: failed steps: check-flat-timing handoff-sims top-release
+    top: 17 passed, 3 failed, ended 2026-12-27 17:50:13
+
+The recorded run ended ``SIGNOFF PASS ebc_top: 30 passed``, its DRC with
+the kit's extra rules (862 rules) in 13,091 s::
+
+    equiv registers pass 881 of 881 registers' next states proved equal to the synthesised netlist
+    drc deck pass ran 862 KLayout rules
+    ir drop/VSS pass 0.34183 % (at most 0.6), 4.1 mV at clkbuf_5_29_1_u_bist.clk (2173.68, 1346.07)
+    power total pass 219.9 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    slack setup/func/slow_1p08V_125C 0.61276 ns, u_clock_unit.shift_enable$_DFFE_PN0P_/Q to u_part3/scan_en
+    note nothing fails under the pending row ebc_top:drc in signoff 1.6d: remove the row if its fault is mended
+
+So ``equiv`` ``registers`` passed in a whole run with the scan flops'
+``SCE`` pins held, where release 1.1's whole runs failed it, and the
+``drc`` row that ``7587419`` had put in ``signoff/pending`` matched nothing
+and was removed. Hold was +0.060 ns (shift, fast corner) and the power
+219.9 mW over the sustained frame, with each partition at its own run's
+51.44 mW.
+
+The release run ended ``SIGNOFF FAIL ebc_top (not signed off): 30 passed;
+failed: record``. Its ``record`` compared with the figures committed in
+``runs/signoff.csv``, which were release 1.1's top, because the recorded run
+beside it wrote release 2.0's only at its end, two minutes later::
+
+    fail excepted_endpoints 1744, recorded as 1734 (within 0.02)
+    fail power_mw 219.86, recorded as 200.71 (within 4.01)
+    fail setup_slack_ns 0.61276, recorded as 0.41264 (within 0.174)
+
+A level's figures must therefore be recorded and committed before its
+closing run, as the partition's were. Release 2.0's top is not signed off:
+flat timing missed, and its release run failed ``record``.
+
+Latch-up rules in windows
+-------------------------
 
 ``make check-latchup-top`` (3 processes) read a GDS with the same content
 digest as this run's chip (``bd45fc59...``) and found no ``LU.c`` or

@@ -77,7 +77,7 @@ of the gap was not analysed.
 
 A sign-off run of ``signoff/ebc_top.toml`` without ``drc`` (4 cores,
 531 s) passed 29 groups and failed only ``record``, whose figures in
-``runs/signoff.csv`` are still release 1.1's::
+``runs/signoff.csv`` were then release 1.1's::
 
     PASS  equiv        6 of 6 items passed, 10 s
     PASS  slack        63 of 63 items passed, 306 s
@@ -86,15 +86,30 @@ A sign-off run of ``signoff/ebc_top.toml`` without ``drc`` (4 cores,
     figures: ... power_mw=219.89 period_ns=8.68 setup_slack_ns=0.54153 hold_slack_ns=0.048892 ...
     SIGNOFF FAIL ebc_top (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, faults; not run: drc
 
-Its ``equiv`` proved 881 of 881 registers with the scan flops' ``SCE`` held,
+The same groups ran again with ``--record`` (``build/signoff/top21_record``),
+which wrote the top's 18 figures to ``runs/signoff.csv`` (setup 0.54153 ns,
+hold 0.048892 ns, 219.89 mW, 1,746 excepted endpoints), so that the top's
+closing run of release 2.1 has its own figures to compare with. Its
+``equiv`` proved 881 of 881 registers with the scan flops' ``SCE`` held,
 in a run that left ``drc`` out. Its static IR drop was 0.341% (VSS) and
 0.334% (VDD) at 219.9 mW over the sustained frame, with each partition at
 51.44 mW.
+
+The chip's GDS on this layout passed the stricter antenna reading (no gate
+over 200, 849 s, 2 threads), and so did the partition's (``make
+check-antenna-part``). ``make check-latchup-top`` (4 processes) found no
+``LU.c`` or ``LU.c1`` marker in 70 windows in 1,791 s. The own checks on
+the top's extraction passed: insertion 4.014 ns and skew 0.615 ns on
+``core_clk`` (0.571 to 0.603 ns on the shift phases, slow corner), hold
+cells 1.32% of the chip (partition 1.22%, top 2.67%), shift IR drop 0.036%
+in the partition and 0.201% at the top, no port-to-port path, register
+equivalence 876 of 876, scan flush and four-state reset. ``make
+handoff-sims`` passed, with the mended scan check comparing 28,256 known
+bits at each corner and leaving out 160 that change with the start state.
 
 What was not run
 ----------------
 
 Neither closing run of release 2.1, so nothing of release 2.1 is signed
-off. The top's DRC, its stricter antenna reading, the latch-up stand-in,
-the other own checks and the hand-off on release 2.1's layout are listed
-in the README where they were run, and are otherwise still to come.
+off. The top's DRC decks and its whole sign-off runs have not run on
+release 2.1's layout.

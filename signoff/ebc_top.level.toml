@@ -3,14 +3,11 @@ include = "signoff/ebc_top.limits.toml"
 design = "designs/ebc_top.json"
 
 # The top's GDS holds its four partitions flat, and the kit's extra decks,
-# which a top of under 10,000 own cells gets, run on one core each: the
-# extra front-end deck took 3.9 to 4.1 hours in release_1_1, and the deck of
-# the latch-up rules LU.c and LU.c1 had not ended after 5 h 20 min in any of
-# that release's three runs. The base time-out is three hours; this factor
-# gives 4.5 hours, which the front-end deck fits and which lets the top's
-# closing run end within eight hours. The LU.c deck then
-# stops at its time-out and the drc check fails as unable to run: see
-# signoff/pending.
+# which a top of under 10,000 own cells gets, run on one core each. The deck
+# of the latch-up rules LU.c and LU.c1 took 12,399 s in release 2.0's closing
+# run, and had not ended after 5 h 20 min in release 1.1's runs beside other
+# work. The base time-out is three hours; this factor gives 4.5 hours, so
+# that the top's closing run ends within eight hours.
 patience = 1.5
 
 # core_clk and cfg_clk come from one source outside the block with rising edges aligned

@@ -1,8 +1,8 @@
 #!/bin/bash
 # Next state of every register of the top: final netlist against synthesized
 #
-# Stands in for the item 'registers' of sign-off's check 'equiv' at the top,
-# which fails in whole runs of the top's configuration (signoff/pending). It
+# Stands beside the item 'registers' of sign-off's check 'equiv' at the top,
+# which failed in whole runs of release 1.1's configuration. It
 # proves in Yosys, in functional mode (scan_en = 0, as the configuration's
 # [[inserted]] hold), that each register of the final netlist has the same
 # next state as the register of the same instance name in the synthesized

@@ -14,9 +14,11 @@ the project's own checks (`runs/signoff_4.rst`). Release 1.1, release 1.0
 with a metal-only ECO of the partition, was signed off at the partition but
 not at the top (`runs/release_1_1.rst`). Release 2.0 mends four faults of
 the RTL at both levels and lays both levels out again from RTL. Its
-partition is signed off in its closing run; its top is not, because flat
-timing across the hierarchy misses by 0.090 ns inside the partitions and
-the top's DRC cannot end (`runs/release_2_0.rst`). Release 2.1 is release
+partition is signed off in its closing run. Its top's recorded run passed
+sign-off, DRC with the kit's extra rules included, but the top is not
+signed off: flat timing across the hierarchy misses by 0.090 ns inside the
+partitions, and the top's release run failed `record` against the figures
+of release 1.1 (`runs/release_2_0.rst`). Release 2.1 is release
 2.0 with the partition repaired to a setup margin, which meets flat timing;
 its package is written and its closing runs are still to come
 (`runs/release_2_1.rst`). No release after 1.0 is signed off at the top.
@@ -44,7 +46,7 @@ its package is written and its closing runs are still to come
 | RTL checks | `signoff run signoff/ebc_top.toml --only lock,design,bench,mutants,coverage`: every item passed, frame 4,063 cycles, latency 12 cycles, BIST 9,756 cycles |
 | Layout | both levels from RTL by the main flows, no ECO: the partition's flow in 87 minutes, the top's in 22 |
 | `ebc_partition` | `make signoff-partition SIGNOFF_ARGS=--record` on commit `54c4344` from a clean checkout beside the locked limits: 9 steps of 9 passed in 1 h 58 min; the flow rebuilt package 2.0's `6_final.odb` byte for byte; recorded run SIGNOFF PASS, 30 groups (setup +0.033 ns, hold +0.063 ns, static IR drop 0.081% at 51.44 mW over the sustained frame); release run SIGNOFF PASS, 31 groups; package comparison PASS, 14 files; stricter antenna reading PASS |
-| `ebc_top` | `make signoff-top SIGNOFF_ARGS=--record` on commit `87c82f3` from a clean checkout beside the locked limits: restore, views check and the top's flow passed; every own check but flat timing passed (insertion 3.912 ns, skew 0.585 ns, hold cells 1.29% of the chip, shift IR drop 0.203%, register equivalence 876 of 876), as did the stricter antenna reading, `make handoff` and the BIST hand-off simulations; flat timing failed (setup -0.090 ns inside the partitions) and `make scan-pattern` failed on a fault of the check, since mended; the recorded and release runs were still in the DRC deck of `LU.c`/`LU.c1` when this was written, which stops at its time-out of 4.5 hours |
+| `ebc_top` | `make signoff-top SIGNOFF_ARGS=--record` on commit `87c82f3` from a clean checkout beside the locked limits, 3 h 57 min: recorded run SIGNOFF PASS, 30 groups (setup +0.613 ns, hold +0.060 ns, static IR drop 0.342% at 219.9 mW, DRC with the kit's extra rules in 13,091 s, `equiv` 881 of 881 registers in a whole run); release run SIGNOFF FAIL on `record` alone, which compared with release 1.1's recorded figures; own checks: flat timing FAIL (setup -0.090 ns inside the partitions), `make scan-pattern` FAIL on a fault of the check (mended in `919ac2d`), every other own check, the stricter antenna reading, `make handoff` and the BIST hand-off simulations PASS; 17 of 20 steps passed |
 | Record | `runs/release_2_0.rst` |
 
 Release 1.1's ECO (`eco/eco1.mk`, `eco/eco1_partition.tcl`) and its
@@ -64,7 +66,7 @@ at commit `87c82f3`, the last that holds `PART_RELEASE` at 2.0.
 | Sign-off | by level: `make signoff-partition`, then `make signoff-top` on the partition's release package (`runs/release_1_1.rst`) |
 | `ebc_partition` | `signoff/ebc_partition_eco1.toml` in `make signoff-partition` from a clean checkout beside the locked limits: recorded run SIGNOFF PASS, 31 groups (setup +0.168 ns, hold +0.078 ns, `lock`, `rebuilt` and `[frozen]` included); release run SIGNOFF PASS, 32 groups; stricter antenna reading, floorplan check and package comparison PASS; 2 h 52 min |
 | Release package | `release/ebc_partition/1.1/`: LEF, Liberty of each corner, both runs' reports and the manifest; databases, netlists, GDS and parasitics in the release store, held by MD5 sum |
-| `ebc_top` | `signoff/ebc_top_eco1.toml` in `make signoff-top` from a clean checkout beside the locked limits, on the partition's package and release 1.0's routed top: recorded and release runs SIGNOFF FAIL, 29 and 30 groups passed (setup +0.413 ns, hold +0.061 ns, `lock`, `levels`, `frozen` and `goals` included); `drc` ERROR, its deck `LU.c`/`LU.c1` stopped after 5 h 24 min with no verdict (every other deck clean but the two known `M3.d` markers); `equiv` `registers` (803 scan flops) failed, passed 887 of 887 on the same netlists in 14 shorter runs and is a `tool:` row; `make check-equiv-top` proves all 875 registers; every own check, antenna, `make handoff` and `make handoff-sims` PASS; stopped at 5 h 41 min |
+| `ebc_top` | `signoff/ebc_top_eco1.toml` in `make signoff-top` from a clean checkout beside the locked limits, on the partition's package and release 1.0's routed top: recorded and release runs SIGNOFF FAIL, 29 and 30 groups passed (setup +0.413 ns, hold +0.061 ns, `lock`, `levels`, `frozen` and `goals` included); `drc` ERROR, its deck `LU.c`/`LU.c1` stopped after 5 h 24 min with no verdict (every other deck clean but the two known `M3.d` markers); `equiv` `registers` (803 scan flops) failed, passed 887 of 887 on the same netlists in 14 shorter runs and was a `tool:` row; `make check-equiv-top` proves all 875 registers; every own check, antenna, `make handoff` and `make handoff-sims` PASS; stopped at 5 h 41 min |
 | Antenna, stricter reading | no gate over 200 in the ECO'd partition and in the chip (both closing runs); release 1.0's GDS fails both as their bad input |
 | Record | `runs/release_1_1.rst`, `runs/eco1.rst` |
 
@@ -94,7 +96,8 @@ the partition's on commit `54c4344`, the top's on `87c82f3`. Those of
 release 2.1 are from runs in the working checkout that are not closing runs
 (`runs/release_2_1.rst`); a dash means the check has not run on release
 2.1. The recorded figures are in `runs/signoff.csv`, which holds release
-2.1's partition and release 1.1's top. Release 1.0's figures are in
+2.1's figures of both levels, the top's from a recorded run that left DRC
+out (`runs/release_2_1.rst`). Release 1.0's figures are in
 `runs/signoff_4.rst`.
 
 | Target | Limit | Release 2.0 (closing runs) | Release 2.1 | Where |
@@ -102,11 +105,11 @@ release 2.1 are from runs in the working checkout that are not closing runs
 | Setup, partition, slow corner | 0 ns | +0.033 ns, met | +0.194 ns, met | partition sign-off (`slack`) |
 | Hold, partition, every corner and mode | 0 ns | +0.063 ns, met | +0.064 ns, met | partition sign-off (`slack`) |
 | DRC, LVS, antenna, partition | no marker | clean, met (main rules; the kit's extra rules are left out in a block of over 10,000 cells) | clean, met | partition sign-off |
-| Setup, top, every mode | 0 ns | in the whole runs, still running | +0.542 ns, met | top sign-off (`slack`) |
-| Hold, top, every corner and mode | 0 ns | in the whole runs, still running | +0.049 ns, met | top sign-off (`slack`) |
+| Setup, top, every mode | 0 ns | +0.613 ns, met | +0.542 ns, met | top sign-off (`slack`) |
+| Hold, top, every corner and mode | 0 ns | +0.060 ns, met | +0.049 ns, met | top sign-off (`slack`) |
 | Flat timing across the hierarchy | 0 ns | setup -0.090 ns on 12 endpoints inside the partitions (func and bist, slow), **missed**; hold +0.024 ns | setup +0.014 ns, hold +0.015 ns (shift, fast), met | `make check-flat-timing` |
-| DRC, top | no marker | `drc` a `tool:` row (the latch-up deck stops at its time-out); `make check-latchup-top`: no marker in 70 windows | -- | top sign-off (`drc`), `make check-latchup-top` |
-| LVS, antenna, routing, slew, top | no marker, the Liberty limits | in the whole runs, still running | met (run without DRC) | top sign-off |
+| DRC, top | no marker | clean, the kit's extra rules included (13,091 s), met; `make check-latchup-top`: no marker in 70 windows | `drc` not run; `make check-latchup-top`: no marker in 70 windows | top sign-off (`drc`), `make check-latchup-top` |
+| LVS, antenna, routing, slew, top | no marker, the Liberty limits | clean, met | met (run without DRC) | top sign-off |
 | Stricter antenna reading | no gate over 200 | none over 200 at either level | none over 200 on the chip | `make check-antenna-part check-antenna-top` |
 | Frame of 4,000 voxels | under 4,200 cycles | 4,063 cycles | 4,063 cycles | `+test=workload`, sign-off (`bench`, `gatesim`) |
 | Voxel-to-bit latency | 12 cycles | 12 cycles | 12 cycles | `+test=latency`, sign-off |
@@ -115,7 +118,7 @@ release 2.1 are from runs in the working checkout that are not closing runs
 | Die area goals | 2,356,000 um2 partition, 10,470,000 um2 top | 2,355,913 and 10,469,298 um2 | the same | sign-off (`goals`) |
 | Insertion delay, core_clk | 5.1 ns | 3.912 ns, slow, flat | 4.014 ns, met | `make check-insertion-skew` |
 | Skew, core and each shift phase | 0.8 ns | 0.585 ns on core_clk, 0.531 to 0.585 ns on the shift phases | 0.615 ns on core_clk, 0.571 to 0.603 ns on the shift phases, met | `make check-insertion-skew` |
-| Static IR drop, per level share | 1.0% partition, 0.6% top, at the sustained workload's power | partition 0.081% at 51.44 mW; top in the whole runs, still running | partition 0.081% at 51.44 mW; top 0.341% at 219.9 mW (run without DRC) | sign-off of each level (`ir`) |
+| Static IR drop, per level share | 1.0% partition, 0.6% top, at the sustained workload's power | partition 0.081% at 51.44 mW; top 0.342% at 219.9 mW | partition 0.081% at 51.44 mW; top 0.341% at 219.9 mW (run without DRC) | sign-off of each level (`ir`) |
 | Static IR drop in shift | same shares | 0.036% partition, 0.203% top | 0.036% partition, 0.201% top | `make check-ir-shift` |
 | Hold buffers | 10% of cell area | 1.29% of the chip, 1.24% of the partition, 2.04% of the top | 1.32% of the chip, 1.22%, 2.67% | `make check-hold-buffer-area` |
 | Port-to-port paths | none | none | none | `make check-port-paths` |
@@ -139,17 +142,16 @@ with the derates and the full clock tree (`runs/eco1.rst`,
 `runs/handoff_2.rst`).
 
 Open: both closing runs of release 2.1, and with them the top's whole
-sign-off runs on release 2.1's layout, its DRC decks and its stricter
-antenna and latch-up readings. The store holds package 2.1 on this machine
-only, so the two closing runs can start side by side; if the machine is
-replaced, `make signoff-partition` must write the store again first (about
-2 hours here) and the top's closing run follows it (about 5 hours). Release
-2.0's top is not signed off: flat timing missed inside the partitions,
-which release 2.1 mends, and its `drc` cannot end. The top's `drc` stays a
-`tool:` row in `signoff/pending` in every release until the command can end
-the kit's latch-up rules on this die; `make check-latchup-top` stands in for
-those two rules. Release 1.1's top is not signed off either. No sign-off
-check and no own check of release 1.0 is open. What a user should know,
+sign-off runs and DRC decks on release 2.1's layout. Release 2.1's top
+figures are recorded in `runs/signoff.csv` ahead of its closing run, since
+the release run compares with them while the recorded run beside it writes
+them. The store holds package 2.1 on this machine only, so the two
+closing runs can start side by side; if the machine is replaced, `make
+signoff-partition` must write the store again first (about 2 hours here)
+and the top's closing run follows it (about 4 hours). Release 2.0's top is
+not signed off: flat timing missed inside the partitions, which release
+2.1 mends. Release 1.1's top is not signed off either. No sign-off check
+and no own check of release 1.0 is open. What a user should know,
 each with its record:
 
 - Release 1.0's hand-off Liberty views carry no on-chip variation derates
@@ -180,9 +182,10 @@ each with its record:
   the state at power-up, and the SRAMs switch during shift. `make
   scan-pattern` leaves such bits out. Whether the shift IR-drop run counts
   the SRAMs' switching was not checked (`runs/release_2_0.rst`).
-- The latch-up stand-in is exact at its windows' top and bottom edges but
-  not proven exact where a window's side cuts a row's tie strip
-  (`doc/checks.rst`).
+- `make check-latchup-top`, a reading of the kit's latch-up rules in
+  windows, is exact at its windows' top and bottom edges but not proven
+  exact where a window's side cuts a row's tie strip (`doc/checks.rst`).
+  Sign-off's DRC reads the whole die.
 - Two mutants survive at each level's sign-off, each shown to be visible
   only at a partition's own ports under conditions the top never makes
   (`tb/README.rst`, section "Coverage and mutants").
@@ -200,7 +203,7 @@ each with its record:
 - A whole `make signoff` took 6.0 hours for release 1.0 (`signoff_4`),
   most of it two of the kit's extra DRC decks on one core each. Release
   2.0's partition closing run took 1 h 58 min, and its top's closing run
-  is still running, ended by the latch-up deck's time-out of 4.5 hours.
+  3 h 57 min, most of it the latch-up deck (12,399 s).
 
 ## Building and testing
 
@@ -210,14 +213,11 @@ Python 3 with pytest, the IHP SG13G2 PDK in `$PDK_ROOT`, and the `signoff`
 command, which is the project's sign-off and the only judge of it. Where the
 command itself is at fault, the item stays open in `signoff/pending` as a
 row whose reason starts with `tool:`, and the smallest own check stands in.
-`signoff/pending` holds one such row: the top's `drc`, whose latch-up
-deck runs flat on one core over the whole die and does not end within the
-top's time-out of 4.5 hours (`patience = 1.5`); `make check-latchup-top`
-stands in for its two rules (`doc/checks.rst`). In release 1.1, whole runs
-of the top failed sign-off's `equiv` `registers` on the scan flops, whose
-scan enable is a register; the top's configuration now holds their `SCE`
-pins at 0 as `[[inserted]]` allows, and `make check-equiv-top` runs beside
-it in the top's closing run until a whole run has passed the item
+`signoff/pending` is empty. In release 1.1, whole runs of the top failed
+sign-off's `equiv` `registers` on the scan flops, whose scan enable is a
+register; the top's configuration now holds their `SCE` pins at 0 as
+`[[inserted]]` allows, and release 2.0's recorded whole run passed the item.
+`make check-equiv-top` still runs beside it in the top's closing run
 (`doc/checks.rst`).
 
 The test command, which CI runs through `.ci/run`, is:
@@ -248,7 +248,7 @@ has a closing run from a clean checkout beside the locked limits and an
 empty build folder:
 
     make signoff-partition SIGNOFF_ARGS=--record   # about 2 hours
-    make signoff-top SIGNOFF_ARGS=--record         # about 5 hours, most of it the top's DRC
+    make signoff-top SIGNOFF_ARGS=--record         # about 4 hours, most of it the top's DRC
 
 `make signoff-partition` (`scripts/signoff_partition.sh`) builds the
 partition from RTL to GDS, writes the top's views of it, and then runs side
@@ -287,7 +287,7 @@ the whole run), followed by the own checks on it (flat timing, insertion and
 skew, hold-buffer area, shift-mode IR drop, port-to-port paths, the
 register equivalence beside sign-off's, with its bad inputs, scan flush and
 four-state reset) and the hand-off simulations (`make handoff-sims`), and
-after `make handoff` the latch-up stand-in with its bad input. If the
+after `make handoff` the latch-up rules in windows with their bad input. If the
 store has been lost with the machine, `make signoff-partition` writes it
 again.
 
