@@ -33,7 +33,7 @@ its package is written and its closing runs are still to come
 | Change | release 2.0 with the partition's repair stage sizing setup to a margin of 0.15 ns (`flow/partition/eco.tcl`): four cells sized up and four pin swaps |
 | `ebc_partition` | recorded run of `signoff/ebc_partition.toml` in the working checkout: SIGNOFF PASS, 30 groups; setup +0.194 ns, hold +0.064 ns, 51.44 mW; release run SIGNOFF PASS, 31 groups |
 | Release package | `release/ebc_partition/2.1/`, first build (`PACK_FIRST=1`); `make release-fault` PASS |
-| `ebc_top` | the top's flow on package 2.1 and a run of `signoff/ebc_top.toml` without DRC: 29 groups passed (setup +0.542 ns, hold +0.049 ns, `equiv` 6 of 6, `levels` PASS), `record` failed on release 1.1's recorded figures; `make check-flat-timing` PASS (setup +0.014 ns, hold +0.015 ns) |
+| `ebc_top` | the top's flow on package 2.1 and a run of `signoff/ebc_top.toml` without DRC: 29 groups passed (setup +0.542 ns, hold +0.049 ns, `equiv` 6 of 6, `levels` PASS), `record` failed on release 1.1's recorded figures, and a second run of the same groups with `--record` wrote release 2.1's; `make check-flat-timing` PASS (setup +0.014 ns, hold +0.015 ns); every other own check, the stricter antenna reading, `make check-latchup-top`, `make handoff` and `make handoff-sims` PASS |
 | Sign-off | `make signoff-partition` and `make signoff-top` side by side, since the store already holds package 2.1 |
 | Record | `runs/release_2_1.rst` |
 
