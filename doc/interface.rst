@@ -498,9 +498,10 @@ It is neither refused nor queued and leaves the result alone, so done stays 0
 until the running BIST completes and then reads that BIST's result. Any other
 request (while a frame is open, a drain runs or load mode is set) is refused,
 and the refusal reads as done and refused, with pass and every fail flag
-clear. The result is therefore static whenever done is 1. A completed BIST
-leaves march data in every SRAM, so it clears ``index_valid``, and frames are
-refused (``vox_ready`` stays low) until the next load.
+clear. Once done is 1, the result changes only when a new request reaches the
+core, or by ``rst_n``. A completed BIST leaves march data in every SRAM, so it
+clears ``index_valid``, and frames are refused (``vox_ready`` stays low) until
+the next load.
 
 TAP
 ---
