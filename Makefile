@@ -5,7 +5,7 @@ export TMPDIR ?= /tmp
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci bench mutants probe-runs bist-faults early signoff part-signoff top-signoff part-release top-release clean
+.PHONY: all ci bench mutants probe-runs shuffled-list bist-faults early signoff part-signoff top-signoff part-release top-release clean
 
 all: part-place top-place
 
@@ -31,6 +31,10 @@ mutants:
 # Bench runs with the clock and reset probes bound into the RTL
 probe-runs:
 	sh tb/checks/probe_runs.sh
+
+# Long lists of shuffled and random edges against the rate bound, a listed miss
+shuffled-list:
+	sh tb/checks/shuffled_list.sh
 
 # Memory BIST fault injection
 bist-faults:

@@ -4569,6 +4569,152 @@ module ebc_tb;
     end
   endtask
 
+  // Lists of shuffled and random IDs, each alone in partition 0, against the same rate bound as spread_list.
+  // Check the first words of both shuffles against their known values, so that a drifting shuffle fails the run.
+  task automatic test_shuffled_list();
+    int starts [12];
+    int lengths [12];
+    int bound [12];
+    int floor_bound [12];
+    string what [12];
+    int known_768 [18] = '{375, 247, 15, 341, 456, 528, 115, 445, 571, 18, 207, 134, 747, 57, 306, 248, 121, 697};
+    int known_1024 [12] = '{1, 61, 618, 9, 233, 534, 897, 802, 358, 541, 865, 314};
+    int pointer;
+    logic [17:0] key;
+    start_run();
+    for (int p = 0; p < 4; p++) begin
+      for (int t = 0; t < 64; t++)
+        gen_seed[p][t] = 9'($urandom);
+      for (int r = 0; r < 512; r++) begin
+        gen_hash[p][r] = '0;
+        for (int b = 0; b < 4; b++)
+          gen_bank[p][b][r] = '0;
+      end
+      for (int b = 0; b < 4; b++)
+        gen_rows[p][b] = (p == 0) ? 512 : 0;
+      gen_words[p] = (p == 0) ? 2048 : 0;
+    end
+    own_keys.delete();
+    while (own_keys.size() < 12) begin
+      bit taken;
+      key = 18'($urandom);
+      taken = 1'b0;
+      foreach (own_keys[i])
+        if (fold(own_keys[i], gen_seed[0][own_keys[i][17:12]]) == fold(key, gen_seed[0][key[17:12]]))
+          taken = 1'b1;
+      if (!taken)
+        own_keys.push_back(key);
+    end
+
+    // fill partition 0 only, one free word between lists
+    pointer = 0;
+    for (int k = 0; k < 12; k++) begin
+      int ids [$];
+      int group_ids [4];
+      int settable_ids [4];
+      int most;
+      int most_settable;
+      if (k < 2) begin
+        logic [31:0] state;
+        int total;
+        total = (k == 0) ? 768 : 1024;
+        for (int i = 0; i < total; i++)
+          ids.push_back(i);
+        state = 32'd1;
+        for (int i = total - 1; i > 0; i--) begin
+          int j;
+          int swap;
+          state = state * 32'd1664525 + 32'd1013904223;
+          j = int'(state % (i + 1));
+          swap = ids[i];
+          ids[i] = ids[j];
+          ids[j] = swap;
+        end
+        for (int i = 0; i < ((k == 0) ? 18 : 12); i++)
+          if (ids[i] != ((k == 0) ? known_768[i] : known_1024[i])) begin
+            fail($sformatf("bench error: shuffle of %0d IDs gives %0d at position %0d, expected %0d",
+                           total, ids[i], i, (k == 0) ? known_768[i] : known_1024[i]));
+            break;
+          end
+        what[k] = $sformatf("edges 0 to %0d shuffled", total - 1);
+      end else begin
+        int pool [$];
+        int words;
+        int count;
+        int range;
+        words = 32 + (139 * (k - 2) + 4) / 9;
+        count = (6 * words < 1024) ? 6 * words : 1024;
+        range = (6 * words <= edges_per_part) ? edges_per_part : 1024;
+        for (int i = 0; i < range; i++)
+          pool.push_back(i);
+
+        // draw distinct IDs by a partial Fisher-Yates shuffle of the pool
+        for (int i = 0; i < count; i++) begin
+          int j;
+          int swap;
+          j = $urandom_range(range - 1, i);
+          swap = pool[i];
+          pool[i] = pool[j];
+          pool[j] = swap;
+          ids.push_back(pool[i]);
+        end
+        what[k] = $sformatf("%0d random IDs below %0d", count, range);
+      end
+      lengths[k] = (ids.size() + 5) / 6;
+      starts[k] = pointer;
+      pointer += lengths[k] + 1;
+      if (starts[k] + lengths[k] > 2048)
+        fail($sformatf("bench error: list %0d of %0d words at pointer %0d runs past the list space",
+                       k, lengths[k], starts[k]));
+
+      // rate bounds, every ID and only the settable ones
+      group_ids = '{0, 0, 0, 0};
+      settable_ids = '{0, 0, 0, 0};
+      foreach (ids[i]) begin
+        group_ids[ids[i] % 4]++;
+        if (ids[i] < edges_per_part)
+          settable_ids[ids[i] % 4]++;
+      end
+      most = 0;
+      most_settable = 0;
+      for (int g = 0; g < 4; g++) begin
+        most = (group_ids[g] > most) ? group_ids[g] : most;
+        most_settable = (settable_ids[g] > most_settable) ? settable_ids[g] : most_settable;
+      end
+      bound[k] = 7 + (((lengths[k] + 3) / 4 > (most + 1) / 2) ? (lengths[k] + 3) / 4 : (most + 1) / 2);
+      floor_bound[k] = 7 + (((lengths[k] + 3) / 4 > (most_settable + 1) / 2) ? (lengths[k] + 3) / 4 : (most_settable + 1) / 2);
+      for (int i = 0; i < lengths[k]; i++)
+        gen_bank[0][(starts[k] + i) % 4][((starts[k] + i) / 4) % 512] = pack_ids(ids, 6 * i);
+      key = own_keys[k];
+      gen_hash[0][fold(key, gen_seed[0][key[17:12]])][31:0] = {3'd0, 8'(lengths[k] - 1), 11'(starts[k]), key[17:9], 1'b1};
+    end
+    note($sformatf("12 lists of %0d words in all in partition 0, nothing in the others", pointer - 12));
+    push_sync();
+    push_index();
+    load_queued(1'b1);
+    wait_status(ST_RUN_ACTIVE, 1'b1, 40, "run enable");
+
+    // time each list alone from its first readout beat
+    for (int k = 0; k < 12; k++) begin
+      vox_q.push_back({2'b11, 1'b0, 11'd0, own_keys[k]});
+      wait_vox_done(2000);
+      wait_drains(4000);
+      core_cycles(3);
+      if (!last_latency_valid) begin
+        fail($sformatf("list of %0d words (%s): no drain timing", lengths[k], what[k]));
+        continue;
+      end
+      note($sformatf("list of %0d words at pointer %0d (%s): last bit at edge %0d, rate bound %0d, margin %0d",
+                     lengths[k], starts[k], what[k], last_latency, bound[k], SPREAD_MARGIN));
+      if (last_latency > bound[k] + SPREAD_MARGIN)
+        fail($sformatf("list of %0d words (%s) sets its last bit at edge %0d, expected at most %0d + %0d",
+                       lengths[k], what[k], last_latency, bound[k], SPREAD_MARGIN));
+      if (last_latency < floor_bound[k])
+        fail($sformatf("list of %0d words (%s) sets its last bit at edge %0d, before the rate allows (edge %0d)",
+                       lengths[k], what[k], last_latency, floor_bound[k]));
+    end
+  endtask
+
   // A BIST request while a BIST runs is ignored, so done stays 0 and then shows the running BIST's pass alone.
   task automatic test_bist_static();
     logic [63:0] data_out;
@@ -4668,7 +4814,7 @@ module ebc_tb;
   // A run may name several tests, separated by commas, which run in turn from a reset of every domain.
   string test_list = "workload";
   int test_numbers [$];
-  string known_tests [23] = '{"workload", "latency", "bist", "load", "load_change", "capacity", "marks", "axi", "reset_core", "reset_cfg", "reset_all", "shift", "null_record", "fold", "long_list", "scan_capture", "reset_cross", "bist_restart", "contexts", "load_reset", "w1c_race", "spread_list", "bist_static"};
+  string known_tests [24] = '{"workload", "latency", "bist", "load", "load_change", "capacity", "marks", "axi", "reset_core", "reset_cfg", "reset_all", "shift", "null_record", "fold", "long_list", "scan_capture", "reset_cross", "bist_restart", "contexts", "load_reset", "w1c_race", "spread_list", "bist_static", "shuffled_list"};
   int test_number = -1;
   string test_queue [$];
   bit test_started = 1'b0;
@@ -4879,6 +5025,13 @@ module ebc_tb;
   always begin
     wait (test_started && test_number == 22);
     test_bist_static();
+    test_finished = 1'b1;
+    wait (!test_started);
+  end
+
+  always begin
+    wait (test_started && test_number == 23);
+    test_shuffled_list();
     test_finished = 1'b1;
     wait (!test_started);
   end
