@@ -88,6 +88,7 @@ Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overf
 ``release_2_1`` (flat)     own check       +0.014    0.000      +0.015     --           --     PASS
 ``scatter_rate``           bench run       --        --         --         --           --     fails, 143 against 103
 ``scatter_rate`` (ring)    synthesis       --        --         --         --           --     663,323 um2 of cells
+``flat_gap``               path reports    +0.229    --         --         --           --     flat +0.014; Liberty
 =========================  ==============  ========  =========  =========  ===========  =====  ======================
 
 Areas of the partition include its five SRAMs (750,512 um2). The top's area

@@ -167,15 +167,29 @@ each with its record:
   and 20 fF loads that sign-off assumes: with `sg13g2_buf_2` drivers the
   AXI4-Lite input setup reads up to 0.052 ns better than flat. The
   partition's hand-off views are not moved or compared with flat timing.
+- Long lists of shuffled or random edges are set below the interface
+  specification's rate of two IDs per group per cycle, because each bank
+  offers the set ports only its oldest word. `make shuffled-list`, a listed
+  miss outside the sign-off bench, fails: the shuffled 768-edge list sets
+  its last bit at edge 143 against the bound of 103 plus a margin of 3. A
+  trial ring of ten words a bank met every list of that run but needs 6,003
+  flops a partition, 375 a scan chain against the limit of 256, and the
+  ring that fits the chains still misses by 24 edges
+  (`runs/scatter_rate.rst`). Lists of consecutive edges and the 4,000-voxel
+  frame meet their figures.
 - The kit's extra DRC rules run at the top but not at the partition, which
   has over 10,000 cells (sign-off's own rule), and the top's check cuts each
   partition's shapes 3.5 um inside its outline, so the partition's interior
   has the main rules only.
-- Flat timing reads some of the partition's own paths 0.12 to 0.2 ns worse
-  than the partition's sign-off does (release 2.0: -0.090 against
-  +0.033 ns; release 2.1: +0.014 ns on an endpoint that the partition's
-  sign-off gives +0.211 ns). The cause was not analysed. Release 2.1's flat
-  setup margin is 0.014 ns and its flat hold margin 0.015 ns (shift, fast).
+- Flat timing reads the partition's own paths 0.12 to 0.2 ns worse than
+  the partition's sign-off (release 2.0: -0.090 against +0.033 ns; release
+  2.1: +0.014 ns on a path that the partition's sign-off gives +0.229 ns).
+  The flat check reads the kit's standard-cell Liberty (revision 0.1.4),
+  and sign-off and the flow read the flow platform's copy (revision 0.1.3),
+  whose input pins have one capacitance where 0.1.4 gives a range and which
+  has older tables for 12 cells (`runs/flat_gap.rst`). The chip is held to
+  0.1.4 by flat timing only. Release 2.1's flat setup margin is 0.014 ns
+  and its flat hold margin 0.015 ns (shift, fast).
 - The SRAMs are clocked and enabled while the chains shift
   (`rtl/ebc_sram_512x64.v` leaves `A_MEN`, `A_BIST_MEN` and `A_BIST_EN`
   ungated in shift), so the first pattern's SRAM read registers depend on
