@@ -194,8 +194,10 @@ each with its record:
   (`rtl/ebc_sram_512x64.v` leaves `A_MEN`, `A_BIST_MEN` and `A_BIST_EN`
   ungated in shift), so the first pattern's SRAM read registers depend on
   the state at power-up, and the SRAMs switch during shift. `make
-  scan-pattern` leaves such bits out. Whether the shift IR-drop run counts
-  the SRAMs' switching was not checked (`runs/release_2_0.rst`).
+  scan-pattern` leaves such bits out. The shift IR-drop run counts that
+  switching: in `make check-ir-shift` on release 2.1's partition, the five
+  SRAMs draw 9.20 mW of the 28.77 mW in shift (the power stage's
+  `instances.tsv`).
 - `make check-latchup-top`, a reading of the kit's latch-up rules in
   windows, is exact at its windows' top and bottom edges but not proven
   exact where a window's side cuts a row's tie strip (`doc/checks.rst`).
