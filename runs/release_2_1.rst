@@ -6,8 +6,8 @@ a margin of 0.15 ns (``flow/partition/eco.tcl``). In release 2.0's top
 closing run, flat timing of the chip failed by 0.090 ns on paths inside the
 partition that its own sign-off passed with +0.033 ns
 (``runs/release_2_0.rst``). The RTL, the constraints and every other stage
-are release 2.0's. The runs below were made in the working checkout, not in
-closing runs.
+are release 2.0's. The first runs below were made in the working checkout,
+and the last section gives the closing runs of both levels.
 
 The partition
 -------------
@@ -107,9 +107,72 @@ equivalence 876 of 876, scan flush and four-state reset. ``make
 handoff-sims`` passed, with the mended scan check comparing 28,256 known
 bits at each corner and leaving out 160 that change with the start state.
 
-What was not run
-----------------
+Closing runs
+------------
 
-Neither closing run of release 2.1, so nothing of release 2.1 is signed
-off. The top's DRC decks and its whole sign-off runs have not run on
-release 2.1's layout.
+Both closing runs started side by side at 20:07 from clean clones of commit
+``26325f1`` beside the locked limits, each with its own empty build folder
+(``make signoff-partition SIGNOFF_ARGS=--record`` and ``make signoff-top
+SIGNOFF_ARGS=--record``). The top's run restored package 2.1 from this
+machine's store (14 files) before the partition's run wrote it again.
+
+The partition's run passed 9 of 9 steps in 1 h 26 min. Its flow rebuilt
+``6_final.odb`` byte for byte (MD5 ``9528b2cd...``) in 3,639 s, and
+the package comparison matched 14 files::
+
+    SIGNOFF PASS ebc_partition: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS ebc_partition: 31 passed; not applicable: frozen, levels, faults
+    figures: ... power_mw=51.442 period_ns=8.68 setup_slack_ns=0.19414 hold_slack_ns=0.063716 ...
+
+Its static IR drop was 0.081% at 51.44 mW, the power of the workload run
+from 81,292 ns to 115,136 ns, inside the sustained frame. The stricter
+antenna reading passed, and its bad input failed as planted. The pack step
+replaced the store with the run's files, whose GDS and SPEF differ from the
+earlier ones only in their raw MD5 sums, so the run's manifest and reports
+are now the committed package (``16f05f4``), and ``make release-fault``
+fails on its planted sum alone.
+
+The top's run passed 22 of 22 steps in 3 h 25 min. Its flow took 903 s,
+and the views check found the partition's views as restored. The recorded
+run and the release run, side by side on one core each for the kit's extra
+decks, ended::
+
+    SIGNOFF PASS ebc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS ebc_top: 31 passed; not applicable: frozen, rebuilt, faults
+    figures: ... power_mw=219.89 period_ns=8.68 setup_slack_ns=0.54153 hold_slack_ns=0.048892 ...
+
+The release run's ``record`` compared its 18 figures with release 2.1's in
+``runs/signoff.csv`` and passed, and the recorded run wrote the same
+figures again. ``drc`` ran the kit's 862 KLayout rules, its extra decks
+included, with no marker (11,388 s in the recorded run, 10,886 s in the
+release run). ``equiv`` proved 881 of 881 registers. The static IR drop
+was 0.341% (VSS) and 0.334% (VDD) at 219.9 mW, with each partition copy at
+its own run's 51.44 mW from the same sustained frame, and ``levels`` read
+package 2.1's release report as PASS.
+
+Every own check passed on the run's outputs:
+
+==============================  =============================================
+Check                           Result
+==============================  =============================================
+flat timing                     setup +0.014 ns (func and bist, slow), hold
+                                +0.015 ns (shift, fast)
+insertion and skew              4.014 ns and 0.615 ns on ``core_clk``; 0.571
+                                to 0.603 ns on the shift phases (slow)
+hold cells                      1,624 cells, 1.32% of the chip's cell area
+                                (347 a partition, 1.22%; 236 in the top,
+                                2.67%)
+shift IR drop                   0.036% in the partition at 28.77 mW, 0.201%
+                                at the top at 123.6 mW
+port paths, register            PASS; 876 of 876 registers
+equivalence
+scan flush, four-state reset    PASS
+stricter antenna reading        no gate over 200, at both levels
+latch-up windows                no marker in 70 windows (1,763 s)
+hand-off views, hand-off sims   PASS; the scan pattern passed at both
+                                corners (15,296 flops in 72 chains)
+==============================  =============================================
+
+The bad inputs of register equivalence, the stricter antenna reading and
+the latch-up windows failed as planted in the same run. Release 2.1 is
+signed off at both levels.
