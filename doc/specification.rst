@@ -436,18 +436,19 @@ Chains stay within one phase, hold at most 256 flops each and capture on
 enable and capture registers are left out of the chains, because they set up
 the test.
 
-=============  =============  ========  ==============================================
-Level          Flops          Chains    Arithmetic
-=============  =============  ========  ==============================================
-partition      about 2,900    16        at least 2,900 / 256 = 12, about 182 a chain
-top            about 1,500    8         two a phase, about 188 a chain
-block          about 13,100   72        4 x 16 + 8
-=============  =============  ========  ==============================================
+=============  ======  ======  =========================================
+Level          Flops   Chains  Flops a chain
+=============  ======  ======  =========================================
+partition      3,623   16      218 to 227
+top            804     8       52 to 208, two a phase
+block          15,296  72      4 x 16 + 8
+=============  ======  ======  =========================================
 
-A phase holds one partition and a quarter of the top, about 3,275 flops. The
-flop counts are estimates (1,024 vector, 576 seed table, 320 read registers,
-queues and contexts in a partition) and are replaced by the counts after
-scan insertion.
+A phase holds one partition and a quarter of the top, about 3,820 flops.
+The counts are those of release 2.1's closing runs after scan insertion,
+the partition's from its floorplan stage and chain check, the top's from
+the scan pattern simulation. The partition's chains have room for 473 more
+flops.
 
 Floorplan
 ---------
