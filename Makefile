@@ -5,7 +5,7 @@ export TMPDIR ?= /tmp
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci bench mutants probe-runs shuffled-list bist-faults early signoff part-signoff top-signoff part-release top-release clean
+.PHONY: all ci bench mutants probe-runs shuffled-list shuffled-list-bad bist-faults early signoff part-signoff top-signoff part-release top-release clean
 
 all: part-place top-place
 
@@ -32,9 +32,13 @@ mutants:
 probe-runs:
 	sh tb/checks/probe_runs.sh
 
-# Long lists of shuffled and random edges against the rate bound, a listed miss
+# Long lists of shuffled and random edges: none ends before the rate bound, each reads out whole
 shuffled-list:
 	sh tb/checks/shuffled_list.sh
+
+# Its bad input: a word buffer that drops IDs, which the run must fail
+shuffled-list-bad:
+	sh tb/checks/shuffled_list_bad.sh
 
 # Memory BIST fault injection
 bist-faults:
@@ -44,7 +48,7 @@ bist-faults:
 early: part-early top-early
 
 # Continuous integration: every step runs, the summary counts them
-CI_STEPS := cases-check model-test mutants probe-runs bist-faults part-place part-check part-early top-early
+CI_STEPS := cases-check model-test mutants probe-runs shuffled-list shuffled-list-bad bist-faults part-place part-check part-early top-early
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \

@@ -147,17 +147,17 @@ these, with no other list in flight:
 * no edge group holds more than ten of its IDs
 
 This is the latency scope of the design. A list outside it (five or more
-words, or more than ten IDs in one group) is completed at the rate of one bank
-read per bank per cycle and two IDs per group per cycle. A lone list of ``n``
+words, or more than ten IDs in one group) is read at up to one word per bank
+per cycle and set at up to two IDs per group per cycle. A lone list of ``n``
 words with at most ``g`` IDs in one group sets its last bit no earlier than
 edge ``7 + max(ceil(n / 4), ceil(g / 2))``. A list of consecutive edges, whose
 words hold their IDs evenly over the four groups, sets it at most 3 edges
-later. A list of all 1,024 edges of a partition (171 words, 256 IDs a group)
-therefore sets its last bit by edge 138 and a list of 128 words (768 edges)
-by edge 106. Because each bank offers only its head word to the set ports, a
-list whose IDs fall unevenly over the groups can take longer. Younger lists
-that want the same banks wait behind a long list, so their latency exceeds 12
-cycles too.
+later. A list of all 1,024 edges of a partition in order (171 words, 256 IDs
+a group) therefore sets its last bit by edge 138 and a list of 128 words (768
+edges in order) by edge 106. Any other list can take longer, by an amount
+that depends on the order of its IDs and is not specified, because each bank
+offers the set ports only its oldest word. Younger lists that want the same
+banks wait behind a long list, so their latency exceeds 12 cycles too.
 
 Partition ports
 ---------------

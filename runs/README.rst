@@ -89,6 +89,7 @@ Record                     Stage reached   WNS (ns)  TNS (ns)   Hold (ns)  Overf
 ``release_2_1`` (part)     closing run     +0.194    0.000      +0.064     0            0      PASS, 30 and 31; 9 of 9
 ``release_2_1`` (top)      closing run     +0.542    0.000      +0.049     0            0      PASS, 30 and 31; 22/22
 ``scatter_rate``           bench run       --        --         --         --           --     fails, 143 against 103
+``scatter_rate`` (bound)    bench run       --        --         --         --           --     PASS, 12 lists
 ``scatter_rate`` (ring)    synthesis       --        --         --         --           --     663,323 um2 of cells
 ``flat_gap``               path reports    +0.229    --         --         --           --     flat +0.014; Liberty
 =========================  ==============  ========  =========  =========  ===========  =====  ======================
